@@ -1,0 +1,310 @@
+Snowbrush-PF interface
+======================
+
+Snowbrush-PF takes one receive channel's complex baseband samples on a
+32-bit AXI4-Stream and returns points on a 64-bit AXI4-Stream. Configuration
+shares the input stream, and register reads come back in the output stream.
+Every port is synchronous to ``clk`` except the TAP, which runs on
+``tap_tck``. This page gives what you need to drive and check the block from
+its ports.
+
+Ports
+-----
+
+======================  =====  ======  =====  ===============================================
+Port                    Dir    Width   Clock  Function
+======================  =====  ======  =====  ===============================================
+``clk``                 in     1              Core clock, 1.0 GHz
+``rst_n``               in     1              Core reset, active low, asserted asynchronously
+``s_axis_tdata``        in     32      clk    Input word (sample or configuration)
+``s_axis_tvalid``       in     1       clk    Input word valid
+``s_axis_tlast``        in     1       clk    Last sample of a chirp
+``s_axis_tready``       out    1       clk    Input word accepted when high with tvalid
+``m_axis_tdata``        out    64      clk    Output word (point, end of chirp, register data)
+``m_axis_tvalid``       out    1       clk    Output word valid
+``m_axis_tlast``        out    1       clk    Last word of a packet
+``m_axis_tready``       in     1       clk    Output word taken when high with tvalid
+``tap_tck``             in     1              Test clock, up to 50 MHz
+``tap_tms``             in     1       tck    Test mode select
+``tap_tdi``             in     1       tck    Test data in
+``tap_tdo``             out    1       tck    Test data out, changes on the falling edge
+``tap_trst_n``          in     1              TAP reset, active low, asynchronous
+``scan_in``             in     20      clk    Scan chain inputs
+``scan_out``            out    20      clk    Scan chain outputs (low in the RTL)
+``scan_en``             in     1       clk    Scan shift enable
+``scan_mode``           in     1              Test mode: holds asynchronous resets off and
+                                              gives the TAP ``clk``
+======================  =====  ======  =====  ===============================================
+
+``tap_tdo`` is driven low while the TAP is not in Shift-DR or Shift-IR. Hold
+``scan_mode`` and ``scan_en`` low in functional use.
+
+Input words
+-----------
+
+The type of an input word is in bits 31 and 30.
+
+====  ==============  ==========================================================
+Type  Word            Fields
+====  ==============  ==========================================================
+00    Sample          I in [11:0], Q in [23:12], two's complement; [29:24] zero
+01    Register write  Address in [29:24], data in [23:0]
+10    Read request    Address in [29:24]; [23:0] ignored
+11    Reserved        Dropped and counted in ``BAD_WORDS``
+====  ==============  ==========================================================
+
+``s_axis_tlast`` is read only on samples. On a configuration word it is
+ignored.
+
+Chirps and frames
+~~~~~~~~~~~~~~~~~
+
+A chirp is the run of samples from the first sample after reset (or after a
+sample with ``s_axis_tlast``) up to and including the next sample with
+``s_axis_tlast``. A well-formed chirp has exactly 1,024 samples. The FFT works
+on frames of 1,024 samples and advances only when a sample is accepted, so
+idle cycles and configuration words between or inside chirps do not disturb
+the frame.
+
+* A chirp that ends (``s_axis_tlast``) before its 1,024th sample is padded
+  with zero samples to a whole frame. It is counted in ``LOST_CHIRPS``, its
+  spectrum is dropped, and its end-of-chirp word has the ``malformed`` bit
+  set. Samples wait while the padding is inserted.
+* A chirp whose 1,024th sample has no ``s_axis_tlast`` closes its frame at
+  that sample and is treated as malformed in the same way. Further samples
+  up to and including the next ``s_axis_tlast`` are discarded and counted in
+  ``BAD_WORDS``.
+* The next frame always opens with the sample after ``s_axis_tlast``, so the
+  block realigns to the source after a malformed chirp, a core reset or a
+  BIST run.
+
+The FFT completes a chirp's spectrum while the next chirp's samples enter.
+When no chirp is open (the last sample had ``s_axis_tlast``) and no sample
+has been accepted for ``DRAIN_TIME`` cycles, the FFT runs one frame of zero
+samples so that the last chirp's spectrum completes. The drain frame has no
+end-of-chirp word. Samples wait while it runs, and configuration words ahead
+of the first waiting sample are still accepted. The drain timer never runs
+while a chirp is open, however long the source pauses inside it.
+
+Input words are taken strictly in order. A sample that must wait (behind a
+drain or pad frame, or because both spectrum buffers are still in use) holds
+every word behind it.
+
+Output words
+------------
+
+The type of an output word is in bits 63 and 62.
+
+Point (type 00)
+~~~~~~~~~~~~~~~
+
+=========  =====  ==============================================================
+Bits       Width  Field
+=========  =====  ==============================================================
+[63:62]    2      00
+[61:52]    10     ``range``: f_up + f_down, in bins (unsigned)
+[51:42]    10     ``velocity``: f_up - f_down, in bins (two's complement)
+[41:33]    9      ``f_up``: bin of the up-chirp beat, 11 to 501
+[32:24]    9      ``f_down``: magnitude of the down-chirp beat's bin, 11 to 501
+[23:12]    12     ``intensity``: (L_up + L_down) / 2, rounded down
+[11:8]     4      zero
+[7:0]      8      ``chirp``: sequence number of the chirp
+=========  =====  ==============================================================
+
+f_down is |f| of a bin in the negative half: the down-chirp beat lies in
+bin 1,024 - f_down. L is the candidate's log power, defined in the
+specification (Candidate lists).
+
+End of chirp (type 01)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  ==============================================================
+Bits       Width  Field
+=========  =====  ==============================================================
+[63:62]    2      01
+[61]       1      ``aborted``: a core reset or BIST start cut the chirp short
+[60]       1      ``malformed``: the chirp was not 1,024 samples with tlast on
+                  the last; it has no points
+[59:48]    12     zero
+[47:40]    8      ``chirp``: sequence number
+[39:32]    8      ``points``: points sent for this chirp
+[31:24]    8      ``images``: image pairs found in the screening pass
+[23:16]    8      ``dropped_up``: positive-half peaks dropped at the list limit
+[15:8]     8      ``dropped_down``: negative-half peaks dropped at the list limit
+[7:0]      8      zero
+=========  =====  ==============================================================
+
+Every chirp gets exactly one end-of-chirp word, with ``m_axis_tlast`` high,
+after its last point. A chirp with no points sends the end-of-chirp word
+alone. The sequence number counts chirps, including malformed ones, from 0
+after reset and wraps at 256.
+
+Register data (type 10)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  ==============================================================
+Bits       Width  Field
+=========  =====  ==============================================================
+[63:62]    2      10
+[61:56]    6      Register address
+[55:32]    24     zero
+[31:0]     32     Register value, zero-extended
+=========  =====  ==============================================================
+
+A register-data word is a packet of its own (``m_axis_tlast`` high). It is
+never placed inside a chirp's packet: once a chirp's first point is sent,
+read answers wait for its end-of-chirp word. Between packets a waiting read
+answer goes ahead of the next chirp's words. Read answers leave in the
+order of their requests.
+
+Packet rules
+~~~~~~~~~~~~
+
+``m_axis_tvalid``, once high, stays high with ``m_axis_tdata`` and
+``m_axis_tlast`` unchanged until the word is taken, including across a BIST
+start. Only a core reset withdraws a word. The output stage is not reset by
+BIST: it finishes the word it offers, answers every read request it has
+accepted, and closes an open chirp packet with an end-of-chirp word that has
+``aborted`` set.
+
+Registers
+---------
+
+Writes set the field bits given and ignore the rest. Reads of unlisted bits
+return zero. A read of an unused address returns zero. A write to a
+read-only or unused address is ignored.
+
+====  ================  ====  ========  ============================================
+Addr  Name              R/W   Reset     Fields
+====  ================  ====  ========  ============================================
+0x00  ``VERSION``       R     0x5B0100  Design identifier
+0x01  ``CTRL``          RW    0x3       [0] cancel_en, [1] lms_en
+0x02  ``CFAR_SCALE``    RW    40        [7:0] threshold factor T
+0x03  ``CFAR_MIN``      RW    64        [23:0] least peak power
+0x04  ``IMG_TOL``       RW    1         [1:0] mirror tolerance, bins
+0x05  ``IMG_RATIO``     RW    384       [11:0] least log-power difference of an image
+0x06  ``PAIR_DOPPLER``  RW    64        [8:0] largest |f_up - f_down|, bins
+0x07  ``PAIR_LEVEL``    RW    512       [11:0] largest |L_up - L_down| of a pair
+0x08  ``MU_SHIFT``      RW    4         [4:0] LMS step, 2^-MU_SHIFT
+0x09  ``DRAIN_TIME``    RW    4096      [15:0] idle cycles before a drain frame
+0x0A  ``COEF_INDEX``    RW    0         [9:0] bin of the coefficient port
+0x0B  ``COEF_I``        RW    0         [15:0] staged coefficient I
+0x0C  ``COEF_Q``        W/R   —         Write: [15:0] Q, and commits; read: the
+                                        coefficient of bin COEF_INDEX, Q in [31:16],
+                                        I in [15:0]
+0x10  ``CHIRPS``        R     0         [23:0] chirps processed (end-of-chirp words)
+0x11  ``POINTS``        R     0         [23:0] points sent
+0x12  ``LOST_CHIRPS``   R     0         [23:0] malformed or aborted chirps
+0x13  ``BAD_WORDS``     R     0         [23:0] reserved-type and discarded words
+0x14  ``LMS_UPDATES``   R     0         [23:0] coefficient updates written
+0x15  ``DROPPED``       R     0         [11:0] up peaks dropped, [23:12] down peaks
+====  ================  ====  ========  ============================================
+
+Counters saturate at their largest value and clear only on a core reset.
+
+When settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The processing settings (``CTRL`` to ``MU_SHIFT``) are taken as one set when a
+chirp's first sample is accepted, and that chirp is processed with that set
+through the FFT, the canceller, the CFARs, pairing and LMS. A write therefore
+applies from the first chirp that starts after it, whether it arrives between
+chirps or inside one. ``DRAIN_TIME`` applies at once.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+Writing ``COEF_Q`` commits the coefficient {``COEF_I``, data} to bin
+``COEF_INDEX`` and then adds one to ``COEF_INDEX`` (wrapping at 1,024), so a
+table is loaded with one ``COEF_INDEX`` write and then I, Q pairs. Reading
+``COEF_Q`` returns the coefficient of bin ``COEF_INDEX`` and also adds one
+to ``COEF_INDEX``.
+
+A coefficient access is carried out after the LMS updates of every chirp
+that started before it, and before the canceller walk of the first chirp
+that starts after it. A written coefficient thus replaces whatever LMS did
+to it in earlier chirps, and LMS in later chirps starts from it. Bins 0
+(DC) and 512 (Nyquist) hold coefficients like any other bin; the DC one is
+used, the Nyquist one never. A coefficient access that arrives while an
+earlier one still waits holds the input stream until the earlier one is
+done.
+
+Coefficients are cleared to zero after a core reset and after every BIST
+run. ``s_axis_tready`` stays low until the clear is done (256 cycles).
+
+Resets
+------
+
+==============  ===============================================  =============
+Reset           Effect                                           Least length
+==============  ===============================================  =============
+``rst_n``       Core logic to its reset state, the chirp in      4 ``clk``
+                flight and its points lost (no end-of-chirp      cycles
+                word), output word withdrawn, coefficients
+                cleared afterwards, sequence number to 0. A
+                running BIST is stopped and reported aborted.
+                The TAP is not affected.
+``tap_trst_n``  TAP to Test-Logic-Reset with IDCODE selected     4 ``clk``
+                at once, with or without ``tap_tck`` edges.      cycles
+                MBIST_CTRL cleared. A running BIST is stopped
+                and reported aborted; the datapath restarts as
+                after BIST. Not otherwise seen by the datapath.
+==============  ===============================================  =============
+
+Both are asserted asynchronously and released synchronously. While
+``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+cycle in which it falls. After ``rst_n`` rises, ``s_axis_tready`` stays low
+for the coefficient clear. A word offered in the first cycle after
+``s_axis_tready`` rises is accepted. After ``tap_trst_n`` rises the TAP
+follows ``tap_tms`` from the first ``tap_tck`` rising edge.
+
+Requests that meet
+------------------
+
+========================================  ==========================================
+Case                                      Outcome
+========================================  ==========================================
+Configuration write to a coefficient      The write wins over the updates of every
+against an LMS update of it               chirp that started before it (see
+                                          Coefficient port)
+Read request against points on m_axis     The answer waits for the open chirp packet
+                                          to close, then goes before the next chirp
+Configuration word inside a chirp         Accepted; the chirp stays open; settings
+                                          apply from the next chirp
+Two LMS requests for one coefficient      Applied in request order, the second
+word                                      reading the first one's result
+BIST start against traffic                The chirp in flight and the chirps in the
+                                          back end are lost and counted; the open
+                                          packet is closed as aborted; the datapath
+                                          restarts as after a core reset
+Core reset against a transfer             The transfer does not take place; both
+                                          ready and valid are low from the cycle
+                                          the reset is asserted
+Core reset during BIST                    BIST stops, MBIST_STATUS shows aborted;
+                                          BIST does not start again by itself
+========================================  ==========================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0001. Unlisted codes select BYPASS.
+
+=====  ================  ======  ===========================================
+Code   Instruction       Length  Data register
+=====  ================  ======  ===========================================
+0001   IDCODE            32      0x15B01001 (version 1, part 0x5B01,
+                                 manufacturer field zero)
+1000   MBIST_CTRL        14      [0] start, [13:1] macro mask; 1 tests the
+                                 macro
+1001   MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,
+                                 [15:3] fail bit of each macro
+1111   BYPASS            1       0
+=====  ================  ======  ===========================================
+
+A BIST run starts when Update-DR of MBIST_CTRL writes ``start`` as 1 where it
+was 0. It runs on ``clk``. The macro mask bits follow the order dl512,
+dl256, dl128, dl64, dl32, spec_pos_a, spec_pos_b, spec_neg_a, spec_neg_b,
+coef_pos, coef_neg, cand_pos, cand_neg (bit 1 to bit 13); the fail bits
+follow the same order. Status is captured at Capture-DR and is stable once
+``done`` is set.
