@@ -262,3 +262,154 @@ chirp's spectrum buffer, and the coefficient ``w[k]``:
 Requests are applied in order. Two coefficients share a word, so a request
 whose word is still in flight waits for its write-back, and reads the new
 value. From coefficient read to write-back takes at most 9 cycles.
+
+Test architecture
+-----------------
+
+Every macro sits in a wrapper that holds its MBIST collar. One controller,
+``sb_mbist``, runs the march on all 13 collars at once at the core clock, and
+the TAP, ``sb_tap``, starts it and reads the result on ``tap_tck``. The TAP's
+ports and instruction codes are given in the Snowbrush-PF interface page.
+
+Memory collars
+~~~~~~~~~~~~~~
+
+A collar registers the BIST bus next to its macro and muxes it into the
+macro's input pins behind the functional inputs, so every macro input comes
+from a flop through one mux. Read data lands in the wrapper's output flop,
+which the functional side and the collar share. A functional read registered
+by its unit at edge 0 is in the macro at edge 1 and in ``rdata`` after edge 2.
+A two-port collar keeps its write-side flops on ``wclk`` and its read side on
+``rclk``.
+
+A BIST operation passes the collar in five edges of the core clock:
+
+=====  ====================================================================
+Edge   Step
+=====  ====================================================================
+0      The controller drives the operation onto the bus
+1      The collar registers it next to the macro
+2      The macro takes it
+3      Read data is in the output flop
+4      The collar compares it with the expected word and sets its fail bit
+=====  ====================================================================
+
+The fail bit is sticky. It is cleared at the start of a run and is never
+cleared by a reset.
+
+The bus from the controller is the same for every collar except the enable:
+
+================  =====  =========================================================
+Signal            Width  Meaning
+================  =====  =========================================================
+``bist_en``       13     Collar owns its macro, one bit a macro (order of the mask)
+``bist_read``     1      Read and compare this cycle
+``bist_write``    1      Write this cycle
+``bist_addr``     8      Word address; a macro with fewer words ignores an
+                         operation whose address is at or above its depth
+``bist_data``     2      Value of the even bits [0] and the odd bits [1] of the
+                         word written, or expected on a read
+``bist_clear``    1      Clear the fail bit
+``bist_fail``     1      Out of each wrapper: sticky fail bit
+================  =====  =========================================================
+
+March
+~~~~~
+
+The controller runs March C- twice, first on a solid background and then on
+a checkerboard:
+
+``{up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)}``
+
+Up runs through addresses 0 to 255 and down from 255 to 0. Bit ``b`` of the
+word that stands for value ``v`` at address ``a`` is ``v`` on the solid background
+and ``v ^ a[0] ^ b[0]`` on the checkerboard. Because a shallower macro simply
+skips the addresses beyond its depth, it sees a complete March C- on its own
+words.
+
+One operation is issued a cycle. A background takes 10 operations a word,
+so the two backgrounds take 2 x 10 x 256 = 5,120 cycles. With one cycle to
+take the start and four to drain the collar pipeline, ``done`` is set 5,125
+cycles after the cycle in which the start is taken, well inside the limit of
+30,000. The start is taken three or four core cycles after the Update-DR edge
+that writes it.
+
+Start and end of a run
+~~~~~~~~~~~~~~~~~~~~~~
+
+A run starts when the synchronized ``start`` bit of MBIST_CTRL rises. The
+edge is taken once: a ``start`` bit that stays at 1 never starts another run,
+so you write 0 and then 1 to run again. An edge that arrives while a run is
+going, or while either reset is asserted, is dropped. The mask is captured
+when the start is taken.
+
+When a run starts, the controller
+
+* sends ``bist_abort`` for one cycle to the output stage, which closes an open
+  chirp packet as aborted,
+* raises ``bist_hold`` in the next cycle, holding every functional unit except
+  the output stage in reset while the collars own the macros,
+* clears every fail bit, and ``done`` and ``aborted``.
+
+``bist_hold`` falls in the cycle in which ``done`` is set. The datapath then
+restarts as after a core reset, and the coefficients are cleared. A masked
+macro stays on its functional inputs, and its fail bit stays 0.
+
+A core reset or a TAP reset stops a running march at once. No further
+operation is issued, the collars are released after the pipeline drains,
+and the run ends as soon as the reset ends, with ``done`` and ``aborted`` set.
+``bist_hold`` stays high until then. The status of a run that has ended is
+kept through a core reset. A TAP reset with no run going clears ``done``,
+``aborted`` and the fail bits as MBIST_STATUS shows them. Both resets asserted
+together stop a run and clear the status, as at power-up.
+
+TAP registers
+~~~~~~~~~~~~~
+
+The TAP's state, instruction and MBIST_CTRL registers and ``tap_tdo`` are
+cleared directly by ``tap_trst_n``, so a TAP reset takes effect with ``tap_tck``
+stopped. Test-Logic-Reset, however it is reached, also selects IDCODE and
+clears MBIST_CTRL. Capture-IR loads 0001. Update-DR and Update-IR take effect
+at the rising edge that leaves those states.
+
+======  ================  ======  =================================  ===================
+Code    Instruction       Length  Capture-DR loads                   Update-DR
+======  ================  ======  =================================  ===================
+0001    IDCODE            32      0x15B01001                         none
+1000    MBIST_CTRL        14      the register, [0] start,           writes the register
+                                  [13:1] mask
+1001    MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,   none
+                                  [15:3] fail bits
+1111    BYPASS            1       0                                  none
+other   BYPASS            1       0                                  none
+======  ================  ======  =================================  ===================
+
+``done`` is set at the end of every run, completed or stopped, and ``aborted``
+tells which. Poll ``done``: once it reads 1, the fail bits and ``aborted`` are
+those of the run just ended and do not change until the next start. While a
+run is going, MBIST_STATUS reads ``busy`` with every other bit 0. ``busy`` and
+``done`` cross separately, so for one TCK cycle at the end of a run both can
+read 1, or both 0.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every signal between ``tap_tck`` and ``clk`` crosses in one of two ways:
+
+==========================  ===========  =================================================
+Signal                      Direction    Crossing
+==========================  ===========  =================================================
+``start``                   tck to clk   Two-flop synchronizer, then the edge detector
+mask                        tck to clk   Holding register loaded when the start is taken;
+                                         the mask was written with ``start``, at least
+                                         three core cycles earlier
+``tap_trst_n``              in to clk    Two-flop synchronizer, used as a level
+``busy``, ``done``          clk to tck   Two-flop synchronizers
+``aborted``, fail bits      clk to tck   Holding register loaded in the first TCK cycle
+                                         in which the synchronized ``done`` is 1, cleared
+                                         while it is 0; the data are stable while
+                                         ``done`` is set
+==========================  ===========  =================================================
+
+The TAP reset must last at least four core cycles so that its synchronizer
+sees it, which is the least length given in the interface page.
