@@ -137,7 +137,7 @@ Bits       Width  Field
 Every chirp gets exactly one end-of-chirp word, with ``m_axis_tlast`` high,
 after its last point. A chirp with no points sends the end-of-chirp word
 alone. The sequence number counts chirps, including malformed ones, from 0
-after reset and wraps at 256.
+after a core reset and after a BIST run, and wraps at 256.
 
 Register data (type 10)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,6 +201,15 @@ Addr  Name              R/W   Reset     Fields
 ====  ================  ====  ========  ============================================
 
 Counters saturate at their largest value and clear only on a core reset.
+Each field of ``DROPPED`` saturates on its own.
+
+A read returns the registers, ``BAD_WORDS`` and ``LOST_CHIRPS`` as they stand
+after every input word ahead of the read request. A malformed chirp is
+counted when its frame closes, at its ``s_axis_tlast`` or its 1,024th sample.
+``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` follow the back end, so a
+read of them is exact only while the block is idle: no chirp open, the last
+chirp drained and its end-of-chirp word sent. A ``COEF_Q`` read follows the
+order of the coefficient port.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,6 +237,15 @@ to it in earlier chirps, and LMS in later chirps starts from it. Bins 0
 used, the Nyquist one never. A coefficient access that arrives while an
 earlier one still waits holds the input stream until the earlier one is
 done.
+
+An access waits for the LMS updates of the last chirp that started before
+it, and that chirp's spectrum is only complete once the next chirp's 1,024
+samples or a drain frame have passed. Send coefficient accesses between
+chirps, where the drain frame completes them. A second access inside an open
+chirp, while an earlier one waits on that chirp or on the one before it,
+holds back the very samples the earlier one waits for, and the input stream
+stops for good. One access inside a chirp is safe when no other follows
+before the next chirp has ended.
 
 Coefficients are cleared to zero after a core reset and after every BIST
 run. ``s_axis_tready`` stays low until the clear is done (256 cycles).

@@ -36,9 +36,11 @@ Sample ``n`` of a frame (0 to 1,023) is multiplied by the Hann coefficient
 
 ``h[n] = min(65535, round(65535 * (1 - cos(2 pi n / 1024)) / 2))``
 
-(round half away from zero), an unsigned 16-bit value read from a ROM. The
-windowed sample is ``sat(rs(x * h[n], 12), 16)`` for I and Q alike, 16 bits
-each.
+(round half away from zero), an unsigned 16-bit value read from a ROM. At
+``n`` = 256 and 768 the value is exactly 32,767.5, so ``h`` is 32,768 there; take
+these two from the exact value, because a floating-point cosine puts them a
+hair below the tie. The windowed sample is ``sat(rs(x * h[n], 12), 16)`` for I
+and Q alike, 16 bits each.
 
 FFT
 ---
@@ -108,8 +110,31 @@ the entries for ``64 m``.
 Accuracy
 ~~~~~~~~
 
-The accuracy figures against a double-precision FFT are produced by
-``model/accuracy.py`` and recorded in the runs table.
+The figures below compare the FFT, from its 16-bit input to the 16-bit
+spectrum words, with a double-precision FFT scaled by 2^-10. They were
+produced by ``python3 model/accuracy.py`` (200 frames a case, seed 1). The
+error is in output LSB, over both components of every bin.
+
+=================================  =======  ==========  =======  =======
+Input                              SQNR dB  Worst dB    rms LSB  max LSB
+=================================  =======  ==========  =======  =======
+random in the circle, full scale   62.2     61.9        0.397    1.59
+random in the square, full scale   54.0     37.4        1.180    23.25
+random, -24 dBFS                   39.4     39.0        0.397    1.60
+random, -48 dBFS                   15.3     14.9        0.396    1.58
+tone on a bin, -0.1 dBFS           82.8     80.0        0.052    1.41
+tone between bins, -0.1 dBFS       65.1     64.3        0.397    1.59
+tone between bins, -40 dBFS        26.5     22.9        0.343    1.56
+=================================  =======  ==========  =======  =======
+
+The error floor is about 0.4 LSB rms and comes mostly from the final
+rounding to 16 bits, so a small input loses SQNR in step with its level. An
+input of magnitude above 32,767, which only the corners of the 16-bit square
+reach (for example a windowed sample with full-scale I and Q), can saturate
+at the W16 rotation after stage 2. Random frames that fill the square show
+this in their worst frame. The model's self-test holds the FFT to at least
+61 dB on full-scale random frames in the circle and 64 dB on a full-scale
+tone between bins, with no error above 2 LSB on any input inside the circle.
 
 Spectrum buffers
 ----------------
@@ -209,7 +234,9 @@ at ``f_d <= f_close + IMG_TOL`` (``f_close`` being the cell after which the list
 closed), it is compared with each kept candidate of the other half with
 ``|f - f_d| <= IMG_TOL``. If the kept candidate's L is at least ``IMG_RATIO`` below
 the dropped peak's, the kept candidate is marked (bit 53). A marked
-candidate is never paired and never gives an LMS request from this mark.
+candidate is never paired and never gives an LMS request from this mark. It
+still takes part in the screening pass like any other candidate, where it
+can be marked again and give requests.
 
 Pairing array
 -------------
@@ -228,7 +255,8 @@ down candidate ``d``, matches when ``|f_u - f_d| <= IMG_TOL``. For a match:
 * if ``L_d - L_u >= IMG_RATIO``, ``u`` is marked and gives an LMS request for ``u``;
 * otherwise nothing happens.
 
-Each match that marks is counted as an image pair. Requests are issued in
+The first rule is tested first, so with ``IMG_RATIO`` = 0 and equal L only ``d``
+is marked. Each match that marks is counted as an image pair. Requests are issued in
 broadcast order and, within one broadcast, in comparator order. Marks are
 only ever set, so a candidate can be marked, and give requests, more than
 once.
