@@ -383,13 +383,21 @@ When a run starts, the controller
 restarts as after a core reset, and the coefficients are cleared. A masked
 macro stays on its functional inputs, and its fail bit stays 0.
 
-A core reset or a TAP reset stops a running march at once. No further
-operation is issued, the collars are released after the pipeline drains,
-and the run ends as soon as the reset ends, with ``done`` and ``aborted`` set.
-``bist_hold`` stays high until then. The status of a run that has ended is
-kept through a core reset. A TAP reset with no run going clears ``done``,
-``aborted`` and the fail bits as MBIST_STATUS shows them. Both resets asserted
-together stop a run and clear the status, as at power-up.
+A core reset stops a running march in its first cycle. The run ends at
+once, with ``done`` and ``aborted`` set, and ``bist_hold`` falls, because the
+core reset itself now holds the datapath. The collars drain in the first
+four cycles of the reset, while every branch gate is held open, so the
+datapath restarts exactly as after any core reset.
+
+A TAP reset also stops a running march at once, and no further operation is
+issued. The collars drain with ``bist_hold`` still high, and the run ends,
+with ``done`` and ``aborted`` set, in the cycle after the synchronized TAP
+reset ends. The datapath is held until then.
+
+The status of a run that has ended is kept through a core reset. A TAP reset
+with no run going clears ``done``, ``aborted`` and the fail bits as
+MBIST_STATUS shows them. Both resets asserted together stop a run and clear
+the status, as at power-up.
 
 TAP registers
 ~~~~~~~~~~~~~
@@ -439,5 +447,8 @@ mask                        tck to clk   Holding register loaded when the start 
                                          ``done`` is set
 ==========================  ===========  =================================================
 
-The TAP reset must last at least four core cycles so that its synchronizer
-sees it, which is the least length given in the interface page.
+When a core reset stops a run, ``done`` is set in the first cycle of the
+reset and the fail bits settle within three more cycles. The TAP loads them
+at least one TCK period after ``done`` is set, so they are stable by a wide
+margin. The TAP reset must last at least four core cycles so that its
+synchronizer sees it.

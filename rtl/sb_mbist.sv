@@ -115,8 +115,24 @@ module sb_mbist (
     bist_read <= 1'b0;
     bist_write <= 1'b0;
     bist_clear <= 1'b0;
-    if (state == MARCH) begin
-      if (stop) begin
+    if (core_rst) begin
+      // stop at once, the branch gates stay open through the reset so the
+      // collars drain in its first four cycles
+      state <= IDLE;
+      bist_hold <= 1'b0;
+      bist_en <= '0;
+      if (tap_rst) begin
+        done <= 1'b0;
+        aborted <= 1'b0;
+      end else if (state == MARCH) begin
+        done <= 1'b1;
+        aborted <= 1'b1;
+      end else if (state == DRAIN) begin
+        done <= 1'b1;
+        aborted <= stopped;
+      end
+    end else if (state == MARCH) begin
+      if (tap_rst) begin
         state <= DRAIN;
         stopped <= 1'b1;
         drain <= 2'd3;
@@ -144,16 +160,11 @@ module sb_mbist (
         end
       end
     end else if (state == DRAIN) begin
-      // wait for the last compare, then for both resets or neither
+      // wait for the last compare and for the end of a TAP reset
       bist_en <= '0;
       if (drain != 2'd0) begin
         drain <= drain - 2'd1;
-      end else if (core_rst && tap_rst) begin
-        state <= IDLE;
-        bist_hold <= 1'b0;
-        done <= 1'b0;
-        aborted <= 1'b0;
-      end else if (!stop) begin
+      end else if (!tap_rst) begin
         state <= IDLE;
         bist_hold <= 1'b0;
         done <= 1'b1;
