@@ -111,7 +111,7 @@ Bits       Width  Field
 [7:0]      8      ``chirp``: sequence number of the chirp
 =========  =====  ==============================================================
 
-f_down is |f| of a bin in the negative half: the down-chirp beat lies in
+f_down is the magnitude of a bin in the negative half: the down-chirp beat lies in
 bin 1,024 - f_down. L is the candidate's log power, defined in the
 specification (Candidate lists).
 
@@ -183,8 +183,8 @@ Addr  Name              R/W   Reset     Fields
 0x03  ``CFAR_MIN``      RW    64        [23:0] least peak power
 0x04  ``IMG_TOL``       RW    1         [1:0] mirror tolerance, bins
 0x05  ``IMG_RATIO``     RW    384       [11:0] least log-power difference of an image
-0x06  ``PAIR_DOPPLER``  RW    64        [8:0] largest |f_up - f_down|, bins
-0x07  ``PAIR_LEVEL``    RW    512       [11:0] largest |L_up - L_down| of a pair
+0x06  ``PAIR_DOPPLER``  RW    64        [8:0] largest ``|f_up - f_down|``, bins
+0x07  ``PAIR_LEVEL``    RW    512       [11:0] largest ``|L_up - L_down|`` of a pair
 0x08  ``MU_SHIFT``      RW    4         [4:0] LMS step, 2^-MU_SHIFT
 0x09  ``DRAIN_TIME``    RW    4096      [15:0] idle cycles before a drain frame
 0x0A  ``COEF_INDEX``    RW    0         [9:0] bin of the coefficient port

@@ -88,20 +88,20 @@ where ``b`` is the stage's output width. A rotation by a quarter turn
 (``e = 256``) is the same as ``(re, im) -> (im, sat(-re, b))`` and is built
 without a multiplier. The rotation applied after each stage is:
 
-=======  ================================================  =========================
-After    Exponent ``e``                                     Kind
-=======  ================================================  =========================
-1        ``256 * (p[9] & p[8])``                            trivial (-j or none)
-2        ``64 * (((2 p[7] + p[6]) * (p[9] + 2 p[8])) mod 16)``  constant W16 rotation
-3        ``256 * (p[7] & p[6])``                            trivial
-4        ``p[5:0] * (p[9] + 2 p[8] + 4 p[7] + 8 p[6])``     twiddle multiplier
-5        ``256 * (p[5] & p[4])``                            trivial
-6        ``64 * (((2 p[3] + p[2]) * (p[5] + 2 p[4])) mod 16)``  constant W16 rotation
-7        ``256 * (p[3] & p[2])``                            trivial
-8        ``16 * p[1:0] * (p[5] + 2 p[4] + 4 p[3] + 8 p[2])``  twiddle multiplier
-9        ``256 * (p[1] & p[0])``                            trivial
+=======  =======================================================  ========================
+After    Exponent ``e``                                           Kind
+=======  =======================================================  ========================
+1        ``256 * (p[9] & p[8])``                                  trivial (-j or none)
+2        ``64 * (((2 p[7] + p[6]) * (p[9] + 2 p[8])) mod 16)``    constant W16 rotation
+3        ``256 * (p[7] & p[6])``                                  trivial
+4        ``p[5:0] * (p[9] + 2 p[8] + 4 p[7] + 8 p[6])``           twiddle multiplier
+5        ``256 * (p[5] & p[4])``                                  trivial
+6        ``64 * (((2 p[3] + p[2]) * (p[5] + 2 p[4])) mod 16)``    constant W16 rotation
+7        ``256 * (p[3] & p[2])``                                  trivial
+8        ``16 * p[1:0] * (p[5] + 2 p[4] + 4 p[3] + 8 p[2])``      twiddle multiplier
+9        ``256 * (p[1] & p[0])``                                  trivial
 10       none
-=======  ================================================  =========================
+=======  =======================================================  ========================
 
 Rotations with ``e = 0`` leave the value unchanged. The constant rotations use
 the same C and S as the twiddle table, so a W16 rotation by ``e = 64 m`` uses
