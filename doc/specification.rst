@@ -375,8 +375,10 @@ When a run starts, the controller
 
 * sends ``bist_abort`` for one cycle to the output stage, which closes an open
   chirp packet as aborted,
-* raises ``bist_hold`` in the next cycle, holding every functional unit except
-  the output stage in reset while the collars own the macros,
+* raises ``bist_hold`` in the next cycle, holding the datapath (input
+  framing, window, FFT, spectrum writer, back end, pairing and LMS) in reset
+  while the collars own the macros. The output stage and the register file
+  are not held, so settings and counters survive a BIST run,
 * clears every fail bit, and ``done`` and ``aborted``.
 
 ``bist_hold`` falls in the cycle in which ``done`` is set. The datapath then
