@@ -34,6 +34,7 @@ module sb_mbist (
     DRAIN = 2'd2
   } state_t;
 
+  logic       tap_trst_sync_n;
   logic       tap_rst;
   logic       stop;
   logic       start_level;
@@ -75,9 +76,11 @@ module sb_mbist (
   sb_sync2 u_trst_sync (
     .clk(clk_aon),
     .rst(1'b0),
-    .d(~tap_trst_n),
-    .q(tap_rst)
+    .d(tap_trst_n),
+    .q(tap_trst_sync_n)
   );
+
+  assign tap_rst = ~tap_trst_sync_n;
 
   assign stop = core_rst | tap_rst;
 
