@@ -20,9 +20,8 @@ module sb_backend
   input  logic        landed_buf,
   input  frame_tag_t  landed_tag,
   input  logic        landed_no_buffer,
-  output logic        landing_waiting,
-  output logic        release_valid,
-  output logic        release_buf,
+  output logic        released,
+  output logic        released_buf,
 
   // Spectrum macros
   output logic        spec_pos_a_ce,
@@ -80,7 +79,7 @@ module sb_backend
 
   // Pairing
   output logic        pair_start,
-  output logic        pair_buf,
+  output logic        pair_buffer,
   output frame_tag_t  pair_tag,
   output logic [5:0]  pair_n_up,
   output logic [5:0]  pair_n_dn,
@@ -113,20 +112,6 @@ module sb_backend
   state_t      state;
   state_t      state_next;
 
-  // Catch each landing once, since a landed level can outlast one cycle
-  logic        landed_seen;
-  logic        landing;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      landed_seen <= 1'b0;
-    end else begin
-      landed_seen <= landed;
-    end
-  end
-
-  assign landing = landed && !landed_seen;
-
   // Hold one landing until the previous chirp is released
   logic        pend_valid;
   logic        pend_buf;
@@ -135,7 +120,7 @@ module sb_backend
   logic        pend_valid_next;
   logic        take;
 
-  assign pend_valid_next = landing || (pend_valid && !take);
+  assign pend_valid_next = landed || (pend_valid && !take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,10 +130,8 @@ module sb_backend
     end
   end
 
-  assign landing_waiting = pend_valid;
-
   always_ff @(posedge clk) begin
-    if (landing) begin
+    if (landed) begin
       pend_buf       <= landed_buf;
       pend_tag       <= landed_tag;
       pend_no_buffer <= landed_no_buffer;
@@ -165,15 +148,11 @@ module sb_backend
   logic        idle_reached;
   logic        coef_waiting;
   logic        coef_due;
-  logic        pend_drain;
-  logic        pend_walk;
 
   assign pend_reached = not_before(pend_tag.seq, coef_req_seq);
   assign idle_reached = not_before(next_seq, coef_req_seq);
   assign coef_waiting = coef_req_valid && !coef_req_ready;
-  assign pend_drain   = pend_tag.kind == FRAME_DRAIN;
-  assign pend_walk    = pend_tag.kind == FRAME_CHIRP && !pend_no_buffer;
-  assign coef_due     = coef_waiting && (pend_valid ? !pend_drain && pend_reached : idle_reached);
+  assign coef_due     = coef_waiting && (pend_valid ? pend_reached : idle_reached);
 
   // Sequence the chirp
   logic        walk_start;
@@ -197,14 +176,8 @@ module sb_backend
         if (coef_due) begin
           state_next = S_COEF;
         end else if (pend_valid) begin
-          take = 1'b1;
-          if (pend_drain) begin
-            state_next = S_IDLE;
-          end else if (pend_walk) begin
-            state_next = S_WALK;
-          end else begin
-            state_next = S_PAIR;
-          end
+          take       = 1'b1;
+          state_next = pend_no_buffer ? S_PAIR : S_WALK;
         end
       end
       S_COEF: begin
@@ -250,20 +223,18 @@ module sb_backend
   // Keep the chirp in hand for the walk and the pairing phase
   logic        cur_buf;
   frame_tag_t  cur_tag;
-  logic        cur_no_buffer;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      cur_buf       <= pend_buf;
-      cur_tag       <= pend_tag;
-      cur_no_buffer <= pend_no_buffer;
+      cur_buf <= pend_buf;
+      cur_tag <= pend_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq <= '0;
-    end else if (take && !pend_drain) begin
+    end else if (take) begin
       next_seq <= pend_tag.seq + 8'd1;
     end
   end
@@ -295,8 +266,8 @@ module sb_backend
 
   always_ff @(posedge clk) begin
     if (start_pairing) begin
-      pair_buf <= state == S_WALK ? cur_buf : pend_buf;
-      pair_tag <= state == S_WALK ? cur_tag : pend_tag;
+      pair_buffer <= state == S_WALK ? cur_buf : pend_buf;
+      pair_tag    <= state == S_WALK ? cur_tag : pend_tag;
       if (state == S_WALK) begin
         pair_n_up       <= up_count;
         pair_n_dn       <= dn_count;
@@ -311,25 +282,20 @@ module sb_backend
     end
   end
 
-  // Release the buffer after pairing, or at once for a drain frame
+  // Release the buffer once pairing is done, also for a chirp without a spectrum
   logic        release_next;
 
-  assign release_next = (state == S_PAIR && state_next == S_IDLE && !cur_no_buffer)
-                        || (state == S_IDLE && take && pend_drain && !pend_no_buffer);
+  assign release_next = state == S_PAIR && state_next == S_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_valid <= 1'b0;
+      released <= 1'b0;
     end else begin
-      release_valid <= release_next;
+      released <= release_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_next) begin
-      release_buf <= state == S_PAIR ? cur_buf : pend_buf;
-    end
-  end
+  assign released_buf = cur_buf;
 
   // Walk, detect and list
   logic        walk_read;
@@ -642,8 +608,7 @@ module sb_backend
     if (rst) begin
       awake <= 1'b1;
     end else begin
-      awake <= state_next != S_IDLE || pend_valid_next || landed || any_access
-               || release_next || coef_finish;
+      awake <= state_next != S_IDLE || pend_valid_next || any_access || release_next || coef_finish;
     end
   end
 
@@ -654,13 +619,13 @@ module sb_backend
     !(lms_serving && lms_rd_valid && lms_wr_valid && lms_rd_bin[9] == lms_wr_bin[9]));
 
   a_spec_owner : assert property (@(posedge clk) disable iff (rst)
-    !(spec_wr_valid && spec_wr_buf == cur_buf && (state == S_WALK || state == S_PAIR) && !cur_no_buffer));
+    !(spec_wr_valid && spec_wr_buf == cur_buf && (state == S_WALK || state == S_PAIR)));
 
   a_cfar_aligned : assert property (@(posedge clk) disable iff (rst)
     up_judge_valid == dn_judge_valid
     && (!up_judge_valid || (up_judge_bin == dn_judge_bin && up_judge_last == dn_judge_last)));
 
   a_one_landing : assert property (@(posedge clk) disable iff (rst)
-    !(landing && pend_valid && !take));
+    !(landed && pend_valid && !take));
 
 endmodule

@@ -52,7 +52,6 @@ module sb_cand_writer #(
 
   // Append while open, and close both lists once either is full after this cell
   logic       open;
-  logic [8:0] close_bin;
   logic       append [2];
   logic       fills  [2];
   logic       close_now;
@@ -72,22 +71,13 @@ module sb_cand_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_now) begin
-      close_bin <= judge_bin;
-    end
-  end
-
-  // Test dropped peaks near the close against the last kept peaks of the other half
-  logic [9:0] near_limit;
+  // Test dropped peaks against the last kept peaks of the other half. Every kept peak
+  // lies at or below the close, so a kept peak within the tolerance of a dropped one
+  // also places that drop within the tolerance of the close.
   logic       drop   [2];
-  logic       near   [2];
-
-  assign near_limit = 10'(close_bin) + 10'(img_tol);
 
   for (genvar h = 0; h < 2; h++) begin : g_drop
     assign drop[h] = !open && peak_in[h];
-    assign near[h] = drop[h] && 10'(judge_bin) <= near_limit;
   end
 
   // Keep the two latest kept peaks of each half
@@ -128,7 +118,7 @@ module sb_cand_writer #(
 
       assign distance = $signed(10'(judge_bin)) - $signed(10'(kept_bin[h][s]));
       assign lead     = $signed(13'(log_in[1-h])) - $signed(13'(kept_log[h][s]));
-      assign hit[h][s] = near[1-h] && kept_valid[h][s]
+      assign hit[h][s] = drop[1-h] && kept_valid[h][s]
                          && distance <= $signed(10'(img_tol)) && distance >= -$signed(10'(img_tol))
                          && lead >= $signed(13'(img_ratio));
     end
