@@ -9,6 +9,7 @@ module sb_output
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        bist_abort,
+  input  logic        bist_hold,
 
   // Points and end-of-chirp words
   input  logic        pt_valid,
@@ -164,7 +165,8 @@ module sb_output
   end
 
   // Grant one source a cycle ahead: never a read inside a packet, and a
-  // waiting read first between packets
+  // waiting read first between packets. Points stop from the BIST start on,
+  // because the pairing unit runs on until the hold resets it.
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_abort <= 1'b0;
@@ -172,7 +174,8 @@ module sb_output
       rd_ready    <= 1'b0;
     end else begin
       grant_abort <= space_next && abort_pending_next;
-      pt_ready    <= space_next && !abort_pending_next && (packet_open_next || !rd_valid);
+      pt_ready    <= space_next && !abort_pending_next && !bist_abort && !bist_hold
+                  && (packet_open_next || !rd_valid);
       rd_ready    <= space_next && !abort_pending_next && !packet_open_next && rd_valid;
     end
   end

@@ -6,7 +6,6 @@ module sb_regs
   input  logic        clk,
   input  logic        rst,
   input  logic        bist_hold,
-  output logic        bist_abort,
 
   // Configuration words from the input stage
   input  logic        cfg_valid,
@@ -62,7 +61,7 @@ module sb_regs
   logic [11:0] dropped_up;
   logic [11:0] dropped_dn;
   logic [7:0]  in_flight;
-  logic [7:0]  aborted_chirps;
+  logic [7:0]  in_flight_next;
   logic [7:0]  lost_add;
   logic [24:0] lost_sum;
   logic [23:0] lost_next;
@@ -91,8 +90,6 @@ module sb_regs
   logic        coef_write_accept;
   logic        coef_read_accept;
   logic [31:0] read_value;
-  logic        bist_hold_prev;
-  logic        abort_now;
 
   // Hold words that cannot be taken yet
   assign coef_access = cfg_addr == ADDR_COEF_Q;
@@ -145,26 +142,15 @@ module sb_regs
     end
   end
 
-  // Detect a BIST start
-  assign abort_now = bist_hold && !bist_hold_prev;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bist_hold_prev <= 1'b0;
-      bist_abort     <= 1'b0;
-    end else begin
-      bist_hold_prev <= bist_hold;
-      bist_abort     <= abort_now;
-    end
-  end
-
   // Issue coefficient requests to the back end
+  // A BIST run resets the back end and clears the coefficients, so a request
+  // that still waits is dropped.
   always_ff @(posedge clk) begin
     if (rst) begin
       coef_req_valid <= 1'b0;
     end else if (coef_write_accept || coef_read_accept) begin
       coef_req_valid <= 1'b1;
-    end else if (coef_req_ready || abort_now) begin
+    end else if (coef_req_ready || bist_hold) begin
       coef_req_valid <= 1'b0;
     end
   end
@@ -184,7 +170,7 @@ module sb_regs
       coef_read_wait <= 1'b0;
     end else if (coef_read_accept) begin
       coef_read_wait <= 1'b1;
-    end else if (coef_rd_valid || abort_now) begin
+    end else if (coef_rd_valid || bist_hold) begin
       coef_read_wait <= 1'b0;
     end
   end
@@ -239,11 +225,12 @@ module sb_regs
       next_waiting[ANSWERS-1] = 1'b0;
     end
 
-    // Fill the answer that waits for coefficient data
+    // Fill the answer that waits for coefficient data, with zero once BIST
+    // has started
     for (int i = 0; i < ANSWERS; i++) begin
-      if (next_waiting[i] && (coef_rd_valid || abort_now)) begin
+      if (next_waiting[i] && (coef_rd_valid || bist_hold)) begin
         next_waiting[i] = 1'b0;
-        next_value[i]   = coef_rd_valid ? coef_rd_data : 32'd0;
+        next_value[i]   = bist_hold ? 32'd0 : coef_rd_data;
       end
     end
 
@@ -282,20 +269,20 @@ module sb_regs
   assign rd_valid = answer_valid[0] && !answer_waiting[0];
   assign rd_data  = {OUT_REGISTER, answer_addr[0], 24'd0, answer_value[0]};
 
-  // Count chirps that started and are neither closed nor counted lost yet,
-  // for a BIST start
-  assign aborted_chirps = in_flight - {7'd0, chirp_closed};
+  // Count chirps that started and are neither closed nor counted lost yet.
+  // While BIST holds the datapath, every such chirp is lost.
+  assign in_flight_next = in_flight + {7'd0, chirp_start} - {7'd0, lost_chirp_inc} - {7'd0, chirp_closed};
 
   always_ff @(posedge clk) begin
-    if (rst || bist_abort) begin
+    if (rst || bist_hold) begin
       in_flight <= 8'd0;
     end else begin
-      in_flight <= in_flight + {7'd0, chirp_start} - {7'd0, lost_chirp_inc} - {7'd0, chirp_closed};
+      in_flight <= in_flight_next;
     end
   end
 
   // Add malformed and aborted chirps, saturating
-  assign lost_add  = (bist_abort ? aborted_chirps : 8'd0) + {7'd0, lost_chirp_inc};
+  assign lost_add  = (bist_hold ? in_flight_next : 8'd0) + {7'd0, lost_chirp_inc};
   assign lost_sum  = {1'b0, lost_chirps} + {17'd0, lost_add};
   assign lost_next = lost_sum[24] ? 24'hFFFFFF : lost_sum[23:0];
 
