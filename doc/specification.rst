@@ -136,6 +136,83 @@ this in their worst frame. The model's self-test holds the FFT to at least
 61 dB on full-scale random frames in the circle and 64 dB on a full-scale
 tone between bins, with no error above 2 LSB on any input inside the circle.
 
+Pipeline
+~~~~~~~~
+
+The window and the FFT take one sample at every step, the clk_fft edge that
+``fft_step`` enables, and every register of the window, the FFT and the
+spectrum writer moves only on steps. A stall of the input therefore stops the
+whole pipeline without changing its results. Steps are counted from the
+first step after reset, at which the window takes position 0 of the first
+frame, so position ``n`` of frame ``f`` is taken at step ``1024 f + n``.
+
+Each unit adds a fixed number of steps:
+
+======================================  ===========
+Unit                                    Steps
+======================================  ===========
+Window                                  1
+Stage ``s``, butterfly and delay line   ``D + 1``
+Trivial rotation                        1
+W16 rotation                            3
+Twiddle multiplier                      3
+Rounding of stage 10 to 16 bits         1
+======================================  ===========
+
+In total, output position ``p`` of frame ``f`` is in the FFT's output register
+after step ``1024 f + p + 1052``. The spectrum writer takes it at the next
+step. Output position 0 of the first frame after a reset therefore appears
+after step 1,052. What the output register holds before that was never fed
+by a chirp, so it is marked not valid and is neither written nor landed. A
+reset empties the pipeline, and the frames in flight are lost.
+
+Delay lines
+~~~~~~~~~~~
+
+Stage ``s`` keeps a delay line of ``D`` samples. In the first half of every
+block of ``2D`` positions the line takes the stage input and returns the
+difference that it stored in the previous block. In the second half it
+returns the stored input and takes the new difference, already scaled and
+saturated, so its samples are as wide as the stage output. Every sample
+returns to the butterfly exactly ``D`` steps after it left it.
+
+The macros are accessed on every step after reset, and their enables are low
+while the reset is asserted. The FFT uses read data only in the cycle after
+it reaches ``rdata``, so what a macro's output holds at other times does not
+matter.
+
+dl512 and dl256 (stages 1 and 2) are single-port and hold two samples a word
+in ``D/2`` words. Positions ``2k`` and ``2k + 1`` of the stage input form pair
+``k``, and the steps alternate between writing and reading:
+
+* After an odd position the completed pair ``k`` is written to word
+  ``k mod (D/2)``.
+* After an even position ``2k`` word ``(k + 2) mod (D/2)`` is read. It holds
+  the pair written ``D/2 - 2`` pairs before, whose even sample reaches the
+  butterfly ``D`` steps after it was formed. The odd sample waits one more
+  step in a register.
+
+A read and a write never share a cycle, and every word is read five steps
+before it is written again.
+
+dl128, dl64 and dl32 (stages 3 to 5) are two-port and hold one sample a word
+in ``D`` words. Both ports run on every step. The sample formed at position
+``n`` is written to word ``n mod D``, and in the same cycle word
+``(n + 4) mod D`` is read, which was written ``D - 4`` steps before. The two
+addresses of one cycle are always four apart. Stages 6 to 10 keep their lines
+of 16, 8, 4, 2 and 1 samples in flops.
+
+======  =====  ==========================================================
+Macro   Words  Word layout
+======  =====  ==========================================================
+dl512   256    Even sample re in [15:0], im in [31:16]; odd sample re in
+               [47:32], im in [63:48]
+dl256   128    As dl512
+dl128   128    re in [16:0], im in [33:17]; [63:34] masked off on write
+dl64    64     re in [17:0], im in [35:18]; [63:36] masked off on write
+dl32    32     re in [17:0], im in [35:18]; [45:36] masked off on write
+======  =====  ==========================================================
+
 Spectrum buffers
 ----------------
 
@@ -150,6 +227,66 @@ the high 16.
 Two buffers (a and b), each a positive and a negative bank, alternate. The
 FFT fills one while the back end reads the other. A buffer is released when
 its chirp's last LMS read is done.
+
+Writing a buffer
+~~~~~~~~~~~~~~~~
+
+The spectrum writer takes the FFT output at every step and collects positions
+``4m`` to ``4m + 3`` into the two bank words of word ``k0``. It offers one write
+of both banks for exactly one cycle, the cycle after the step that takes
+position ``4m + 3``, and the back end must take the write in that cycle. The
+write data stay unchanged until the next step, and writes are at least four
+cycles apart.
+
+Each frame carries the tag (``frame_tag_t``) that the input unit gives at the
+step of the frame's position 1,023. The writer samples ``tag_valid`` on steps
+only, so it must be high at that step and at no other step. The tag waits in
+a two-entry queue until the frame has left the FFT. What the writer does with
+the frame depends on the tag's kind:
+
+=========  ======================  ======  ========================
+Kind       Buffer                  Writes  Landing
+=========  ======================  ======  ========================
+Chirp      Claims the next buffer  256     ``no_buffer`` clear
+Malformed  Claims the next buffer  None    ``no_buffer`` set
+Drain      None                    None    None
+=========  ======================  ======  ========================
+
+A landing is a pulse of exactly one cycle with the buffer, the tag and the
+``no_buffer`` flag, which are valid in that cycle only. It comes in the cycle
+after the step that takes output position 1,023 of the frame. For a chirp
+this is also the cycle of its last write offer. Frame ``f`` lands in the cycle
+after step ``1024 (f + 2) + 28``.
+
+Buffer states
+~~~~~~~~~~~~~
+
+Each buffer is in one of three states:
+
+=======  ===========================================  ==========================
+State    Meaning                                      Left when
+=======  ===========================================  ==========================
+Free     Holds nothing that the back end needs        A frame claims it
+Written  Claimed by the frame now leaving the FFT     The frame lands
+Landed   Held by the back end                         The back end releases it
+=======  ===========================================  ==========================
+
+After reset both buffers are free and buffer a is claimed first. Claims
+alternate between a and b, and the back end releases buffers in the order in
+which they landed. A frame claims its buffer at the step that takes its
+output position 3, which completes its first word. If that buffer is not
+free, the writer holds ``fft_may_step`` low so that the step does not happen.
+The input may step in the cycle in which ``fft_may_step`` is formed, so the
+writer lowers it as soon as the claiming step is two steps away. A release in
+cycle ``t`` raises ``fft_may_step`` in cycle ``t + 1``, and the claiming step
+can then happen in cycle ``t + 2``.
+
+A malformed frame holds a buffer although nothing is written to it. The back
+end must release it like any other landing, so that at most two landings are
+outstanding at any time. A release is a pulse of exactly one cycle that names
+the buffer. The buffer states, the write and landing pulses and
+``fft_may_step`` are kept on the free-running clk_aon, so that every pulse
+lasts exactly one cycle and a release is seen while the FFT is stopped.
 
 Mirror rule
 ~~~~~~~~~~~
