@@ -49,14 +49,14 @@ module sb_fft (
   input  logic [45:0]        dl32_rdata
 );
 
-  // Register latencies of the units between stages
+  // Set the register latency of each unit between stages
   localparam int WINDOW_LATENCY  = 1;
   localparam int J_LATENCY       = 1;
   localparam int W16_LATENCY     = 3;
   localparam int TWIDDLE_LATENCY = 3;
 
-  // Lag of each stage's input and output register behind the window's input
-  // register, in steps. A stage output lags its input by D + 1.
+  // Add up the lag of each stage's input and output register behind the
+  // window's sample register, in steps. A stage output lags its input by D + 1.
   localparam int LAG_X1  = WINDOW_LATENCY;
   localparam int LAG_O1  = LAG_X1 + 1 + 512;
   localparam int LAG_X2  = LAG_O1 + J_LATENCY;
@@ -79,8 +79,8 @@ module sb_fft (
   localparam int LAG_O10 = LAG_X10 + 1 + 1;
   localparam int LAG_OUT = LAG_O10 + 1;
 
-  // Position held by a register of a given lag while the first sample after
-  // reset waits at the input
+  // Find the position that a register of the given lag holds while the first
+  // sample after reset waits at the input
   function automatic int reset_position(input int lag);
     return (4095 - lag) % 1024;
   endfunction
@@ -319,7 +319,7 @@ module sb_fft (
     out_im <= (rounded_im > 19'sd32767) ? 16'sd32767 : rounded_im[15:0];
   end
 
-  // Count output positions and mark valid from the first frame that entered after reset
+  // Count the output position
   always_ff @(posedge clk) begin
     if (rst)
       out_pos <= 10'(reset_position(LAG_OUT));

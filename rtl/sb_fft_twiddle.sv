@@ -106,7 +106,8 @@ module sb_fft_twiddle #(
     factor_re <= cosine + sine;
   end
 
-  // Add the operands. re C + im S = (re + im) C - im (C - S), im C - re S = (re + im) C - re (C + S).
+  // Add the operands for three products in place of four:
+  // re C + im S = (re + im) C - im (C - S) and im C - re S = (re + im) C - re (C + S)
   always_ff @(posedge clk) begin
     re_1 <= in_re;
     im_1 <= in_im;
