@@ -11,7 +11,25 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
   integer    i;
 
-  macro_stuck_bit u_stuck ();
+  macro_fault u_fault ();
+
+  // apply injected faults to a word read
+  function automatic [63:0] faulted(input [63:0] data, input integer address);
+    faulted = data;
+    if (u_fault.short_active && address == u_fault.short_word) begin
+      faulted[u_fault.short_index] = data[u_fault.short_index] & data[u_fault.short_index + 1];
+    end
+    if (u_fault.npsf_active && address == u_fault.npsf_word && address > 0 && address < 255
+        && data[u_fault.npsf_index - 1] != data[u_fault.npsf_index]
+        && data[u_fault.npsf_index + 1] != data[u_fault.npsf_index]
+        && mem[address - 1][u_fault.npsf_index] != data[u_fault.npsf_index]
+        && mem[address + 1][u_fault.npsf_index] != data[u_fault.npsf_index]) begin
+      faulted[u_fault.npsf_index] = ~data[u_fault.npsf_index];
+    end
+    if (u_fault.stuck_active && address == u_fault.stuck_word) begin
+      faulted[u_fault.stuck_index] = u_fault.stuck_value;
+    end
+  endfunction
 
   // corrupt the array on an unknown enable or address, and hold the
   // last read word through writes and idle cycles
@@ -24,11 +42,7 @@ module fakeram_256x64 (
     end else if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
     end else if (ce_in) begin
-      rd_out <= mem[addr_in];
-      // apply an injected stuck bit
-      if (u_stuck.active && addr_in == u_stuck.word[7:0] && u_stuck.word < 256) begin
-        rd_out[u_stuck.index] <= u_stuck.value;
-      end
+      rd_out <= faulted(mem[addr_in], {24'd0, addr_in});
     end
   end
 

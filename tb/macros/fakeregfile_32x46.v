@@ -14,7 +14,25 @@ module fakeregfile_32x46 (
   reg [45:0] mem [0:31];
   integer    i;
 
-  macro_stuck_bit u_stuck ();
+  macro_fault u_fault ();
+
+  // apply injected faults to a word read
+  function automatic [45:0] faulted(input [45:0] data, input integer address);
+    faulted = data;
+    if (u_fault.short_active && address == u_fault.short_word) begin
+      faulted[u_fault.short_index] = data[u_fault.short_index] & data[u_fault.short_index + 1];
+    end
+    if (u_fault.npsf_active && address == u_fault.npsf_word && address > 0 && address < 31
+        && data[u_fault.npsf_index - 1] != data[u_fault.npsf_index]
+        && data[u_fault.npsf_index + 1] != data[u_fault.npsf_index]
+        && mem[address - 1][u_fault.npsf_index] != data[u_fault.npsf_index]
+        && mem[address + 1][u_fault.npsf_index] != data[u_fault.npsf_index]) begin
+      faulted[u_fault.npsf_index] = ~data[u_fault.npsf_index];
+    end
+    if (u_fault.stuck_active && address == u_fault.stuck_word) begin
+      faulted[u_fault.stuck_index] = u_fault.stuck_value;
+    end
+  endfunction
 
   // write the masked bits
   always @(posedge wclk) begin
@@ -33,11 +51,7 @@ module fakeregfile_32x46 (
     if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
       rdata_out <= {46{1'bx}};
     end else if (ren_in) begin
-      rdata_out <= mem[raddr_in];
-      // apply an injected stuck bit
-      if (u_stuck.active && raddr_in == u_stuck.word[4:0] && u_stuck.word < 32) begin
-        rdata_out[u_stuck.index] <= u_stuck.value;
-      end
+      rdata_out <= faulted(mem[raddr_in], {27'd0, raddr_in});
     end
   end
 
