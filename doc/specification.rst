@@ -140,9 +140,9 @@ Pipeline
 ~~~~~~~~
 
 The window and the FFT take one sample at every step, the clk_fft edge that
-``fft_step`` enables, and every register of the window, the FFT and the
-spectrum writer moves only on steps. A stall of the input therefore stops the
-whole pipeline without changing its results. Steps are counted from the
+``fft_step`` enables. Every register of the window and the FFT, and the
+spectrum writer's data path, moves only on steps, so a stall of the input
+stops the whole pipeline without changing its results. Steps are counted from the
 first step after reset, at which the window takes position 0 of the first
 frame, so position ``n`` of frame ``f`` is taken at step ``1024 f + n``.
 
