@@ -186,7 +186,7 @@ module sb_backend
         end
       end
       S_WALK: begin
-        if (writer_done && !walk_start) begin
+        if (writer_done) begin
           state_next = S_PAIR;
         end
       end
@@ -264,23 +264,14 @@ module sb_backend
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_pairing) begin
-      pair_buffer <= state == S_WALK ? cur_buf : pend_buf;
-      pair_tag    <= state == S_WALK ? cur_tag : pend_tag;
-      if (state == S_WALK) begin
-        pair_n_up       <= up_count;
-        pair_n_dn       <= dn_count;
-        pair_dropped_up <= up_dropped;
-        pair_dropped_dn <= dn_dropped;
-      end else begin
-        pair_n_up       <= '0;
-        pair_n_dn       <= '0;
-        pair_dropped_up <= '0;
-        pair_dropped_dn <= '0;
-      end
-    end
-  end
+  // The chirp in hand and the list counts hold still through the pairing phase, and a
+  // chirp without a spectrum finds the counts cleared at its take.
+  assign pair_buffer     = cur_buf;
+  assign pair_tag        = cur_tag;
+  assign pair_n_up       = up_count;
+  assign pair_n_dn       = dn_count;
+  assign pair_dropped_up = up_dropped;
+  assign pair_dropped_dn = dn_dropped;
 
   // Release the buffer once pairing is done, also for a chirp without a spectrum
   logic        release_next;
@@ -379,7 +370,7 @@ module sb_backend
   ) u_cand_writer (
     .clk            (clk),
     .rst            (rst),
-    .start          (walk_start),
+    .start          (take),
     .img_tol        (cur_tag.settings.img_tol),
     .img_ratio      (cur_tag.settings.img_ratio),
     .judge_valid    (up_judge_valid),
@@ -423,7 +414,6 @@ module sb_backend
   logic        spec_ce    [4];
   logic        spec_we    [4];
   logic [7:0]  spec_addr  [4];
-  logic [63:0] spec_wdata [4];
   logic        spec_access [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_spec
@@ -452,32 +442,42 @@ module sb_backend
     // The writer never offers the buffer that is walked or served to LMS.
     always_ff @(posedge clk) begin
       if (write_here) begin
-        spec_addr[i]  <= spec_wr_addr;
-        spec_wdata[i] <= BANK ? spec_wr_neg_word : spec_wr_pos_word;
+        spec_addr[i] <= spec_wr_addr;
       end else if (walk_here) begin
-        spec_addr[i]  <= BANK ? walk_neg_addr : walk_pos_addr;
+        spec_addr[i] <= BANK ? walk_neg_addr : walk_pos_addr;
       end else if (lms_here) begin
-        spec_addr[i]  <= lms_mirror_bin[7:0];
+        spec_addr[i] <= lms_mirror_bin[7:0];
       end
+    end
+  end
+
+  // Share the write data of each ping-pong pair, since only one buffer is written at a time
+  logic [63:0] spec_pos_wdata;
+  logic [63:0] spec_neg_wdata;
+
+  always_ff @(posedge clk) begin
+    if (spec_wr_valid) begin
+      spec_pos_wdata <= spec_wr_pos_word;
+      spec_neg_wdata <= spec_wr_neg_word;
     end
   end
 
   assign spec_pos_a_ce    = spec_ce[0];
   assign spec_pos_a_we    = spec_we[0];
   assign spec_pos_a_addr  = spec_addr[0];
-  assign spec_pos_a_wdata = spec_wdata[0];
+  assign spec_pos_a_wdata = spec_pos_wdata;
   assign spec_pos_b_ce    = spec_ce[1];
   assign spec_pos_b_we    = spec_we[1];
   assign spec_pos_b_addr  = spec_addr[1];
-  assign spec_pos_b_wdata = spec_wdata[1];
+  assign spec_pos_b_wdata = spec_pos_wdata;
   assign spec_neg_a_ce    = spec_ce[2];
   assign spec_neg_a_we    = spec_we[2];
   assign spec_neg_a_addr  = spec_addr[2];
-  assign spec_neg_a_wdata = spec_wdata[2];
+  assign spec_neg_a_wdata = spec_neg_wdata;
   assign spec_neg_b_ce    = spec_ce[3];
   assign spec_neg_b_we    = spec_we[3];
   assign spec_neg_b_addr  = spec_addr[3];
-  assign spec_neg_b_wdata = spec_wdata[3];
+  assign spec_neg_b_wdata = spec_neg_wdata;
 
   // Merge a coefficient into its word
   logic [63:0] coef_port_word;

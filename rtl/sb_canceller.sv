@@ -68,7 +68,6 @@ module sb_canceller (
 
   // Select the walked buffer and the lanes of this pass
   logic        pass;
-  logic        dc;
   logic        neg_upper;
   logic [63:0] pos_word;
   logic [63:0] neg_word;
@@ -78,7 +77,6 @@ module sb_canceller (
   logic [31:0] neg_coef;
 
   assign pass      = read_pass[3];
-  assign dc        = !pass && read_word0[3];
   assign neg_upper = !pass || read_word0[3];
   assign pos_word  = buffer ? spec_pos_b_rdata : spec_pos_a_rdata;
   assign neg_word  = buffer ? spec_neg_b_rdata : spec_neg_a_rdata;
@@ -87,20 +85,18 @@ module sb_canceller (
   assign pos_coef  = pass ? coef_pos_rdata[63:32] : coef_pos_rdata[31:0];
   assign neg_coef  = neg_upper ? coef_neg_rdata[63:32] : coef_neg_rdata[31:0];
 
-  // Register the read mux ahead of the multipliers
+  // Register the read mux ahead of the multipliers. The pair at f = 0 is walked like
+  // any other: no CFAR test or reference sum ever reads cell 0 of either half.
   logic [31:0] pos_x;
   logic [31:0] pos_w;
-  logic [31:0] pos_m;
   logic [31:0] neg_x;
   logic [31:0] neg_w;
 
-  // DC is its own mirror, and the negative cell at f = 0 is a zero guard cell.
   always_ff @(posedge clk) begin
     pos_x <= pos_bin;
     pos_w <= cancel_en ? pos_coef : 32'd0;
-    pos_m <= dc ? pos_bin : neg_bin;
-    neg_x <= dc ? 32'd0 : neg_bin;
-    neg_w <= (cancel_en && !dc) ? neg_coef : 32'd0;
+    neg_x <= neg_bin;
+    neg_w <= cancel_en ? neg_coef : 32'd0;
   end
 
   // Correct both bins of the pair
@@ -111,7 +107,7 @@ module sb_canceller (
     .clk       (clk),
     .value     (pos_x),
     .coef      (pos_w),
-    .mirror    (pos_m),
+    .mirror    (neg_x),
     .corrected (pos_corrected)
   );
 
@@ -154,7 +150,7 @@ module sb_canceller (
     if (rst) begin
       cell_head <= '0;
     end else begin
-      cell_head <= {cell_head[8:4], read_live[3] && dc};
+      cell_head <= {cell_head[8:4], read_live[3] && !pass && read_word0[3]};
     end
   end
 
