@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Window and twiddle ROM generator
-#
-# Writes sb_hann_rom.sv and sb_twiddle_rom.sv next to this script. Both tables
-# are folded by symmetry, and every folded entry is checked against the
-# unfolded definition before anything is written.
 
 import math
 import pathlib
@@ -54,6 +50,7 @@ def twiddle_folded(e, cosines, sines):
 
 
 def write_hann():
+    # Check every folded entry against the unfolded definition
     for n in range(SIZE):
         assert hann_folded(n) == hann(n), n
     lines = [
@@ -84,6 +81,8 @@ def write_hann():
 def write_twiddle():
     cosines = [twiddle(r)[0] for r in range(129)]
     sines = [twiddle(r)[1] for r in range(129)]
+
+    # Check every folded entry against the unfolded definition
     for e in range(SIZE):
         assert twiddle_folded(e, cosines, sines) == twiddle(e), e
     assert all(0 <= c < (1 << 15) for c in cosines)
