@@ -326,6 +326,47 @@ The power of a corrected bin is ``P = (re'^2 + im'^2) >> 8``, unsigned 24 bits.
 The positive CFAR receives ``P(X'[kp])`` and the negative CFAR ``P(X'[kn])`` for
 the same ``f`` in the same cycle; the negative CFAR receives 0 at ``f = 0``.
 
+Walk pipeline
+~~~~~~~~~~~~~
+
+The back end walks the buffer of a landed chirp one mirror pair a cycle,
+without a stall, in 512 consecutive cycles. At step ``s`` of the walk (``f = s``)
+it reads positive word ``s mod 256`` and negative word ``(256 - s) mod 256`` of
+the chirp's buffer, and the same two words of the coefficient banks. In the
+first pass the positive word gives its lower bin and the negative word its
+upper bin. In the second pass the positive word gives its upper bin and the
+negative word its lower bin, except at word 0, where it gives its upper bin
+(768). With ``cancel_en`` clear the coefficients are replaced by zero, which
+gives ``X' = X`` exactly.
+
+The special case at ``f = 0`` has no effect at any output, because no CFAR
+test reads cell 0 of either half: the reference cells of ``f = 11`` begin at
+cell 1, and its left neighbour is cell 10. The walk therefore treats
+``f = 0`` like any other pair and corrects DC against bin 768 and bin 768
+against DC.
+
+The steps of one mirror pair, counted from the cycle in which the walk's
+step counter holds ``s``:
+
+=====  ======================================================================
+Cycle  Register
+=====  ======================================================================
+1      Address and enable of the four macros read, driven from flops
+2      Macro read
+3      Wrapper output flops
+4      Read mux: buffer and lanes selected, coefficients zeroed when
+       ``cancel_en`` is clear
+5      Correction 1: ``w`` times the low and the high byte of the mirror,
+       summed for each component
+6      Correction 2: both bytes joined, rounding constant added
+7      Correction 3: image subtracted and saturated, ``X'``
+8      Power 1: byte products of each component's square
+9      Power 2: ``P`` of both bins at the CFAR inputs, with ``X'``
+=====  ======================================================================
+
+Each mirror pair needs two complex multiplies and two power units. The power
+of cell ``f`` reaches the CFARs 9 cycles after step ``f``.
+
 CFAR detectors
 --------------
 
@@ -345,6 +386,38 @@ Cell ``f`` is a peak when all of these hold:
 The log power of a peak is ``L = 128 m + r``, where ``m`` is the index of the
 leading one of ``P`` and ``r`` the seven bits below it (padded with zeros when ``m``
 is under 7). ``L`` is 12 bits, and 0 for ``P = 0``.
+
+CFAR pipeline
+~~~~~~~~~~~~~
+
+Each CFAR takes one cell a cycle, cells 0 to 511 in consecutive cycles, and
+keeps the 21 cells before the newest in a shift register of powers and the
+11 before it in a shift register of values ``X'``. When ``P(f + 11)`` arrives,
+cells ``f - 10`` to ``f + 10`` are all held, and cell ``f`` is judged. The
+CFAR runs one cycle past cell 511 so that cell 501 is judged.
+
+Two sliding sums give ``S(f)``. Each cycle the right sum adds the newest
+cell and subtracts the cell that leaves ``f + 3 .. f + 10``, and the left sum
+adds the cell that enters ``f - 10 .. f - 3`` and subtracts the one that
+leaves it. Both sums are cleared with the first cell of the walk, and cells
+before it count as zero, so the sums are exact from the first cell on. The
+judgment then takes four stages:
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+1      ``S = left + right``, the tests ``P(f) > P(f - 1)``, ``P(f) >= P(f + 1)``
+       and ``P(f) >= CFAR_MIN``, and the leading one of ``P(f)``
+2      ``CFAR_SCALE * S`` as two products, one on each nibble of
+       ``CFAR_SCALE``, and the seven bits below the leading one, giving ``L``
+3      The two products joined
+4      ``64 * P(f) > CFAR_SCALE * S(f)``, and the peak decision for
+       ``11 <= f <= 501``
+=====  =====================================================================
+
+The decision for cell ``f`` leaves the CFAR 15 cycles after ``P(f)`` enters it,
+with ``f``, ``L`` and ``X'``, so that the list word is complete. Both CFARs run in
+lock step and decide on the same cell in the same cycle.
 
 Candidate lists
 ---------------
@@ -374,6 +447,40 @@ the dropped peak's, the kept candidate is marked (bit 53). A marked
 candidate is never paired and never gives an LMS request from this mark. It
 still takes part in the screening pass like any other candidate, where it
 can be marked again and give requests.
+
+List writer
+~~~~~~~~~~~
+
+The list writer takes the decisions of both CFARs for one cell in the same
+cycle. A peak kept while the lists are open is written to the next word of
+its list in the cycle after its decision, with every bit enabled, so bit 53
+of a new entry is always cleared. Entries start at word 0, and the counts
+``n_up`` and ``n_dn`` are the numbers of words written.
+
+A peak is at least two cells from the next peak of its half, because it is
+above its left neighbour and not below its right one. The kept candidates
+that a dropped peak can reach therefore lie in cells ``f_close - 2`` to
+``f_close``, and there are at most two of them in each half. The writer keeps
+the cell, ``L`` and list address of the two latest kept peaks of each half and tests a
+dropped peak against the two of the other half in the cycle of its decision.
+Every kept peak lies at or below ``f_close``, so a kept peak within
+``IMG_TOL`` of ``f_d`` also puts ``f_d`` within ``IMG_TOL`` of ``f_close``, and
+that condition needs no test of its own. A mark is written with bit 53 alone
+enabled, at most one word a cycle in each list.
+
+Each dropped peak pulses ``dropped_up_inc`` or ``dropped_dn_inc`` for one cycle
+and adds one to the chirp's dropped count. Peaks are two cells apart and the
+lists close after cell 41 at the earliest, so at most 230 peaks of a half
+are dropped and the 8-bit counts cannot overflow. The lists are complete
+once cell 501 has been judged and every append and mark has been written.
+
+================  ===================================  ==========================
+Write port input  Append                               Mark
+================  ===================================  ==========================
+``waddr``         count of the half before the peak    address of the kept entry
+``wdata``         list word with bit 53 clear          bit 53 set
+``wmask``         all ones                             bit 53 alone
+================  ===================================  ==========================
 
 Pairing array
 -------------
@@ -427,6 +534,138 @@ chirp's spectrum buffer, and the coefficient ``w[k]``:
 Requests are applied in order. Two coefficients share a word, so a request
 whose word is still in flight waits for its write-back, and reads the new
 value. From coefficient read to write-back takes at most 9 cycles.
+
+Back end
+--------
+
+The back end, ``sb_backend``, holds the image canceller, both CFARs and the
+list writer, and owns the ports of the four spectrum macros, the two
+coefficient macros and the write ports of both candidate lists. It runs on
+clk_back. Every input of those macros comes straight from a flop of the back
+end. The two spectrum macros of one half share their write-data flops,
+because only one buffer is written at a time.
+
+Chirp sequence
+~~~~~~~~~~~~~~
+
+A landing is captured in the cycle of its pulse and waits until the back end
+is idle. The writer's two buffers keep at most two landings outstanding, the
+chirp in hand and one waiting, and a landing never arrives while another one
+waits. When idle, the back end first carries out a coefficient access that
+is due (see Coefficient port), and otherwise takes the waiting landing:
+
+* A landing with a spectrum is walked, both CFARs run and the lists are
+  written. Then ``pair_start`` is pulsed with the list counts.
+* A landing with ``no_buffer`` set gives ``pair_start`` at once, with both
+  counts and both dropped counts zero, so that the pairing unit sends the
+  end-of-chirp word.
+
+From ``pair_start`` to ``pair_done`` the back end serves the LMS memory port.
+In the cycle after ``pair_done`` it pulses ``released`` with the chirp's
+buffer, for every landing, and it takes the next landing in the same cycle.
+``pair_buffer``, ``pair_tag``, the counts and the dropped counts are valid
+from the cycle of ``pair_start`` until ``pair_done``.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+A coefficient access from the register unit names the sequence number ``R``
+of the first chirp that starts after it. Sequence numbers are compared
+modulo 256: ``a`` is at or after ``R`` when ``(a - R) mod 256 < 128``. The back end
+carries out the access while it is idle, and only when either the waiting
+landing's sequence number is at or after ``R``, or no landing waits and the
+sequence number after that of the last landing taken (0 after reset) is at
+or after ``R``. Chirps land in the order of their sequence numbers, so the
+access falls after the LMS updates of every chirp before ``R`` and before the
+walk of chirp ``R``.
+
+A due access takes four cycles. The word of the bin is read, and
+``coef_req_ready`` is high for one cycle, four cycles after the first cycle
+of ``coef_req_valid``. A read returns the coefficient in ``coef_rd_data`` with
+``coef_rd_valid`` in that same cycle. A write merges the coefficient into its
+lane of the word read and writes the word back in the next cycle.
+``coef_req_valid`` and the request fields must stay unchanged until the
+register unit has seen ``coef_req_ready``, and ``coef_req_valid`` may still be
+high in the cycle after it, which the back end does not take as a new
+request.
+
+Coefficient clear
+~~~~~~~~~~~~~~~~~
+
+While ``rst`` is asserted, and for 256 cycles after it falls,
+``coef_clear_busy`` is high. In those 256 cycles the back end writes zero to
+words 0 to 255 of both coefficient macros, one word of each a cycle. The
+last word is in the macro one cycle after ``coef_clear_busy`` falls. ``rst``
+covers the BIST hold, so the clear also follows every BIST run.
+
+LMS memory port
+~~~~~~~~~~~~~~~
+
+The port is served only between ``pair_start`` and ``pair_done``. A request
+names the weaker bin ``k``, and the back end maps it to the macros of the
+chirp's buffer:
+
+=================  ============================================================
+Signal             Meaning
+=================  ============================================================
+``lms_rd_valid``   Read for bin ``lms_rd_bin``, taken at the edge after the LMS
+                   unit raises it
+``lms_rd_mirror``  ``X[1024 - k]`` from the spectrum bank and lane of that bin,
+                   uncorrected, {Q, I}, valid in the cycle after the third
+                   edge that follows the edge raising ``lms_rd_valid``
+``lms_rd_coef``    Coefficient word holding ``w[k]``, valid with
+                   ``lms_rd_mirror``
+``lms_wr_valid``   Write of ``lms_wr_word`` to the coefficient word holding
+                   ``w[lms_wr_bin]``, taken at the edge after the LMS unit
+                   raises it
+=================  ============================================================
+
+``lms_rd_mirror`` and ``lms_rd_coef`` are a two-level mux of the wrapper output
+flops, not registers, so the LMS unit should register them before further
+logic. A read and a write of the same coefficient bank (bit 9 of the bin)
+must not be taken in the same cycle. A read taken in the cycle after a write
+of the same word, or later, returns the written word.
+
+Clock request
+~~~~~~~~~~~~~
+
+``back_clock_req`` is high when the back end needs the next edge of clk_back:
+
+* while it is not idle, while a landing waits, and while a macro access or
+  an output pulse that it started is in flight (one flop, set from the next
+  state),
+* while ``spec_wr_valid`` or ``landed`` is high,
+* while ``coef_req_valid`` is high and the sequence number after the last
+  landing taken is at or after ``R``.
+
+So clk_back stops between chirps. A coefficient access that waits for a
+chirp does not keep it running, because the chirp's landing wakes the back
+end.
+
+Per-chirp schedule
+~~~~~~~~~~~~~~~~~~
+
+With the back end idle, cycle 0 being the cycle of the landing pulse and
+``CAND_PER_HALF`` = 32:
+
+========================================================  ======
+Event                                                     Cycle
+========================================================  ======
+Landing taken                                             1
+Walk step 0 in the step counter                           3
+Power of cell 0 at the CFARs                              12
+Decision on cell 11                                       38
+Walk step 511 in the step counter                         514
+Decision on cell 501                                      528
+``pair_start``, no list written after that decision       531
+``pair_start``, an append at cell 501                     532
+``pair_start``, two marks to one list after cell 501      534
+========================================================  ======
+
+The walk with both CFARs and the lists therefore ends by cycle 534, inside
+the 535 cycles that the per-chirp budget gives it. A coefficient access that
+is due when the landing arrives delays the walk by four cycles. The list
+size only changes when the lists close, not when the walk ends.
 
 Test architecture
 -----------------
@@ -544,8 +783,9 @@ TAP registers
 The TAP's state, instruction and MBIST_CTRL registers and ``tap_tdo`` are
 cleared directly by ``tap_trst_n``, so a TAP reset takes effect with ``tap_tck``
 stopped. Test-Logic-Reset, however it is reached, also selects IDCODE and
-clears MBIST_CTRL. Capture-IR loads 0001. Update-DR and Update-IR take effect
-at the rising edge that leaves those states.
+clears MBIST_CTRL. Capture-IR loads 0001. The instruction and MBIST_CTRL
+change on the falling edge of ``tap_tck`` in Update-IR and Update-DR, and
+``tap_tdo`` on every falling edge.
 
 ======  ================  ======  =================================  ===================
 Code    Instruction       Length  Capture-DR loads                   Update-DR

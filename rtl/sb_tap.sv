@@ -63,6 +63,8 @@ module sb_tap (
   logic [13:0] held;
   logic [15:0] status_word;
 
+  assign tck_n = ~tck;
+
   // step the controller
   always_comb begin
     case (state)
@@ -106,7 +108,7 @@ module sb_tap (
     end
   end
 
-  // update the instruction, IDCODE on reset
+  // update the instruction on the falling edge, IDCODE on reset
   always_comb begin
     if (state == TEST_LOGIC_RESET) begin
       instruction_next = IDCODE;
@@ -121,7 +123,7 @@ module sb_tap (
     sb_async_flop #(
       .RESET_VALUE(IDCODE[i])
     ) u_flop (
-      .clk(tck),
+      .clk(tck_n),
       .d(instruction_next[i]),
       .q(instruction[i]),
       .rst_n(tap_trst_n),
@@ -169,7 +171,7 @@ module sb_tap (
     end
   end
 
-  // update MBIST_CTRL
+  // update MBIST_CTRL on the falling edge
   always_comb begin
     if (state == TEST_LOGIC_RESET) begin
       ctrl_next = 14'd0;
@@ -182,7 +184,7 @@ module sb_tap (
 
   for (genvar i = 0; i < 14; i++) begin : g_ctrl
     sb_async_flop u_flop (
-      .clk(tck),
+      .clk(tck_n),
       .d(ctrl_next[i]),
       .q(ctrl[i]),
       .rst_n(tap_trst_n),
@@ -205,8 +207,6 @@ module sb_tap (
       tdo_next = 1'b0;
     end
   end
-
-  assign tck_n = ~tck;
 
   sb_async_flop u_tdo (
     .clk(tck_n),
