@@ -191,7 +191,7 @@ module sb_backend
         end
       end
       S_PAIR: begin
-        if (pair_done && !pair_start) begin
+        if (pair_done) begin
           state_next = S_IDLE;
         end
       end
