@@ -64,6 +64,7 @@ module sb_input
   logic        discarding;
   logic        padding;
   logic        draining;
+  logic        drain_first;
   logic        need_drain;
   logic [15:0] idle_cycles;
   logic        filling;
@@ -166,9 +167,10 @@ module sb_input
       position   <= 10'd0;
       chirp_open <= 1'b0;
       discarding <= 1'b0;
-      padding    <= 1'b0;
-      draining   <= 1'b0;
-      need_drain <= 1'b0;
+      padding     <= 1'b0;
+      draining    <= 1'b0;
+      drain_first <= 1'b0;
+      need_drain  <= 1'b0;
     end else begin
       if (step) begin
         position <= position + 10'd1;
@@ -191,19 +193,24 @@ module sb_input
         discarding <= 1'b0;
       end
 
-      // End padding and drain frames
+      // End padding frames
       if (frame_end) begin
-        padding  <= 1'b0;
-        draining <= 1'b0;
+        padding <= 1'b0;
       end
 
-      // Drain once after the last chirp frame
+      // Drain with two frames after the last chirp frame. Its last output
+      // position leaves the FFT 28 steps into the second frame after it.
       if (frame_end && !draining) begin
         need_drain <= 1'b1;
       end
+      if (frame_end && draining) begin
+        draining    <= drain_first;
+        drain_first <= 1'b0;
+      end
       if (drain_start) begin
-        draining   <= 1'b1;
-        need_drain <= 1'b0;
+        draining    <= 1'b1;
+        drain_first <= 1'b1;
+        need_drain  <= 1'b0;
       end
     end
   end
