@@ -454,8 +454,9 @@ List writer
 The list writer takes the decisions of both CFARs for one cell in the same
 cycle. A peak kept while the lists are open is written to the next word of
 its list in the cycle after its decision, with every bit enabled, so bit 53
-of a new entry is always cleared. Entries start at word 0, and the counts
-``n_up`` and ``n_dn`` are the numbers of words written.
+of a new entry is always cleared. The list of a chirp in buffer ``b`` fills
+words ``32 b`` upwards of its macro, and the counts ``n_up`` and ``n_dn`` are
+the numbers of entries written.
 
 A peak is at least two cells from the next peak of its half, because it is
 above its left neighbour and not below its right one. The kept candidates
@@ -477,7 +478,7 @@ once cell 501 has been judged and every append and mark has been written.
 ================  ===================================  ==========================
 Write port input  Append                               Mark
 ================  ===================================  ==========================
-``waddr``         count of the half before the peak    address of the kept entry
+``waddr``         ``32 b`` + count before the peak      address of the kept entry
 ``wdata``         list word with bit 53 clear          bit 53 set
 ``wmask``         all ones                             bit 53 alone
 ================  ===================================  ==========================

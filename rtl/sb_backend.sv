@@ -371,6 +371,7 @@ module sb_backend
     .clk            (clk),
     .rst            (rst),
     .start          (take),
+    .buffer         (cur_buf),
     .img_tol        (cur_tag.settings.img_tol),
     .img_ratio      (cur_tag.settings.img_ratio),
     .judge_valid    (up_judge_valid),

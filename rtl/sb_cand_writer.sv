@@ -6,6 +6,7 @@ module sb_cand_writer #(
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
+  input  logic        buffer,
   input  logic [1:0]  img_tol,
   input  logic [11:0] img_ratio,
   input  logic        judge_valid,
@@ -84,7 +85,7 @@ module sb_cand_writer #(
   logic       kept_valid [2][2];
   logic [8:0] kept_bin   [2][2];
   logic [11:0] kept_log  [2][2];
-  logic [5:0] kept_slot  [2][2];
+  logic [4:0] kept_slot  [2][2];
   logic       hit        [2][2];
   logic       pending    [2][2];
   logic       mark       [2];
@@ -105,7 +106,7 @@ module sb_cand_writer #(
       if (append[h]) begin
         kept_bin[h][0]  <= judge_bin;
         kept_log[h][0]  <= log_in[h];
-        kept_slot[h][0] <= count[h];
+        kept_slot[h][0] <= count[h][4:0];
         kept_bin[h][1]  <= kept_bin[h][0];
         kept_log[h][1]  <= kept_log[h][0];
         kept_slot[h][1] <= kept_slot[h][0];
@@ -153,7 +154,7 @@ module sb_cand_writer #(
     end
   end
 
-  // Drive the list write ports
+  // Drive the list write ports, each chirp's list in the half of the macro named by its buffer
   logic        write_en   [2];
   logic [5:0]  write_addr [2];
   logic [63:0] write_data [2];
@@ -170,11 +171,11 @@ module sb_cand_writer #(
 
     always_ff @(posedge clk) begin
       if (append[h]) begin
-        write_addr[h] <= count[h];
+        write_addr[h] <= {buffer, count[h][4:0]};
         write_data[h] <= {10'd0, 1'b0, judge_bin, log_in[h], value_in[h]};
         write_full[h] <= 1'b1;
       end else if (mark[h]) begin
-        write_addr[h] <= mark_first[h] ? kept_slot[h][0] : kept_slot[h][1];
+        write_addr[h] <= {buffer, mark_first[h] ? kept_slot[h][0] : kept_slot[h][1]};
         write_data[h] <= 64'd1 << 53;
         write_full[h] <= 1'b0;
       end
