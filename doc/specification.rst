@@ -29,6 +29,198 @@ throughout:
 A complex value is a pair (re, im). Products are formed at full width before
 ``rs`` and ``sat``.
 
+Input stage
+-----------
+
+The input stage, ``sb_input``, runs on clk_aon. It takes the words of
+``s_axis`` into a buffer of two words, hands configuration words to the
+register unit, and steps the FFT with samples, padding zeros and drain zeros.
+It follows the chirp and frame rules of the Snowbrush-PF interface page
+(Chirps and frames).
+
+Buffer and ready
+~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` comes straight from a register, so no path runs from
+``s_axis_tdata`` or ``s_axis_tvalid`` to it. It is high in cycle ``t + 1`` when
+the datapath reset was low in cycle ``t``, ``coef_clear_busy`` was low in cycle
+``t``, and the buffer holds at most one word after the edge that ends cycle
+``t``. The buffer passes one word on in every cycle in which it can, so a
+stream of samples is taken at one word a cycle. The register is an
+``sb_async_flop`` cleared by the synchronized core reset, so ``s_axis_tready``
+falls in the cycle in which ``rst_n`` falls.
+
+The word at the head of the buffer is handled as follows, one word a cycle:
+
+==========================  ===============================================  ===========================
+Head word                   Leaves the buffer when                           Then
+==========================  ===============================================  ===========================
+Sample, chirp being cut     At once                                          Dropped, counted in
+                                                                             ``BAD_WORDS``; ``tlast``
+                                                                             ends the cut
+Sample                      No padding or drain frame runs,                  One FFT step with the
+                            ``fft_may_step`` is high, and a chirp is open    sample
+                            or the configuration register is empty
+Register write or read      The configuration register is empty or hands     Into the configuration
+request                     its word on in this cycle                        register
+Reserved type               At once                                          Dropped, counted in
+                                                                             ``BAD_WORDS``
+==========================  ===============================================  ===========================
+
+A sample that would open a chirp waits while a configuration word is still
+in the configuration register. The register unit applies a write at the edge
+that takes it from there, so the settings taken with the chirp's first sample
+include every write ahead of that sample in the stream, at the cost of one
+cycle.
+
+Steps and frames
+~~~~~~~~~~~~~~~~
+
+A step is decided in a cycle in which ``fft_may_step`` is high. It is given to
+the FFT in the next cycle as ``fft_step`` with ``fft_in_i`` and ``fft_in_q``
+(zero for padding and drain), and the FFT takes it at the clk_fft edge that
+ends that cycle. ``fft_step`` is also the enable of the clk_fft gate. The stage
+counts the frame position of every step, and every chirp opens at position
+0.
+
+* The sample with ``tlast`` at position 1,023 closes a well-formed chirp.
+* A sample with ``tlast`` at a lower position closes the chirp as malformed.
+  From the next cycle the stage adds one zero step in every cycle that
+  ``fft_may_step`` allows, up to position 1,023. Samples wait behind the
+  padding.
+* A sample without ``tlast`` at position 1,023 closes the frame, and the chirp
+  is malformed. The chirp stays open until its ``tlast``, and its further
+  samples are dropped.
+
+``lost_chirp_inc`` pulses in the cycle after the step that makes a chirp
+malformed, and ``bad_word_inc`` in the cycle after a reserved or dropped word
+leaves the buffer. The counters take the pulse at the end of that cycle, one
+cycle before a read request behind the word can reach the register unit, so
+a read of ``LOST_CHIRPS`` or ``BAD_WORDS`` counts every word ahead of it in
+the stream.
+
+Drain
+~~~~~
+
+An idle counter runs in every cycle in which all of these hold, and is
+cleared in every other cycle:
+
+* a chirp frame (well-formed or malformed) has closed since the last drain or
+  reset,
+* no chirp is open and no padding or drain frame runs,
+* no sample waits in the buffer and none is taken at ``s_axis`` in that cycle.
+
+In the cycle in which the counter is at or above ``DRAIN_TIME``, the drain
+starts. The comparison is made in every cycle, so a new ``DRAIN_TIME``
+applies at once, and with ``DRAIN_TIME`` = 0 the drain starts in the first
+idle cycle. The drain is two frames of zero steps, 2,048 steps in all,
+because output position 1,023 of frame ``f`` leaves the FFT 28 steps into
+frame ``f + 2`` (see Spectrum buffers). The first frame completes the spectrum
+of the chirp before the last one, if that has not happened yet, and the
+second completes the last chirp's. Samples that arrive during the drain wait,
+and configuration words ahead of them are still taken.
+
+Tags
+~~~~
+
+With the step of position 1,023 the stage raises ``tag_valid`` for the cycle of
+that step, with ``tag``:
+
+============  ==========================  ==========================  ======================
+Field         Well-formed chirp           Malformed chirp             Drain frame
+============  ==========================  ==========================  ======================
+``kind``      ``FRAME_CHIRP``             ``FRAME_MALFORMED``         ``FRAME_DRAIN``
+``seq``       The chirp's                 The chirp's                 The last chirp's
+``settings``  Taken at its first sample   Taken at its first sample   The last chirp's
+============  ==========================  ==========================  ======================
+
+Sequence numbers count chirps from 0 after every datapath reset (a core reset
+or the end of a BIST run) and wrap at 256. The stage gives the number that
+the next chirp will get to the register unit as ``next_seq``, and pulses
+``chirp_start`` in the cycle after a chirp's first step.
+
+The datapath reset empties the buffer and the configuration register and
+ends every frame. Words that wait there when a BIST run starts, at most
+three, are discarded, read requests among them, so start BIST with the input
+stream idle.
+
+Register unit
+-------------
+
+The register unit, ``sb_regs``, runs on clk_aon and is reset by the core reset
+alone, so the settings and the counters survive a BIST run. It implements the
+register map of the Snowbrush-PF interface page. A write takes effect at the
+edge at which the unit takes it from the input stage's configuration
+register, and the processing settings go to the input stage as live values
+for the snapshot. ``cfg_ready`` is low, and the configuration word waits, in
+these cases:
+
+* a coefficient access (a write or read of ``COEF_Q``) while an earlier one
+  waits, either for the back end to take it or for its read data,
+* a read request while four read answers wait,
+* any word while ``bist_hold`` is high.
+
+Read answers
+~~~~~~~~~~~~
+
+Every read request takes the next place in a queue of four, in request
+order. The answer is the complete register-data word. A read of a register
+is answered with the value in the cycle in which the request is taken. A
+read of ``COEF_Q`` keeps its place until the back end returns the coefficient.
+The head of the queue is offered to the output stage as ``rd_valid`` and
+``rd_data`` once its value is there.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+A write of ``COEF_Q`` or a read of it issues one request to the back end
+with the bin ``COEF_INDEX``, the data {``Q``, ``COEF_I``} for a write, and
+``coef_req_seq``, the input stage's ``next_seq`` at the edge that takes the
+access. ``COEF_INDEX`` steps at that edge. Because a sample that opens a chirp
+waits while a configuration word is in the configuration register, no chirp
+opens in that cycle, and ``next_seq`` is the sequence number of the first
+chirp that starts after the access. The request is held until
+``coef_req_ready``, and a read answer waits until ``coef_rd_valid``.
+
+A coefficient access waits for the LMS updates of every chirp that started
+before it, and a chirp's spectrum lands only when the frames after it have
+entered the FFT. Inside an open chirp, a second coefficient access, or a
+fifth read request behind a waiting coefficient read, holds the rest of that
+chirp's samples, and the stream never moves again. Send at most one
+coefficient access while a chirp is open, and load coefficient tables
+between chirps.
+
+When ``bist_hold`` rises, a request that the back end has not taken is
+dropped, because the run clears the coefficients anyway, and a read that
+still waits for its data is answered with zero.
+
+Counters
+~~~~~~~~
+
+Every counter saturates and is cleared only by the core reset. Each takes a
+one-cycle pulse from one unit:
+
+==================  ================================  ===============================================
+Register            Pulse                             Meaning of one pulse
+==================  ================================  ===============================================
+``CHIRPS``          ``chirp_done_inc``, output stage  An end-of-chirp word entered the output stage,
+                                                      aborted ones included
+``POINTS``          ``points_inc``, output stage      A point word entered the output stage
+``LOST_CHIRPS``     ``lost_chirp_inc``, input stage   A chirp closed as malformed
+``BAD_WORDS``       ``bad_word_inc``, input stage     A reserved or dropped word
+``LMS_UPDATES``     ``lms_update_inc``, LMS unit      A coefficient word written back
+``DROPPED``         ``dropped_up_inc``,               A peak of that half dropped at the list limit
+                    ``dropped_dn_inc``, back end
+==================  ================================  ===============================================
+
+``LOST_CHIRPS`` also counts the chirps that a BIST run aborts. The unit keeps
+the number of chirps in flight: it adds every ``chirp_start``, and subtracts
+every ``lost_chirp_inc`` and every end-of-chirp word from the pairing unit
+that is neither malformed nor aborted (``chirp_closed`` from the output
+stage). In every cycle in which ``bist_hold`` is high it adds that number to
+``LOST_CHIRPS`` and clears it. A chirp is therefore counted lost exactly once,
+whether it was malformed, aborted, or both.
+
 Window
 ------
 
@@ -668,6 +860,55 @@ the 535 cycles that the per-chirp budget gives it. A coefficient access that
 is due when the landing arrives delays the walk by four cycles. The list
 size only changes when the lists close, not when the walk ends.
 
+Output stage
+------------
+
+The output stage, ``sb_output``, runs on clk_aon and is reset by the core reset
+alone. It holds two words, the one on ``m_axis`` and one behind it, so it can
+pass a word on in every cycle and still grant its sources from registers.
+``m_axis_tvalid`` comes from an ``sb_async_flop`` cleared by the synchronized
+core reset, and ``m_axis_tdata`` and ``m_axis_tlast`` do not change while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+
+Arbitration
+~~~~~~~~~~~
+
+``pt_ready`` and ``rd_ready`` are registers. At the edge that ends cycle ``t``
+the stage grants at most one of its sources for cycle ``t + 1``, and only when
+a word will fit after that edge:
+
+* While a chirp packet is open (a point word has entered and its end-of-chirp
+  word has not), only the pairing unit is granted.
+* Between packets, a read answer that was valid in cycle ``t`` is granted.
+* Otherwise the pairing unit is granted.
+
+A source that is granted and offers nothing loses that cycle. A read answer
+that arrives in the cycle in which a packet's first point is taken waits for
+that packet. ``points_inc``, ``chirp_done_inc`` and ``chirp_closed`` pulse in
+the cycle after a point or an end-of-chirp word enters.
+
+BIST start
+~~~~~~~~~~
+
+The MBIST controller pulses ``bist_abort`` one cycle before it raises
+``bist_hold``, and the pairing unit runs on until the registered datapath
+reset reaches it. From ``bist_abort`` until ``bist_hold`` falls, the pairing
+unit is not granted, so no word of a chirp that BIST cuts short is taken
+after the abort. A word already on ``m_axis`` stays until it is taken, and
+read answers go on being granted. If a packet is open after the abort cycle,
+the stage closes it with an end-of-chirp word of its own, with ``tlast`` set:
+
+=========  ==================================================
+Bits       Value
+=========  ==================================================
+[63:62]    01
+[61]       1 (``aborted``)
+[60]       0
+[47:40]    Sequence number of the open packet's points
+[39:32]    Number of its points taken
+others     0
+=========  ==================================================
+
 Test architecture
 -----------------
 
@@ -832,3 +1073,113 @@ reset and the fail bits settle within three more cycles. The TAP loads them
 at least one TCK period after ``done`` is set, so they are stable by a wide
 margin. The TAP reset must last at least four core cycles so that its
 synchronizer sees it.
+
+Clocks and resets
+-----------------
+
+Clock branches
+~~~~~~~~~~~~~~
+
+``clk`` feeds five clock gates (``sb_clock_gate``, an ICG cell whose test
+enable takes ``scan_en``), one for each branch:
+
+============  ===============================================  ========================
+Branch        Clocks                                           Enable
+============  ===============================================  ========================
+clk_aon       Input stage, register unit, output stage, the    Tied high
+              writer's pulse and buffer registers, the MBIST
+              start and TAP-reset synchronizers, the reset
+              synchronizer and the reset registers
+clk_fft       Window, FFT, the writer's data path, dl512 to    ``fft_step``
+              dl32
+clk_back      Back end, spectrum and coefficient macros, the   ``back_clock_req``
+              write ports of the candidate lists
+clk_pair      Pairing array, LMS, the read ports of the        ``pair_clock_req``
+              candidate lists
+clk_bist      MBIST controller                                 ``bist_clock_req``
+============  ===============================================  ========================
+
+The gate's latch takes its enable while ``clk`` is low, so an enable that is
+high in cycle ``t`` gives the edge that ends cycle ``t``. Every enable comes
+from a register. Each gate but clk_aon's is also held open while the
+datapath reset is asserted, so that synchronous resets take effect, and
+while ``bist_hold`` is high, so that the collars and macros run through a
+BIST run.
+
+A register on a gated branch changes only at that branch's edges. A pulse
+that another branch samples must therefore either come from clk_aon, as the
+writer's landing and write offer do, or be cleared by an edge that the
+sender's own clock request guarantees. A handshake between branches needs the
+sender's clock running for as long as it offers a word.
+
+In the test modes the TAP's flops need ``clk`` in place of ``tap_tck``. The kit
+has no mux cell, so ``sb_clock_mux`` is an AO22 cell with an inverter on its
+select: ``scan_mode`` selects ``clk``, its inverse ``tap_tck``. Both clock
+arcs pass through one named cell, so the mode constraints block one of them
+by case analysis on ``scan_mode``, and synthesis cannot merge the clock path
+into other logic.
+
+Reset path
+~~~~~~~~~~
+
+``rst_n`` goes to ``sb_reset_sync``, two ``sb_async_flop`` stages on clk_aon
+that it clears directly and that release on the second edge after it rises.
+Their output, ``core_rst_n``, clears the registers of ``s_axis_tready`` and
+``m_axis_tvalid`` directly, and two registers on clk_aon take it:
+
+===================  =====================================  =================================
+Register             Value                                  Reset of
+===================  =====================================  =================================
+``core_rst``         Core reset                             Register unit, output stage,
+                                                            MBIST controller
+``datapath_rst``     Core reset or ``bist_hold``            Input stage, FFT, writer, back
+                                                            end, pairing and LMS; holds the
+                                                            branch gates open
+===================  =====================================  =================================
+
+``scan_mode`` holds the clear of every ``sb_async_flop`` off, so in the test
+modes these flops are plain scan flops. ``tap_trst_n`` clears the TAP's state,
+instruction and MBIST_CTRL registers directly, and reaches the MBIST
+controller through a two-flop synchronizer (see Clock crossings).
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+===============  ======================================================================
+Reset            Effect
+===============  ======================================================================
+``rst_n``        ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. From the first
+                 clk edge every unit but the TAP is reset, the word on ``m_axis`` is
+                 withdrawn, and a running BIST stops as aborted. After the release
+                 the back end clears the coefficients for 256 cycles, and
+                 ``s_axis_tready`` rises in the cycle after the clear ends. The TAP
+                 keeps its state.
+``tap_trst_n``   The TAP goes to Test-Logic-Reset with IDCODE selected at once. A
+                 running BIST stops, ``bist_hold`` falls when its collars have
+                 drained, and the datapath restarts as after any BIST run. The
+                 register unit, the output stage and the words in flight on both
+                 streams are not touched when no BIST runs.
+Both             As ``rst_n``, and the MBIST status is cleared as at power-up.
+===============  ======================================================================
+
+Least lengths
+~~~~~~~~~~~~~
+
+Both resets must be held low for at least 4 ``clk`` cycles.
+
+For ``rst_n``, let ``L`` be the number of rising ``clk`` edges while it is low.
+The synchronizer holds ``core_rst_n`` low through edge ``L + 1``, so the two reset
+registers are high after edges 1 to ``L + 2`` and every branch has a reset
+edge at each of edges 2 to ``L + 3``. One such edge resets every synchronous
+register. The longest need is the MBIST collars', which stop at edge 2 and
+drain in their four-cycle pipeline while the gates are held open, which
+takes edges 2 to 5, so ``L`` must be at least 2. A low pulse of 4 cycles holds
+at least 3 edges at any phase of ``clk``, one more than needed. The
+asynchronous clears need far less than a cycle.
+
+For ``tap_trst_n``, the TAP's own registers need only the asynchronous clear,
+with or without ``tap_tck`` edges. The MBIST controller sees the reset as a
+level through a two-flop synchronizer with no asynchronous assertion. A low
+pulse of 4 cycles covers at least 3 ``clk`` edges, so at least one sample is
+low even when the first and last are taken during a transition, and the
+run stops.
