@@ -182,13 +182,12 @@ opens in that cycle, and ``next_seq`` is the sequence number of the first
 chirp that starts after the access. The request is held until
 ``coef_req_ready``, and a read answer waits until ``coef_rd_valid``.
 
-A coefficient access waits for the LMS updates of every chirp that started
-before it, and a chirp's spectrum lands only when the frames after it have
-entered the FFT. Inside an open chirp, a second coefficient access, or a
-fifth read request behind a waiting coefficient read, holds the rest of that
-chirp's samples, and the stream never moves again. Send at most one
-coefficient access while a chirp is open, and load coefficient tables
-between chirps.
+The interface page (Coefficient port) limits coefficient accesses inside an
+open chirp. The answer queue adds a limit of the same kind: behind a
+coefficient read that waits inside an open chirp, a fifth read request
+holds back the chirp's remaining samples, and the stream stops for good. Send
+at most three more read requests after such a read until the chirp has
+ended.
 
 When ``bist_hold`` rises, a request that the back end has not taken is
 dropped, because the run clears the coefficients anyway, and a read that
