@@ -616,17 +616,17 @@ module sb_backend
   assign back_clock_req = awake || spec_wr_valid || landed || (coef_req_valid && idle_reached);
 
   // Protocol checks
-  a_lms_bank : assert property (@(posedge clk) disable iff (rst)
+  a_lms_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(lms_serving && lms_rd_valid && lms_wr_valid && lms_rd_bin[9] == lms_wr_bin[9]));
 
-  a_spec_owner : assert property (@(posedge clk) disable iff (rst)
+  a_spec_owner : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(spec_wr_valid && spec_wr_buf == cur_buf && (state == S_WALK || state == S_PAIR)));
 
-  a_cfar_aligned : assert property (@(posedge clk) disable iff (rst)
+  a_cfar_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     up_judge_valid == dn_judge_valid
     && (!up_judge_valid || (up_judge_bin == dn_judge_bin && up_judge_last == dn_judge_last)));
 
-  a_one_landing : assert property (@(posedge clk) disable iff (rst)
+  a_one_landing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(landed && pend_valid && !take));
 
 endmodule
