@@ -1,0 +1,4 @@
+# Snowbrush-PF functional mode
+
+set sdc_mode func
+source constraints/common.sdc

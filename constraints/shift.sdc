@@ -1,0 +1,4 @@
+# Snowbrush-PF scan shift mode
+
+set sdc_mode shift
+source constraints/common.sdc
