@@ -1,0 +1,13 @@
+# Tool commands of the flow
+
+# Synthesis: tools/synth.tcl reads its settings from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# The stock flow runs with laypnr in place of openroad
+FLOW_EXE = /usr/local/bin/laypnr
+
+# A session of the router on one of the project's scripts
+ROUTER_RUN = laypnr -no_init -no_splash -exit
+
+# Equivalence of a netlist with the RTL
+EQUIVALENCE = bash tools/equivalence.sh
