@@ -116,8 +116,6 @@ module sb_fft (
   logic signed [17:0] o10_re;
   logic signed [17:0] o10_im;
 
-  logic signed [18:0] rounded_re;
-  logic signed [18:0] rounded_im;
   logic               wrapped;
 
   sb_window u_window (
@@ -310,13 +308,10 @@ module sb_fft (
     .out_im (o10_im)
   );
 
-  // Round two fraction bits off the last stage. Only +2^15 can saturate.
-  assign rounded_re = (19'(o10_re) + 19'sd2) >>> 2;
-  assign rounded_im = (19'(o10_im) + 19'sd2) >>> 2;
-
+  // Round two fraction bits off the last stage
   always_ff @(posedge clk) begin
-    out_re <= (rounded_re > 19'sd32767) ? 16'sd32767 : rounded_re[15:0];
-    out_im <= (rounded_im > 19'sd32767) ? 16'sd32767 : rounded_im[15:0];
+    out_re <= 16'((o10_re + 18'sd2) >>> 2);
+    out_im <= 16'((o10_im + 18'sd2) >>> 2);
   end
 
   // Count the output position

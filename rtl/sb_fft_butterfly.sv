@@ -17,24 +17,15 @@ module sb_fft_butterfly #(
   output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  localparam int WIDE = OUT_WIDTH + 2;
+  localparam int WIDE = OUT_WIDTH + 1;
   localparam logic signed [WIDE-1:0] ROUND = SCALE ? WIDE'(1) : WIDE'(0);
 
   logic signed [WIDE-1:0]      sum_re;
   logic signed [WIDE-1:0]      sum_im;
   logic signed [WIDE-1:0]      difference_re;
   logic signed [WIDE-1:0]      difference_im;
-  logic signed [WIDE-1:0]      difference_shifted_re;
-  logic signed [WIDE-1:0]      difference_shifted_im;
-
-  function automatic logic signed [OUT_WIDTH-1:0] limit(input logic signed [WIDE-1:0] value);
-    if (value[WIDE-1:OUT_WIDTH-1] == '0 || value[WIDE-1:OUT_WIDTH-1] == '1)
-      return value[OUT_WIDTH-1:0];
-    else if (value[WIDE-1])
-      return {1'b1, {(OUT_WIDTH-1){1'b0}}};
-    else
-      return {1'b0, {(OUT_WIDTH-1){1'b1}}};
-  endfunction
+  logic signed [OUT_WIDTH-1:0] difference_scaled_re;
+  logic signed [OUT_WIDTH-1:0] difference_scaled_im;
 
   // Add and subtract with the rounding half
   assign sum_re = WIDE'(delayed_re) + WIDE'(x_re) + ROUND;
@@ -42,13 +33,14 @@ module sb_fft_butterfly #(
   assign difference_re = WIDE'(delayed_re) - WIDE'(x_re) + ROUND;
   assign difference_im = WIDE'(delayed_im) - WIDE'(x_im) + ROUND;
 
-  assign difference_shifted_re = SCALE ? difference_re >>> 1 : difference_re;
-  assign difference_shifted_im = SCALE ? difference_im >>> 1 : difference_im;
+  // Scale the difference. It needs no saturation, because windowed frames
+  // never fill the word.
+  assign difference_scaled_re = OUT_WIDTH'(SCALE ? difference_re >>> 1 : difference_re);
+  assign difference_scaled_im = OUT_WIDTH'(SCALE ? difference_im >>> 1 : difference_im);
 
-  // Store the input in the first half and the difference in the second.
-  // Only the difference can overflow, at +2^(OUT_WIDTH-1).
-  assign feedback_re = phase ? limit(difference_shifted_re) : OUT_WIDTH'(x_re);
-  assign feedback_im = phase ? limit(difference_shifted_im) : OUT_WIDTH'(x_im);
+  // Store the input in the first half and the difference in the second
+  assign feedback_re = phase ? difference_scaled_re : OUT_WIDTH'(x_re);
+  assign feedback_im = phase ? difference_scaled_im : OUT_WIDTH'(x_im);
 
   // Emit the stored difference in the first half and the sum in the second
   always_ff @(posedge clk) begin

@@ -54,25 +54,13 @@ module sb_fft_rotate16 #(
   logic                      negate_re_2;
   logic                      negate_im_2;
 
-  logic signed [PRODUCT:0] rounded_re;
-  logic signed [PRODUCT:0] rounded_im;
-
-  function automatic logic signed [PRODUCT:0] round_signed(input logic signed [PRODUCT-1:0] value,
-                                                          input logic negate);
+  function automatic logic signed [PRODUCT-1:0] round_signed(input logic signed [PRODUCT-1:0] value,
+                                                            input logic negate);
     // -v + 2^13 is ~v + 2^13 + 1, so a negated product costs no extra adder
     if (negate)
-      return (PRODUCT+1)'(~value) + (PRODUCT+1)'(8193);
+      return ~value + PRODUCT'(8193);
     else
-      return (PRODUCT+1)'(value) + (PRODUCT+1)'(8192);
-  endfunction
-
-  function automatic logic signed [WIDTH-1:0] limit(input logic signed [PRODUCT:0] value);
-    if (value[PRODUCT:WIDTH+13] == '0 || value[PRODUCT:WIDTH+13] == '1)
-      return value[WIDTH+13:14];
-    else if (value[PRODUCT])
-      return {1'b1, {(WIDTH-1){1'b0}}};
-    else
-      return {1'b0, {(WIDTH-1){1'b1}}};
+      return value + PRODUCT'(8192);
   endfunction
 
   // Count the position of the input sample
@@ -143,13 +131,10 @@ module sb_fft_rotate16 #(
     endcase
   end
 
-  // Round 14 fraction bits off, negating where needed, and saturate
-  assign rounded_re = round_signed(product_re_2, negate_re_2);
-  assign rounded_im = round_signed(product_im_2, negate_im_2);
-
+  // Round 14 fraction bits off, negating where needed
   always_ff @(posedge clk) begin
-    out_re <= limit(rounded_re);
-    out_im <= limit(rounded_im);
+    out_re <= WIDTH'(round_signed(product_re_2, negate_re_2) >>> 14);
+    out_im <= WIDTH'(round_signed(product_im_2, negate_im_2) >>> 14);
   end
 
 endmodule

@@ -11,14 +11,11 @@ module sb_fft_rotate_j #(
   output logic signed [WIDTH-1:0] out_im
 );
 
-  localparam logic signed [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH-1){1'b0}}};
-  localparam logic signed [WIDTH-1:0] MOST_POSITIVE = {1'b0, {(WIDTH-1){1'b1}}};
-
   // Multiply by -j where the quarter turn is flagged
   always_ff @(posedge clk) begin
     if (quarter) begin
       out_re <= in_im;
-      out_im <= (in_re == MOST_NEGATIVE) ? MOST_POSITIVE : -in_re;
+      out_im <= -in_re;
     end else begin
       out_re <= in_re;
       out_im <= in_im;

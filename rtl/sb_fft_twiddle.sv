@@ -50,17 +50,6 @@ module sb_fft_twiddle #(
   logic signed [WIDTH+8:0] re_low_2;
 
   logic signed [WIDE-1:0] sum_product;
-  logic signed [WIDE-1:0] rounded_re;
-  logic signed [WIDE-1:0] rounded_im;
-
-  function automatic logic signed [WIDTH-1:0] limit(input logic signed [WIDE-1:0] value);
-    if (value[WIDE-1:WIDTH+13] == '0 || value[WIDE-1:WIDTH+13] == '1)
-      return value[WIDTH+13:14];
-    else if (value[WIDE-1])
-      return {1'b1, {(WIDTH-1){1'b0}}};
-    else
-      return {1'b0, {(WIDTH-1){1'b1}}};
-  endfunction
 
   // Count the position that reaches the input register two steps later
   always_ff @(posedge clk) begin
@@ -124,14 +113,12 @@ module sb_fft_twiddle #(
     re_low_2 <= re_1 * signed'({1'b0, factor_re[7:0]});
   end
 
-  // Sum the partial products with the rounding half and saturate
+  // Sum the partial products with the rounding half and drop the fraction
   assign sum_product = (WIDE'(sum_high_2) <<< 8) + WIDE'(sum_low_2) + WIDE'(8192);
-  assign rounded_re = sum_product - (WIDE'(im_high_2) <<< 8) - WIDE'(im_low_2);
-  assign rounded_im = sum_product - (WIDE'(re_high_2) <<< 8) - WIDE'(re_low_2);
 
   always_ff @(posedge clk) begin
-    out_re <= limit(rounded_re);
-    out_im <= limit(rounded_im);
+    out_re <= WIDTH'((sum_product - (WIDE'(im_high_2) <<< 8) - WIDE'(im_low_2)) >>> 14);
+    out_im <= WIDTH'((sum_product - (WIDE'(re_high_2) <<< 8) - WIDE'(re_low_2)) >>> 14);
   end
 
 endmodule
