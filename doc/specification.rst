@@ -230,8 +230,9 @@ Sample ``n`` of a frame (0 to 1,023) is multiplied by the Hann coefficient
 (round half away from zero), an unsigned 16-bit value read from a ROM. At
 ``n`` = 256 and 768 the value is exactly 32,767.5, so ``h`` is 32,768 there; take
 these two from the exact value, because a floating-point cosine puts them a
-hair below the tie. The windowed sample is ``sat(rs(x * h[n], 12), 16)`` for I
-and Q alike, 16 bits each.
+hair below the tie. The windowed sample is ``rs(x * h[n], 12)`` for I and Q
+alike, 16 bits each. It needs no saturation, because the largest product,
+-2,048 x 65,535, rounds to exactly -32,767.
 
 FFT
 ---
@@ -243,7 +244,7 @@ of ``2D`` positions starting at ``b`` and every ``j`` below ``D``, forms
 
 ``y[b + j] = x[b + j] + x[b + j + D]`` and ``y[b + j + D] = x[b + j] - x[b + j + D]``,
 
-then scales, saturates and rotates each element ``y[p]`` by its position ``p``
+then scales and rotates each element ``y[p]`` by its position ``p``
 (0 to 1,023, bit ``i`` written ``p[i]``). The output of stage 10 at position
 ``p`` is bin ``bitrev10(p)``, and the pipeline emits positions in order, so
 bins leave in bit-reversed order.
@@ -254,17 +255,18 @@ Word widths and scaling
 =======  ========  =========  =========================  ======================
 Stage    In bits   Out bits   Butterfly output            Delay line
 =======  ========  =========  =========================  ======================
-1        16        16         ``sat(rs(y, 1), 16)``       dl512 macro, 2 a word
-2        16        16         ``sat(rs(y, 1), 16)``       dl256 macro, 2 a word
+1        16        16         ``rs(y, 1)``                dl512 macro, 2 a word
+2        16        16         ``rs(y, 1)``                dl256 macro, 2 a word
 3        16        17         ``y`` (no scaling)          dl128 macro
 4        17        18         ``y`` (no scaling)          dl64 macro
-5        18        18         ``sat(rs(y, 1), 18)``       dl32 macro
-6 to 10  18        18         ``sat(rs(y, 1), 18)``       flops (16 to 1)
+5        18        18         ``rs(y, 1)``                dl32 macro
+6 to 10  18        18         ``rs(y, 1)``                flops (16 to 1)
 =======  ========  =========  =========================  ======================
 
 The stage output after its rotation is the next stage's input. The spectrum
-word of bin ``k`` is ``sat(rs(z, 2), 16)`` of stage 10's output, so the whole
-transform is scaled by 2^-10 and a full-scale tone cannot overflow.
+word of bin ``k`` is ``rs(z, 2)`` of stage 10's output, so the whole transform
+is scaled by 2^-10. No value of the FFT leaves its word (see Word growth
+below), so no stage saturates.
 
 Rotations
 ~~~~~~~~~
@@ -273,11 +275,11 @@ A rotation by ``W^e`` (``e`` in units of 1/1,024 of a turn) with constants
 ``C = round(16384 cos(2 pi e / 1024))`` and ``S = round(16384 sin(2 pi e / 1024))``
 gives
 
-``re' = sat(rs(re * C + im * S, 14), b)`` and ``im' = sat(rs(im * C - re * S, 14), b)``
+``re' = rs(re * C + im * S, 14)`` and ``im' = rs(im * C - re * S, 14)``
 
-where ``b`` is the stage's output width. A rotation by a quarter turn
-(``e = 256``) is the same as ``(re, im) -> (im, sat(-re, b))`` and is built
-without a multiplier. The rotation applied after each stage is:
+in the stage's output width. A rotation by a quarter turn (``e = 256``) is the
+same as ``(re, im) -> (im, -re)`` and is built without a multiplier. The
+rotation applied after each stage is:
 
 =======  =======================================================  ========================
 After    Exponent ``e``                                           Kind
@@ -298,34 +300,79 @@ Rotations with ``e = 0`` leave the value unchanged. The constant rotations use
 the same C and S as the twiddle table, so a W16 rotation by ``e = 64 m`` uses
 the entries for ``64 m``.
 
+Word growth
+~~~~~~~~~~~
+
+The words above hold every value that any 12-bit input can produce, so the
+window and the FFT have no saturation. After stage ``s`` an element is a sum of
+the ``2^s`` windowed samples ``q + m * 1024 / 2^s`` (``m`` below ``2^s``), each
+turned by some rotation and the whole scaled by ``2^-k``, where ``k`` is the
+number of scaled stages up to ``s``. A windowed component is at most
+``h[n] / 2``, and the coefficients of one such set add up to at most
+``2^(s-1) * 65,535 + 1``. For stage 1 this is the pair ``q`` and ``q + 512``,
+whose coefficients add up to 65,536 at ``q`` = 256. Before rounding, an
+element's magnitude is therefore at most
+``(2^(s-1) * 65,535 + 1) / (2^k * sqrt(2))``: 23,171 after stages 1 and 2,
+46,341 after stage 3, and 92,682 after stage 4 and every later stage. In
+stages 1 and 2, where only quarter turns have acted, a component is also at
+most the sum of the components it adds, which gives 16,384.
+
+Each rounding adds at most 1/2 to a component, and the rounded constants
+lengthen a vector by at most a factor of 1.00004 (``sqrt(C^2 + S^2)`` is at
+most 16,384.7). Following every element back to the window with these terms
+gives the bounds below.
+
+=================================  ====  =================  =======
+Word                               Bits  Largest component  Limit
+=================================  ====  =================  =======
+Window output                      16    32,767             32,767
+Stages 1 and 2                     16    16,384             32,767
+W16 rotation after stage 2         16    23,170             32,767
+Stage 3                            17    46,340             65,535
+Stage 4                            18    82,368             131,071
+Twiddle multiplier after stage 4   18    92,688             131,071
+Stages 5 to 10 and rotations       18    92,692             131,071
+Spectrum word                      16    23,132             32,767
+=================================  ====  =================  =======
+
+Every FFT word keeps at least 29% headroom, so no bound is close enough to
+doubt. The window output meets its limit exactly and cannot pass it. A frame
+of constant -2,048 in I and Q brings every sample into phase at position 0
+and reaches a magnitude of 92,676 after stage 4, so the bounds lie close to
+the true worst case. ``python3 model/accuracy.py`` prints the bounds from the
+window and twiddle tables, and the model raises an error if any value of the
+window or the FFT ever leaves its word.
+
 Accuracy
 ~~~~~~~~
 
 The figures below compare the FFT, from its 16-bit input to the 16-bit
-spectrum words, with a double-precision FFT scaled by 2^-10. They were
-produced by ``python3 model/accuracy.py`` (200 frames a case, seed 1). The
-error is in output LSB, over both components of every bin.
+spectrum words, with a double-precision FFT of the same input scaled by
+2^-10. The input is a frame of 12-bit samples through the window, because no
+other input reaches the FFT, and dBFS refers to the 12-bit full scale. The
+figures were produced by ``python3 model/accuracy.py`` (200 frames a case,
+seed 1). The error is in output LSB, over both components of every bin.
 
 =================================  =======  ==========  =======  =======
 Input                              SQNR dB  Worst dB    rms LSB  max LSB
 =================================  =======  ==========  =======  =======
-random in the circle, full scale   62.2     61.9        0.397    1.59
-random in the square, full scale   54.0     37.4        1.180    23.25
-random, -24 dBFS                   39.4     39.0        0.397    1.60
-random, -48 dBFS                   15.3     14.9        0.396    1.58
-tone on a bin, -0.1 dBFS           82.8     80.0        0.052    1.41
-tone between bins, -0.1 dBFS       65.1     64.3        0.397    1.59
-tone between bins, -40 dBFS        26.5     22.9        0.343    1.56
+random in the square, full scale   59.2     58.7        0.395    1.58
+corners of the square only         64.0     63.6        0.397    1.65
+random in the circle, full scale   58.0     57.5        0.396    1.59
+random, -24 dBFS                   35.2     34.8        0.395    1.58
+random, -48 dBFS                   11.1     10.5        0.395    1.55
+tone on a bin, -0.1 dBFS           68.4     66.8        0.167    1.40
+tone between bins, -0.1 dBFS       66.2     65.4        0.214    1.46
+tone between bins, -40 dBFS        27.8     26.7        0.176    1.42
 =================================  =======  ==========  =======  =======
 
 The error floor is about 0.4 LSB rms and comes mostly from the final
-rounding to 16 bits, so a small input loses SQNR in step with its level. An
-input of magnitude above 32,767, which only the corners of the 16-bit square
-reach (for example a windowed sample with full-scale I and Q), can saturate
-at the W16 rotation after stage 2. Random frames that fill the square show
-this in their worst frame. The model's self-test holds the FFT to at least
-61 dB on full-scale random frames in the circle and 64 dB on a full-scale
-tone between bins, with no error above 2 LSB on any input inside the circle.
+rounding to 16 bits, so a small input loses SQNR in step with its level.
+The corners of the square give the largest values the FFT can hold and lose
+nothing to saturation. The model's
+self-test holds the FFT to at least 57 dB on full-scale random frames in the
+circle and 65 dB on a full-scale tone between bins, with no error above
+2 LSB on any of these inputs.
 
 Pipeline
 ~~~~~~~~
@@ -363,8 +410,8 @@ Delay lines
 Stage ``s`` keeps a delay line of ``D`` samples. In the first half of every
 block of ``2D`` positions the line takes the stage input and returns the
 difference that it stored in the previous block. In the second half it
-returns the stored input and takes the new difference, already scaled and
-saturated, so its samples are as wide as the stage output. Every sample
+returns the stored input and takes the new difference, already scaled, so
+its samples are as wide as the stage output. Every sample
 returns to the butterfly exactly ``D`` steps after it left it.
 
 The macros are accessed on every step after reset, and their enables are low
