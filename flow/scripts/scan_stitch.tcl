@@ -1,0 +1,452 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+# A lockup latch is open while its source branch's clock is in its second phase
+set latch_masters [dict create H [$db findMaster DLLx1_ASAP7_75t_L] L [$db findMaster DHLx1_ASAP7_75t_L]]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Follow a clock pin back through buffers and inverters to the gate, mux or
+# port that starts its top-level branch.
+proc clock_branch {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net "NULL"
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} {
+                set net [$pin getNet]
+                break
+            }
+        }
+    }
+    return ""
+}
+
+# Collect the scan cells. A scan flop shifts from SI and inverts; a flop with
+# an asynchronous reset shifts through the scan mux in front of it and keeps
+# the polarity.
+set cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF([HL])x} $master -> edge]} {
+        set scan_in [$inst findITerm SI]
+        set inverting 1
+    } elseif {[regexp {^DFFASRHQN} $master]} {
+        if {![regexp {^(.*)[./]u_flop$} [$inst getName] -> prefix]} {
+            utl::error FLW 30 "[$inst getName] has an asynchronous reset but no scan mux."
+        }
+        set mux [$block findInst "$prefix.u_scan_mux"]
+        if {$mux eq "NULL"} {
+            utl::error FLW 31 "[$inst getName] has no scan mux $prefix.u_scan_mux."
+        }
+        set scan_in [$mux findITerm B1]
+        set edge H
+        set inverting 0
+    } else {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set branch [clock_branch $clock]
+    if {$branch eq ""} {
+        utl::error FLW 32 "[$inst getName] has no clock."
+    }
+    lassign [center $inst] x y
+    lappend cells [dict create inst $inst scan_in $scan_in clock $clock branch $branch edge $edge \
+        inverting $inverting x $x y $y]
+}
+
+# Fold the cells above each south macro into the channels beside it: a cell
+# over the macro's west half sorts as if it stood in the channel to the west,
+# the nearer the macro's middle the further in. Strips of the folded order then
+# reach the south edge through a channel.
+set fold [expr {$::env(MACRO_CHANNEL) / 2.0 * $dbu}]
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
+set south_macros {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] == [[$block getCoreArea] yMin]} {
+        lappend south_macros [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set cells [lmap cell $cells {
+    set x [dict get $cell x]
+    set u $x
+    foreach span $south_macros {
+        lassign $span low high top
+        if {$x > $low && $x < $high && [dict get $cell y] > $top} {
+            set middle [expr {($low + $high) / 2.0}]
+            if {$x < $middle} {
+                set u [expr {$low - $fold * ($x - $low) / ($middle - $low)}]
+            } else {
+                set u [expr {$high + $fold * ($high - $x) / ($high - $middle)}]
+            }
+        }
+    }
+    dict set cell u $u
+}]
+
+# Cut the folded die into strips of equal cell count from west to east, one a
+# chain, each to be stitched as a loop from the south edge and back.
+set cells [lsort -command {apply {{a b} {expr {[dict get $a u] < [dict get $b u] ? -1 : [dict get $a u] > [dict get $b u]}}}} $cells]
+set total [llength $cells]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    lappend chains [lrange $cells $first [expr {$first + $size - 1}]]
+    incr first $size
+}
+
+# Loops turn 1 um above the shorter half, branches group within 4 um bands,
+# and stitches over 20 um are undone where the order allows
+set ::turn_margin [expr {1.0 * $dbu}]
+set ::band_height [expr {4.0 * $dbu}]
+set untangle_limit 20.0
+
+proc by_y {direction cells} {
+    return [lsort -$direction -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $cells]
+}
+
+proc extent {cells key fold} {
+    return [tcl::mathfunc::$fold {*}[lmap cell $cells {dict get $cell $key}]]
+}
+
+# Order a strip as a loop that starts and ends at its foot: up the west half
+# and down the east half. Cells above the shorter half, as in a channel beside
+# a macro, form a loop of their own at the turn.
+proc loop {cells} {
+    if {[llength $cells] < 4} {
+        return [by_y increasing $cells]
+    }
+    set us [lsort -real [lmap cell $cells {dict get $cell u}]]
+    set middle [lindex $us [expr {[llength $us] / 2}]]
+    set west {}
+    set east {}
+    foreach cell $cells {
+        if {[dict get $cell u] < $middle} {
+            lappend west $cell
+        } else {
+            lappend east $cell
+        }
+    }
+    if {![llength $west] || ![llength $east]} {
+        return [by_y increasing $cells]
+    }
+    set turn [expr {min([extent $west y max], [extent $east y max]) + $::turn_margin}]
+    set upper {}
+    set lower_west {}
+    set lower_east {}
+    foreach cell $west {
+        if {[dict get $cell y] > $turn} {
+            lappend upper $cell
+        } else {
+            lappend lower_west $cell
+        }
+    }
+    foreach cell $east {
+        if {[dict get $cell y] > $turn} {
+            lappend upper $cell
+        } else {
+            lappend lower_east $cell
+        }
+    }
+    return [concat [by_y increasing $lower_west] [loop $upper] [by_y decreasing $lower_east]]
+}
+
+# Group the clock branches within short bands of the loop, so that a chain
+# changes branch, and needs a lockup latch, only a few times.
+proc group_branches {order} {
+    set grouped {}
+    set last ""
+    set index 0
+    while {$index < [llength $order]} {
+        set base [dict get [lindex $order $index] y]
+        set band {}
+        while {$index < [llength $order] && abs([dict get [lindex $order $index] y] - $base) < $::band_height} {
+            lappend band [lindex $order $index]
+            incr index
+        }
+        set branches [lsort -unique [lmap cell $band {dict get $cell branch}]]
+        if {$last in $branches} {
+            set branches [linsert [lsearch -all -inline -not -exact $branches $last] 0 $last]
+        }
+        foreach branch $branches {
+            foreach cell $band {
+                if {[dict get $cell branch] eq $branch} {
+                    lappend grouped $cell
+                }
+            }
+        }
+        set last [dict get [lindex $grouped end] branch]
+    }
+    return $grouped
+}
+
+proc distance {a b} {
+    return [expr {abs([dict get $a x] - [dict get $b x]) + abs([dict get $a y] - [dict get $b y])}]
+}
+
+# Undo long stitches. Reverse the stretch behind a long one where that
+# shortens the longer stitch at its ends; failing that, move the stretch
+# between two long stitches, as a loop that stands apart, to where it fits.
+proc reverse_move {order i limit} {
+    set count [llength $order]
+    set best ""
+    for {set j 0} {$j < $count - 1} {incr j} {
+        if {$j == $i} {
+            continue
+        }
+        set low [expr {min($i, $j)}]
+        set high [expr {max($i, $j)}]
+        set before [expr {max([distance [lindex $order $low] [lindex $order [expr {$low + 1}]]], \
+            [distance [lindex $order $high] [lindex $order [expr {$high + 1}]]])}]
+        set after [expr {max([distance [lindex $order $low] [lindex $order $high]], \
+            [distance [lindex $order [expr {$low + 1}]] [lindex $order [expr {$high + 1}]]])}]
+        if {$after < $before && ($best eq "" || $after < [lindex $best 0])} {
+            set best [list $after $low $high]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best - low high
+    return [concat [lrange $order 0 $low] [lreverse [lrange $order [expr {$low + 1}] $high]] \
+        [lrange $order [expr {$high + 1}] end]]
+}
+
+proc segment_move {order i limit} {
+    set count [llength $order]
+    for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
+        if {[distance [lindex $order $j] [lindex $order [expr {$j + 1}]]] > $limit} {
+            break
+        }
+    }
+    if {$j >= $count - 1} {
+        return ""
+    }
+    set segment [lrange $order [expr {$i + 1}] $j]
+    set rest [concat [lrange $order 0 $i] [lrange $order [expr {$j + 1}] end]]
+    set worst [expr {max([distance [lindex $order $i] [lindex $order [expr {$i + 1}]]], \
+        [distance [lindex $order $j] [lindex $order [expr {$j + 1}]]])}]
+    set best ""
+    for {set k 0} {$k < [llength $rest] - 1} {incr k} {
+        set left [lindex $rest $k]
+        set right [lindex $rest [expr {$k + 1}]]
+        foreach piece [list $segment [lreverse $segment]] {
+            set cost [expr {max([distance $left [lindex $piece 0]], [distance [lindex $piece end] $right])}]
+            if {$cost < $worst && ($best eq "" || $cost < [lindex $best 0])} {
+                set best [list $cost $k $piece]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best - k piece
+    return [concat [lrange $rest 0 $k] $piece [lrange $rest [expr {$k + 1}] end]]
+}
+
+proc untangle {order limit} {
+    for {set round 0} {$round < 20} {incr round} {
+        set changed 0
+        for {set i 0} {$i < [llength $order] - 1} {incr i} {
+            if {[distance [lindex $order $i] [lindex $order [expr {$i + 1}]]] <= $limit} {
+                continue
+            }
+            foreach move {reverse_move segment_move} {
+                set better [$move $order $i $limit]
+                if {$better ne ""} {
+                    set order $better
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $order
+}
+
+# Keep a synchronizer's first stage off the end of a chain, where scan_out
+# would load it.
+proc first_stage {cell} {
+    return [regexp {first_stage|[./]u_first[./]} [[dict get $cell inst] getName]]
+}
+
+proc place_near {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc rewire {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Order every chain
+set orders {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [untangle [group_branches [loop [lindex $chains $chain]]] [expr {$untangle_limit * $dbu}]]
+    if {[first_stage [lindex $order end]]} {
+        set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    }
+    lappend orders $order
+}
+
+# Move each chain's scan pins to the south edge below its ends, in order from
+# west to east and clear of the other south pins
+set die [$block getDieArea]
+set others {}
+foreach term [$block getBTerms] {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    if {[$box yMin] == [$die yMin] && ![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} {
+        lappend others [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set wanted {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
+    lappend wanted [list "scan_in\[$chain\]" [dict get [lindex $order 0] x]]
+    lappend wanted [list "scan_out\[$chain\]" [dict get [lindex $order end] x]]
+}
+# Keep the pins on the free stretches of the edge, clear of the south macros
+set free {}
+set from [[$block getCoreArea] xMin]
+foreach span [lsort -real -index 0 $south_macros] {
+    lassign $span low high
+    set low [expr {$low - $dbu}]
+    if {$low > $from} {
+        lappend free [list $from $low]
+    }
+    set from [expr {max($from, $high + $dbu)}]
+}
+lappend free [list $from [[$block getCoreArea] xMax]]
+proc on_free_edge {x free} {
+    set best ""
+    foreach span $free {
+        lassign $span low high
+        set nearest [expr {min(max($x, $low), $high)}]
+        if {$best eq "" || abs($nearest - $x) < abs($best - $x)} {
+            set best $nearest
+        }
+    }
+    return $best
+}
+
+proc crowded {x taken spacing} {
+    foreach other $taken {
+        if {abs($other - $x) < $spacing} {
+            return 1
+        }
+    }
+    return 0
+}
+set spacing [expr {0.6 * $dbu}]
+set taken $others
+foreach pin [lsort -real -index 1 $wanted] {
+    lassign $pin name x
+    set wanted_x $x
+    for {set step 0} {$step < 400} {incr step} {
+        set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing / 2}]
+        set x [expr {round([on_free_edge [expr {$wanted_x + $offset}] $free])}]
+        if {![crowded $x $taken $spacing]} {
+            break
+        }
+    }
+    lappend taken $x
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}]] \
+        -force_to_die_boundary
+}
+
+set map [open $::env(SCAN_CHAIN_MAP) w]
+puts $map "chain\tposition\tinstance\tscan_in_pin\tinverting\tlockup"
+set lockups 0
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
+
+    # Buffer scan_in into the first cell
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [$pin_box xMin] [[$block getCoreArea] yMin]
+    set previous ""
+    set position 0
+    foreach cell $order {
+        set lockup 0
+        if {$previous ne "" && [dict get $previous branch] ne [dict get $cell branch]} {
+            # Hold the shifted bit for half a cycle of the source branch
+            set latch [odb::dbInst_create $block [dict get $latch_masters [dict get $previous edge]] "scan_lockup_${chain}_$position"]
+            set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[dict get $previous clock] getNet]
+            [$latch findITerm Q] connect $latch_net
+            place_near $latch [expr {([dict get $previous x] + [dict get $cell x]) / 2}] \
+                [expr {([dict get $previous y] + [dict get $cell y]) / 2}]
+            set net $latch_net
+            set lockup 1
+            incr lockups
+        }
+        if {$previous ne ""} {
+            set longest [expr {max($longest, [distance $previous $cell] / double($dbu))}]
+        }
+        rewire [dict get $cell scan_in] $net
+        set inst [dict get $cell inst]
+        puts $map "$chain\t$position\t[$inst getName]\t[[[dict get $cell scan_in] getMTerm] getName]\t[dict get $cell inverting]\t$lockup"
+        set net [[$inst findITerm QN] getNet]
+        set previous $cell
+        incr position
+    }
+
+    # Drive scan_out from the last cell through a buffer, in place of the tie
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach pin [$port_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set tie [$pin getInst]
+            if {![regexp {^TIE} [[$tie getMaster] getName]]} {
+                utl::error FLW 33 "scan_out\[$chain\] is driven by [$tie getName], not a tie cell."
+            }
+            odb::dbInst_destroy $tie
+        }
+    }
+    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    place_near $buffer [$pin_box xMin] [[$block getCoreArea] yMin]
+}
+close $map
+puts [format "Scan: %d cells in %d chains of %d to %d, %d lockup latches, longest stitch %.1f um" \
+    $total $chain_count [expr {$total / $chain_count}] [expr {($total + $chain_count - 1) / $chain_count}] $lockups $longest]
+
+# Buffer the test controls, which the constraints hold by case analysis
+repair_design -case_ports
