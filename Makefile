@@ -1,0 +1,110 @@
+# Snowbrush-PF build
+
+include tools/tools.mk
+
+TOP := snowbrush_pf
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+NUM_CORES ?= 4
+export NUM_CORES
+
+# Sources and constraints
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/common.sdc constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/mbist.sdc
+FLOW_SDC := constraints/func.sdc
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAMS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+SLOW_LIBS := $(foreach vt,LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
+
+# Cells that neither synthesis nor repair may pick: the platform's own list,
+# the flops without a scan twin, and the cells that are placed only by hand.
+# The platform overwrites this variable, so the stock flow gets it on its
+# command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# Stock flow
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl export.tcl)
+WORK := $(CURDIR)/$(BUILD)/orfs
+RESULTS := $(WORK)/results/asap7/$(TOP)/base
+STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(RESULTS)/2_floorplan.odb
+PLACED := $(RESULTS)/3_place.odb
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+
+.PHONY: all synth floorplan place timing check-floorplan check-floorplan-bad ir-early FORCE
+all: place
+
+# Stamps by content
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stage's inputs are hashed into a stamp file, which is rewritten only
+# when the hash differs.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(RTL)))
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D) $(BUILD)/synth/stages
+	SYNTH_TOP=$(TOP) SYNTH_RTL='$(RTL)' SYNTH_SDC=$(FLOW_SDC) SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$@.new \
+	SYNTH_REPORTS=$(BUILD)/synth/reports SYNTH_STAGES=$(BUILD)/synth/stages \
+	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	mv $@.new $@
+	$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) | tee $(BUILD)/synth/reports/units.txt
+
+# Floorplan: outline, macros, pins, taps, power grid and the scan flop swap
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE)))
+floorplan: $(FLOORPLAN)
+$(FLOORPLAN): $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(STOCK_FLOW) do-1_synth do-floorplan
+
+# Placement
+$(eval $(call stamp,place,$(FLOORPLAN) flow/config.mk $(PLACE_SCRIPTS),$(DONT_USE)))
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(STAMPS)/place
+	$(STOCK_FLOW) do-place
+	@mkdir -p $(@D)
+	DESIGN_DB=$(PLACED) DEF_OUT=$@ VERILOG_OUT=$(@D)/$(TOP).v $(ROUTER_RUN) flow/scripts/export.tcl \
+		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
+
+# Floorplan and scan check of the placed design and the flow's settings
+CHECK_LEFS := $(CELL_LEFS)
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl
+
+# Timing of the placed design in every mode
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+MODES := func capture shift mbist
+timing: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/timing
+	@for mode in $(MODES); do \
+		DESIGN_DB=$(PLACED) MODE_SDC=constraints/$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) flow/scripts/report_timing.tcl > $(BUILD)/timing/$$mode.txt 2>&1; \
+		grep '^TIMING' $(BUILD)/timing/$$mode.txt || { tail -5 $(BUILD)/timing/$$mode.txt; exit 1; }; \
+	done

@@ -1,0 +1,16 @@
+# Picture of a layout
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
+        [lmap name {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {string cat $platform/lef/$name.lef}]] {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Show cells, macros and pins, with the power grid dimmed
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_OUT)
