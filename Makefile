@@ -108,3 +108,13 @@ timing: $(PLACED_DEF)
 		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) flow/scripts/report_timing.tcl > $(BUILD)/timing/$$mode.txt 2>&1; \
 		grep '^TIMING' $(BUILD)/timing/$$mode.txt || { tail -5 $(BUILD)/timing/$$mode.txt; exit 1; }; \
 	done
+
+# Early static IR drop of the floorplanned grid under a uniform load
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+IR_POWER_W := 0.100
+ir-early: $(FLOORPLAN)
+	@mkdir -p $(BUILD)/ir
+	DESIGN_DB=$(FLOORPLAN) TYPICAL_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(BUILD)/ir \
+	IR_POWER_W=$(IR_POWER_W) IR_BUMP_PITCH=50 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0 \
+		$(ROUTER_RUN) scripts/ir_early.tcl > $(BUILD)/ir/ir_early.log 2>&1; status=$$?; \
+		grep '^IR' $(BUILD)/ir/ir_early.log; [ $$status -eq 0 ] || { tail -5 $(BUILD)/ir/ir_early.log; exit 1; }
