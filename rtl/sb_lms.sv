@@ -23,8 +23,8 @@ module sb_lms (
   output logic        lms_update_inc
 );
 
-  // Read at stage 0, data at stage 3, write-back leaves stage 6
-  localparam int STAGES = 7;
+  // Read at stage 0, data at stage 3, write-back leaves stage 7
+  localparam int STAGES = 8;
 
   logic [STAGES-1:0]      stage_valid;
   logic [STAGES-1:0][9:0] stage_bin;
@@ -74,79 +74,87 @@ module sb_lms (
 
   assign busy = stage_valid != '0 || lms_wr_valid;
 
-  // Stage 3: partial products against the two bytes of the mirror
+  // Stage 3: take the mirror and the coefficient word
+  logic [31:0] mirror_4;
+  logic [63:0] coef_4;
+
+  always_ff @(posedge clk) begin
+    mirror_4 <= lms_rd_mirror;
+    coef_4   <= lms_rd_coef;
+  end
+
+  // Stage 4: products against each nibble of the mirror, in pairs
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
   logic signed [15:0] mirror_re;
   logic signed [15:0] mirror_im;
-  logic signed [8:0]  mirror_re_low;
-  logic signed [8:0]  mirror_im_low;
-  logic signed [7:0]  mirror_re_high;
-  logic signed [7:0]  mirror_im_high;
 
-  assign error_re       = req_error[15:0];
-  assign error_im       = req_error[31:16];
-  assign mirror_re      = lms_rd_mirror[15:0];
-  assign mirror_im      = lms_rd_mirror[31:16];
-  assign mirror_re_low  = {1'b0, lms_rd_mirror[7:0]};
-  assign mirror_im_low  = {1'b0, lms_rd_mirror[23:16]};
-  assign mirror_re_high = lms_rd_mirror[15:8];
-  assign mirror_im_high = lms_rd_mirror[31:24];
+  assign error_re  = req_error[15:0];
+  assign error_im  = req_error[31:16];
+  assign mirror_re = mirror_4[15:0];
+  assign mirror_im = mirror_4[31:16];
 
-  logic signed [24:0] real_low_a;
-  logic signed [24:0] real_low_b;
-  logic signed [24:0] real_high_a;
-  logic signed [24:0] real_high_b;
-  logic signed [24:0] imag_low_a;
-  logic signed [24:0] imag_low_b;
-  logic signed [24:0] imag_high_a;
-  logic signed [24:0] imag_high_b;
-  logic signed [24:0] power_low_a;
-  logic signed [24:0] power_low_b;
-  logic signed [24:0] power_high_a;
-  logic signed [24:0] power_high_b;
+  logic [3:0][20:0] real_part;
+  logic [3:0][20:0] imag_part;
+  logic [3:0][20:0] power_part;
+  logic [63:0]      coef_5;
 
-  assign real_low_a   = error_re * mirror_re_low;
-  assign real_low_b   = error_im * mirror_im_low;
-  assign real_high_a  = error_re * mirror_re_high;
-  assign real_high_b  = error_im * mirror_im_high;
-  assign imag_low_a   = error_re * mirror_im_low;
-  assign imag_low_b   = error_im * mirror_re_low;
-  assign imag_high_a  = error_re * mirror_im_high;
-  assign imag_high_b  = error_im * mirror_re_high;
-  assign power_low_a  = mirror_re * mirror_re_low;
-  assign power_low_b  = mirror_im * mirror_im_low;
-  assign power_high_a = mirror_re * mirror_re_high;
-  assign power_high_b = mirror_im * mirror_im_high;
+  for (genvar n = 0; n < 4; n++) begin : nibble
+    logic signed [4:0]  digit_re;
+    logic signed [4:0]  digit_im;
+    logic signed [20:0] error_re_by_re;
+    logic signed [20:0] error_im_by_im;
+    logic signed [20:0] error_re_by_im;
+    logic signed [20:0] error_im_by_re;
+    logic signed [20:0] mirror_re_by_re;
+    logic signed [20:0] mirror_im_by_im;
 
-  logic signed [24:0] real_low;
-  logic [23:0]        real_high;
-  logic signed [24:0] imag_low;
-  logic [23:0]        imag_high;
-  logic signed [24:0] power_low;
-  logic [23:0]        power_high;
-  logic [63:0]        coef_3;
+    // The top nibble carries the sign, the others are unsigned digits
+    if (n == 3) begin : top
+      assign digit_re = {mirror_4[15], mirror_4[15:12]};
+      assign digit_im = {mirror_4[31], mirror_4[31:28]};
+    end else begin : lower
+      assign digit_re = {1'b0, mirror_4[4*n +: 4]};
+      assign digit_im = {1'b0, mirror_4[16 + 4*n +: 4]};
+    end
 
-  always_ff @(posedge clk) begin
-    real_low   <= real_low_a - real_low_b;
-    real_high  <= 24'(real_high_a - real_high_b);
-    imag_low   <= imag_low_a + imag_low_b;
-    imag_high  <= 24'(imag_high_a + imag_high_b);
-    power_low  <= power_low_a + power_low_b;
-    power_high <= 24'(power_high_a + power_high_b);
-    coef_3     <= lms_rd_coef;
+    assign error_re_by_re  = error_re * digit_re;
+    assign error_im_by_im  = error_im * digit_im;
+    assign error_re_by_im  = error_re * digit_im;
+    assign error_im_by_re  = error_im * digit_re;
+    assign mirror_re_by_re = mirror_re * digit_re;
+    assign mirror_im_by_im = mirror_im * digit_im;
+
+    always_ff @(posedge clk) begin
+      real_part[n]  <= error_re_by_re - error_im_by_im;
+      imag_part[n]  <= error_re_by_im + error_im_by_re;
+      power_part[n] <= mirror_re_by_re + mirror_im_by_im;
+    end
   end
 
-  // Stage 4: whole products and the leading one of the mirror power
-  logic signed [31:0] real_sum;
-  logic signed [31:0] imag_sum;
-  logic signed [31:0] power_sum;
-  logic [4:0]         power_msb;
+  always_ff @(posedge clk) begin
+    coef_5 <= coef_4;
+  end
 
-  // Every whole sum fits 32 bits, so the high part is kept modulo 2^24
-  assign real_sum  = {real_high, 8'd0} + 32'(real_low);
-  assign imag_sum  = {imag_high, 8'd0} + 32'(imag_low);
-  assign power_sum = {power_high, 8'd0} + 32'(power_low);
+  // Stage 5: whole products, the leading one of the mirror power and the shift
+  logic [31:0] real_sum;
+  logic [31:0] imag_sum;
+  logic [31:0] power_sum;
+  logic [4:0]  power_msb;
+  logic [6:0]  shift_raw;
+  logic [5:0]  shift;
+
+  // Every whole sum fits 32 bits, so the parts are added modulo 2^32
+  always_comb begin
+    real_sum  = '0;
+    imag_sum  = '0;
+    power_sum = '0;
+    for (int n = 0; n < 4; n++) begin
+      real_sum  = real_sum + (32'(signed'(real_part[n])) << (4 * n));
+      imag_sum  = imag_sum + (32'(signed'(imag_part[n])) << (4 * n));
+      power_sum = power_sum + (32'(signed'(power_part[n])) << (4 * n));
+    end
+  end
 
   always_comb begin
     power_msb = '0;
@@ -157,61 +165,60 @@ module sb_lms (
     end
   end
 
-  logic signed [31:0] real_4;
-  logic signed [31:0] imag_4;
-  logic [4:0]         msb_4;
-  logic               power_zero_4;
-  logic [63:0]        coef_4;
+  assign shift_raw = {2'b00, mu_shift} + {2'b00, power_msb} - 7'd15;
+  assign shift     = shift_raw[6] ? 6'd0 : shift_raw[5:0];
+
+  logic signed [31:0] real_6;
+  logic signed [31:0] imag_6;
+  logic [5:0]         shift_6;
+  logic               power_zero_6;
+  logic [63:0]        coef_6;
 
   always_ff @(posedge clk) begin
-    real_4       <= real_sum;
-    imag_4       <= imag_sum;
-    msb_4        <= power_msb;
-    power_zero_4 <= power_sum == '0;
-    coef_4       <= coef_3;
+    real_6       <= real_sum;
+    imag_6       <= imag_sum;
+    shift_6      <= shift;
+    power_zero_6 <= power_sum == '0;
+    coef_6       <= coef_5;
   end
 
-  // Stage 5: normalizing shift, keeping the rounding bit below it
-  logic [6:0]         shift_raw;
-  logic [5:0]         shift;
+  // Stage 6: normalizing shift, keeping the rounding bit below it
   logic signed [32:0] real_extended;
   logic signed [32:0] imag_extended;
   logic signed [32:0] real_shifted;
   logic signed [32:0] imag_shifted;
 
-  assign shift_raw     = {2'b00, mu_shift} + {2'b00, msb_4} - 7'd15;
-  assign shift         = shift_raw[6] ? 6'd0 : shift_raw[5:0];
-  assign real_extended = {real_4, 1'b0};
-  assign imag_extended = {imag_4, 1'b0};
-  assign real_shifted  = real_extended >>> shift;
-  assign imag_shifted  = imag_extended >>> shift;
+  assign real_extended = {real_6, 1'b0};
+  assign imag_extended = {imag_6, 1'b0};
+  assign real_shifted  = real_extended >>> shift_6;
+  assign imag_shifted  = imag_extended >>> shift_6;
 
-  logic signed [31:0] real_5;
-  logic signed [31:0] imag_5;
-  logic               real_round_5;
-  logic               imag_round_5;
-  logic               write_5;
-  logic [63:0]        coef_5;
+  logic signed [31:0] real_7;
+  logic signed [31:0] imag_7;
+  logic               real_round_7;
+  logic               imag_round_7;
+  logic               write_7;
+  logic [63:0]        coef_7;
 
   always_ff @(posedge clk) begin
-    real_5       <= real_shifted[32:1];
-    imag_5       <= imag_shifted[32:1];
-    real_round_5 <= real_shifted[0];
-    imag_round_5 <= imag_shifted[0];
-    coef_5       <= coef_4;
+    real_7       <= real_shifted[32:1];
+    imag_7       <= imag_shifted[32:1];
+    real_round_7 <= real_shifted[0];
+    imag_round_7 <= imag_shifted[0];
+    coef_7       <= coef_6;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_5 <= 1'b0;
+      write_7 <= 1'b0;
     end else begin
-      write_5 <= stage_valid[5] && !power_zero_4;
+      write_7 <= stage_valid[6] && !power_zero_6;
     end
   end
 
-  assign write_due = write_5;
+  assign write_due = write_7;
 
-  // Stage 6: rounded saturating add into the coefficient's lane
+  // Stage 7: rounded saturating add into the coefficient's lane
   logic               upper_lane;
   logic signed [15:0] weight_re;
   logic signed [15:0] weight_im;
@@ -220,11 +227,11 @@ module sb_lms (
   logic [15:0]        new_re;
   logic [15:0]        new_im;
 
-  assign upper_lane  = stage_bin[6][8];
-  assign weight_re   = upper_lane ? coef_5[47:32] : coef_5[15:0];
-  assign weight_im   = upper_lane ? coef_5[63:48] : coef_5[31:16];
-  assign new_re_wide = 34'(weight_re) + 34'(real_5) + 34'(real_round_5);
-  assign new_im_wide = 34'(weight_im) + 34'(imag_5) + 34'(imag_round_5);
+  assign upper_lane  = stage_bin[7][8];
+  assign weight_re   = upper_lane ? coef_7[47:32] : coef_7[15:0];
+  assign weight_im   = upper_lane ? coef_7[63:48] : coef_7[31:16];
+  assign new_re_wide = 34'(weight_re) + 34'(real_7) + 34'(real_round_7);
+  assign new_im_wide = 34'(weight_im) + 34'(imag_7) + 34'(imag_round_7);
 
   always_comb begin
     if (new_re_wide > 34'sd32767) begin
@@ -247,13 +254,13 @@ module sb_lms (
     if (rst) begin
       lms_wr_valid <= 1'b0;
     end else begin
-      lms_wr_valid <= write_5;
+      lms_wr_valid <= write_7;
     end
   end
 
   always_ff @(posedge clk) begin
-    lms_wr_bin  <= stage_bin[6];
-    lms_wr_word <= upper_lane ? {new_im, new_re, coef_5[31:0]} : {coef_5[63:32], new_im, new_re};
+    lms_wr_bin  <= stage_bin[7];
+    lms_wr_word <= upper_lane ? {new_im, new_re, coef_7[31:0]} : {coef_7[63:32], new_im, new_re};
   end
 
   assign lms_update_inc = lms_wr_valid;

@@ -10,10 +10,8 @@ module sb_pair_comparator (
   input  logic        take,
   input  logic        request_clear,
   input  logic        use_set,
-  input  logic [1:0]  img_tol,
-  input  logic [11:0] img_ratio,
-  input  logic [8:0]  pair_doppler,
-  input  logic [11:0] pair_level,
+  input  logic [8:0]  f_limit,
+  input  logic [12:0] level_limit,
   output logic [8:0]  down_f,
   output logic [11:0] down_level,
   output logic        request,
@@ -31,9 +29,8 @@ module sb_pair_comparator (
   logic [12:0] level_diff;
   logic [8:0]  f_dist;
   logic [11:0] level_dist;
-  logic        near;
-  logic        down_weaker;
-  logic        up_weaker;
+  logic        f_near;
+  logic        level_apart;
   logic        image;
 
   // Differences against the broadcast
@@ -42,11 +39,13 @@ module sb_pair_comparator (
   assign f_dist     = f_diff[9] ? 9'(-f_diff) : f_diff[8:0];
   assign level_dist = level_diff[12] ? 12'(-level_diff) : level_diff[11:0];
 
-  // Screening rule: the down candidate is weaker, else the up candidate
-  assign near        = f_dist <= {7'd0, img_tol};
-  assign down_weaker = !level_diff[12] && level_diff[11:0] >= img_ratio;
-  assign up_weaker   = level_diff[12] && level_dist >= img_ratio;
-  assign image       = valid && near && (down_weaker || up_weaker);
+  // One pair of limits serves both passes: IMG_TOL and IMG_RATIO while
+  // screening, PAIR_DOPPLER and PAIR_LEVEL + 1 while pairing
+  assign f_near      = f_dist <= f_limit;
+  assign level_apart = {1'b0, level_dist} >= level_limit;
+
+  // Screening: the down candidate is the weaker one unless its level is higher
+  assign image = valid && f_near && level_apart;
 
   // Down candidate and its state
   always_ff @(posedge clk) begin
@@ -68,7 +67,7 @@ module sb_pair_comparator (
       down_f     <= bcast_f;
       down_level <= bcast_level;
       mark       <= bcast_mark;
-    end else if (take && image && down_weaker) begin
+    end else if (take && image && !level_diff[12]) begin
       mark <= 1'b1;
     end
   end
@@ -86,7 +85,7 @@ module sb_pair_comparator (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      request_up <= up_weaker;
+      request_up <= level_diff[12];
     end
   end
 
@@ -94,7 +93,7 @@ module sb_pair_comparator (
   assign open = valid && !mark && !used;
 
   always_ff @(posedge clk) begin
-    legal <= open && f_dist <= pair_doppler && level_dist <= pair_level;
+    legal <= open && f_near && !level_apart;
     score <= {1'b0, level_dist} + {1'b0, f_dist, 3'b000};
   end
 

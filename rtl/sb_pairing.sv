@@ -75,8 +75,6 @@ module sb_pairing
   assign pair_clock_req = pair_start || phase != PHASE_IDLE || pair_done;
 
   // Chirp settings
-  logic [1:0]  img_tol;
-  logic [11:0] img_ratio;
   logic [8:0]  pair_doppler;
   logic [11:0] pair_level;
   logic [4:0]  mu_shift;
@@ -91,8 +89,6 @@ module sb_pairing
 
   always_ff @(posedge clk) begin
     if (start) begin
-      img_tol      <= pair_tag.settings.img_tol;
-      img_ratio    <= pair_tag.settings.img_ratio;
       pair_doppler <= pair_tag.settings.pair_doppler;
       pair_level   <= pair_tag.settings.pair_level;
       mu_shift     <= pair_tag.settings.mu_shift;
@@ -104,6 +100,21 @@ module sb_pairing
       n_dn         <= pair_n_dn;
       dropped_up   <= pair_dropped_up;
       dropped_dn   <= pair_dropped_dn;
+    end
+  end
+
+  // Comparator limits of the pass
+  logic [8:0]  f_limit;
+  logic [12:0] level_limit;
+  logic        screen_done;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      f_limit     <= {7'd0, pair_tag.settings.img_tol};
+      level_limit <= {1'b0, pair_tag.settings.img_ratio};
+    end else if (screen_done) begin
+      f_limit     <= pair_doppler;
+      level_limit <= {1'b0, pair_level} + 1'b1;
     end
   end
 
@@ -184,10 +195,8 @@ module sb_pairing
       .take          (take),
       .request_clear (request_clear[j]),
       .use_set       (use_set[j]),
-      .img_tol       (img_tol),
-      .img_ratio     (img_ratio),
-      .pair_doppler  (pair_doppler),
-      .pair_level    (pair_level),
+      .f_limit       (f_limit),
+      .level_limit   (level_limit),
       .down_f        (down_f[j]),
       .down_level    (down_level[j]),
       .request       (request[j]),
@@ -331,11 +340,30 @@ module sb_pairing
     .full      (queue_full)
   );
 
-  assign head_down    = queue_head[15];
-  assign head_index   = queue_head[14:10];
-  assign head_bin     = queue_head[9:0];
-  assign lms_pos_read = req_take && !head_down;
-  assign lms_neg_read = req_take && head_down;
+  assign head_down  = queue_head[15];
+  assign head_index = queue_head[14:10];
+  assign head_bin   = queue_head[9:0];
+
+  // Read the request's error term one cycle after its coefficient
+  logic       fetch_valid;
+  logic       fetch_down;
+  logic [4:0] fetch_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= req_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_down  <= head_down;
+    fetch_index <= head_index;
+  end
+
+  assign lms_pos_read = fetch_valid && !fetch_down;
+  assign lms_neg_read = fetch_valid && fetch_down;
 
   // Pairing pass: one broadcast until its winner is marked
   logic [N-1:0]            remaining;
@@ -347,7 +375,6 @@ module sb_pairing
   logic                    winner_valid;
   logic [INDEX_BITS-1:0]   winner_index;
   logic                    win;
-  logic                    screen_done;
   logic                    pair_end;
   logic [N-1:0]            up_valid;
   logic [8:0]              current_f;
@@ -506,8 +533,8 @@ module sb_pairing
   logic [4:0] pos_index;
   logic [4:0] neg_index;
 
-  assign pos_index = lms_pos_read ? head_index : 5'(screen_issue ? screen_count : 6'(next_index));
-  assign neg_index = lms_neg_read ? head_index : load_count[4:0];
+  assign pos_index = lms_pos_read ? fetch_index : 5'(screen_issue ? screen_count : 6'(next_index));
+  assign neg_index = lms_neg_read ? fetch_index : load_count[4:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,7 +572,7 @@ module sb_pairing
     pos_bcast_index <= {pos_bcast_index[1:0], screen_issue ? INDEX_BITS'(screen_count) : next_index};
   end
 
-  // Error term of the request whose read is two edges old
+  // Error term of the request whose read is two edges old, in the cycle its mirror is taken
   logic [31:0] lms_error;
 
   always_ff @(posedge clk) begin
@@ -585,8 +612,6 @@ module sb_pairing
           if (pair_start) begin
             if (pair_tag.kind == FRAME_MALFORMED) begin
               phase <= PHASE_EOC;
-            end else if (pair_tag.kind == FRAME_DRAIN) begin
-              phase <= PHASE_FINISH;
             end else begin
               phase <= PHASE_LOAD;
             end
