@@ -756,6 +756,108 @@ the lowest index on a tie. The winner is marked used and gives the point
 broadcast with no legal comparator gives no point. The next broadcast waits
 until the winner is marked.
 
+Array pipeline
+~~~~~~~~~~~~~~
+
+The pairing unit, ``sb_pairing``, runs on clk_pair and holds the comparators,
+the reduction tree, the LMS request queue and the LMS unit. It owns the read
+ports of both candidate lists. Word ``i`` of a chirp's list is read at address
+``32 b + i``, where ``b`` is ``pair_buffer``. A word read with its enable high in
+cycle ``t`` is in the broadcast register in cycle ``t + 3``. The broadcast
+register has one copy for each group of eight comparators, and the load and
+both passes go through it.
+
+In this section, cycle 0 is the cycle in which ``pair_start`` is high.
+
+* Load. The negative words are read one a cycle, with the read enable high
+  in cycles 2 to ``n_dn + 1``, and comparator ``j`` takes word ``j`` in cycle
+  ``j + 5``.
+* Screening. The positive words are read one a cycle from the cycle after
+  the last negative read, so the first broadcast meets a full array. A
+  comparator evaluates a broadcast in one cycle and holds its match. A
+  serializer passes the held matches to the request queue, lowest comparator
+  first, one a cycle, and takes the next broadcast's matches in the cycle in
+  which it passes the last one. When it cannot, because a broadcast matched
+  more than once or the queue (eight requests) is full, the next broadcast
+  waits in the broadcast register and the reads behind it are issued again,
+  which costs three cycles.
+* Pairing. A broadcast is scored in one cycle into registers in the
+  comparators. The tree has a register after every second compare-select
+  level and after the root, and the winner is marked used in the cycle after
+  it leaves the tree. The next broadcast is scored in the cycle after that.
+  The next unmarked positive word is read while the tree works.
+
+A read for the LMS unit takes a list port ahead of a broadcast read, which
+then waits one cycle. Each comparator holds one pair of limits, ``IMG_TOL``
+and ``IMG_RATIO`` while screening, ``PAIR_DOPPLER`` and ``PAIR_LEVEL + 1`` while
+pairing. It matches when ``|f_u - f_d|`` is at most the first and ``|L_u - L_d|``
+at least the second, and it is legal when the first holds and the second
+does not. The sign of ``L_u - L_d`` then tells which candidate is weaker.
+
+=====================  ===========  =============  ============================
+``CAND_PER_HALF``      Tree levels  Tree stages    Cycles from one broadcast's
+                                                   score to the next
+=====================  ===========  =============  ============================
+16                     4            2              4
+17 to 32               5            3              5
+=====================  ===========  =============  ============================
+
+The pass ends when every unmarked positive candidate has been broadcast, or
+as soon as no down candidate is left unmarked and unused, since no broadcast
+could then give a point.
+
+Points and end of chirp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The winner's point waits in one register and then enters the output register
+behind ``pt_data``, which ``sb_output`` takes when ``pt_valid`` and ``pt_ready`` are
+both high. A broadcast is scored only when its point will find room, so
+back-pressure holds the pairing pass and no word is lost. After the pass,
+once the last point has entered the output register, the end-of-chirp word
+follows with ``pt_last`` high.
+
+A chirp whose tag is ``FRAME_MALFORMED`` skips both passes. Its end-of-chirp
+word has ``malformed`` set, no points and no images, and the dropped counts
+given with ``pair_start``.
+
+``pair_done`` is high for one cycle, two cycles after the later of the cycle in
+which the end-of-chirp word is taken and the cycle of the last
+``lms_wr_valid``. ``pair_clock_req`` is high with ``pair_start``, while the unit
+holds a chirp, and with ``pair_done``, so clk_pair runs from the cycle of
+``pair_start`` to the cycle of ``pair_done`` and stops between chirps.
+``points_inc`` and ``chirp_done_inc`` of the pairing unit pulse in the cycle after
+a point or an end-of-chirp word is taken. The top takes these counts from
+the output stage, which also counts the end-of-chirp words that it makes
+itself.
+
+Pairing schedule
+~~~~~~~~~~~~~~~~
+
+With ``CAND_PER_HALF`` = 32, both lists full, no image pair, every up
+candidate paired and ``pt_ready`` always high:
+
+=====================================================  ======
+Event                                                  Cycle
+=====================================================  ======
+Comparator 31 loaded                                   36
+First broadcast screened                               37
+Last broadcast screened                                68
+First pairing broadcast scored                         74
+Last pairing broadcast scored                          229
+Last point taken                                       235
+End-of-chirp word taken                                236
+``pair_done``                                          238
+=====================================================  ======
+
+This is the longest chirp without image pairs, 238 cycles from ``pair_start``,
+against the 280 cycles that the per-chirp budget leaves from the negative
+candidates' load to the last point. Image pairs stretch the screening pass
+only when the LMS unit falls behind the queue. The longest chirps seen are
+lists of candidates two bins apart in which every down candidate is an image
+of its two neighbours (63 requests, 359 cycles at ``IMG_TOL`` = 1) or of its
+four neighbours (124 requests, 407 cycles at ``IMG_TOL`` = 3). Both end before
+the next spectrum lands.
+
 LMS update
 ----------
 
@@ -773,6 +875,55 @@ chirp's spectrum buffer, and the coefficient ``w[k]``:
 Requests are applied in order. Two coefficients share a word, so a request
 whose word is still in flight waits for its write-back, and reads the new
 value. From coefficient read to write-back takes at most 9 cycles.
+
+LMS pipeline
+~~~~~~~~~~~~
+
+The LMS unit, ``sb_lms``, takes requests from the queue in order, at most one
+a cycle, through the LMS memory port of the back end. When ``lms_en`` is clear,
+no request enters the queue, so nothing is read or written, and image pairs
+are still counted. In the table, cycle ``r`` is the cycle in which
+``lms_rd_valid`` is high:
+
+=========  ==================================================================
+Cycle      Step
+=========  ==================================================================
+``r``      Read of the coefficient word and the mirror for bin ``k``
+``r + 1``  Read of the candidate's list word for the error term
+``r + 3``  Mirror and coefficient word registered at the port
+``r + 4``  Products of the error and of the mirror with each 4-bit digit of
+           the mirror, in pairs (error term registered in ``r + 3``)
+``r + 5``  Whole products ``er Mr - ei Mi``, ``er Mi + ei Mr`` and ``Pm``, the
+           leading one of ``Pm`` and the shift ``sh``
+``r + 6``  Arithmetic shift by ``sh``, keeping the bit below it for rounding
+``r + 7``  Rounded saturating add into the coefficient's lane
+``r + 8``  ``lms_wr_valid`` with the whole word, unless ``Pm = 0``
+=========  ==================================================================
+
+From coefficient read to write-back takes 8 cycles. Each whole product fits
+32 bits, so the parts are added modulo 2^32. A write offers the whole
+coefficient word, the other lane unchanged.
+
+Hazard rule and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is in flight from its read until the cycle in which its write is
+offered. The queue's next request is read only when
+
+* no request in flight has its coefficient word (bit 9 and bits 7 to 0 of
+  the bin), not counting one whose write is offered in the cycle of the read,
+  and
+* no write to its coefficient bank (bit 9 of the bin) is offered in the
+  cycle of the read.
+
+A request whose word is in flight is therefore read in the cycle after that
+write at the earliest, 9 cycles after the earlier read, and the back end
+returns the written word. A request with ``Pm = 0`` writes nothing and still
+holds its word until its write would have been offered.
+
+The unit reads a request every cycle while the banks alternate, half the
+cycles on average while they do not, and every ninth cycle when each request
+hits the word of the one before.
 
 Back end
 --------
