@@ -131,6 +131,7 @@ module sb_pairing
   logic [N-1:0][11:0]       down_level;
   logic                     take;
   logic                     go;
+  logic                     pair_end;
 
   // Read port tags: stage 0 is the read enable, stage 2 has the data
   logic [2:0]                 neg_load_tag;
@@ -375,7 +376,6 @@ module sb_pairing
   logic                    winner_valid;
   logic [INDEX_BITS-1:0]   winner_index;
   logic                    win;
-  logic                    pair_end;
   logic [N-1:0]            up_valid;
   logic [8:0]              current_f;
   logic [11:0]             current_level;
