@@ -47,7 +47,7 @@ FLOORPLAN := $(RESULTS)/2_floorplan.odb
 PLACED := $(RESULTS)/3_place.odb
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
-.PHONY: all synth floorplan place timing check-floorplan check-floorplan-bad ir-early FORCE
+.PHONY: all synth floorplan place timing equivalence check-floorplan check-floorplan-bad ir-early FORCE
 all: place
 
 # Stamps by content
@@ -118,3 +118,7 @@ ir-early: $(FLOORPLAN)
 	IR_POWER_W=$(IR_POWER_W) IR_BUMP_PITCH=50 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0 \
 		$(ROUTER_RUN) scripts/ir_early.tcl > $(BUILD)/ir/ir_early.log 2>&1; status=$$?; \
 		grep '^IR' $(BUILD)/ir/ir_early.log; [ $$status -eq 0 ] || { tail -5 $(BUILD)/ir/ir_early.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL, scan held off
+equivalence: $(PLACED_DEF)
+	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
