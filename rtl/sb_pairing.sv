@@ -53,8 +53,6 @@ module sb_pairing
   input  logic        pt_ready,
 
   // counts
-  output logic        points_inc,
-  output logic        chirp_done_inc,
   output logic        lms_update_inc
 );
 
@@ -516,16 +514,6 @@ module sb_pairing
     end else if (eoc_move) begin
       pt_data <= eoc_word;
       pt_last <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      points_inc     <= 1'b0;
-      chirp_done_inc <= 1'b0;
-    end else begin
-      points_inc     <= pt_valid && pt_ready && !pt_last;
-      chirp_done_inc <= pt_valid && pt_ready && pt_last;
     end
   end
 

@@ -3,7 +3,7 @@
 package sb_pkg;
 
   // Candidate list depth of each half
-  parameter int CAND_PER_HALF = 24;
+  parameter int CAND_PER_HALF = 16;
 
   // Processing settings, taken as one set at a chirp's first sample
   typedef struct packed {

@@ -543,8 +543,6 @@ module snowbrush_pf
     .pt_data         (pt_data),
     .pt_last         (pt_last),
     .pt_ready        (pt_ready),
-    .points_inc      (),
-    .chirp_done_inc  (),
     .lms_update_inc  (lms_update_inc)
   );
 
