@@ -47,7 +47,7 @@ FLOORPLAN := $(RESULTS)/2_floorplan.odb
 PLACED := $(RESULTS)/3_place.odb
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
-.PHONY: all synth floorplan place timing equivalence check-floorplan check-floorplan-bad ir-early FORCE
+.PHONY: all synth floorplan place timing equivalence check-place check-floorplan check-floorplan-bad ir-early FORCE
 all: place
 
 # Stamps by content
@@ -98,6 +98,19 @@ check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
 
+# The same check on a floorplan with planted faults must fail on each of them
+BAD_FLOORPLAN_FAULTS := utilization macro/edge macro/orientation channel keepout pins/side pins/free_edge chains/count
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/checks
+	@CHECK_DEF=tests/cases/bad_floorplan.def CHECK_CONFIG=flow/config.mk CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(BUILD)/checks/bad_floorplan.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Floorplan)' $(BUILD)/checks/bad_floorplan.log; \
+		[ $$status -ne 0 ] || { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; }; \
+		for fault in $(BAD_FLOORPLAN_FAULTS); do \
+			grep -q "^FAIL $$fault " $(BUILD)/checks/bad_floorplan.log || { echo "check-floorplan-bad: $$fault was not caught"; exit 1; }; \
+		done; \
+		echo "check-floorplan-bad: the check failed on every planted fault, as it must"
+
 # Timing of the placed design in every mode
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MODES := func capture shift mbist
@@ -122,3 +135,13 @@ ir-early: $(FLOORPLAN)
 # Equivalence of the placed netlist with the RTL, scan held off
 equivalence: $(PLACED_DEF)
 	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+
+# Stage check of the placed design: unconstrained endpoints, names that match
+# nothing, illegal macros and unconnected supplies
+check-place: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/checks
+	DESIGN_DB=$(PLACED) FLOW_SDC=$(FLOW_SDC) ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER_RUN) scripts/check_stage.tcl > $(BUILD)/checks/place.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|Stage)' $(BUILD)/checks/place.log; \
+		if grep -E 'STA-03(4[0-9]|5[0-9]|6[0-9])\]' $(BUILD)/checks/place.log; then echo "FAIL constraints: a name matches nothing"; exit 1; fi; \
+		exit $$status

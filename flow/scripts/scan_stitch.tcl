@@ -450,3 +450,6 @@ puts [format "Scan: %d cells in %d chains of %d to %d, %d lockup latches, longes
 
 # Buffer the test controls, which the constraints hold by case analysis
 repair_design -case_ports
+
+# Join the new cells' supply pins to the grid
+global_connect
