@@ -92,7 +92,7 @@
    "+test=tap_reset",
    "+test=resets_together +seed=5",
    "+test=mbist",
-   "+test=mbist_stuck +stuck=u_coef_neg:5:17:1"
+   "+test=mbist_stuck +stuck=u_c:5:17:1"
   ]
  },
  "spec": "doc/specification.rst",
