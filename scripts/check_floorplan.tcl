@@ -362,7 +362,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
                 set stitch [manhattan $previous [pin_center [$block findBTerm "scan_out\[$chain\]"]]]
                 if {$stitch > $worst_stitch} {
                     set worst_stitch $stitch
-                    set worst_place "chain $chain to scan_out"
+                    set worst_place [format "chain %d, (%.1f, %.1f) to scan_out" $chain {*}$previous]
                 }
             } else {
                 lappend broken "chain $chain after $length cells reaches [llength $next] scan inputs"
@@ -374,7 +374,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         set stitch [manhattan $previous $here]
         if {$stitch > $worst_stitch} {
             set worst_stitch $stitch
-            set worst_place "chain $chain at [$inst getName]"
+            set worst_place [format "chain %d, (%.1f, %.1f) to %s at (%.1f, %.1f)" $chain {*}$previous [$inst getName] {*}$here]
         }
         set previous $here
         incr length

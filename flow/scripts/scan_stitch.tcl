@@ -79,8 +79,9 @@ foreach inst [$block getInsts] {
 
 # Fold the cells above each south macro into the channels beside it: a cell
 # over the macro's west half sorts as if it stood in the channel to the west,
-# the nearer the macro's middle the further in. Strips of the folded order then
-# reach the south edge through a channel.
+# the nearer the macro's middle the further in, and clear of the halo where no
+# cell stands. Strips of the folded order then reach the south edge through a
+# channel.
 set fold [expr {$::env(MACRO_CHANNEL) / 2.0 * $dbu}]
 set halo [expr {$::env(MACRO_HALO) * $dbu}]
 set south_macros {}
@@ -98,9 +99,9 @@ set cells [lmap cell $cells {
         if {$x > $low && $x < $high && [dict get $cell y] > $top} {
             set middle [expr {($low + $high) / 2.0}]
             if {$x < $middle} {
-                set u [expr {$low - $fold * ($x - $low) / ($middle - $low)}]
+                set u [expr {$low - $dbu - $fold * ($x - $low) / ($middle - $low)}]
             } else {
-                set u [expr {$high + $fold * ($high - $x) / ($high - $middle)}]
+                set u [expr {$high + $dbu + $fold * ($high - $x) / ($high - $middle)}]
             }
         }
     }
@@ -204,7 +205,16 @@ proc group_branches {order} {
     return $grouped
 }
 
+# The chain's pins are the fixed ends of its order: from either, a cell lies
+# as far as the nearest free stretch of the south edge
 proc distance {a b} {
+    if {[dict exists $a pin]} {
+        lassign [list $b $a] a b
+    }
+    if {[dict exists $b pin]} {
+        set x [dict get $a x]
+        return [expr {abs($x - [on_free_edge $x $::free]) + [dict get $a y] - $::die_bottom}]
+    }
     return [expr {abs([dict get $a x] - [dict get $b x]) + abs([dict get $a y] - [dict get $b y])}]
 }
 
@@ -309,10 +319,38 @@ proc rewire {iterm net} {
     $iterm connect $net
 }
 
+# Find the free stretches of the south edge, clear of the south macros, where
+# the chains' pins may stand
+set ::free {}
+set ::die_bottom [[$block getDieArea] yMin]
+set from [[$block getCoreArea] xMin]
+foreach span [lsort -real -index 0 $south_macros] {
+    lassign $span low high
+    set low [expr {$low - $dbu}]
+    if {$low > $from} {
+        lappend ::free [list $from $low]
+    }
+    set from [expr {max($from, $high + $dbu)}]
+}
+lappend ::free [list $from [[$block getCoreArea] xMax]]
+proc on_free_edge {x free} {
+    set best ""
+    foreach span $free {
+        lassign $span low high
+        set nearest [expr {min(max($x, $low), $high)}]
+        if {$best eq "" || abs($nearest - $x) < abs($best - $x)} {
+            set best $nearest
+        }
+    }
+    return $best
+}
+
 # Order every chain
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set order [untangle [group_branches [loop [lindex $chains $chain]]] [expr {$untangle_limit * $dbu}]]
+    set ends [dict create pin 1]
+    set order [group_branches [loop [lindex $chains $chain]]]
+    set order [lrange [untangle [concat [list $ends] $order [list $ends]] [expr {$untangle_limit * $dbu}]] 1 end-1]
     if {[first_stage [lindex $order end]]} {
         set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
     }
@@ -335,30 +373,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend wanted [list "scan_in\[$chain\]" [dict get [lindex $order 0] x]]
     lappend wanted [list "scan_out\[$chain\]" [dict get [lindex $order end] x]]
 }
-# Keep the pins on the free stretches of the edge, clear of the south macros
-set free {}
-set from [[$block getCoreArea] xMin]
-foreach span [lsort -real -index 0 $south_macros] {
-    lassign $span low high
-    set low [expr {$low - $dbu}]
-    if {$low > $from} {
-        lappend free [list $from $low]
-    }
-    set from [expr {max($from, $high + $dbu)}]
-}
-lappend free [list $from [[$block getCoreArea] xMax]]
-proc on_free_edge {x free} {
-    set best ""
-    foreach span $free {
-        lassign $span low high
-        set nearest [expr {min(max($x, $low), $high)}]
-        if {$best eq "" || abs($nearest - $x) < abs($best - $x)} {
-            set best $nearest
-        }
-    }
-    return $best
-}
-
 proc crowded {x taken spacing} {
     foreach other $taken {
         if {abs($other - $x) < $spacing} {
@@ -374,7 +388,7 @@ foreach pin [lsort -real -index 1 $wanted] {
     set wanted_x $x
     for {set step 0} {$step < 400} {incr step} {
         set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing / 2}]
-        set x [expr {round([on_free_edge [expr {$wanted_x + $offset}] $free])}]
+        set x [expr {round([on_free_edge [expr {$wanted_x + $offset}] $::free])}]
         if {![crowded $x $taken $spacing]} {
             break
         }
