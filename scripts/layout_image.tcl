@@ -8,9 +8,6 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
 }
 read_def $::env(LAYOUT_DEF)
 
-# Show cells, macros and pins, with the power grid dimmed
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_OUT)
+# Show cells, macros and pins without the power grid
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_OUT)
