@@ -36,7 +36,7 @@ export OUTLINE_UTILIZATION = 56
 export OUTLINE_ASPECT_RATIO = 1.3
 # Cell area of the placed and repaired design over the synthesized netlist's,
 # from the last placement: scan flops, taps, port buffers and repair.
-export OUTLINE_CELL_GROWTH = 1.18
+export OUTLINE_CELL_GROWTH = 1.16
 export OUTLINE_MARGIN = 1.08
 export MACRO_CHANNEL = 14.0
 export MACRO_HALO = 1.0
