@@ -345,6 +345,65 @@ proc on_free_edge {x free} {
     return $best
 }
 
+# Give every strip a foot near the south edge. A strip that holds only cells
+# far up a channel, whose lower part the macro's input muxes fill, takes every
+# other cell of its neighbours' that stand below it in its own stretch, and
+# gives each neighbour as many back from its side facing that neighbour. The
+# chain can then climb to its cells and come back down on these.
+set foot_limit [expr {20.0 * $dbu}]
+set ::pin_end [dict create pin 1]
+proc foot {cells} {
+    return [tcl::mathfunc::min {*}[lmap cell $cells {distance $cell $::pin_end}]]
+}
+proc by_u {direction cells} {
+    return [lsort -$direction -command {apply {{a b} {expr {[dict get $a u] < [dict get $b u] ? -1 : [dict get $a u] > [dict get $b u]}}}} $cells]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set own [lindex $chains $chain]
+    if {[foot $own] <= $foot_limit} {
+        continue
+    }
+    set low_x [extent $own x min]
+    set high_x [extent $own x max]
+    set floor [extent $own y min]
+    set before [foot $own]
+    foreach neighbour [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+        if {$neighbour < 0 || $neighbour >= $chain_count} {
+            continue
+        }
+        set theirs [lindex $chains $neighbour]
+        set below {}
+        set kept {}
+        foreach cell $theirs {
+            if {[dict get $cell y] < $floor && [dict get $cell x] >= $low_x && [dict get $cell x] <= $high_x} {
+                lappend below $cell
+            } else {
+                lappend kept $cell
+            }
+        }
+        set taken {}
+        set index 0
+        foreach cell [by_y increasing $below] {
+            if {$index % 2} {
+                lappend taken $cell
+            } else {
+                lappend kept $cell
+            }
+            incr index
+        }
+        if {![llength $taken]} {
+            continue
+        }
+        set own [by_u [expr {$neighbour > $chain ? "decreasing" : "increasing"}] $own]
+        set count [llength $taken]
+        lset chains $neighbour [concat $kept [lrange $own 0 [expr {$count - 1}]]]
+        set own [concat [lrange $own $count end] $taken]
+    }
+    lset chains $chain $own
+    puts [format "Scan: chain %d took a foot from its neighbours, %.1f um from the edge, was %.1f um" \
+        $chain [expr {[foot $own] / double($dbu)}] [expr {$before / double($dbu)}]]
+}
+
 # Order every chain
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -402,8 +461,16 @@ set map [open $::env(SCAN_CHAIN_MAP) w]
 puts $map "chain\tposition\tinstance\tscan_in_pin\tinverting\tlockup"
 set lockups 0
 set longest 0
+set longest_pin 0
+proc pin_stitch {name cell} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [expr {(abs(([$box xMin] + [$box xMax]) / 2 - [dict get $cell x]) + \
+        abs(([$box yMin] + [$box yMax]) / 2 - [dict get $cell y])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $orders $chain]
+    set longest_pin [expr {max($longest_pin, [pin_stitch "scan_in\[$chain\]" [lindex $order 0]], \
+        [pin_stitch "scan_out\[$chain\]" [lindex $order end]])}]
 
     # Buffer scan_in into the first cell
     set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -459,8 +526,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     place_near $buffer [$pin_box xMin] [[$block getCoreArea] yMin]
 }
 close $map
-puts [format "Scan: %d cells in %d chains of %d to %d, %d lockup latches, longest stitch %.1f um" \
-    $total $chain_count [expr {$total / $chain_count}] [expr {($total + $chain_count - 1) / $chain_count}] $lockups $longest]
+puts [format "Scan: %d cells in %d chains of %d to %d, %d lockup latches, longest stitch %.1f um, %.1f um from a pin" \
+    $total $chain_count [expr {$total / $chain_count}] [expr {($total + $chain_count - 1) / $chain_count}] $lockups \
+    $longest $longest_pin]
 
 # Buffer the test controls, which the constraints hold by case analysis
 repair_design -case_ports
