@@ -825,10 +825,9 @@ which the end-of-chirp word is taken and the cycle of the last
 ``lms_wr_valid``. ``pair_clock_req`` is high with ``pair_start``, while the unit
 holds a chirp, and with ``pair_done``, so clk_pair runs from the cycle of
 ``pair_start`` to the cycle of ``pair_done`` and stops between chirps.
-``points_inc`` and ``chirp_done_inc`` of the pairing unit pulse in the cycle after
-a point or an end-of-chirp word is taken. The top takes these counts from
-the output stage, which also counts the end-of-chirp words that it makes
-itself.
+The pairing unit gives no count pulses. The output stage pulses
+``points_inc`` and ``chirp_done_inc`` as the points and end-of-chirp words
+enter it, its own aborted end-of-chirp words included (see Output stage).
 
 Pairing schedule
 ~~~~~~~~~~~~~~~~
