@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+# Scan shift check of a netlist
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netsim  # noqa: E402
+from netsim import log  # noqa: E402
+
+CHAINS = 20
+SCAN_MASTERS = re.compile(r"^(SDF[HL]x\d|DFFASRHQNx\d)")
+SHOWN = 6
+
+
+def read_map(path):
+    chains = defaultdict(list)
+    with open(path) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        wanted = ["chain", "position", "instance", "scan_in_pin", "inverting", "lockup"]
+        if header != wanted:
+            netsim.fail(f"{path}: header {header}, expected {wanted}")
+        for number, line in enumerate(text, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(wanted):
+                netsim.fail(f"{path} line {number}: {len(fields)} fields")
+            chain, position, instance, pin, inverting, lockup = fields
+            chains[int(chain)].append((int(position), instance.replace("\\", ""), pin, int(inverting), int(lockup)))
+    for chain in chains:
+        chains[chain].sort()
+        positions = [entry[0] for entry in chains[chain]]
+        if positions != list(range(len(positions))):
+            netsim.fail(f"{path}: chain {chain} positions are not 0 to {len(positions) - 1}")
+    return chains
+
+
+def write_probes(cells, path):
+    """A task that writes the output of every scan cell, in the order given."""
+    lines = [f"localparam int SCAN_CELLS = {len(cells)};\n", "task automatic dump_scan_cells(input int fd);\n"]
+    for start in range(0, len(cells), 32):
+        group = cells[start:start + 32]
+        references = ", ".join(f"dut.\\{name} .QN" for name in group)
+        lines.append(f'  $fwrite(fd, "{"%b" * len(group)}", {references});\n')
+    lines.append("endtask\n")
+    text = "".join(lines)
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+def read_dump(path, cell_count):
+    shifts = {}
+    probes = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "C" and int(words[1]) != cell_count:
+                netsim.fail(f"{path}: {words[1]} cells probed, {cell_count} expected")
+            elif words[0] == "S":
+                shifts[int(words[1])] = (int(words[2], 16), int(words[3], 16))
+            elif words[0] == "P":
+                if len(words) != 3 or len(words[2]) != cell_count or set(words[2]) - {"0", "1"}:
+                    netsim.fail(f"{path}: probe at cycle {words[1]} is not {cell_count} known bits")
+                probes[int(words[1])] = words[2]
+    return shifts, probes
+
+
+def measured_length(shifts, chain, limit):
+    """Delay and polarity at which scan_out follows scan_in over every cycle that has a predecessor."""
+    total = len(shifts)
+    ins = [(shifts[t][0] >> chain) & 1 for t in range(total)]
+    outs = [(shifts[t][1] >> chain) & 1 for t in range(total)]
+    for delay in range(1, min(limit, total - 64)):
+        for polarity in (0, 1):
+            if all(outs[t] == ins[t - delay] ^ polarity for t in range(delay, total)):
+                return delay, polarity
+    return None, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chain-map", required=True)
+    parser.add_argument("--build", default="build/netsim")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--probes", type=int, default=8)
+    arguments = parser.parse_args()
+    netlist = Path(arguments.netlist)
+    build = Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    for path in (netlist, Path(arguments.chain_map)):
+        if not path.exists():
+            netsim.fail(f"{path} does not exist")
+
+    # Read the map and the netlist's scan cells
+    chains = read_map(arguments.chain_map)
+    log(f"chain map {arguments.chain_map}: {len(chains)} chains, "
+        f"{sum(len(cells) for cells in chains.values())} cells")
+    instances = netsim.netlist_instances(netlist)
+    scan_cells = sorted(name for master, name in instances if SCAN_MASTERS.match(master))
+    log(f"netlist {netlist}: {len(instances)} cells, {len(scan_cells)} scan cells")
+    errors = []
+    if sorted(chains) != list(range(CHAINS)):
+        errors.append(f"the map has chains {sorted(chains)}, 0 to {CHAINS - 1} expected")
+    mapped = [entry[1] for cells in chains.values() for entry in cells]
+    unmapped = sorted(set(scan_cells) - set(mapped))
+    unknown = sorted(set(mapped) - set(scan_cells))
+    repeated = sorted(name for name, count in Counter(mapped).items() if count > 1)
+    for what, names in (("scan cells of the netlist not in the map", unmapped),
+                        ("map entries that are no scan cell of the netlist", unknown),
+                        ("map entries listed twice", repeated)):
+        if names:
+            errors.append(f"{len(names)} {what}, for example {', '.join(names[:SHOWN])}")
+
+    # Build and shift
+    write_probes(scan_cells, build / "scan_cells.svh")
+    binary = netsim.build("scan_shift_tb", [netsim.ROOT / "tb/netlist/scan_shift_tb.sv"], netlist, build,
+                          extra=[f"+incdir+{build}"])
+    longest = max(len(cells) for cells in chains.values())
+    shift_cycles = longest + 64
+    dump_path = build / "scan_dump.txt"
+    log(f"shifting {shift_cycles} cycles, then {arguments.probes} probes of every cell")
+    status, lines = netsim.run(binary, [f"+shift_cycles={shift_cycles}", f"+probes={arguments.probes}",
+                                        f"+seed={arguments.seed}", f"+dump={dump_path}"],
+                               build / "scan_shift.log")
+    for line in lines:
+        if "probed" in line or "done" in line or "FAIL" in line or "rror" in line:
+            log(f"  {line}")
+    if status != 0 or not any("shift done" in line for line in lines):
+        netsim.fail(f"the simulation ended with status {status} before the shift was done")
+    shifts, probes = read_dump(dump_path, len(scan_cells))
+    if len(probes) != arguments.probes:
+        netsim.fail(f"{len(probes)} probes in the dump, {arguments.probes} expected")
+    index = {name: number for number, name in enumerate(scan_cells)}
+
+    # Judge each chain
+    log("chain  length  measured  inverting  lockups  content")
+    lengths = []
+    for chain in sorted(chains):
+        cells = chains[chain]
+        length = len(cells)
+        lengths.append(length)
+        parity = 0
+        prefix = []
+        for _, _, _, inverting, _ in cells:
+            parity ^= inverting
+            prefix.append(parity)
+        delay, polarity = measured_length(shifts, chain, shift_cycles)
+        if delay != length or polarity != parity:
+            found = "no delay" if delay is None else f"{delay} cycles, {'inverting' if polarity else 'not inverting'}"
+            errors.append(f"chain {chain}: scan_out follows scan_in after {found}; the map gives {length} cycles, "
+                          f"{'inverting' if parity else 'not inverting'}")
+
+        # Position p holds the bit that entered p + 1 cycles before the probe
+        wrong = []
+        for cycle, values in sorted(probes.items()):
+            for position, (_, name, _, _, _) in enumerate(cells):
+                if name not in index:
+                    continue
+                expected = ((shifts[cycle - 1 - position][0] >> chain) & 1) ^ prefix[position]
+                if int(values[index[name]]) != expected:
+                    wrong.append((cycle, position, name))
+        wrong_positions = sorted({(position, name) for _, position, name in wrong})
+        if wrong_positions:
+            shown = ", ".join(f"{position} {name}" for position, name in wrong_positions[:SHOWN])
+            errors.append(f"chain {chain}: {len(wrong_positions)} positions hold another bit than the map gives "
+                          f"at some probe, first {shown}")
+        lockups = sum(entry[4] for entry in cells)
+        measured = "none" if delay is None else str(delay)
+        content = "ok" if not wrong_positions else f"{len(wrong_positions)} wrong"
+        log(f"{chain:5d}  {length:6d}  {measured:>8}  {parity:9d}  {lockups:7d}  {content}")
+
+    log(f"{len(chains)} chains, {sum(lengths)} cells, lengths {min(lengths)} to {max(lengths)}")
+    if max(lengths) - min(lengths) > 1:
+        errors.append(f"chain lengths differ by {max(lengths) - min(lengths)}, at most 1 allowed")
+    for error in errors:
+        log(f"FAIL {error}")
+    if errors:
+        print(f"SCAN FAIL: {len(errors)} errors on {netlist}", flush=True)
+        return 1
+    print(f"SCAN PASS: {len(chains)} chains of {min(lengths)} to {max(lengths)} cells shift as the map gives",
+          flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
