@@ -80,9 +80,10 @@ the frame.
 
 The FFT completes a chirp's spectrum while the next chirp's samples enter.
 When no chirp is open (the last sample had ``s_axis_tlast``) and no sample
-has been accepted for ``DRAIN_TIME`` cycles, the FFT runs one frame of zero
-samples so that the last chirp's spectrum completes. The drain frame has no
-end-of-chirp word. Samples wait while it runs, and configuration words ahead
+has been accepted for ``DRAIN_TIME`` cycles, the FFT runs two frames of zero
+samples, because the last output position of a chirp leaves the FFT 28 steps
+into the second frame after it. The drain frames have no end-of-chirp word.
+Samples wait while they run, and configuration words ahead
 of the first waiting sample are still accepted. The drain timer never runs
 while a chirp is open, however long the source pauses inside it.
 
@@ -240,8 +241,8 @@ done.
 
 An access waits for the LMS updates of the last chirp that started before
 it, and that chirp's spectrum is only complete once the next chirp's 1,024
-samples or a drain frame have passed. Send coefficient accesses between
-chirps, where the drain frame completes them. A second access inside an open
+samples or the drain have passed. Send coefficient accesses between
+chirps, where the drain completes them. A second access inside an open
 chirp, while an earlier one waits on that chirp or on the one before it,
 holds back the very samples the earlier one waits for, and the input stream
 stops for good. One access inside a chirp is safe when no other follows
