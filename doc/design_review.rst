@@ -135,3 +135,30 @@ covers it. Bench runs are named as in the testbench page (``+test=NAME``).
      - medium
      - The drain timer runs only between chirps.
      - ``edges``
+   * - S7
+     - The coefficient port orders an access after the LMS updates of the
+       chirp that started before it. That chirp completes only when the next
+       chirp's samples have passed, so a second access inside an open chirp,
+       behind one that still waits, holds back the very samples the first one
+       waits for, and the input stops for good.
+     - medium
+     - No change to the design. The interface page (Coefficient port) states
+       the limit: accesses go between chirps, where the drain completes them,
+       and at most one inside a chirp. The model refuses a stimulus that
+       breaks it. This remains a weakness of the design.
+     - ``config`` (one access inside a chirp, the rest between chirps)
+   * - S8
+     - One drain frame did not complete the last chirp: its last output
+       position leaves the FFT 28 steps into the second frame after it, so a
+       final chirp stayed in the FFT.
+     - medium
+     - The drain runs two zero frames.
+     - ``workload``, ``edges``
+   * - S9
+     - No FFT stage can saturate with windowed 12-bit samples, so the
+       saturation logic first written into every stage could never act and
+       its faults could not be seen from the ports.
+     - low
+     - The saturation was taken out of the FFT, and the specification gives
+       the word growth bound. The model raises if any value leaves its word.
+     - model self-test, every bench run through the model
