@@ -46,8 +46,13 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(RESULTS)/2_floorplan.odb
 PLACED := $(RESULTS)/3_place.odb
 PLACED_DEF := $(BUILD)/place/$(TOP).def
+CTS_DB := $(RESULTS)/4_cts.odb
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTED := $(RESULTS)/5_route.odb
+ECO_DB := $(RESULTS)/6_1_fill.odb
+FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place timing equivalence check-place check-floorplan check-floorplan-bad ir-early FORCE
+.PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early FORCE
 all: place
 
 # Stamps by content
@@ -75,7 +80,7 @@ $(NETLIST): $(STAMPS)/synth
 	$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) | tee $(BUILD)/synth/reports/units.txt
 
 # Floorplan: outline, macros, pins, taps, power grid and the scan flop swap
-$(eval $(call stamp,floorplan,$(NETLIST) $(SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC) flow/config.mk flow/floorplan.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE)))
 floorplan: $(FLOORPLAN)
 $(FLOORPLAN): $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
@@ -84,25 +89,65 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 	$(STOCK_FLOW) do-1_synth do-floorplan
 
 # Placement
-$(eval $(call stamp,place,$(FLOORPLAN) flow/config.mk $(PLACE_SCRIPTS),$(DONT_USE)))
+$(eval $(call stamp,place,$(FLOORPLAN) flow/config.mk flow/place.mk $(PLACE_SCRIPTS),$(DONT_USE)))
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(STAMPS)/place
+$(PLACED): $(STAMPS)/place
 	$(STOCK_FLOW) do-place
+$(PLACED_DEF): $(PLACED)
 	@mkdir -p $(@D)
 	DESIGN_DB=$(PLACED) DEF_OUT=$@ VERILOG_OUT=$(@D)/$(TOP).v $(ROUTER_RUN) flow/scripts/export.tcl \
 		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
+# Clock tree, with repair in every mode at both corners
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl modes.tcl)
+$(eval $(call stamp,cts,$(PLACED) $(SDC) flow/config.mk flow/cts.mk $(CTS_SCRIPTS),$(DONT_USE)))
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts
+	$(STOCK_FLOW) do-cts
+
+# Global routing, with repair in every mode on its wires. Read the congestion
+# report and the worst paths in its log before routing in detail.
+$(eval $(call stamp,grt,$(CTS_DB) $(SDC) flow/config.mk flow/route.mk flow/scripts/grt_repair.tcl flow/scripts/modes.tcl,$(DONT_USE)))
+grt: $(GRT_DB)
+$(GRT_DB): $(STAMPS)/grt
+	$(STOCK_FLOW) do-5_1_grt
+	@grep -E 'Total|overflow' $(WORK)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -4
+
+# Detailed routing, antenna repair and fill cells
+$(eval $(call stamp,route,$(GRT_DB) flow/config.mk flow/route.mk,$(DONT_USE)))
+route: $(ROUTED)
+$(ROUTED): $(STAMPS)/route
+	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO on the routed design: the last timing and limit repairs
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco.tcl modes.tcl)
+$(eval $(call stamp,eco,$(ROUTED) $(SDC) flow/config.mk flow/finish.mk $(ECO_SCRIPTS),$(DONT_USE)))
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco
+	$(STOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+
+# Final database, netlist, DEF, parasitics and GDS, with the timing of every
+# mode at both corners in build/flow/orfs/reports/asap7/snowbrush_pf/base/6_modes.rpt
+FINAL_SCRIPTS := $(addprefix flow/scripts/,final_prepare.tcl final_timing.tcl modes.tcl)
+$(eval $(call stamp,final,$(ECO_DB) $(SDC) flow/config.mk flow/finish.mk $(FINAL_SCRIPTS),$(DONT_USE)))
+final: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(STAMPS)/final
+	$(STOCK_FLOW) do-6_report do-gds
+	@mkdir -p $(FINAL)
+	for kind in def v spef sdc gds odb; do cp $(RESULTS)/6_final.$$kind $(FINAL)/$(TOP).$$kind; done
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/base/6_modes.rpt
+
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(CELL_LEFS)
 check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The same check on a floorplan with planted faults must fail on each of them
 BAD_FLOORPLAN_FAULTS := utilization macro/edge macro/orientation channel keepout pins/side pins/free_edge chains/count
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
-	@CHECK_DEF=tests/cases/bad_floorplan.def CHECK_CONFIG=flow/config.mk CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_DEF=tests/cases/bad_floorplan.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(BUILD)/checks/bad_floorplan.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|Floorplan)' $(BUILD)/checks/bad_floorplan.log; \
 		[ $$status -ne 0 ] || { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; }; \

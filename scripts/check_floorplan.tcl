@@ -35,6 +35,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
+set track_pitch [expr {round(0.048 * $dbu)}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [microns [$core dx]]
@@ -42,20 +43,22 @@ set core_height [microns [$core dy]]
 
 # Read the flow's settings
 set settings {}
-set in [open $::env(CHECK_CONFIG)]
-foreach line [split [read $in] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(CHECK_CONFIG) {
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $in
 }
-close $in
 proc setting {name} {
     if {![dict exists $::settings $name]} {
         return ""
     }
     return [dict get $::settings $name]
 }
-puts "Checking [file tail $::env(CHECK_DEF)] and [file tail $::env(CHECK_CONFIG)]"
+puts "Checking [file tail $::env(CHECK_DEF)] and [join [lmap file $::env(CHECK_CONFIG) {file tail $file}] {, }]"
 
 # Settings
 judge [expr {[setting OUTLINE_UTILIZATION] == $target_utilization}] settings/utilization \
@@ -106,10 +109,12 @@ set spans {}
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
+    # A macro whose height is off the M4 track grid stands less than one
+    # track pitch off its edge, so that its pins lie on the tracks
     set edge ""
-    if {[$box yMin] == [$core yMin]} {
+    if {abs([$box yMin] - [$core yMin]) < $track_pitch} {
         set edge south
-    } elseif {[$box yMax] == [$core yMax]} {
+    } elseif {abs([$box yMax] - [$core yMax]) < $track_pitch} {
         set edge north
     }
     judge [expr {$edge ne ""}] macro/edge "$name at y [microns [$box yMin]] to [microns [$box yMax]]"

@@ -13,7 +13,8 @@ foreach lib [[ord::get_db] getLibs] {
         break
     }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
+set ::site_width [expr {double([$site getWidth]) / $dbu}]
+set site_width $::site_width
 set channel $::env(MACRO_CHANNEL)
 
 # Find the macros by their wrapper
@@ -104,6 +105,62 @@ proc on_grid {x step} {
     return [expr {ceil($x / $step - 1e-6) * $step}]
 }
 
+# Move a macro east by sites until its column of M4 pins holds a crossing
+# track, which is where the router reaches a pin of a horizontal layer
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternX 0] ::track_origin - ::track_step
+proc on_track {x inst orientation} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    set low ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach shape [$mterm getMPins] {
+            foreach box [$shape getGeometry] {
+                if {$low eq "" || [$box xMax] - [$box xMin] < $high - $low} {
+                    lassign [list [$box xMin] [$box xMax]] low high
+                }
+            }
+        }
+    }
+    if {$orientation eq "MY"} {
+        lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+    }
+    set x [on_grid $x $::site_width]
+    for {set step 0} {$step < 20} {incr step} {
+        set left [expr {round($x * $dbu) + $low}]
+        set track [expr {$::track_origin + int(ceil(double($left - $::track_origin) / $::track_step)) * $::track_step}]
+        if {$track <= round($x * $dbu) + $high} {
+            return $x
+        }
+        set x [expr {$x + $::site_width}]
+    }
+    utl::error FLW 5 "No site puts the pins of [$inst getName] on an M4 track."
+}
+
+# Move a macro off its edge by the least that centres its M4 pins on the
+# tracks. Only a macro whose height is off the 48 nm track grid moves, by
+# less than one track, so it stays flush for all that rows and channels see.
+lassign [$m4_grid getGridPatternY 0] ::row_track_origin - ::row_track_step
+proc on_pin_rows {y inst edge} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            break
+        }
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {round($y * $dbu) + ([$box yMin] + [$box yMax]) / 2}]
+    set off [expr {($centre - $::row_track_origin) % $::row_track_step}]
+    if {$off == 0} {
+        return $y
+    }
+    set shift [expr {$edge eq "north" ? -$off : $::row_track_step - $off}]
+    return [expr {(round($y * $dbu) + $shift) / double($dbu)}]
+}
+
 set x0 [expr {$core_llx + $gap}]
 dict for {section edges} $sections {
     dict for {edge groups} $edges {
@@ -112,8 +169,8 @@ dict for {section edges} $sections {
             if {[llength $group] == 2} {
                 lassign $group west east
                 lassign [macro_size [dict get $macros $west]] west_width west_height
-                set x [on_grid $x $site_width]
-                set y [expr {$edge eq "north" ? $core_ury - $west_height : $core_lly}]
+                set x [on_track $x [dict get $macros $west] MY]
+                set y [on_pin_rows [expr {$edge eq "north" ? $core_ury - $west_height : $core_lly}] [dict get $macros $west] $edge]
                 place_macro -macro_name [[dict get $macros $west] getName] -location [list $x $y] -orientation MY -exact
                 set x [on_grid [expr {$x + $west_width + $channel}] $site_width]
                 set names [list $east]
@@ -122,7 +179,8 @@ dict for {section edges} $sections {
                 set names $group
             }
             lassign [macro_size [dict get $macros [lindex $names 0]]] width height
-            set y [expr {$edge eq "north" ? $core_ury - $height : $core_lly}]
+            set x [on_track $x [dict get $macros [lindex $names 0]] R0]
+            set y [on_pin_rows [expr {$edge eq "north" ? $core_ury - $height : $core_lly}] [dict get $macros [lindex $names 0]] $edge]
             place_macro -macro_name [[dict get $macros [lindex $names 0]] getName] -location [list $x $y] -orientation R0 -exact
             set x [expr {$x + $width}]
         }

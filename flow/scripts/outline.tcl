@@ -29,7 +29,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+
+# Take the row count nearest the aspect ratio that is a multiple of 8. With
+# the core's foot on a multiple of 2.16 um, both core edges then lie on the
+# 48 nm grid of the M4 tracks, and so do the M4 pins of the macros that stand
+# flush with them. Off the tracks the router finds no way into those pins.
+set exact_rows [expr {$width / $aspect / $row_height}]
+set rows [expr {8 * round($exact_rows / 8.0)}]
+set height [expr {$rows * $row_height}]
 
 # Place the core inside the die with a margin for the pins
 set margin $::env(OUTLINE_MARGIN)

@@ -1,0 +1,15 @@
+# Snowbrush-PF finishing settings
+
+# ECO
+# The last timing and limit misses are repaired on extracted wires of the
+# routed design, which is then filled again and becomes the final database.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+
+# Final report
+# Every mode is timed at both corners on the final parasitics. The stock
+# drop analysis is left out: the project's own runs feed the grid from its
+# bumps instead.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
