@@ -66,6 +66,7 @@ def names(bits):
 
 
 def main():
+    netsim.check_name = "BIST"
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--build", default="build/netsim")

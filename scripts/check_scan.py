@@ -37,6 +37,83 @@ def read_map(path):
     return chains
 
 
+def read_connections(netlist):
+    """Pins of every instance, and the instance and pin that drive each net."""
+    text = Path(netlist).read_text()
+    block = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    pins = {}
+    drivers = {}
+    for master, name, body in block.findall(text):
+        if master in ("module",):
+            continue
+        name = name.lstrip("\\")
+        connections = {key: net.strip() for key, net in pin.findall(body)}
+        pins[name] = (master, connections)
+        for key, net in connections.items():
+            if key in ("Q", "QN", "Y", "GCLK") and net:
+                drivers[net] = (name, key)
+    return pins, drivers
+
+
+def trace_source(net, pins, drivers):
+    """Follow a scan input back through buffers, inverters and lockup latches to a cell or a port."""
+    passed = []
+    while net in drivers:
+        name, _ = drivers[net]
+        master, connections = pins[name]
+        if SCAN_MASTERS.match(master):
+            return name, passed
+        if re.match(r"(BUF|HB|INV|DLL|DHL)", master):
+            passed.append(master)
+            net = connections.get("A", connections.get("D"))
+            continue
+        return f"{name} ({master})", passed
+    return net, passed
+
+
+def falling_edge(name, pins, drivers):
+    """Whether a cell's clock passes an odd number of inverters from its gate, mux or port."""
+    net = pins[name][1].get("CLK")
+    inverted = False
+    while net in drivers:
+        driver, _ = drivers[net]
+        master, connections = pins[driver]
+        if not re.match(r"(BUF|HB|INV|CKINV)", master):
+            break
+        inverted ^= master.startswith(("INV", "CKINV"))
+        net = connections.get("A")
+    return inverted
+
+
+def check_stitching(chains, pins, drivers):
+    """Compare the map's order with the scan inputs of the netlist."""
+    problems = []
+    for chain, cells in sorted(chains.items()):
+        previous = f"scan_in[{chain}]"
+        disagreements = []
+        for position, name, _, _, _ in cells:
+            if name not in pins:
+                break
+            master, connections = pins[name]
+            if master.startswith("DFFASRHQN"):
+                mux = name.rsplit(".", 1)[0] + ".u_scan_mux"
+                net = pins[mux][1].get("B1") if mux in pins else None
+            else:
+                net = connections.get("SI")
+            source = trace_source(net, pins, drivers)[0] if net else "nothing"
+            if source != previous:
+                disagreements.append(f"{position} {name} shifts from {source}, the map gives {previous}")
+            previous = name
+        source = trace_source(f"scan_out[{chain}]", pins, drivers)[0]
+        if source != previous:
+            disagreements.append(f"scan_out[{chain}] shifts from {source}, the map gives {previous}")
+        if disagreements:
+            problems.append(f"chain {chain}: the netlist's stitching differs from the map at {len(disagreements)} "
+                            f"positions, first {'; '.join(disagreements[:3])}")
+    return problems
+
+
 def write_probes(cells, path):
     """A task that writes the output of every scan cell, in the order given."""
     lines = [f"localparam int SCAN_CELLS = {len(cells)};\n", "task automatic dump_scan_cells(input int fd);\n"]
@@ -82,6 +159,7 @@ def measured_length(shifts, chain, limit):
 
 
 def main():
+    netsim.check_name = "SCAN"
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chain-map", required=True)
@@ -116,6 +194,12 @@ def main():
         if names:
             errors.append(f"{len(names)} {what}, for example {', '.join(names[:SHOWN])}")
 
+    # Stitching in the netlist against the map
+    pins, drivers = read_connections(netlist)
+    stitching = check_stitching(chains, pins, drivers)
+    log(f"stitching traced through the netlist: {len(stitching)} chains differ from the map")
+    errors += stitching
+
     # Build and shift
     write_probes(scan_cells, build / "scan_cells.svh")
     binary = netsim.build("scan_shift_tb", [netsim.ROOT / "tb/netlist/scan_shift_tb.sv"], netlist, build,
@@ -138,7 +222,9 @@ def main():
     index = {name: number for number, name in enumerate(scan_cells)}
 
     # Judge each chain
-    log("chain  length  measured  inverting  lockups  content")
+    falling = {name for name in scan_cells if falling_edge(name, pins, drivers)}
+    log(f"{len(falling)} scan cells are clocked on the falling edge in shift mode")
+    log("chain  length  measured  inverting  lockups  falling  content")
     lengths = []
     for chain in sorted(chains):
         cells = chains[chain]
@@ -166,13 +252,15 @@ def main():
                     wrong.append((cycle, position, name))
         wrong_positions = sorted({(position, name) for _, position, name in wrong})
         if wrong_positions:
-            shown = ", ".join(f"{position} {name}" for position, name in wrong_positions[:SHOWN])
+            shown = ", ".join(f"{position} {name}{' (falling edge)' if name in falling else ''}"
+                              for position, name in wrong_positions[:SHOWN])
             errors.append(f"chain {chain}: {len(wrong_positions)} positions hold another bit than the map gives "
                           f"at some probe, first {shown}")
         lockups = sum(entry[4] for entry in cells)
         measured = "none" if delay is None else str(delay)
         content = "ok" if not wrong_positions else f"{len(wrong_positions)} wrong"
-        log(f"{chain:5d}  {length:6d}  {measured:>8}  {parity:9d}  {lockups:7d}  {content}")
+        edges = sum(entry[1] in falling for entry in cells)
+        log(f"{chain:5d}  {length:6d}  {measured:>8}  {parity:9d}  {lockups:7d}  {edges:7d}  {content}")
 
     log(f"{len(chains)} chains, {sum(lengths)} cells, lengths {min(lengths)} to {max(lengths)}")
     if max(lengths) - min(lengths) > 1:

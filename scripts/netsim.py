@@ -18,6 +18,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
 started = time.monotonic()
+check_name = "NETLIST CHECK"
 
 
 def log(text):
@@ -25,7 +26,9 @@ def log(text):
 
 
 def fail(text):
+    """Stop a check that cannot run, which counts as a failure."""
     log(f"error: {text}")
+    print(f"{check_name} FAIL: {text.splitlines()[0]}", flush=True)
     sys.exit(2)
 
 
@@ -44,7 +47,6 @@ def kit_libraries():
 def digest(paths, extra=""):
     sha = hashlib.sha256(extra.encode())
     for path in paths:
-        sha.update(str(path).encode())
         sha.update(Path(path).read_bytes())
     return sha.hexdigest()
 
