@@ -9,14 +9,14 @@ report_modes routed
 
 # Repair the last misses of setup, hold, slew and load, routing and
 # extracting again after each round
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -verbose 1]
 
 # Mend the router's markers that are left
 finish_route
 
 # Fill the rows again
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
