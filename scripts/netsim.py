@@ -129,9 +129,12 @@ def build(top, sources, netlist, build_dir, extra=()):
     build_dir = Path(build_dir)
     library = cell_models(netlist, build_dir)
     inputs = [*library, netlist, *sources]
+    # Compile the generated code without optimization: the build is then five
+    # times faster, and the short runs barely slower.
     options = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-LATCH", "-Wno-COMBDLY", "-Wno-UNOPTFLAT", "--x-initial", "unique",
-               "--x-assign", "unique", "-O1", "--build-jobs", "2", "-CFLAGS", "-O1",
+               "--x-assign", "unique", "-O1", "--build-jobs", "2",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--top-module", top, "-Mdir", str(build_dir / top), "-o", "sim", *extra]
     key = digest(inputs, " ".join(options))
     binary = build_dir / top / "sim"
