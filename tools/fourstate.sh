@@ -1,11 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of a netlist with poppy
-#
-# Usage: tools/fourstate.sh NETLIST BUILD_DIR
-# The netlist starts from X with the kit's cell models, without specify
-# blocks. It runs twice: once with every clock gate closed at the start
-# (the gates run in two states from 0, so an unknown enable keeps them
-# closed), and once with the gates unknown like the rest.
 
 set -u
 netlist=${1:?netlist}
@@ -23,6 +17,9 @@ if [ ${#gate_options[@]} -eq 0 ]; then
     exit 1
 fi
 
+# Run with every clock gate closed at the start, then with the gates unknown
+# like the rest. Closed gates run in two states from 0, so an unknown enable
+# keeps them closed until the reset opens them.
 status=0
 for start in closed unknown; do
     if [ $start = closed ]; then
