@@ -5,8 +5,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-# A lockup latch is open while its source branch's clock is in its second phase
-set latch_masters [dict create H [$db findMaster DLLx1_ASAP7_75t_L] L [$db findMaster DHLx1_ASAP7_75t_L]]
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -17,9 +15,10 @@ proc center {inst} {
 # port that starts its top-level branch.
 proc clock_branch {iterm} {
     set net [$iterm getNet]
+    set inversions 0
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
+            return [branch_key [[lindex [$net getBTerms] 0] getName] $inversions]
         }
         set driver ""
         foreach pin [$net getITerms] {
@@ -30,8 +29,12 @@ proc clock_branch {iterm} {
         if {$driver eq ""} {
             return ""
         }
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
-            return [$driver getName]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return [branch_key [$driver getName] $inversions]
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inversions
         }
         set net "NULL"
         foreach pin [$driver getITerms] {
@@ -42,6 +45,35 @@ proc clock_branch {iterm} {
         }
     }
     return ""
+}
+
+# Cells behind an odd number of inverters shift on the other edge of their
+# branch, so they form a branch of their own and get a lockup latch.
+proc branch_key {root inversions} {
+    if {$inversions % 2} {
+        return [list "$root/inverted" 1]
+    }
+    return [list $root 0]
+}
+
+# Choose the lockup latch, clocked from the source cell's clock pin. After a
+# rising-edge source it is open while the core clock is low, so it holds the
+# shifted bit for half a cycle. After a falling-edge source it is open while
+# the clock is high, unless a rising-edge cell follows: that cell already
+# samples half a cycle after the launch, and a latch closed across the rising
+# edge would add a shift cycle.
+proc lockup_master {source sink} {
+    if {[dict get $source rising] || ![dict get $sink rising]} {
+        set open_low [expr {[dict get $source rising]}]
+    } else {
+        set open_low 1
+    }
+    # A low-open latch on a clock net of odd parity is open while the core
+    # clock is high
+    if {$open_low != [dict get $source parity]} {
+        return [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+    }
+    return [[ord::get_db] findMaster DHLx1_ASAP7_75t_L]
 }
 
 # Collect the scan cells. A scan flop shifts from SI and inverts; a flop with
@@ -68,12 +100,15 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock [$inst findITerm CLK]
-    set branch [clock_branch $clock]
-    if {$branch eq ""} {
+    set traced [clock_branch $clock]
+    if {$traced eq ""} {
         utl::error FLW 32 "[$inst getName] has no clock."
     }
+    lassign $traced branch parity
+    set rising [expr {($edge eq "H") != $parity}]
     lassign [center $inst] x y
     lappend cells [dict create inst $inst scan_in $scan_in clock $clock branch $branch edge $edge \
+        parity $parity rising $rising \
         inverting $inverting x $x y $y]
 }
 
@@ -301,10 +336,34 @@ proc untangle {order limit} {
     return $order
 }
 
-# Keep a synchronizer's first stage off the end of a chain, where scan_out
-# would load it.
+# Find a synchronizer's first stage by its name
 proc first_stage {cell} {
     return [regexp {first_stage|[./]u_first[./]} [[dict get $cell inst] getName]]
+}
+
+# Keep every synchronizer's first stage ahead of a cell of its own branch in
+# the chain. At the end of a branch's run a lockup latch would follow it, and
+# at the end of the chain scan_out: either loads the first stage outside the
+# scan mux, which the crossing checks count as a second destination.
+proc shelter_first_stages {order} {
+    set last [expr {[llength $order] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+        set cell [lindex $order $i]
+        if {![first_stage $cell]} {
+            continue
+        }
+        if {$i < $last && [dict get [lindex $order [expr {$i + 1}]] branch] eq [dict get $cell branch]} {
+            continue
+        }
+        set previous [expr {$i - 1}]
+        if {$previous < 0 || [dict get [lindex $order $previous] branch] ne [dict get $cell branch] ||
+            [first_stage [lindex $order $previous]]} {
+            utl::error FLW 34 "[[dict get $cell inst] getName] is alone in its branch's run of the chain."
+        }
+        lset order $i [lindex $order $previous]
+        lset order $previous $cell
+    }
+    return $order
 }
 
 proc place_near {inst x y} {
@@ -410,9 +469,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ends [dict create pin 1]
     set order [group_branches [loop [lindex $chains $chain]]]
     set order [lrange [untangle [concat [list $ends] $order [list $ends]] [expr {$untangle_limit * $dbu}]] 1 end-1]
-    if {[first_stage [lindex $order end]]} {
-        set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-    }
+    set order [shelter_first_stages $order]
     lappend orders $order
 }
 
@@ -486,7 +543,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set lockup 0
         if {$previous ne "" && [dict get $previous branch] ne [dict get $cell branch]} {
             # Hold the shifted bit for half a cycle of the source branch
-            set latch [odb::dbInst_create $block [dict get $latch_masters [dict get $previous edge]] "scan_lockup_${chain}_$position"]
+            set latch [odb::dbInst_create $block [lockup_master $previous $cell] "scan_lockup_${chain}_$position"]
             set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[dict get $previous clock] getNet]
