@@ -52,8 +52,9 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+	check-final check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
+all: final
 
 # Stamps by content
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -190,3 +191,80 @@ check-place: $(PLACED_DEF)
 		grep -E '^(PASS|FAIL|Stage)' $(BUILD)/checks/place.log; \
 		if grep -E 'STA-03(4[0-9]|5[0-9]|6[0-9])\]' $(BUILD)/checks/place.log; then echo "FAIL constraints: a name matches nothing"; exit 1; fi; \
 		exit $$status
+
+# Layout checks of the final design
+# Each writes its log to build/flow/checks and fails on a miss. The targets
+# ending in -bad run a check on a bad input and fail unless the check does.
+CHECKS := $(BUILD)/checks
+CHECK_ENV := CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=constraints
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_SPEF := $(FINAL)/$(TOP).spef
+
+# Outline, utilization, aspect, pins, macros, SLVT share and chains
+check-final: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/final.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Floorplan)|slvt|utilization |aspect |chains/' $(CHECKS)/final.log; exit $$status
+
+# The same check must fail on the final layout with every LVT cell made SLVT
+check-slvt-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@sed -E 's/(_ASAP7_75t)_L /\1_SL /' $(FINAL_DEF) > $(CHECKS)/all_slvt.def
+	@CHECK_DEF=$(CHECKS)/all_slvt.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/slvt_bad.log 2>&1; \
+		grep -E '^FAIL slvt' $(CHECKS)/slvt_bad.log || { echo "check-slvt-bad: the check passed an all-SLVT layout"; exit 1; }; \
+		echo "check-slvt-bad: the check failed on an all-SLVT layout, as it must"
+
+# Clock skew, insertion and macro clock pins in every mode at both corners
+check-clocks: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in $(MODES); do for corner in slow fast; do \
+		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
+			$(ROUTER_RUN) scripts/check_clocks.tcl > $(CHECKS)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(CLOCK|FAIL)' $(CHECKS)/clocks_$${mode}_$$corner.log; \
+		grep -q '^Clock check' $(CHECKS)/clocks_$${mode}_$$corner.log || { tail -3 $(CHECKS)/clocks_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+# The clock check must fail on the placed design, which has no tree yet
+check-clocks-bad: $(PLACED_DEF)
+	@mkdir -p $(CHECKS)
+	@CHECK_MODE=func CHECK_CORNER=slow CHECK_LIBS='$(SLOW_LIBS)' CHECK_DEF=$(PLACED_DEF) CHECK_SPEF= $(CHECK_ENV) \
+		$(ROUTER_RUN) scripts/check_clocks.tcl > $(CHECKS)/clocks_bad.log 2>&1; status=$$?; \
+		grep -E '^FAIL' $(CHECKS)/clocks_bad.log; \
+		[ $$status -ne 0 ] && grep -q '^FAIL .*/skew' $(CHECKS)/clocks_bad.log \
+			|| { echo "check-clocks-bad: the check passed a design without a clock tree"; exit 1; }; \
+		echo "check-clocks-bad: the check failed on a design without a clock tree, as it must"
+
+# Static IR drop under the BIST load: all 13 macros at 3 mW each
+IR_BIST_ENV = TYPICAL_LIBS='$(TYPICAL_LIBS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
+	IR_MACRO_W=0.003 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0
+ir-bist: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)/ir_bist
+	@$(IR_BIST_ENV) IR_BUMP_PITCH=50 IR_OUT=$(CHECKS)/ir_bist $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist.log 2>&1; status=$$?; \
+		grep '^IR' $(CHECKS)/ir_bist.log; grep -q '^IR BIST' $(CHECKS)/ir_bist.log || { tail -3 $(CHECKS)/ir_bist.log; exit 1; }; exit $$status
+
+# The IR check must fail when each rail has a single bump
+ir-bist-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)/ir_bist_bad
+	@$(IR_BIST_ENV) IR_BUMP_PITCH=150 IR_OUT=$(CHECKS)/ir_bist_bad $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist_bad.log 2>&1; status=$$?; \
+		grep '^IR BIST' $(CHECKS)/ir_bist_bad.log; \
+		[ $$status -ne 0 ] && grep -q '^IR BIST' $(CHECKS)/ir_bist_bad.log \
+			|| { echo "ir-bist-bad: the check passed a grid fed from one bump a rail"; exit 1; }; \
+		echo "ir-bist-bad: the check failed on a grid fed from one bump a rail, as it must"
+
+# Sign-off: rebuild every stage to GDS, run the sign-off command, then the
+# project's own layout checks. Every step runs; the target fails if any did.
+LAYOUT_CHECKS := check-final check-clocks ir-bist check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad
+signoff: $(FINAL)/$(TOP).gds
+	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Picture of the final layout, without the power grid
+picture: $(FINAL)/$(TOP).png
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
+		|| { tail -5 $(FINAL)/picture.log; exit 1; }

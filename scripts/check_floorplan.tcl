@@ -237,21 +237,30 @@ judge [expr {![llength $misplaced]}] pins/side "$pins pins; wrong side or layer:
 judge [expr {![llength $behind]}] pins/free_edge "behind a macro: [expr {[llength $behind] ? [join [lrange $behind 0 9] {, }] : "none"}]"
 
 # Routing layers: signal wires up to M7, supply wires only on M8 and M9 above it
+# Read the routing of the DEF's regular nets, where a layer names itself
+# after each ROUTED, NEW or FIXED keyword
 set high_signals 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+set top_level [string range $top_signal_layer 1 end]
+set in [open $::env(CHECK_DEF)]
+set in_nets 0
+set counted 0
+while {[gets $in line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [string match "NETS *" $line]
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[regexp {^M(\d+)$} [[$shape getTechLayer] getName] -> level] && $level > [string range $top_signal_layer 1 end]} {
-                incr high_signals
-                break
-            }
-        }
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[string match "*- *" $line] && [regexp {^\s*- } $line]} {
+        set counted 0
+    }
+    if {!$counted && [regexp {(?:ROUTED|NEW|FIXED|COVER)\s+M(\d+)\s} $line -> level] && $level > $top_level} {
+        incr high_signals
+        set counted 1
     }
 }
+close $in
 judge [expr {$high_signals == 0}] routing/signals "$high_signals signal nets above $top_signal_layer"
 set supply_layers_found {}
 foreach name {VDD VSS} {
@@ -273,12 +282,15 @@ judge [expr {[llength $supply_layers_found] && [lsort $supply_layers] eq [lsort 
     routing/supply "supply wires on [join $supply_layers_found { }]"
 
 # Scan chains: trace each from scan_in to scan_out
+# Follow a chain link through buffers, inverters and lockup latches to the
+# scan inputs it reaches, counting the inverters on the way
 proc scan_inputs {net} {
     set found {}
     set seen {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net inverted
         if {[dict exists $seen [$net getId]]} {
             continue
         }
@@ -291,14 +303,16 @@ proc scan_inputs {net} {
                 continue
             }
             if {[regexp {^SDF} $master] && $mterm eq "SI"} {
-                lappend found [list $inst [$inst findITerm QN]]
+                lappend found [list $inst [$inst findITerm QN] $inverted]
             } elseif {[regexp {^AOI22} $master] && $mterm eq "B1" && [regexp {^(.*)\.u_scan_mux$} [$inst getName] -> prefix]} {
                 set flop [[ord::get_db_block] findInst "$prefix.u_flop"]
-                lappend found [list $flop [$flop findITerm QN]]
+                lappend found [list $flop [$flop findITerm QN] $inverted]
             } elseif {[regexp {^(DLL|DHL)} $master] && $mterm eq "D"} {
-                lappend nets [[$inst findITerm Q] getNet]
-            } elseif {[regexp {^BUF} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
+                lappend nets [list [[$inst findITerm Q] getNet] $inverted]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[regexp {^INV} $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
@@ -330,7 +344,7 @@ proc drives_port {net port} {
             }
         }
         foreach pin [$net getITerms] {
-            if {![$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+            if {![$pin isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} {
                 lappend nets [[[$pin getInst] findITerm Y] getNet]
             }
         }
@@ -345,6 +359,7 @@ foreach inst [$block getInsts] {
     }
 }
 set lengths {}
+set odd_links {}
 set chained 0
 set worst_stitch 0.0
 set worst_place ""
@@ -374,7 +389,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
             }
             break
         }
-        lassign [lindex $next 0] inst output
+        lassign [lindex $next 0] inst output inverted
+        if {$inverted} {
+            lappend odd_links [$inst getName]
+        }
         set here [center $inst]
         set stitch [manhattan $previous $here]
         if {$stitch > $worst_stitch} {
@@ -397,6 +415,8 @@ if {[llength $lengths]} {
     set longest [tcl::mathfunc::max {*}$lengths]
     judge [expr {$longest - $shortest <= 1 && $chained == $scan_cells}] chains/balance \
         "$chained of $scan_cells scan cells, chains of $shortest to $longest"
+    judge [expr {![llength $odd_links]}] chains/polarity \
+        "[llength $odd_links] links through an odd number of inverters[expr {[llength $odd_links] ? ": [join [lrange $odd_links 0 4] {, }]" : ""}]"
     judge [expr {$worst_stitch <= $longest_stitch}] chains/stitch \
         [format "longest stitch %.1f um (%s), at most %.0f" $worst_stitch $worst_place $longest_stitch]
 } else {

@@ -33,18 +33,24 @@ proc leaves {net} {
     return $found
 }
 
-proc driver_location {net} {
+proc driver {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
-            set box [[$pin getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            return [$pin getInst]
         }
     }
     return ""
 }
 
-# Hang each macro clock pin on the nearest leaf of its own branch, so that
-# the macro is clocked with the registers around it
+proc driver_location {net} {
+    set box [[driver $net] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Hang each macro clock pin on a buffer of its own beside the nearest leaf
+# buffer of its branch, the same cell driven from the same net, so that the
+# macro is clocked with the registers around it. A macro clock pin on the
+# leaf itself slows that leaf's edges past the slew limit.
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
     set pin [[$block findInst $inst_name] findITerm $pin_name]
@@ -65,10 +71,31 @@ foreach entry $::macro_clock_pins {
         utl::error FLW 41 "The branch $net_name has no leaf for $inst_name/$pin_name."
     }
     lassign $best distance leaf
-    $pin connect $leaf
-    puts [format "Clock: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$leaf getName] \
-        [expr {double($distance) / $dbu}]]
+    set leaf_buffer [driver $leaf]
+    set input_net ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set input_net [$input getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[string map {. _} $inst_name]_$pin_name"]
+    set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $inst_name]_$pin_name"]
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $input_net
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock: %s/%s on its own %s beside %s, %.1f um from it" $inst_name $pin_name \
+        [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {double($distance) / $dbu}]]
 }
+global_connect
+detailed_placement
 
 # Time every mode with the tree's latencies, so that port budgets follow the
 # registers' mean clock arrival, and repair setup and hold at both corners

@@ -27,6 +27,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
-# The macros' supply pins run on M4 and join the M5 straps above them.
+# The macros' supply pins run on M4. Each macro gets M5 straps of its own at a
+# fifth of the core pitch, joined to its pins and to the M6 straps, because a
+# narrow macro under the core's straps alone drew 3 mW through one pair of
+# them and dropped more than the rows around it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
