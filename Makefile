@@ -245,14 +245,14 @@ ir-bist: $(FINAL)/$(TOP).gds
 	@$(IR_BIST_ENV) IR_BUMP_PITCH=50 IR_OUT=$(CHECKS)/ir_bist $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist.log 2>&1; status=$$?; \
 		grep '^IR' $(CHECKS)/ir_bist.log; grep -q '^IR BIST' $(CHECKS)/ir_bist.log || { tail -3 $(CHECKS)/ir_bist.log; exit 1; }; exit $$status
 
-# The IR check must fail when each rail has a single bump
+# The IR check must fail when each rail has two bumps on a 100 um pitch
 ir-bist-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)/ir_bist_bad
-	@$(IR_BIST_ENV) IR_BUMP_PITCH=150 IR_OUT=$(CHECKS)/ir_bist_bad $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist_bad.log 2>&1; status=$$?; \
+	@$(IR_BIST_ENV) IR_BUMP_PITCH=100 IR_OUT=$(CHECKS)/ir_bist_bad $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist_bad.log 2>&1; status=$$?; \
 		grep '^IR BIST' $(CHECKS)/ir_bist_bad.log; \
 		[ $$status -ne 0 ] && grep -q '^IR BIST' $(CHECKS)/ir_bist_bad.log \
-			|| { echo "ir-bist-bad: the check passed a grid fed from one bump a rail"; exit 1; }; \
-		echo "ir-bist-bad: the check failed on a grid fed from one bump a rail, as it must"
+			|| { echo "ir-bist-bad: the check passed a grid fed from two bumps a rail"; exit 1; }; \
+		echo "ir-bist-bad: the check failed on a grid fed from two bumps a rail, as it must"
 
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.

@@ -4,8 +4,8 @@
 # builder keeps about 25 ps back for what routing adds, so the registers of a
 # clock may lie 55 ps apart. Insertion stays within 30% of the core period.
 # A macro's clock pin hangs on its branch's leaves and must lie within 30 ps
-# of the mean arrival at the registers within 25 um of it, sign-off's bar for
-# port registers on this kit.
+# of the mean arrival at its branch's registers within 25 um of it, sign-off's
+# bar for port registers on this kit.
 set skew_limit 55.0
 set insertion_limit 300.0
 set macro_limit 30.0
@@ -42,6 +42,33 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 puts "Checking the clocks of [file tail $::env(CHECK_DEF)] in $mode at the $corner corner"
 
+# Find the gate, mux or port that starts a clock pin's top-level branch,
+# through the tree's buffers and inverters
+proc branch_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? "" : [$driver getName]}]
+        }
+        set net "NULL"
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    return ""
+}
+
 # Measure the rising edge at every register and macro clock pin that only
 # this clock reaches
 foreach clock [all_clocks] {
@@ -61,15 +88,16 @@ foreach clock [all_clocks] {
         # Count a register behind an inverted clock from its own edge
         set arrival [expr {fmod($arrival, $half_period)}]
         set inst [[ord::get_db_block] findInst [get_name [get_property $pin instance]]]
+        set iterm [$inst findITerm [get_name [get_property $pin liberty_port]]]
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[[$inst getMaster] isBlock]} {
-            lassign [[$inst findITerm [get_name [get_property $pin liberty_port]]] getAvgXY] - x y
-            lappend macros [list [get_full_name $pin] $arrival $x $y]
+            lassign [$iterm getAvgXY] - x y
+            lappend macros [list [get_full_name $pin] $arrival $x $y [branch_of $iterm]]
         } else {
             lappend arrivals $arrival
-            lappend places [list $arrival $x $y]
+            lappend places [list $arrival $x $y [branch_of $iterm]]
         }
     }
     if {![llength $arrivals]} {
@@ -90,16 +118,16 @@ foreach clock [all_clocks] {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set worst ""
     foreach macro $macros {
-        lassign $macro pin arrival x y
+        lassign $macro pin arrival x y branch
         set near {}
         foreach place $places {
-            lassign $place other other_x other_y
-            if {abs($other_x - $x) + abs($other_y - $y) <= $neighbourhood * $dbu} {
+            lassign $place other other_x other_y other_branch
+            if {$other_branch eq $branch && abs($other_x - $x) + abs($other_y - $y) <= $neighbourhood * $dbu} {
                 lappend near $other
             }
         }
         if {![llength $near]} {
-            judge 0 "$mode/$corner/$name/macros" "no register stands within $neighbourhood um of $pin"
+            judge 0 "$mode/$corner/$name/macros" "no register of its branch stands within $neighbourhood um of $pin"
             continue
         }
         set offset [expr {$arrival - [::tcl::mathop::+ {*}$near] / double([llength $near])}]
@@ -110,7 +138,7 @@ foreach clock [all_clocks] {
     if {$worst ne ""} {
         lassign $worst pin offset count
         judge [expr {abs($offset) <= $macro_limit}] "$mode/$corner/$name/macros" \
-            [format "%d macro clock pins, the furthest %s %+.1f ps from the mean of its %d registers within %.0f um, at most %.0f" \
+            [format "%d macro clock pins, the furthest %s %+.1f ps from the mean of the %d registers of its branch within %.0f um, at most %.0f" \
                 [llength $macros] $pin $offset $count $neighbourhood $macro_limit]
     }
 }

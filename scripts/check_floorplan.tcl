@@ -283,7 +283,9 @@ judge [expr {[llength $supply_layers_found] && [lsort $supply_layers] eq [lsort 
 
 # Scan chains: trace each from scan_in to scan_out
 # Follow a chain link through buffers, inverters and lockup latches to the
-# scan inputs it reaches, counting the inverters on the way
+# scan inputs it reaches, counting the inverters on the way. Repair may swap
+# the two pins of a scan mux's AND term, so the shift data of a flop with an
+# asynchronous reset reaches B1 or B2.
 proc scan_inputs {net} {
     set found {}
     set seen {}
@@ -304,7 +306,7 @@ proc scan_inputs {net} {
             }
             if {[regexp {^SDF} $master] && $mterm eq "SI"} {
                 lappend found [list $inst [$inst findITerm QN] $inverted]
-            } elseif {[regexp {^AOI22} $master] && $mterm eq "B1" && [regexp {^(.*)\.u_scan_mux$} [$inst getName] -> prefix]} {
+            } elseif {[regexp {^AOI22} $master] && $mterm in {B1 B2} && [regexp {^(.*)\.u_scan_mux$} [$inst getName] -> prefix]} {
                 set flop [[ord::get_db_block] findInst "$prefix.u_flop"]
                 lappend found [list $flop [$flop findITerm QN] $inverted]
             } elseif {[regexp {^(DLL|DHL)} $master] && $mterm eq "D"} {

@@ -16,10 +16,13 @@ read_spef $::env(CHECK_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+# Give M8 and M9 the sheet resistance of M7, as sign-off does, because the
+# kit gives these layers none
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
 
 # Set the activity of a BIST run on all 13 macros at once. Every branch
 # clock runs, because the gates are held open while BIST holds the datapath
@@ -58,6 +61,12 @@ for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$die_width / 2 + ($column - ($columns - 1) / 2.0) * $pitch}]
         set y [expr {$die_height / 2 + ($row - ($rows - 1) / 2.0) * $pitch}]
         dict lappend sources [expr {($column + $row) % 2 ? "VSS" : "VDD"}] [list $x $y]
+    }
+}
+foreach net {VDD VSS} {
+    if {![llength [dict get $sources $net]]} {
+        puts "IR BIST: $net has no bump on this die"
+        exit 1
     }
 }
 set_pdnsim_net_voltage -net VDD -voltage $voltage -corner typical

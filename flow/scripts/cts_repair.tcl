@@ -47,10 +47,10 @@ proc driver_location {net} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hang each macro clock pin on a buffer of its own beside the nearest leaf
-# buffer of its branch, the same cell driven from the same net, so that the
-# macro is clocked with the registers around it. A macro clock pin on the
-# leaf itself slows that leaf's edges past the slew limit.
+# Hang each macro clock pin on a buffer of its own at the pin, the same cell
+# as the nearest leaf buffer of its branch and driven from the same net, so
+# that the macro is clocked with the registers around it. A macro clock pin
+# on the leaf itself slows that leaf's edges past the slew limit.
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
     set pin [[$block findInst $inst_name] findITerm $pin_name]

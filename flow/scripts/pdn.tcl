@@ -8,15 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails along the rows, M5, M6 and M7 straps, and wide M8 and M9
-# straps that take the current from the bumps.
+# straps that take the current from the bumps. M8 and M9 alternate VDD and
+# VSS every 2.7 um: at twice that pitch the die's corners, furthest from their
+# rail's bumps, dropped 3.6% under the sustained workload.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
