@@ -3,11 +3,25 @@ Runs
 
 Each run that decided something has a record of its own in this folder. The
 table gives its main figures. Setup is at the slow corner, hold at the fast
-corner, in the func mode unless said otherwise.
+corner, worst over the four modes from the clock tree on. Figures of routed
+runs are sign-off's where it ran, else the flow's own. signoff.csv holds the
+figures of the last run recorded as the reference.
 
-=================  ==============  ==========  =========  ==========  =========  =====  ================
-Run                Stage reached   Setup WNS   Setup TNS  Hold WNS    Overflow   DRC    Cell area um2
-=================  ==============  ==========  =========  ==========  =========  =====  ================
-first_placement    placement       +30.4 ps    0          -17.3 ps    not run    not    14,982 synthesized
-                   (ideal clocks)                                                 run
-=================  ==============  ==========  =========  ==========  =========  =====  ================
+=======================  ===============  ==========  =========  ========  ===========  =====  ==============
+Run                      Stage reached    Setup WNS   Setup TNS  Hold WNS  Overflow     DRC    Cell area um2
+=======================  ===============  ==========  =========  ========  ===========  =====  ==============
+first_placement          placement        +30.4 ps    0          -17.3 ps  not run      not    14,982
+                         (ideal clocks)                                                  run    synthesized
+clock_tree_hold_margin   clock tree       +28.9 ps    0          +5.0 ps   not run      not    57.1% used
+                                                                                         run
+macro_pin_access         global route     not timed                        0 tracks     not    as above
+                         (stopped, then                                    (1,832
+                         passed)                                           first)
+first_route              sign-off         +44.5 ps    0          +8.5 ps   0            0      10,250
+second_route             sign-off         0.0 ps *    0          +8.6 ps   0            0      10,189
+third_route              sign-off (PASS)  0.0 ps *    0          +8.6 ps   0            0      10,179
+=======================  ===============  ==========  =========  ========  ===========  =====  ==============
+
+\* Time borrowed by the lockup latches behind the TAP's falling-edge
+registers. The worst path between flip-flops had +44.6 ps in the second run,
+by the flow's own extraction.
