@@ -10,37 +10,48 @@ coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7 at 1.0 GHz, with 13 SRAM macros, full scan, memory
 BIST and an IEEE 1149.1 TAP.
 
-![Placement of the full block](doc/placement.png)
+![Routed layout of the block](doc/layout.png)
 
-The picture is the placed design of run `first_placement` (macros in mirrored
+The picture is the routed layout of run `third_route` (macros in mirrored
 pairs on the north and south edges, samples entering on the west, points
-leaving on the east), drawn by `scripts/layout_image.tcl`.
+leaving on the east; power grid left out), drawn by
+`scripts/layout_image.tcl`.
 
-**The design is not signed off.** It has been taken through placement; the
-clock tree, routing and the full sign-off run are the next work.
+The sign-off command gives **SIGNOFF PASS** on run `third_route`, with 28
+checks passed (`runs/route_signoff.txt`). The design is nevertheless **not
+signed off**: two of the project's own layout checks miss their targets (see
+below and `signoff/pending`). The block is flat, so its own timing is the
+flat timing.
+
+RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
+after it needs a reason from a report, a review or a failing test, given in
+its commit message and in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | bench `workload`, sign-off `bench` |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 after routing | +30.4 ps in func, capture and mbist, ideal clocks after placement | `first_placement` |
-| Hold at FF, 10 ps | WNS >= 0 | -17.3 ps before the clock tree (macro inputs) | `first_placement` |
-| Scan shift, 100 MHz | WNS >= 0 | +848 ps setup after placement | `first_placement` |
-| Cells | about 52,000 planned | 60,103 after synthesis, `CAND_PER_HALF` = 16 | `first_placement` |
-| Utilization and outline | 56%, 1.3:1 | 55.9%, core 194.9 x 150.1 um (1.30:1) | `first_placement` |
-| SLVT share | at most 35% | 4.8% | `first_placement` |
-| Scan chains | 20, within one flop | 20 chains of 621 to 622 cells | `first_placement` |
-| Stitch length | at most 40 um | 41.8 um (pin to first cell of chain 10), open | `first_placement` |
-| BIST length | at most 30,000 cycles | 5,125 cycles from start to done | MBIST unit simulation; bench `mbist` bounds it at 5,380 |
-| Static IR drop | at most 3% a rail | 2.48% estimated on the floorplanned grid, uniform 100 mW | `first_placement` (early check) |
-| Signal layers | M1 to M7 | not routed yet | |
-| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench` and `mutants` pass; the rest not run | CI |
+| Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | sign-off `bench`, run `workload` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by the lockup latches behind the TAP's falling-edge registers); +44.6 ps between flip-flops by the flow's own extraction | `third_route`, sign-off `slack` |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.6 ps | `third_route`, sign-off `slack` |
+| Clock skew, clock-pin slew | sign-off bars | 24.1 ps, 29.8 ps | `third_route`, sign-off `clocks` |
+| Cells | about 52,000 planned; at most 156,000 | 60,092 after synthesis, `CAND_PER_HALF` = 16 | `third_route`, sign-off `size` |
+| Utilization and outline | 56%, 1.3:1 | 57.5% (miss, open); core 194.9 x 150.1 um (1.30:1) | `third_route`, own check |
+| SLVT share | at most 35% | 4.8% after placement | `first_placement`, own check |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells | `third_route`, own check |
+| Macro clock arrival | within 30 ps of its branch's registers | 31.3 ps at `cand_neg`'s read clock (miss, open) | `third_route`, own check |
+| BIST length | at most 30,000 cycles | 5,125 cycles from start to done; at most 5,340 in the netlist simulation through the TAP | MBIST unit simulation, netlist BIST simulation |
+| Static IR drop, sustained workload | at most 3% a rail | 2.40% VDD, 2.40% VSS | `third_route`, sign-off `ir` |
+| Static IR drop, all macros in BIST | at most 3% a rail | 2.02% | `third_route`, own check |
+| Signal layers | M1 to M7, M8 and M9 power only | met | sign-off `routing` |
+| DRC, LVS, routing | clean | 0 violations | `third_route`, sign-off `drc`, `lvs`, `routing` |
+| Coverage | 90% lines and branches | 99.25% lines, 99.12% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Power | | 59.4 mW on the sustained workload, estimated | `third_route`, sign-off `power` |
 
-Figures marked as after placement use ideal clocks and placement
-parasitics. The macros have only a typical timing view, so every figure that
-rests on them is an estimate and carries a 10% derate. Open items stand in
-`signoff/pending`.
+The macros have only a typical timing view, so every figure that rests on
+them is an estimate and carries a 10% derate. The macro power is the 3 mW
+a macro at full access that the specification gives, not a measurement.
 
 ## Using the repository
 
@@ -52,6 +63,10 @@ in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make synth` | Synthesis of the RTL, cell counts by unit |
 | `make place` | Floorplan, power grid, scan swap, placement and stitching |
+| `make final` | Clock tree, routing, ECO, fill, the final views and the GDS |
+| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the project's own layout checks |
+| `make check-final`, `make check-clocks`, `make ir-bist` | Own checks of the final layout: outline, chains, SLVT share, clock skew and insertion, drop under the BIST load |
+| `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist ([tb/netlist/README.rst](tb/netlist/README.rst)) |
 | `make timing` | Timing of the placed design in each mode |
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make check-floorplan` | Floorplan and scan targets held to the plan |
