@@ -86,6 +86,17 @@ def falling_edge(name, pins, drivers):
     return inverted
 
 
+def scan_mux_data(connections, pins, drivers):
+    """The scan mux's data pin: the partner of the pin that scan_en drives.
+    Repair may swap the pins of a pair, or the pairs, of the AOI22."""
+    for pair in (("B1", "B2"), ("A1", "A2")):
+        for enable, data in (pair, pair[::-1]):
+            net = connections.get(enable)
+            if net and trace_source(net, pins, drivers)[0] == "scan_en":
+                return connections.get(data)
+    return connections.get("B1")
+
+
 def check_stitching(chains, pins, drivers):
     """Compare the map's order with the scan inputs of the netlist."""
     problems = []
@@ -98,7 +109,7 @@ def check_stitching(chains, pins, drivers):
             master, connections = pins[name]
             if master.startswith("DFFASRHQN"):
                 mux = name.rsplit(".", 1)[0] + ".u_scan_mux"
-                net = pins[mux][1].get("B1") if mux in pins else None
+                net = scan_mux_data(pins[mux][1], pins, drivers) if mux in pins else None
             else:
                 net = connections.get("SI")
             source = trace_source(net, pins, drivers)[0] if net else "nothing"
