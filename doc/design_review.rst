@@ -98,7 +98,8 @@ covers it. Bench runs are named as in the testbench page (``+test=NAME``).
      - ``s_axis_tlast`` ends every chirp. A chirp of the wrong length is padded
        or closed, its spectrum dropped and counted, and the next frame opens
        with the following sample (interface page, Chirps and frames).
-     - ``malformed``, ``core_reset``
+     - ``malformed``, ``core_reset``, ``resets_together``, ``mbist`` (each
+       resumes the cut chirp after the event)
    * - S2
      - With a full list, a residual image at +200 can take the last slot while
        the real peak at -201 is dropped; screening then finds no mirror.
