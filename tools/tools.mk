@@ -11,3 +11,8 @@ ROUTER_RUN = laypnr -no_init -no_splash -exit
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = bash tools/equivalence.sh
+
+# The router's own options and hooks in the stock flow: its tree builder's
+# skew bound, and the ECO, which repairs on extracted wires and reroutes in
+# the router's own commands
+FLOW_TOOL_VARS = CTS_ARGS='-max_skew 30' POST_DENSITY_FILL_TCL=$(CURDIR)/tools/eco.tcl
