@@ -40,7 +40,7 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl export.tcl)
 WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/$(TOP)/base
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARS)
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(RESULTS)/2_floorplan.odb
@@ -101,7 +101,7 @@ $(PLACED_DEF): $(PLACED)
 
 # Clock tree, with repair in every mode at both corners
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl modes.tcl)
-$(eval $(call stamp,cts,$(PLACED) $(SDC) flow/config.mk flow/cts.mk $(CTS_SCRIPTS),$(DONT_USE)))
+$(eval $(call stamp,cts,$(PLACED) $(SDC) flow/config.mk flow/cts.mk tools/tools.mk $(CTS_SCRIPTS),$(DONT_USE)))
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts
 	$(STOCK_FLOW) do-cts
@@ -121,7 +121,7 @@ $(ROUTED): $(STAMPS)/route
 	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed design: the last timing and limit repairs
-ECO_SCRIPTS := $(addprefix flow/scripts/,eco.tcl modes.tcl)
+ECO_SCRIPTS := tools/eco.tcl tools/tools.mk flow/scripts/modes.tcl
 $(eval $(call stamp,eco,$(ROUTED) $(SDC) flow/config.mk flow/finish.mk $(ECO_SCRIPTS),$(DONT_USE)))
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco
@@ -256,10 +256,14 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.
+# The netlist simulations of checks.mk run on the final netlist.
 LAYOUT_CHECKS := check-final check-clocks ir-bist check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad
+NETLIST_CHECKS := check-netsim check-netsim-bad
 signoff: $(FINAL)/$(TOP).gds
 	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(RESULTS)/scan_chains.tsv || status=1; done; \
 	exit $$status
 
 # Picture of the final layout, without the power grid
@@ -268,3 +272,6 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
+
+# Netlist simulations: scan shift, memory BIST and four-state reset
+include checks.mk

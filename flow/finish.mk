@@ -3,9 +3,9 @@
 # ECO
 # The last timing and limit misses are repaired on extracted wires of the
 # routed design, which is then filled again and becomes the final database.
-# The stock flow clears the other stages' variables here, so the ECO has its
-# own names for the margins and fill cells.
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+# The ECO runs the router's own commands, so its hook is tools/eco.tcl. The
+# stock flow clears the other stages' variables here, so the ECO has its own
+# names for the margins and fill cells.
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)
