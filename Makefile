@@ -263,7 +263,7 @@ signoff: $(FINAL)/$(TOP).gds
 	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(RESULTS)/scan_chains.tsv || status=1; done; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(RESULTS)/scan_chains.tsv NETSIM=$(BUILD)/netsim || status=1; done; \
 	exit $$status
 
 # Picture of the final layout, without the power grid
