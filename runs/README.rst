@@ -23,5 +23,5 @@ third_route              sign-off (PASS)  0.0 ps *    0          +8.6 ps   0    
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
-registers. The worst path between flip-flops had +44.6 ps in the second run,
-by the flow's own extraction.
+registers. The worst path between flip-flops had +44.6 ps in the second run
+and +65.0 ps in the third, by the flow's own extraction.
