@@ -39,8 +39,11 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl macros.
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl export.tcl)
 WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/$(TOP)/base
+# The layout stages run on a pinned thread count, so that a rebuild repeats
+# the layout that was signed off.
+FLOW_CORES := 8
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARS)
+	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARS)
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(RESULTS)/2_floorplan.odb
