@@ -37,8 +37,8 @@ its commit message and in `runs/`.
 | Clock skew, clock-pin slew | sign-off bars | 24.1 ps, 29.8 ps | `third_route`, sign-off `clocks` |
 | Cells | about 52,000 planned; at most 156,000 | 60,092 after synthesis, `CAND_PER_HALF` = 16 | `third_route`, sign-off `size` |
 | Utilization and outline | 56%, 1.3:1 | 57.5% (miss, open) on a core of 194.9 x 149.0 um; the routed area gives 196.9 x 151.2 um at 56% and 1.3:1 | `third_route`, own check |
-| SLVT share | at most 35% | 4.8% after placement | `first_placement`, own check |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells | `third_route`, own check |
+| SLVT share | at most 35% | 7.9% | `third_route`, own check |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells, longest stitch 33.6 um (pins included); all shift in the final netlist's simulation | `third_route`, own checks |
 | Macro clock arrival | within 30 ps of its own branch's registers nearby | 26.2 ps at `cand_neg`'s read clock (31.3 ps against all registers nearby) | `third_route`, own check |
 | BIST length | at most 30,000 cycles | 5,125 cycles from start to done; at most 5,340 in the netlist simulation through the TAP | MBIST unit simulation, netlist BIST simulation |
 | Static IR drop, sustained workload | at most 3% a rail | 2.40% VDD, 2.40% VSS | `third_route`, sign-off `ir` |
