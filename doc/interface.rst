@@ -235,18 +235,31 @@ that started before it, and before the canceller walk of the first chirp
 that starts after it. A written coefficient thus replaces whatever LMS did
 to it in earlier chirps, and LMS in later chirps starts from it. Bins 0
 (DC) and 512 (Nyquist) hold coefficients like any other bin; the DC one is
-used, the Nyquist one never. A coefficient access that arrives while an
-earlier one still waits holds the input stream until the earlier one is
-done.
+used, the Nyquist one never.
 
-An access waits for the LMS updates of the last chirp that started before
-it, and that chirp's spectrum is only complete once the next chirp's 1,024
-samples or the drain have passed. Send coefficient accesses between
-chirps, where the drain completes them. A second access inside an open
-chirp, while an earlier one waits on that chirp or on the one before it,
-holds back the very samples the earlier one waits for, and the input stream
-stops for good. One access inside a chirp is safe when no other follows
-before the next chirp has ended.
+An access is carried out once the back end has finished the last chirp that
+started before it. That chirp's spectrum leaves the FFT only when the second
+chirp after it has taken its 29th sample (position 28), or during the drain.
+While the access waits, a second access is held in the input stage. The
+samples of an open chirp still pass it, but the next configuration word and
+the first sample of the next chirp wait behind it. A read request that finds
+the queue of four read answers full is held in the same way. You must
+therefore keep to these rules:
+
+* Send coefficient accesses in a pause of the samples that lets the drain
+  run: after a chirp's last sample, send no sample for more than
+  ``DRAIN_TIME`` cycles. Configuration words do not stop the drain timer, so
+  any number of accesses can go in that pause.
+* Outside such a pause, send one access at a time. After it, send no other
+  coefficient access until two more chirps have started and the second of
+  them has taken its 29th sample.
+* After a ``COEF_Q`` read, send at most three more read requests until that
+  read has been answered.
+
+If you break a rule, the samples that the waiting access needs are held
+behind the word that waits for it, and the input stream stops for good.
+``s_axis_tready`` stays low until a core reset or a BIST run empties the
+input stage.
 
 Coefficients are cleared to zero after a core reset and after every BIST
 run. ``s_axis_tready`` stays low until the clear is done (256 cycles).
