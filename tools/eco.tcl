@@ -3,6 +3,7 @@
 # Time every mode on extracted wires
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/modes.tcl
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
 remove_fillers
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_modes routed
