@@ -1379,3 +1379,272 @@ level through a two-flop synchronizer with no asynchronous assertion. A low
 pulse of 4 cycles covers at least 3 ``clk`` edges, so at least one sample is
 low even when the first and last are taken during a transition, and the
 run stops.
+
+Physical plan
+-------------
+
+The block is laid out flat in one rectangle, with the macros in two rows
+along the north and south edges and the logic in the band between them.
+Samples enter on the west edge, points leave on the east edge, and the
+clock, reset, TAP and scan pins sit on the south edge. Each step of the plan
+is a script of the flow that finds its objects by query, so the layout
+follows the netlist and the outline without coordinates written by hand.
+
+======================  ===================================  ==============================
+Step                    Script                               Runs
+======================  ===================================  ==============================
+Outline                 ``flow/scripts/outline.tcl``         Before the floorplan
+Scan flops              ``flow/scripts/scan_swap.tcl``       After the floorplan
+Macros                  ``flow/scripts/macros.tcl``          Macro placement
+Pins                    ``flow/scripts/pins.tcl``            After macro placement
+Power grid              ``flow/scripts/pdn.tcl``             Power grid
+Scan chains             ``flow/scripts/scan_stitch.tcl``     After global placement
+Clock tree              ``flow/scripts/cts_prepare.tcl``,    Before and after the tree
+                        ``flow/scripts/cts_repair.tcl``
+Bumps for the drop      ``scripts/bump_sources.py``          On the final DEF, for sign-off
+======================  ===================================  ==============================
+
+The settings of each stage are in ``flow/floorplan.mk``, ``flow/place.mk``,
+``flow/cts.mk``, ``flow/route.mk`` and ``flow/finish.mk``.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist just before the floorplan.
+Its cell area is multiplied by the growth from the synthesized netlist to
+the routed block, which adds the scan flops, taps, port buffers, the clock
+tree, hold repair and the ECO. The growth of 1.20 (``OUTLINE_CELL_GROWTH``)
+was measured on the final layout of run third_route: 10,340 um2 of cells
+and taps over 8,621 um2 synthesized. The macro area is added as it is, and
+the sum is divided by the utilization of 56%.
+
+The width for an aspect ratio of 1.3:1 is rounded up to a whole site
+(0.054 um). The row count nearest that ratio is then rounded to a multiple
+of 8, because 8 rows (2.16 um) are exactly 45 pitches of M4 (0.048 um). The
+core's foot sits 2.16 um from the die's, so both core edges lie on the M4
+tracks, and so do the M4 pins of every macro that stands flush with them.
+The router finds no way into a macro pin off those tracks. The same 2.16 um
+margin on every side holds the pins.
+
+=================================  ==============================
+Quantity                           Value
+=================================  ==============================
+Synthesized cells                  8,621 um2
+Cells expected after routing       10,345 um2 (x 1.20)
+Macros (13)                        6,362 um2
+Core area at 56%                   29,834 um2
+Width                              3,647 sites, 196.94 um
+Rows                               560 (561.1 at 1.3:1), 151.20 um
+Core                               196.94 x 151.20 um, 56.1%, 1.302:1
+Die                                201.26 x 155.52 um
+=================================  ==============================
+
+Macros
+~~~~~~
+
+The macros form three sections from west to east, in the order of the data
+flow: the FFT's delay lines, the canceller's spectrum and coefficient banks,
+and the candidate lists. The positive half's banks and list are on the
+north edge and the negative half's on the south edge.
+
+==========  ===============================  ===============================  ========
+Section     North edge                       South edge                       Width
+==========  ===============================  ===============================  ========
+FFT         dl512 and dl256 (pair)           dl128 and dl64 (pair), dl32      50.80 um
+Canceller   spec_pos_a and spec_pos_b        spec_neg_a and spec_neg_b        78.16 um
+            (pair), coef_pos                 (pair), coef_neg
+Pairing     cand_pos                         cand_neg                         22.36 um
+==========  ===============================  ===============================  ========
+
+Every macro has its signal pins on M4 along its west edge. In a mirrored
+pair the west macro is mirrored (MY) and the east one is placed in R0, so
+both pin edges face a shared channel of 14 um (``MACRO_CHANNEL``). A macro
+alone is placed in R0 with a 14 um channel of its own to its west. The
+channels hold the wrappers' input flops and BIST muxes, the hold buffers of
+the macro inputs and their taps. A section is as wide as its wider edge,
+macros and channels together, and the three need 151.32 um. The rest of the
+core's width is shared out in four equal gaps west of, between and east of
+the sections, 11.40 um each on the 196.94 um core.
+
+Each macro stands flush with its edge, on the site grid, and is then moved
+east by whole sites until its pin column lies on the router's grid. A macro
+whose height is off the 48 nm M4 grid (cand_pos, 28.0 um on the north edge)
+stands less than one track pitch below the edge, so that its pins are on
+the tracks. A halo of 1 um (``MACRO_HALO``) keeps the rows and the core's
+power grid off every macro. The script stops when the netlist's macros
+differ from the plan, when the sections are wider than the core, or when
+the rows leave less than one channel between them, and it fixes the macros
+where they stand. The band between the rows is 67.2 um high on the new core
+(151.20 um less two 42 um macros).
+
+Pins
+~~~~
+
+The pins are placed on the die edge once the macros are fixed:
+
+=====  ========================================================  =====  ===================================
+Edge   Ports, in order                                           Layer  Placement
+=====  ========================================================  =====  ===================================
+West   ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tvalid``,       M4     Evenly over the band between the
+       ``s_axis_tlast``, ``s_axis_tready``, south to north              macro rows, 2 um clear of each row
+East   ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``,       M4     As the west edge
+       ``m_axis_tlast``, ``m_axis_tready``, south to north
+South  ``scan_in`` and ``scan_out`` of chains 0 to 9,            M5     Evenly over the free stretches of
+       ``tap_trst_n``, ``tap_tck``, ``tap_tms``, ``tap_tdi``,           the edge, west to east, 1 um clear
+       ``tap_tdo``, ``scan_mode``, ``clk``, ``rst_n``,                  of each south macro's halo
+       ``scan_en``, then chains 10 to 19
+North  none
+=====  ========================================================  =====  ===================================
+
+A south pin therefore stands below a gap or at the mouth of a channel, and
+never behind a macro. The scan stitching later moves each chain's two pins
+below the chain's ends (see Scan chains), so the order above holds for the
+controls. The script stops on any port left without a pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built on every layer from M1 to M9, with VDD and VSS
+alternating:
+
+=====  ==========  ==============  =========================  =================================
+Layer  Direction   Width           Pitch of one rail          Use
+=====  ==========  ==============  =========================  =================================
+M1     horizontal  0.018 um        one row                    Rails along the rows
+M2     horizontal  0.018 um        one row                    Rails along the rows
+M5     vertical    0.12 um         5.4 um, pair 0.072 apart   Straps over the rows
+M6     horizontal  0.288 um        5.4 um, pair 0.096 apart   Straps
+M7     vertical    0.544 um        10.8 um                    Straps, every 5.4 um
+M8     horizontal  1.6 um          5.4 um                     Straps, every 2.7 um, to the die
+                                                              edge
+M9     vertical    1.6 um          5.4 um                     Straps, every 2.7 um, to the die
+                                                              edge; the block's supply pins
+M5     vertical    0.12 um         1.08 um, pair 0.072 apart  Over each macro, joined to its M4
+                                                              supply pins and to M6
+=====  ==========  ==============  =========================  =================================
+
+Vias join M1 to M2, M2 to M5 and each layer to the next one up. The cuts
+from M6 to M7 and from M8 to M9 are spaced wider than the default (0.078 um
+and 0.114 um), because the default spacing breaks the kit's via rules. Each
+macro gets its own M5 straps because a narrow macro under the core straps
+alone drew its 3 mW through one pair of them and dropped more than the rows
+around it. The M8 and M9 straps alternate every 2.7 um because at twice
+that pitch the die's corners, furthest from their rail's bumps, dropped
+3.65% under the sustained workload (run second_route).
+
+The grid is fed from bumps above it. For the drop analysis,
+``scripts/bump_sources.py`` reads the final DEF and writes the power
+sources of the sign-off configuration: one 50 um array centred on the die,
+VDD and VSS alternating like a checkerboard, with as many columns and rows
+as the die's width and height hold 50 um pitches. Each bump feeds the M9
+straps of its net under a 16 um pad (an assumed pad size), as points every
+2 um along each strap. The new die holds 4 by 3 bumps, 6 a rail, at x =
+25.63, 75.63, 125.63 and 175.63 um and y = 27.76, 77.76 and 127.76 um, with
+VDD at the south-west corner. The limit is a static drop of 3% a rail, under
+the sustained workload and under all macros in BIST.
+
+=================================  ============  ==============
+Figure of the layout               Value         Run
+=================================  ============  ==============
+Static drop, sustained workload    2.40% VDD,    third_route
+                                   2.40% VSS
+Static drop, all macros in BIST    2.02%         third_route
+Feed points under the pads         162 a rail    third_route
+=================================  ============  ==============
+
+Clock tree
+~~~~~~~~~~
+
+The branches of ``clk`` start at the five clock gates and at the TAP's clock
+mux (see Clocks and resets). Before the tree is built
+(``flow/scripts/cts_prepare.tcl``), each gate and the mux is moved to the
+middle of the cells that it clocks and the placement is legalized, because
+the placer leaves high-fanout nets out and leaves these cells where their
+enables pulled them, near the die's centre. The macros' 18 clock pins are
+then taken off their nets, since the tree builder would otherwise give the
+macros a tree of their own, clocked well apart from the registers beside
+them. Clock wires are estimated on M5, where they are routed. The tree is
+built to a skew bound of 30 ps.
+
+After the tree (``flow/scripts/cts_repair.tcl``), each macro clock pin is
+driven by a buffer of its own, placed at the pin. The buffer is the same
+cell as the nearest leaf buffer of the pin's branch (with the branch's own
+polarity) and is driven from the same net, so the macro is clocked with the
+registers around it. Hung on the leaf itself, a macro clock pin slowed that
+leaf's edges past the slew limit. Every mode's constraints are then read
+again with propagated clocks, so that the port budgets follow the registers'
+mean clock arrival, and setup and hold are repaired in all four modes at
+both corners, to margins of 0 ps for setup and 5 ps for hold. From global
+routing on, clock nets use M5 and above.
+
+The project's own check holds the registers of each clock within 55 ps of
+each other (the 30 ps bound and about 25 ps that routing adds), the
+insertion within 300 ps (30% of the period), and each macro clock pin within
+30 ps of the mean arrival at its branch's registers within 25 um of it.
+
+==========================================================  ========  ===========
+Figure of the layout                                        Value     Run
+==========================================================  ========  ===========
+Skew at the slow corner (own check)                         30.1 ps   third_route
+Insertion at the slow corner                                267 ps    third_route
+Skew (sign-off)                                             24.1 ps   third_route
+Clock-pin slew (sign-off)                                   29.8 ps   third_route
+Latest macro clock pin against its branch (cand_neg, read)  26.2 ps   third_route
+==========================================================  ========  ===========
+
+Scan chains
+~~~~~~~~~~~
+
+Right after the floorplan (``flow/scripts/scan_swap.tcl``), every flop is
+replaced by the scan flop of the same edge, drive and threshold, under the
+same name, with its scan enable on ``scan_en``. The kit's scan flops have
+only QN, like the plain ones, so the data path keeps its polarity and a
+chain inverts at every scan flop. A flop with an asynchronous reset
+(``sb_async_flop``) shifts through the scan mux in front of it, which the
+RTL holds, and does not invert. The script stops on any flop that has no
+scan twin.
+
+After global placement (``flow/scripts/scan_stitch.tcl``) the cells are
+stitched into 20 chains by location:
+
+* Each cell's clock is traced back through buffers and inverters to the
+  gate, mux or port that starts its branch. A cell behind an odd number of
+  inverters shifts on the other edge and counts as a branch of its own.
+* Cells above a south macro are sorted as if they stood in the channel
+  beside it, so that every chain can reach the south edge through a channel.
+  The die is then cut from west to east into 20 strips of equal cell count,
+  one a chain, so chain lengths differ by one cell at most. A strip whose
+  cells lie far up a channel takes every other cell below it from its
+  neighbours, and gives as many back.
+* Each strip is ordered as a loop from its foot up the west half and down
+  the east half. Branches are grouped within 4 um bands so that a chain
+  changes branch only a few times, and stitches over 20 um are undone where
+  the order allows. The plan's limit is 40 um.
+* A synchronizer's first stage is kept ahead of a cell of its own branch.
+  Followed by a lockup latch or by ``scan_out``, it would drive a second
+  destination outside its scan mux, which the crossing checks reject. A
+  first stage that is alone in its branch's run is moved beside its own
+  synchronizer's next stage, and ahead of it in the chain.
+* The chain's pins are moved to the south edge below its ends, from west to
+  east, at least 0.6 um from any other south pin.
+
+A buffer drives the first cell from ``scan_in``, and another drives
+``scan_out`` from the last cell. At each change of branch a lockup latch,
+clocked from the clock pin of the cell before it, is placed midway between
+the two cells and holds the shifted bit for half a cycle. After a
+rising-edge cell the latch is open while the clock is low. After a
+falling-edge cell it is open while the clock is high, unless a rising-edge
+cell follows, which already samples half a cycle after the launch. There
+the latch is also open while the clock is low, so that it adds no shift
+cycle. A chain therefore shifts in one cycle a cell. The script writes the
+chain map (chain, position, instance, scan pin, whether the cell inverts,
+whether a lockup latch precedes it) and buffers the test controls.
+
+The chains hold 12,431 cells, 621 or 622 a chain.
+
+==============================  ===========  ===========
+Figure of the layout            Value        Run
+==============================  ===========  ===========
+Lockup latches                  431          third_route
+Longest stitch, pins included   33.6 um      third_route
+==============================  ===========  ===========
