@@ -35,7 +35,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
 # Stock flow
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl dont_use.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl export.tcl)
 WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/$(TOP)/base
@@ -56,7 +56,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
+	check-final check-cells check-cells-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
 all: final
 
 # Stamps by content
@@ -103,7 +103,7 @@ $(PLACED_DEF): $(PLACED)
 		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
 # Clock tree, with repair in every mode at both corners
-CTS_SCRIPTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl modes.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl modes.tcl dont_use.tcl)
 $(eval $(call stamp,cts,$(PLACED) $(SDC) flow/config.mk flow/cts.mk tools/tools.mk $(CTS_SCRIPTS),$(DONT_USE)))
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts
@@ -111,7 +111,7 @@ $(CTS_DB): $(STAMPS)/cts
 
 # Global routing, with repair in every mode on its wires. Read the congestion
 # report and the worst paths in its log before routing in detail.
-$(eval $(call stamp,grt,$(CTS_DB) $(SDC) flow/config.mk flow/route.mk flow/scripts/grt_repair.tcl flow/scripts/modes.tcl,$(DONT_USE)))
+$(eval $(call stamp,grt,$(CTS_DB) $(SDC) flow/config.mk flow/route.mk flow/scripts/grt_repair.tcl flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
 grt: $(GRT_DB)
 $(GRT_DB): $(STAMPS)/grt
 	$(STOCK_FLOW) do-5_1_grt
@@ -124,7 +124,7 @@ $(ROUTED): $(STAMPS)/route
 	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed design: the last timing and limit repairs
-ECO_SCRIPTS := tools/eco.tcl tools/tools.mk flow/scripts/modes.tcl
+ECO_SCRIPTS := tools/eco.tcl tools/tools.mk flow/scripts/modes.tcl flow/scripts/dont_use.tcl
 $(eval $(call stamp,eco,$(ROUTED) $(SDC) flow/config.mk flow/finish.mk $(ECO_SCRIPTS),$(DONT_USE)))
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco
@@ -144,14 +144,14 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/final
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(CELL_LEFS)
 check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The same check on a floorplan with planted faults must fail on each of them
 BAD_FLOORPLAN_FAULTS := utilization macro/edge macro/orientation channel keepout pins/side pins/free_edge chains/count
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
-	@CHECK_DEF=tests/cases/bad_floorplan.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_STAGE=placed CHECK_DEF=tests/cases/bad_floorplan.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(BUILD)/checks/bad_floorplan.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|Floorplan)' $(BUILD)/checks/bad_floorplan.log; \
 		[ $$status -ne 0 ] || { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; }; \
@@ -206,7 +206,7 @@ FINAL_SPEF := $(FINAL)/$(TOP).spef
 # Outline, utilization, aspect, pins, macros, SLVT share and chains
 check-final: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	@CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
+	@CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/final.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|Floorplan)|slvt|utilization |aspect |chains/' $(CHECKS)/final.log; exit $$status
 
@@ -214,10 +214,26 @@ check-final: $(FINAL)/$(TOP).gds
 check-slvt-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@sed -E 's/(_ASAP7_75t)_L /\1_SL /' $(FINAL_DEF) > $(CHECKS)/all_slvt.def
-	@CHECK_DEF=$(CHECKS)/all_slvt.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
+	@CHECK_STAGE=final CHECK_DEF=$(CHECKS)/all_slvt.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/slvt_bad.log 2>&1; \
 		grep -E '^FAIL slvt' $(CHECKS)/slvt_bad.log || { echo "check-slvt-bad: the check passed an all-SLVT layout"; exit 1; }; \
 		echo "check-slvt-bad: the check failed on an all-SLVT layout, as it must"
+
+# Barred cells in the final netlist: none but those the flow settings permit
+check-cells: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk > $(CHECKS)/cells.log; status=$$?; \
+		cat $(CHECKS)/cells.log; exit $$status
+
+# The same check must fail on the final netlist with one inverter made a
+# barred fractional-drive one
+check-cells-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@sed -E '0,/^( *)INVx1_ASAP7_75t_L /s//\1INVxp33_ASAP7_75t_L /' $(FINAL)/$(TOP).v > $(CHECKS)/barred_cell.v
+	@! cmp -s $(FINAL)/$(TOP).v $(CHECKS)/barred_cell.v || { echo "check-cells-bad: no inverter to change"; exit 1; }
+	@$(PYTHON) scripts/check_cells.py $(CHECKS)/barred_cell.v --barred '$(DONT_USE)' --config flow/config.mk > $(CHECKS)/cells_bad.log; \
+		grep -q '^FAIL INVxp33_ASAP7_75t_L ' $(CHECKS)/cells_bad.log || { echo "check-cells-bad: the check passed a barred inverter"; exit 1; }; \
+		echo "check-cells-bad: the check failed on a barred inverter, as it must"
 
 # Clock skew, insertion and macro clock pins in every mode at both corners
 check-clocks: $(FINAL)/$(TOP).gds
@@ -260,7 +276,7 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.
 # The netlist simulations of checks.mk run on the final netlist.
-LAYOUT_CHECKS := check-final check-clocks ir-bist check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad
+LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad check-cells-bad
 NETLIST_CHECKS := check-netsim check-netsim-bad
 signoff: $(FINAL)/$(TOP).gds
 	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \

@@ -2,9 +2,12 @@
 
 export OUTLINE_UTILIZATION = 56
 export OUTLINE_ASPECT_RATIO = 1.3
-# Cell area of the placed and repaired design over the synthesized netlist's,
-# from the last placement: scan flops, taps, port buffers and repair.
-export OUTLINE_CELL_GROWTH = 1.16
+# Cell area of the routed block (cells and taps) over the synthesized
+# netlist's: scan flops, taps, port buffers, the clock tree, hold repair and
+# the ECO. Measured on the final layout of the run third_route: 10,340 um2
+# over 8,621 um2 is 1.199 (runs/third_route.rst). It was 1.16 from the
+# placed area alone, which left that layout at 57.5%.
+export OUTLINE_CELL_GROWTH = 1.20
 export OUTLINE_MARGIN = 2.16
 export MACRO_CHANNEL = 14.0
 export MACRO_HALO = 1.0

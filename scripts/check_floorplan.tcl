@@ -12,6 +12,13 @@ set target_chains 20
 set longest_stitch 40.0
 set slvt_share 35.0
 
+# The plan's utilization holds for the final layout. A placed design has no
+# clock tree, hold repair or ECO yet, so its cell area is taken forward by the
+# growth from placement to the final layout, measured on the run
+# final_outline (cells and taps 9,994 um2 placed, 10,251 um2 final).
+set placed_growth 1.026
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+
 set failures 0
 proc report {verdict check detail} {
     if {$verdict eq "FAIL"} {
@@ -93,9 +100,18 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), plan %.0f%% within %.1f" \
-        $utilization $cell_area $macro_area $core_width $core_height $target_utilization $utilization_tolerance]
+if {$stage eq "placed"} {
+    set projected [expr {100.0 * ($cell_area * $placed_growth + $macro_area) / ($core_width * $core_height)}]
+    judge [expr {abs($projected - $target_utilization) <= $utilization_tolerance}] utilization \
+        [format "%.1f%% expected at the end, %.1f%% placed (cells %.0f um2 times %.3f, macros %.0f um2, core %.1f x %.1f um), plan %.0f%% within %.1f" \
+            $projected $utilization $cell_area $placed_growth $macro_area $core_width $core_height $target_utilization $utilization_tolerance]
+} elseif {$stage eq "final"} {
+    judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+        [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), plan %.0f%% within %.1f" \
+            $utilization $cell_area $macro_area $core_width $core_height $target_utilization $utilization_tolerance]
+} else {
+    report FAIL utilization "CHECK_STAGE is $stage, neither placed nor final"
+}
 set aspect [expr {$core_width / $core_height}]
 judge [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect [format "%.3f:1, plan %.1f:1" $aspect $target_aspect]
 if {$cells} {

@@ -18,56 +18,56 @@ gds = "$build/final/snowbrush_pf.gds"
 # 2 um along each strap.
 [power]
 sources.VDD = [
-    # bump at (24.63, 26.68)
-    ["M9", 18.36, 18.68], ["M9", 18.36, 20.68], ["M9", 18.36, 22.68], ["M9", 18.36, 24.68], ["M9", 18.36, 26.68], ["M9", 18.36, 28.68], ["M9", 18.36, 30.68], ["M9", 18.36, 32.68], ["M9", 18.36, 34.68],
-    ["M9", 23.76, 18.68], ["M9", 23.76, 20.68], ["M9", 23.76, 22.68], ["M9", 23.76, 24.68], ["M9", 23.76, 26.68], ["M9", 23.76, 28.68], ["M9", 23.76, 30.68], ["M9", 23.76, 32.68], ["M9", 23.76, 34.68],
-    ["M9", 29.16, 18.68], ["M9", 29.16, 20.68], ["M9", 29.16, 22.68], ["M9", 29.16, 24.68], ["M9", 29.16, 26.68], ["M9", 29.16, 28.68], ["M9", 29.16, 30.68], ["M9", 29.16, 32.68], ["M9", 29.16, 34.68],
-    # bump at (24.63, 126.68)
-    ["M9", 18.36, 118.68], ["M9", 18.36, 120.68], ["M9", 18.36, 122.68], ["M9", 18.36, 124.68], ["M9", 18.36, 126.68], ["M9", 18.36, 128.68], ["M9", 18.36, 130.68], ["M9", 18.36, 132.68], ["M9", 18.36, 134.68],
-    ["M9", 23.76, 118.68], ["M9", 23.76, 120.68], ["M9", 23.76, 122.68], ["M9", 23.76, 124.68], ["M9", 23.76, 126.68], ["M9", 23.76, 128.68], ["M9", 23.76, 130.68], ["M9", 23.76, 132.68], ["M9", 23.76, 134.68],
-    ["M9", 29.16, 118.68], ["M9", 29.16, 120.68], ["M9", 29.16, 122.68], ["M9", 29.16, 124.68], ["M9", 29.16, 126.68], ["M9", 29.16, 128.68], ["M9", 29.16, 130.68], ["M9", 29.16, 132.68], ["M9", 29.16, 134.68],
-    # bump at (74.63, 76.68)
-    ["M9", 66.96, 68.68], ["M9", 66.96, 70.68], ["M9", 66.96, 72.68], ["M9", 66.96, 74.68], ["M9", 66.96, 76.68], ["M9", 66.96, 78.68], ["M9", 66.96, 80.68], ["M9", 66.96, 82.68], ["M9", 66.96, 84.68],
-    ["M9", 72.36, 68.68], ["M9", 72.36, 70.68], ["M9", 72.36, 72.68], ["M9", 72.36, 74.68], ["M9", 72.36, 76.68], ["M9", 72.36, 78.68], ["M9", 72.36, 80.68], ["M9", 72.36, 82.68], ["M9", 72.36, 84.68],
-    ["M9", 77.76, 68.68], ["M9", 77.76, 70.68], ["M9", 77.76, 72.68], ["M9", 77.76, 74.68], ["M9", 77.76, 76.68], ["M9", 77.76, 78.68], ["M9", 77.76, 80.68], ["M9", 77.76, 82.68], ["M9", 77.76, 84.68],
-    # bump at (124.63, 26.68)
-    ["M9", 120.96, 18.68], ["M9", 120.96, 20.68], ["M9", 120.96, 22.68], ["M9", 120.96, 24.68], ["M9", 120.96, 26.68], ["M9", 120.96, 28.68], ["M9", 120.96, 30.68], ["M9", 120.96, 32.68], ["M9", 120.96, 34.68],
-    ["M9", 126.36, 18.68], ["M9", 126.36, 20.68], ["M9", 126.36, 22.68], ["M9", 126.36, 24.68], ["M9", 126.36, 26.68], ["M9", 126.36, 28.68], ["M9", 126.36, 30.68], ["M9", 126.36, 32.68], ["M9", 126.36, 34.68],
-    ["M9", 131.76, 18.68], ["M9", 131.76, 20.68], ["M9", 131.76, 22.68], ["M9", 131.76, 24.68], ["M9", 131.76, 26.68], ["M9", 131.76, 28.68], ["M9", 131.76, 30.68], ["M9", 131.76, 32.68], ["M9", 131.76, 34.68],
-    # bump at (124.63, 126.68)
-    ["M9", 120.96, 118.68], ["M9", 120.96, 120.68], ["M9", 120.96, 122.68], ["M9", 120.96, 124.68], ["M9", 120.96, 126.68], ["M9", 120.96, 128.68], ["M9", 120.96, 130.68], ["M9", 120.96, 132.68], ["M9", 120.96, 134.68],
-    ["M9", 126.36, 118.68], ["M9", 126.36, 120.68], ["M9", 126.36, 122.68], ["M9", 126.36, 124.68], ["M9", 126.36, 126.68], ["M9", 126.36, 128.68], ["M9", 126.36, 130.68], ["M9", 126.36, 132.68], ["M9", 126.36, 134.68],
-    ["M9", 131.76, 118.68], ["M9", 131.76, 120.68], ["M9", 131.76, 122.68], ["M9", 131.76, 124.68], ["M9", 131.76, 126.68], ["M9", 131.76, 128.68], ["M9", 131.76, 130.68], ["M9", 131.76, 132.68], ["M9", 131.76, 134.68],
-    # bump at (174.63, 76.68)
-    ["M9", 169.56, 68.68], ["M9", 169.56, 70.68], ["M9", 169.56, 72.68], ["M9", 169.56, 74.68], ["M9", 169.56, 76.68], ["M9", 169.56, 78.68], ["M9", 169.56, 80.68], ["M9", 169.56, 82.68], ["M9", 169.56, 84.68],
-    ["M9", 174.96, 68.68], ["M9", 174.96, 70.68], ["M9", 174.96, 72.68], ["M9", 174.96, 74.68], ["M9", 174.96, 76.68], ["M9", 174.96, 78.68], ["M9", 174.96, 80.68], ["M9", 174.96, 82.68], ["M9", 174.96, 84.68],
-    ["M9", 180.36, 68.68], ["M9", 180.36, 70.68], ["M9", 180.36, 72.68], ["M9", 180.36, 74.68], ["M9", 180.36, 76.68], ["M9", 180.36, 78.68], ["M9", 180.36, 80.68], ["M9", 180.36, 82.68], ["M9", 180.36, 84.68],
+    # bump at (25.63, 27.76)
+    ["M9", 18.36, 19.76], ["M9", 18.36, 21.76], ["M9", 18.36, 23.76], ["M9", 18.36, 25.76], ["M9", 18.36, 27.76], ["M9", 18.36, 29.76], ["M9", 18.36, 31.76], ["M9", 18.36, 33.76], ["M9", 18.36, 35.76],
+    ["M9", 23.76, 19.76], ["M9", 23.76, 21.76], ["M9", 23.76, 23.76], ["M9", 23.76, 25.76], ["M9", 23.76, 27.76], ["M9", 23.76, 29.76], ["M9", 23.76, 31.76], ["M9", 23.76, 33.76], ["M9", 23.76, 35.76],
+    ["M9", 29.16, 19.76], ["M9", 29.16, 21.76], ["M9", 29.16, 23.76], ["M9", 29.16, 25.76], ["M9", 29.16, 27.76], ["M9", 29.16, 29.76], ["M9", 29.16, 31.76], ["M9", 29.16, 33.76], ["M9", 29.16, 35.76],
+    # bump at (25.63, 127.76)
+    ["M9", 18.36, 119.76], ["M9", 18.36, 121.76], ["M9", 18.36, 123.76], ["M9", 18.36, 125.76], ["M9", 18.36, 127.76], ["M9", 18.36, 129.76], ["M9", 18.36, 131.76], ["M9", 18.36, 133.76], ["M9", 18.36, 135.76],
+    ["M9", 23.76, 119.76], ["M9", 23.76, 121.76], ["M9", 23.76, 123.76], ["M9", 23.76, 125.76], ["M9", 23.76, 127.76], ["M9", 23.76, 129.76], ["M9", 23.76, 131.76], ["M9", 23.76, 133.76], ["M9", 23.76, 135.76],
+    ["M9", 29.16, 119.76], ["M9", 29.16, 121.76], ["M9", 29.16, 123.76], ["M9", 29.16, 125.76], ["M9", 29.16, 127.76], ["M9", 29.16, 129.76], ["M9", 29.16, 131.76], ["M9", 29.16, 133.76], ["M9", 29.16, 135.76],
+    # bump at (75.63, 77.76)
+    ["M9", 72.36, 69.76], ["M9", 72.36, 71.76], ["M9", 72.36, 73.76], ["M9", 72.36, 75.76], ["M9", 72.36, 77.76], ["M9", 72.36, 79.76], ["M9", 72.36, 81.76], ["M9", 72.36, 83.76], ["M9", 72.36, 85.76],
+    ["M9", 77.76, 69.76], ["M9", 77.76, 71.76], ["M9", 77.76, 73.76], ["M9", 77.76, 75.76], ["M9", 77.76, 77.76], ["M9", 77.76, 79.76], ["M9", 77.76, 81.76], ["M9", 77.76, 83.76], ["M9", 77.76, 85.76],
+    ["M9", 83.16, 69.76], ["M9", 83.16, 71.76], ["M9", 83.16, 73.76], ["M9", 83.16, 75.76], ["M9", 83.16, 77.76], ["M9", 83.16, 79.76], ["M9", 83.16, 81.76], ["M9", 83.16, 83.76], ["M9", 83.16, 85.76],
+    # bump at (125.63, 27.76)
+    ["M9", 120.96, 19.76], ["M9", 120.96, 21.76], ["M9", 120.96, 23.76], ["M9", 120.96, 25.76], ["M9", 120.96, 27.76], ["M9", 120.96, 29.76], ["M9", 120.96, 31.76], ["M9", 120.96, 33.76], ["M9", 120.96, 35.76],
+    ["M9", 126.36, 19.76], ["M9", 126.36, 21.76], ["M9", 126.36, 23.76], ["M9", 126.36, 25.76], ["M9", 126.36, 27.76], ["M9", 126.36, 29.76], ["M9", 126.36, 31.76], ["M9", 126.36, 33.76], ["M9", 126.36, 35.76],
+    ["M9", 131.76, 19.76], ["M9", 131.76, 21.76], ["M9", 131.76, 23.76], ["M9", 131.76, 25.76], ["M9", 131.76, 27.76], ["M9", 131.76, 29.76], ["M9", 131.76, 31.76], ["M9", 131.76, 33.76], ["M9", 131.76, 35.76],
+    # bump at (125.63, 127.76)
+    ["M9", 120.96, 119.76], ["M9", 120.96, 121.76], ["M9", 120.96, 123.76], ["M9", 120.96, 125.76], ["M9", 120.96, 127.76], ["M9", 120.96, 129.76], ["M9", 120.96, 131.76], ["M9", 120.96, 133.76], ["M9", 120.96, 135.76],
+    ["M9", 126.36, 119.76], ["M9", 126.36, 121.76], ["M9", 126.36, 123.76], ["M9", 126.36, 125.76], ["M9", 126.36, 127.76], ["M9", 126.36, 129.76], ["M9", 126.36, 131.76], ["M9", 126.36, 133.76], ["M9", 126.36, 135.76],
+    ["M9", 131.76, 119.76], ["M9", 131.76, 121.76], ["M9", 131.76, 123.76], ["M9", 131.76, 125.76], ["M9", 131.76, 127.76], ["M9", 131.76, 129.76], ["M9", 131.76, 131.76], ["M9", 131.76, 133.76], ["M9", 131.76, 135.76],
+    # bump at (175.63, 77.76)
+    ["M9", 169.56, 69.76], ["M9", 169.56, 71.76], ["M9", 169.56, 73.76], ["M9", 169.56, 75.76], ["M9", 169.56, 77.76], ["M9", 169.56, 79.76], ["M9", 169.56, 81.76], ["M9", 169.56, 83.76], ["M9", 169.56, 85.76],
+    ["M9", 174.96, 69.76], ["M9", 174.96, 71.76], ["M9", 174.96, 73.76], ["M9", 174.96, 75.76], ["M9", 174.96, 77.76], ["M9", 174.96, 79.76], ["M9", 174.96, 81.76], ["M9", 174.96, 83.76], ["M9", 174.96, 85.76],
+    ["M9", 180.36, 69.76], ["M9", 180.36, 71.76], ["M9", 180.36, 73.76], ["M9", 180.36, 75.76], ["M9", 180.36, 77.76], ["M9", 180.36, 79.76], ["M9", 180.36, 81.76], ["M9", 180.36, 83.76], ["M9", 180.36, 85.76],
 ]
 sources.VSS = [
-    # bump at (24.63, 76.68)
-    ["M9", 21.06, 68.68], ["M9", 21.06, 70.68], ["M9", 21.06, 72.68], ["M9", 21.06, 74.68], ["M9", 21.06, 76.68], ["M9", 21.06, 78.68], ["M9", 21.06, 80.68], ["M9", 21.06, 82.68], ["M9", 21.06, 84.68],
-    ["M9", 26.46, 68.68], ["M9", 26.46, 70.68], ["M9", 26.46, 72.68], ["M9", 26.46, 74.68], ["M9", 26.46, 76.68], ["M9", 26.46, 78.68], ["M9", 26.46, 80.68], ["M9", 26.46, 82.68], ["M9", 26.46, 84.68],
-    ["M9", 31.86, 68.68], ["M9", 31.86, 70.68], ["M9", 31.86, 72.68], ["M9", 31.86, 74.68], ["M9", 31.86, 76.68], ["M9", 31.86, 78.68], ["M9", 31.86, 80.68], ["M9", 31.86, 82.68], ["M9", 31.86, 84.68],
-    # bump at (74.63, 26.68)
-    ["M9", 69.66, 18.68], ["M9", 69.66, 20.68], ["M9", 69.66, 22.68], ["M9", 69.66, 24.68], ["M9", 69.66, 26.68], ["M9", 69.66, 28.68], ["M9", 69.66, 30.68], ["M9", 69.66, 32.68], ["M9", 69.66, 34.68],
-    ["M9", 75.06, 18.68], ["M9", 75.06, 20.68], ["M9", 75.06, 22.68], ["M9", 75.06, 24.68], ["M9", 75.06, 26.68], ["M9", 75.06, 28.68], ["M9", 75.06, 30.68], ["M9", 75.06, 32.68], ["M9", 75.06, 34.68],
-    ["M9", 80.46, 18.68], ["M9", 80.46, 20.68], ["M9", 80.46, 22.68], ["M9", 80.46, 24.68], ["M9", 80.46, 26.68], ["M9", 80.46, 28.68], ["M9", 80.46, 30.68], ["M9", 80.46, 32.68], ["M9", 80.46, 34.68],
-    # bump at (74.63, 126.68)
-    ["M9", 69.66, 118.68], ["M9", 69.66, 120.68], ["M9", 69.66, 122.68], ["M9", 69.66, 124.68], ["M9", 69.66, 126.68], ["M9", 69.66, 128.68], ["M9", 69.66, 130.68], ["M9", 69.66, 132.68], ["M9", 69.66, 134.68],
-    ["M9", 75.06, 118.68], ["M9", 75.06, 120.68], ["M9", 75.06, 122.68], ["M9", 75.06, 124.68], ["M9", 75.06, 126.68], ["M9", 75.06, 128.68], ["M9", 75.06, 130.68], ["M9", 75.06, 132.68], ["M9", 75.06, 134.68],
-    ["M9", 80.46, 118.68], ["M9", 80.46, 120.68], ["M9", 80.46, 122.68], ["M9", 80.46, 124.68], ["M9", 80.46, 126.68], ["M9", 80.46, 128.68], ["M9", 80.46, 130.68], ["M9", 80.46, 132.68], ["M9", 80.46, 134.68],
-    # bump at (124.63, 76.68)
-    ["M9", 118.26, 68.68], ["M9", 118.26, 70.68], ["M9", 118.26, 72.68], ["M9", 118.26, 74.68], ["M9", 118.26, 76.68], ["M9", 118.26, 78.68], ["M9", 118.26, 80.68], ["M9", 118.26, 82.68], ["M9", 118.26, 84.68],
-    ["M9", 123.66, 68.68], ["M9", 123.66, 70.68], ["M9", 123.66, 72.68], ["M9", 123.66, 74.68], ["M9", 123.66, 76.68], ["M9", 123.66, 78.68], ["M9", 123.66, 80.68], ["M9", 123.66, 82.68], ["M9", 123.66, 84.68],
-    ["M9", 129.06, 68.68], ["M9", 129.06, 70.68], ["M9", 129.06, 72.68], ["M9", 129.06, 74.68], ["M9", 129.06, 76.68], ["M9", 129.06, 78.68], ["M9", 129.06, 80.68], ["M9", 129.06, 82.68], ["M9", 129.06, 84.68],
-    # bump at (174.63, 26.68)
-    ["M9", 166.86, 18.68], ["M9", 166.86, 20.68], ["M9", 166.86, 22.68], ["M9", 166.86, 24.68], ["M9", 166.86, 26.68], ["M9", 166.86, 28.68], ["M9", 166.86, 30.68], ["M9", 166.86, 32.68], ["M9", 166.86, 34.68],
-    ["M9", 172.26, 18.68], ["M9", 172.26, 20.68], ["M9", 172.26, 22.68], ["M9", 172.26, 24.68], ["M9", 172.26, 26.68], ["M9", 172.26, 28.68], ["M9", 172.26, 30.68], ["M9", 172.26, 32.68], ["M9", 172.26, 34.68],
-    ["M9", 177.66, 18.68], ["M9", 177.66, 20.68], ["M9", 177.66, 22.68], ["M9", 177.66, 24.68], ["M9", 177.66, 26.68], ["M9", 177.66, 28.68], ["M9", 177.66, 30.68], ["M9", 177.66, 32.68], ["M9", 177.66, 34.68],
-    # bump at (174.63, 126.68)
-    ["M9", 166.86, 118.68], ["M9", 166.86, 120.68], ["M9", 166.86, 122.68], ["M9", 166.86, 124.68], ["M9", 166.86, 126.68], ["M9", 166.86, 128.68], ["M9", 166.86, 130.68], ["M9", 166.86, 132.68], ["M9", 166.86, 134.68],
-    ["M9", 172.26, 118.68], ["M9", 172.26, 120.68], ["M9", 172.26, 122.68], ["M9", 172.26, 124.68], ["M9", 172.26, 126.68], ["M9", 172.26, 128.68], ["M9", 172.26, 130.68], ["M9", 172.26, 132.68], ["M9", 172.26, 134.68],
-    ["M9", 177.66, 118.68], ["M9", 177.66, 120.68], ["M9", 177.66, 122.68], ["M9", 177.66, 124.68], ["M9", 177.66, 126.68], ["M9", 177.66, 128.68], ["M9", 177.66, 130.68], ["M9", 177.66, 132.68], ["M9", 177.66, 134.68],
+    # bump at (25.63, 77.76)
+    ["M9", 21.06, 69.76], ["M9", 21.06, 71.76], ["M9", 21.06, 73.76], ["M9", 21.06, 75.76], ["M9", 21.06, 77.76], ["M9", 21.06, 79.76], ["M9", 21.06, 81.76], ["M9", 21.06, 83.76], ["M9", 21.06, 85.76],
+    ["M9", 26.46, 69.76], ["M9", 26.46, 71.76], ["M9", 26.46, 73.76], ["M9", 26.46, 75.76], ["M9", 26.46, 77.76], ["M9", 26.46, 79.76], ["M9", 26.46, 81.76], ["M9", 26.46, 83.76], ["M9", 26.46, 85.76],
+    ["M9", 31.86, 69.76], ["M9", 31.86, 71.76], ["M9", 31.86, 73.76], ["M9", 31.86, 75.76], ["M9", 31.86, 77.76], ["M9", 31.86, 79.76], ["M9", 31.86, 81.76], ["M9", 31.86, 83.76], ["M9", 31.86, 85.76],
+    # bump at (75.63, 27.76)
+    ["M9", 69.66, 19.76], ["M9", 69.66, 21.76], ["M9", 69.66, 23.76], ["M9", 69.66, 25.76], ["M9", 69.66, 27.76], ["M9", 69.66, 29.76], ["M9", 69.66, 31.76], ["M9", 69.66, 33.76], ["M9", 69.66, 35.76],
+    ["M9", 75.06, 19.76], ["M9", 75.06, 21.76], ["M9", 75.06, 23.76], ["M9", 75.06, 25.76], ["M9", 75.06, 27.76], ["M9", 75.06, 29.76], ["M9", 75.06, 31.76], ["M9", 75.06, 33.76], ["M9", 75.06, 35.76],
+    ["M9", 80.46, 19.76], ["M9", 80.46, 21.76], ["M9", 80.46, 23.76], ["M9", 80.46, 25.76], ["M9", 80.46, 27.76], ["M9", 80.46, 29.76], ["M9", 80.46, 31.76], ["M9", 80.46, 33.76], ["M9", 80.46, 35.76],
+    # bump at (75.63, 127.76)
+    ["M9", 69.66, 119.76], ["M9", 69.66, 121.76], ["M9", 69.66, 123.76], ["M9", 69.66, 125.76], ["M9", 69.66, 127.76], ["M9", 69.66, 129.76], ["M9", 69.66, 131.76], ["M9", 69.66, 133.76], ["M9", 69.66, 135.76],
+    ["M9", 75.06, 119.76], ["M9", 75.06, 121.76], ["M9", 75.06, 123.76], ["M9", 75.06, 125.76], ["M9", 75.06, 127.76], ["M9", 75.06, 129.76], ["M9", 75.06, 131.76], ["M9", 75.06, 133.76], ["M9", 75.06, 135.76],
+    ["M9", 80.46, 119.76], ["M9", 80.46, 121.76], ["M9", 80.46, 123.76], ["M9", 80.46, 125.76], ["M9", 80.46, 127.76], ["M9", 80.46, 129.76], ["M9", 80.46, 131.76], ["M9", 80.46, 133.76], ["M9", 80.46, 135.76],
+    # bump at (125.63, 77.76)
+    ["M9", 118.26, 69.76], ["M9", 118.26, 71.76], ["M9", 118.26, 73.76], ["M9", 118.26, 75.76], ["M9", 118.26, 77.76], ["M9", 118.26, 79.76], ["M9", 118.26, 81.76], ["M9", 118.26, 83.76], ["M9", 118.26, 85.76],
+    ["M9", 123.66, 69.76], ["M9", 123.66, 71.76], ["M9", 123.66, 73.76], ["M9", 123.66, 75.76], ["M9", 123.66, 77.76], ["M9", 123.66, 79.76], ["M9", 123.66, 81.76], ["M9", 123.66, 83.76], ["M9", 123.66, 85.76],
+    ["M9", 129.06, 69.76], ["M9", 129.06, 71.76], ["M9", 129.06, 73.76], ["M9", 129.06, 75.76], ["M9", 129.06, 77.76], ["M9", 129.06, 79.76], ["M9", 129.06, 81.76], ["M9", 129.06, 83.76], ["M9", 129.06, 85.76],
+    # bump at (175.63, 27.76)
+    ["M9", 172.26, 19.76], ["M9", 172.26, 21.76], ["M9", 172.26, 23.76], ["M9", 172.26, 25.76], ["M9", 172.26, 27.76], ["M9", 172.26, 29.76], ["M9", 172.26, 31.76], ["M9", 172.26, 33.76], ["M9", 172.26, 35.76],
+    ["M9", 177.66, 19.76], ["M9", 177.66, 21.76], ["M9", 177.66, 23.76], ["M9", 177.66, 25.76], ["M9", 177.66, 27.76], ["M9", 177.66, 29.76], ["M9", 177.66, 31.76], ["M9", 177.66, 33.76], ["M9", 177.66, 35.76],
+    ["M9", 183.06, 19.76], ["M9", 183.06, 21.76], ["M9", 183.06, 23.76], ["M9", 183.06, 25.76], ["M9", 183.06, 27.76], ["M9", 183.06, 29.76], ["M9", 183.06, 31.76], ["M9", 183.06, 33.76], ["M9", 183.06, 35.76],
+    # bump at (175.63, 127.76)
+    ["M9", 172.26, 119.76], ["M9", 172.26, 121.76], ["M9", 172.26, 123.76], ["M9", 172.26, 125.76], ["M9", 172.26, 127.76], ["M9", 172.26, 129.76], ["M9", 172.26, 131.76], ["M9", 172.26, 133.76], ["M9", 172.26, 135.76],
+    ["M9", 177.66, 119.76], ["M9", 177.66, 121.76], ["M9", 177.66, 123.76], ["M9", 177.66, 125.76], ["M9", 177.66, 127.76], ["M9", 177.66, 129.76], ["M9", 177.66, 131.76], ["M9", 177.66, 133.76], ["M9", 177.66, 135.76],
+    ["M9", 183.06, 119.76], ["M9", 183.06, 121.76], ["M9", 183.06, 123.76], ["M9", 183.06, 125.76], ["M9", 183.06, 127.76], ["M9", 183.06, 129.76], ["M9", 183.06, 131.76], ["M9", 183.06, 133.76], ["M9", 183.06, 135.76],
 ]
 
 # Clock and reset crossings

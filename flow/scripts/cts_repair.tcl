@@ -104,6 +104,7 @@ source $::env(FLOW_SCRIPTS)/modes.tcl
 estimate_parasitics -placement
 report_clock_skew -setup
 report_modes tree
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ estimate_parasitics -global_routing
 report_modes global_route
 
 # Repair slew and load, then setup and hold, rerouting what moved
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
 repair_design_helper
 global_route -start_incremental
 detailed_placement

@@ -45,3 +45,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr 
 
 puts [format "Outline: cells %.0f um2 times %.2f, macros %.0f um2, core %.2f x %.2f um at %s%% and %s:1" \
     $cell_area $growth $macro_area $width $height $::env(OUTLINE_UTILIZATION) $aspect]
+
+# The floorplan's repair of the synthesized netlist follows: bar the same
+# cells for it as for every later repair
+source $::env(FLOW_SCRIPTS)/dont_use.tcl

@@ -256,6 +256,13 @@ proc distance {a b} {
 # Undo long stitches. Reverse the stretch behind a long one where that
 # shortens the longer stitch at its ends; failing that, move the stretch
 # between two long stitches, as a loop that stands apart, to where it fits.
+# No move may leave a stitch to a scan pin longer than the limit, else it
+# trades a long stitch inside the chain for a longer one at its end.
+proc pin_stitch_ok {a b limit} {
+    set pins [expr {[dict exists $a pin] + [dict exists $b pin]}]
+    return [expr {$pins != 1 || [distance $a $b] <= $limit}]
+}
+
 proc reverse_move {order i limit} {
     set count [llength $order]
     set best ""
@@ -269,6 +276,10 @@ proc reverse_move {order i limit} {
             [distance [lindex $order $high] [lindex $order [expr {$high + 1}]]])}]
         set after [expr {max([distance [lindex $order $low] [lindex $order $high]], \
             [distance [lindex $order [expr {$low + 1}]] [lindex $order [expr {$high + 1}]]])}]
+        if {![pin_stitch_ok [lindex $order $low] [lindex $order $high] $limit] ||
+            ![pin_stitch_ok [lindex $order [expr {$low + 1}]] [lindex $order [expr {$high + 1}]] $limit]} {
+            continue
+        }
         if {$after < $before && ($best eq "" || $after < [lindex $best 0])} {
             set best [list $after $low $high]
         }
@@ -292,6 +303,9 @@ proc segment_move {order i limit} {
         return ""
     }
     set segment [lrange $order [expr {$i + 1}] $j]
+    if {![pin_stitch_ok [lindex $order $i] [lindex $order [expr {$j + 1}]] $limit]} {
+        return ""
+    }
     set rest [concat [lrange $order 0 $i] [lrange $order [expr {$j + 1}] end]]
     set worst [expr {max([distance [lindex $order $i] [lindex $order [expr {$i + 1}]]], \
         [distance [lindex $order $j] [lindex $order [expr {$j + 1}]]])}]
@@ -301,6 +315,9 @@ proc segment_move {order i limit} {
         set right [lindex $rest [expr {$k + 1}]]
         foreach piece [list $segment [lreverse $segment]] {
             set cost [expr {max([distance $left [lindex $piece 0]], [distance [lindex $piece end] $right])}]
+            if {![pin_stitch_ok $left [lindex $piece 0] $limit] || ![pin_stitch_ok [lindex $piece end] $right $limit]} {
+                continue
+            }
             if {$cost < $worst && ($best eq "" || $cost < [lindex $best 0])} {
                 set best [list $cost $k $piece]
             }
@@ -356,12 +373,49 @@ proc shelter_first_stages {order} {
             continue
         }
         set previous [expr {$i - 1}]
-        if {$previous < 0 || [dict get [lindex $order $previous] branch] ne [dict get $cell branch] ||
-            [first_stage [lindex $order $previous]]} {
-            utl::error FLW 34 "[[dict get $cell inst] getName] is alone in its branch's run of the chain."
+        if {$previous >= 0 && [dict get [lindex $order $previous] branch] eq [dict get $cell branch] &&
+            ![first_stage [lindex $order $previous]]} {
+            lset order $i [lindex $order $previous]
+            lset order $previous $cell
+            continue
         }
-        lset order $i [lindex $order $previous]
-        lset order $previous $cell
+
+        # Move a first stage that is alone in its branch's run, in the chain
+        # and on the die, to just ahead of its own synchronizer's next stage,
+        # else of the nearest cell of its branch in the chain. Its only load
+        # is that next stage, so the move also shortens the net between them.
+        regsub {first_stage.*$} [[dict get $cell inst] getName] {} prefix
+        set nearest -1
+        for {set j 0} {$j <= $last} {incr j} {
+            set other [lindex $order $j]
+            if {$j == $i || [dict get $other branch] ne [dict get $cell branch] || [first_stage $other]} {
+                continue
+            }
+            set length [distance $cell $other]
+            if {[string first $prefix [[dict get $other inst] getName]] == 0} {
+                set length -1
+            }
+            if {$nearest < 0 || $length < $best} {
+                set nearest $j
+                set best $length
+            }
+        }
+        if {$nearest < 0} {
+            utl::error FLW 34 "[[dict get $cell inst] getName] is alone in its branch in the chain."
+        }
+        set target [lindex $order $nearest]
+        set box [[dict get $target inst] getBBox]
+        place_near [dict get $cell inst] [$box xMax] [$box yMin]
+        lassign [center [dict get $cell inst]] x y
+        dict set cell x $x
+        dict set cell y $y
+        set order [lreplace $order $i $i]
+        if {$nearest > $i} {
+            incr nearest -1
+        }
+        set order [linsert $order $nearest $cell]
+        puts "Scan: [[dict get $cell inst] getName] moved beside [[dict get $target inst] getName], ahead of it in the chain"
+        set i -1
     }
     return $order
 }
@@ -497,7 +551,10 @@ proc crowded {x taken spacing} {
     }
     return 0
 }
-set spacing [expr {0.6 * $dbu}]
+# Keep the scan pins 0.3 um (six M5 tracks) apart. The TAP and test pins
+# spread through the channel mouths leave gaps of about 1.7 um, which at a
+# wider spacing take one scan pin each and push the rest across a macro.
+set spacing [expr {0.3 * $dbu}]
 set taken $others
 foreach pin [lsort -real -index 1 $wanted] {
     lassign $pin name x
