@@ -1414,9 +1414,11 @@ The core is sized from the synthesized netlist just before the floorplan.
 Its cell area is multiplied by the growth from the synthesized netlist to
 the routed block, which adds the scan flops, taps, port buffers, the clock
 tree, hold repair and the ECO. The growth of 1.20 (``OUTLINE_CELL_GROWTH``)
-was measured on the final layout of run third_route: 10,340 um2 of cells
-and taps over 8,621 um2 synthesized. The macro area is added as it is, and
-the sum is divided by the utilization of 56%.
+was measured on the final layout of run third_route, 10,340 um2 of cells
+and taps over 8,621 um2 synthesized. That layout stood on a core of
+194.94 x 149.04 um, sized with a growth of 1.16 taken from placement alone,
+and ended at 57.5%. The macro area is added as it is, and the sum is
+divided by the utilization of 56%.
 
 The width for an aspect ratio of 1.3:1 is rounded up to a whole site
 (0.054 um). The row count nearest that ratio is then rounded to a multiple
@@ -1518,7 +1520,8 @@ M7     vertical    0.544 um        10.8 um                    Straps, every 5.4 
 M8     horizontal  1.6 um          5.4 um                     Straps, every 2.7 um, to the die
                                                               edge
 M9     vertical    1.6 um          5.4 um                     Straps, every 2.7 um, to the die
-                                                              edge; the block's supply pins
+                                                              edge, which are the block's
+                                                              supply pins
 M5     vertical    0.12 um         1.08 um, pair 0.072 apart  Over each macro, joined to its M4
                                                               supply pins and to M6
 =====  ==========  ==============  =========================  =================================

@@ -1,0 +1,468 @@
+Snowbrush-PF integration guide
+==============================
+
+Snowbrush-PF is the point former of one receive channel, and the SoC carries
+four of them. Each is a hard block of 201.26 x 155.52 um in ASAP7 that takes
+samples on a 32-bit AXI4-Stream from the west, sends points on a 64-bit
+AXI4-Stream to the east, and has its clock, resets, TAP and scan ports on
+the south edge. It runs on one 1.0 GHz clock, holds 13 SRAM macros, and is
+tested by full scan in 20 chains and by memory BIST started through its
+own IEEE 1149.1 TAP. This guide gives what you need to place the block,
+close timing around it, feed its power, and test it in the chip. The word
+formats and registers are in the Snowbrush-PF interface page, and the
+layout is derived in the specification (Physical plan).
+
+Figures marked with a run were measured on the layout of that run. Run
+third_route was laid out on a core of 194.94 x 149.04 um, before the outline
+was set from its routed area.
+
+Ports and pins
+--------------
+
+===============  =====  =====  ==========================================================
+Group            Edge   Layer  Ports
+===============  =====  =====  ==========================================================
+Samples in       West   M4     ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+                               ``s_axis_tready``, from the front end
+Points out       East   M4     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+                               ``m_axis_tready``, to the point-cloud engine
+Clock, reset     South  M5     ``clk``, ``rst_n``
+TAP              South  M5     ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
+                               ``tap_trst_n``
+Test controls    South  M5     ``scan_mode``, ``scan_en``
+Scan chains      South  M5     ``scan_in[19:0]``, ``scan_out[19:0]``, each pair below its
+                               chain's ends
+Supply           Above  M9     ``VDD``, ``VSS``, vertical straps over the whole block
+===============  =====  =====  ==========================================================
+
+The stream pins are spread over the band between the two macro rows, bit 0
+southmost, and no pin is on the north edge. The pins stand on the die edge,
+with the core 2.16 um inside it. ``tap_tdo`` is driven low, not released,
+outside Shift-DR and Shift-IR, so the TDOs of the four blocks cannot be
+wired together. Chain the TAPs or select one at a time.
+
+Clocks
+------
+
+``clk`` is the only clock of the datapath, 1.0 GHz in the functional,
+capture and BIST modes and 100 MHz in scan shift. Inside the block it feeds
+five branch clock gates and the TAP's clock mux. ``tap_tck`` runs at up to
+50 MHz, asynchronously to ``clk``, and every signal between the two crosses
+through a two-flop synchronizer or through a holding register that a
+synchronized flag qualifies. In the scan modes the TAP's registers take ``clk``
+in place of ``tap_tck``.
+
+The tree was built to a skew bound of 30 ps, and each macro clock pin hangs
+on a buffer of its own beside its branch's leaves, so that the macros are
+clocked with the registers around them.
+
+==========================================  ===========================  ===========
+Figure of the layout                        Value                        Run
+==========================================  ===========================  ===========
+Insertion of ``clk``, slow corner           267 ps                       third_route
+Skew of ``clk``, slow corner (own check)    30.1 ps                      third_route
+Skew (sign-off)                             24.1 ps                      third_route
+Clock-pin slew (sign-off)                   29.8 ps                      third_route
+Setup slack, slow corner, all modes         0.0 ps (time borrowed by     third_route
+                                            the lockup latches behind
+                                            the TAP's falling-edge
+                                            registers), +65.0 ps
+                                            between flip-flops
+Hold slack, fast corner, all modes          +8.6 ps                      third_route
+==========================================  ===========================  ===========
+
+Port budgets
+------------
+
+The block was closed against the budgets below, in the modes given. Each
+budget is the time that the outside takes: an input delay of 450 ps leaves
+the block the rest of the 1,000 ps cycle, less the 30 ps setup uncertainty,
+and an output delay of 550 ps means that the block's output is valid within
+450 ps. Inputs are driven by a ``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 22 16 8 8
+
+   * - Ports
+     - Dir
+     - Modes
+     - Budget max, min
+     - Clock
+     - Load
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - func, capture, mbist
+     - 450 ps, 0
+     - clk
+     -
+   * - ``s_axis_tready``
+     - out
+     - func, capture, mbist
+     - 450 ps, 0
+     - clk
+     - 4 fF
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - func, capture, mbist
+     - 550 ps, 0
+     - clk
+     - 10 fF
+   * - ``m_axis_tready``
+     - in
+     - func, capture, mbist
+     - 550 ps, 0
+     - clk
+     -
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - func, mbist
+     - 8,000 ps, 0
+     - tck
+     -
+   * - ``tap_tdo``
+     - out
+     - func, mbist
+     - 8,000 ps, 0
+     - tck
+     - 4 fF
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - in
+     - shift
+     - 4,000 ps, 0
+     - clk
+     -
+   * - ``scan_out``
+     - out
+     - shift
+     - 4,000 ps, 0
+     - clk
+     - 4 fF
+
+The budgets count from the mean arrival of the clock at the block's
+registers, not from the ``clk`` pin. In the chip, deliver the clock so that
+the registers on the other side of these ports see its edge when the
+block's registers do, which means balancing your tree against the block's
+insertion delay (see Clocks). Sign-off holds the registers on the port paths
+within 30 ps of that mean.
+
+``rst_n`` and ``tap_trst_n`` have no budget, because they are asserted
+asynchronously and released through synchronizers. Each is bounded to
+1,000 ps from its pin to every register it reaches, with no hold check. In
+the modes where the tester does not strobe an output (the stream outputs in
+shift, ``tap_tdo`` in capture and shift, ``scan_out`` outside shift), the
+output is bounded like an asynchronous one.
+
+The block's own constraints are ``constraints/func.sdc``,
+``constraints/capture.sdc``, ``constraints/shift.sdc`` and
+``constraints/mbist.sdc``, all built from ``constraints/common.sdc``. The
+hand-off constraints, ``handoff/snowbrush_pf_<mode>.sdc`` for each of the
+four modes, hold the same clocks, test controls and budgets. They stand
+alone, with no file sourced, and are in ps and fF.
+
+Resets
+------
+
+==============  ================  =========================================================
+Reset           Least length      Effect
+==============  ================  =========================================================
+``rst_n``       4 ``clk`` cycles  Every unit but the TAP to its reset state, the chirp in
+                                  flight lost, the output word withdrawn, a running BIST
+                                  stopped as aborted. ``s_axis_tready`` rises after the
+                                  256-cycle coefficient clear.
+``tap_trst_n``  4 ``clk`` cycles  TAP to Test-Logic-Reset with IDCODE selected, MBIST_CTRL
+                                  cleared, a running BIST stopped as aborted. The datapath
+                                  is not touched when no BIST runs.
+==============  ================  =========================================================
+
+Assert both together for at least 4 ``clk`` cycles at power-up. Both are
+asserted asynchronously. ``rst_n`` is released through a two-flop
+synchronizer, and ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+cycle in which it falls.
+
+The TAP reset clears the TAP at once, with or without ``tap_tck`` edges, but
+it reaches the MBIST controller through a synchronizer on ``clk``. ``clk``
+must therefore run while ``tap_trst_n`` is low, and the pulse must last at
+least 4 ``clk`` cycles, even though ``tap_tck`` is far slower. Release
+``tap_trst_n`` with ``tap_tms`` high, or with ``tap_tck`` stopped, because
+the release is asynchronous to ``tap_tck``. The TAP then follows
+``tap_tms`` from the first rising edge of ``tap_tck``.
+
+Modes and test controls
+-----------------------
+
+=========  =========  ===================  ==============  ============  =============================
+Mode       ``clk``    ``tap_tck``          ``scan_mode``   ``scan_en``   Held inputs
+=========  =========  ===================  ==============  ============  =============================
+func       1.0 GHz    50 MHz               0               0             ``scan_in`` low
+mbist      1.0 GHz    50 MHz               0               0             ``scan_in`` low
+capture    1.0 GHz    not used             1               0             ``scan_in`` low, ``tap_tms``
+                                                                         and ``tap_trst_n`` high,
+                                                                         ``tap_tdi`` low
+shift      100 MHz    not used             1               1             ``tap_tms`` and
+                                                                         ``tap_trst_n`` high,
+                                                                         ``tap_tdi`` low, stream
+                                                                         inputs low
+=========  =========  ===================  ==============  ============  =============================
+
+Hold ``scan_mode`` and ``scan_en`` low in functional use. ``scan_mode``
+selects ``clk`` for the TAP and holds every asynchronous clear off. Change it
+only while ``clk`` and ``tap_tck`` are stopped, because the TAP's clock mux
+is a plain AO22 cell, and assert both resets after a test before functional
+use. The stream inputs held low in shift are ``s_axis_tdata``,
+``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``. The mbist mode is
+the functional setting with a BIST run going, and its constraints time the
+march buses into the macros.
+
+Scan
+----
+
+The block has 20 chains of 621 or 622 cells, which hold every flop,
+stitched by location. To shift, hold ``scan_mode`` and ``scan_en`` high,
+keep the held inputs of the table above, and clock ``clk`` at up to
+100 MHz. A load or unload takes 622 cycles. For an at-speed capture, lower
+``scan_en`` and give the capture pulses at 1.0 GHz with ``scan_mode`` still
+high. The branch clock gates take ``scan_en`` as their test enable, so every
+branch runs during shift, and in capture each gate follows its functional
+enable as the shift loaded it.
+
+* The scan flops have only QN, so a chain inverts at every scan flop. The
+  flops with an asynchronous reset shift through a scan mux in front of them
+  and do not invert. ``scan_out`` repeats ``scan_in`` after as many cycles as
+  the chain has cells, inverted when an odd number of its cells invert, and
+  the bit in a cell is inverted once for each inverting cell ahead of it.
+* A lockup latch stands wherever a chain passes from one clock branch to
+  another. It holds the bit for half a cycle and adds no shift cycle.
+* The TAP's instruction, MBIST_CTRL and ``tap_tdo`` registers (19 cells)
+  are clocked by the inverted clock and shift and capture on the falling
+  edge of ``clk``.
+
+The chain map, ``handoff/snowbrush_pf_chains.tsv``, has one line per scan
+cell with the columns ``chain``, ``position`` (0 next to ``scan_in``),
+``instance``, ``scan_in_pin``, ``inverting`` (1 where the cell inverts) and
+``lockup`` (1 where a lockup latch stands ahead of the cell). In the
+netlist simulation, ``scan_in`` changes a quarter period after the rising
+edge of ``clk`` and ``scan_out`` is read a tenth of a period before the next
+one.
+
+==============================================  ===========  ===========
+Figure of the layout                            Value        Run
+==============================================  ===========  ===========
+Lockup latches                                  431          third_route
+Longest stitch, pins included                   33.6 um      third_route
+Chain holding the 19 falling-edge cells         6            third_route
+==============================================  ===========  ===========
+
+Memory BIST
+-----------
+
+One controller runs March C- twice, on a solid and on a checkerboard
+background, on all 13 macros at once at the core clock. The TAP starts it
+and reads the result. A run holds the datapath in reset while the collars
+own the macros, so chirps in flight are lost and counted in
+``LOST_CHIRPS``, and the coefficients are cleared when it ends. The
+settings and counters survive. Up to three words waiting in the input stage
+are discarded at the start, so start BIST with the input stream idle.
+
+The TAP has a 4-bit instruction register, and Capture-IR loads 0001.
+Registers shift in and out least significant bit first.
+
+=====  ================  ======  ===========================================
+Code   Instruction       Length  Data register
+=====  ================  ======  ===========================================
+0001   IDCODE            32      0x15B01001 (version 1, part 0x5B01,
+                                 manufacturer field zero)
+1000   MBIST_CTRL        14      [0] start, [13:1] macro mask, 1 tests the
+                                 macro
+1001   MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,
+                                 [15:3] fail bit of each macro
+1111   BYPASS            1       0
+other  BYPASS            1       0
+=====  ================  ======  ===========================================
+
+The mask and fail bits follow the order dl512, dl256, dl128, dl64, dl32,
+spec_pos_a, spec_pos_b, spec_neg_a, spec_neg_b, coef_pos, coef_neg,
+cand_pos, cand_neg (mask bit 1 and fail bit 3 first). A run starts when
+Update-DR of MBIST_CTRL writes ``start`` as 1 where it was 0, so write 0 and
+then 1 to run again. The controller takes the start 3 or 4 ``clk`` cycles
+after the falling ``tap_tck`` edge of that Update-DR, and sets ``done``
+5,125 cycles later, so a run takes about 5,130 ``clk`` cycles (about 257
+``tap_tck`` cycles at 50 MHz). Poll ``done``, not ``busy``: the two cross
+separately, and once ``done`` reads 1 the fail bits and ``aborted`` belong
+to the run just ended and stay until the next start. A core reset or a TAP
+reset stops a run, which then reports ``done`` and ``aborted``.
+
+The sequence below runs every macro and polls the status. TMS and TDI are
+changed after the falling edge of ``tap_tck`` and taken at the rising edge,
+and TDO is read before the rising edge. Bits are listed in shift order.
+
+====  ====================  ====================  =========================  ==================================
+Step  TMS                   TDI                   State after the step       Effect
+====  ====================  ====================  =========================  ==================================
+1     1 1 1 1 1 0           0                     Run-Test/Idle              TAP reset by TMS
+2     1 1 0 0               0                     Shift-IR
+3     0 0 0 1               0 0 0 1               Exit1-IR                   Instruction 1000, TDO gives
+                                                                             1 0 0 0 (Capture-IR)
+4     1 0                   0                     Run-Test/Idle              MBIST_CTRL selected
+5     1 0 0                 0                     Shift-DR
+6     0 (13 times), 1       0, then 1 (13 times)  Exit1-DR                   ``start`` 0, every mask bit 1
+7     1 0                   0                     Run-Test/Idle              MBIST_CTRL written
+8     1 0 0                 0                     Shift-DR
+9     0 (13 times), 1       1, then 1 (13 times)  Exit1-DR                   ``start`` 1, every mask bit 1
+10    1 0                   0                     Run-Test/Idle              Run starts from the falling edge
+                                                                             in Update-DR
+11    0 (about 260 times)   0                     Run-Test/Idle              Wait for the march
+12    1 1 0 0               0                     Shift-IR
+13    0 0 0 1               1 0 0 1               Exit1-IR                   Instruction 1001
+14    1 0                   0                     Run-Test/Idle              MBIST_STATUS selected
+15    1 0 0                 0                     Shift-DR                   Status captured
+16    0 0 1                 0 0 0                 Exit1-DR                   TDO gives ``busy``, ``done``,
+                                                                             ``aborted``
+17    1 0                   0                     Run-Test/Idle              Repeat 15 to 17 until ``done``
+                                                                             reads 1
+18    1 0 0, 0 (15 times)   0                     Run-Test/Idle              16 bits, fail bits in the last 13
+      and 1, 1 0
+====  ====================  ====================  =========================  ==================================
+
+Steps 5 to 7 write ``start`` as 0 first, because only a rising ``start``
+starts a run. Step 1 already clears MBIST_CTRL, so they matter only when
+you leave step 1 out after an earlier run. A clean run ends with
+``busy`` 0, ``done`` 1, ``aborted`` 0 and every fail bit 0, and
+``s_axis_tready`` returns after the coefficient clear.
+
+Three lengths of a run are quoted in the project. They measure different
+spans:
+
+=========================  ===========================================  ===============================================
+Figure                     What it counts                               Where it comes from
+=========================  ===========================================  ===============================================
+5,125 ``clk`` cycles       Inside the controller, from the cycle in     The controller's design, 1 cycle to take the
+                           which it takes the start (``bist_abort``     start, 2 x 10 x 256 = 5,120 march operations
+                           pulses) to the cycle in which ``done`` is    and 4 cycles to drain the collar pipeline
+                           set                                          (specification, Test architecture, March)
+5,340 ``clk`` cycles       Through the TAP, from the falling            Netlist BIST simulation of the final netlist
+                           ``tap_tck`` edge that ends the Update-DR     (run third_route), clean run of all 13 macros,
+                           writing ``start`` as 1 to the end of the     ``tap_tck`` at 50 MHz, polls of 3 bits (8
+                           first 3-bit status scan that shows           ``tap_tck`` cycles) from the update on
+                           ``done``, back in Run-Test/Idle. It
+                           includes the start synchronizer, the
+                           crossing of ``done`` to ``tap_tck`` and the
+                           polling, so it bounds the run from above
+5,380 ``clk`` cycles       The same span on the RTL                     Top-level testbench run ``mbist``
+                                                                        (``FIGURE bist_cycles``), sign-off figure
+                                                                        ``bench_bist_cycles``. The bench holds
+                                                                        ``tap_tck`` stopped for 40 ``clk`` cycles after
+                                                                        the update before it polls, which shifts the
+                                                                        polls by those 40 cycles
+=========================  ===========================================  ===============================================
+
+The limit of 30,000 cycles holds for all three.
+
+Power
+-----
+
+The supply pins are the vertical M9 straps, 1.6 um wide, VDD and VSS
+alternating every 2.7 um across the whole block. Under them, horizontal M8
+straps alternate the same way. The block was analysed with its grid fed
+from one 50 um bump array centred on it, VDD and VSS alternating, each bump
+feeding the M9 straps of its net under a 16 um pad (an assumed pad size).
+If the chip's bumps over the block differ in pitch, pad size or position,
+analyse the drop again.
+
+In a hierarchy the static drops of the levels add. The chip's limit is 5%
+of the supply on each rail, from the supply to any cell, and the block's
+part of it is held to 3% a rail, measured from its bumps to its cells. The
+chip's own network, from its supply down to the block's bumps, must
+therefore stay within 2% a rail while the block keeps to its 3%. The
+block's limits are the specification's and are kept for the sign-off
+command in ``signoff/snowbrush_pf.limits.toml``.
+
+==========================================  =================  ===========
+Figure of the layout                        Value              Run
+==========================================  =================  ===========
+Power, sustained workload (estimated)       59.4 mW            third_route
+Static drop, sustained workload             2.40% VDD,         third_route
+                                            2.40% VSS
+Static drop, all macros in BIST             2.02%              third_route
+==========================================  =================  ===========
+
+Layers
+------
+
+The block's signals use M2 to M7 over the whole die, with its clock trunks
+on M5 to M7. M8 and M9 carry only the block's power straps, which cover it
+as well. Plan no chip wiring across the block. The signal pins are on M4
+(west and east edges) and M5 (south edge).
+
+Macro views
+-----------
+
+The 13 macros have a timing and power view at the typical corner only, and
+it serves both the slow and the fast corner. The block's timing derates the
+macros' cell delays by 10% for that reason, and the macro power is the 3 mW
+a macro at full access that the specification assumes. Every timing and
+power figure of the block that rests on a macro, in this guide and in the
+hand-off Liberty, is therefore an estimate.
+
+Hand-off
+--------
+
+=============================  ============================================  ==========================================
+View                           File                                          Note
+=============================  ============================================  ==========================================
+Abstract                       LEF in ``handoff/``                           Pins, obstructions, M9 supply pins
+Timing                         Liberty in ``handoff/``, one for each corner  Macro arcs from the typical-only views
+                               (slow, fast) and mode
+Constraints                    ``handoff/snowbrush_pf_<mode>.sdc``           func, capture, shift, mbist, in ps and fF
+Netlist                        Verilog in ``handoff/``                       Final, scan-inserted
+Chain map                      ``handoff/snowbrush_pf_chains.tsv``           Written with the netlist
+GDS, parasitics                ``build/flow/final/snowbrush_pf.gds``,        Built by ``make final``, never committed
+                               ``build/flow/final/snowbrush_pf.spef``
+=============================  ============================================  ==========================================
+
+The TAP instruction table is given above and in the interface page (TAP).
+The scan and BIST results on the final netlist are in the netlist
+simulation guide (Results on the final netlist).
+
+Programming rules
+-----------------
+
+The rules below are stated in full in the interface page, in the section
+named with each, unless the specification is named.
+
+* After a core reset, send nothing until ``s_axis_tready`` rises at the end
+  of the coefficient clear (Resets).
+* End every chirp with ``s_axis_tlast`` on its 1,024th sample. A chirp of
+  another length is padded or cut, counted and dropped (Chirps and frames).
+* A processing setting applies from the first chirp that starts after its
+  write (When settings take effect).
+* Send coefficient accesses in a pause of the samples longer than
+  ``DRAIN_TIME``. Outside one, send one access at a time, and no other until
+  two more chirps have started and the second has taken its 29th sample.
+  After a ``COEF_Q`` read, send at most three more read requests until it is
+  answered. Breaking any of these stops the input stream for good
+  (Coefficient port).
+* Read ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` only while the
+  block is idle (Registers).
+* Start BIST with the input stream idle (specification, Tags), and write
+  ``start`` as 0 before each new run (TAP).
+
+Known weaknesses
+----------------
+
+* A second coefficient access, sent while an earlier one waits for a chirp
+  that is still in the FFT, stops the input stream for good (design review,
+  S7). A read request that finds the read answers full behind a waiting
+  ``COEF_Q`` read does the same. The design is unchanged, and the rules
+  above avoid it. The reference
+  model refuses only a second access inside the chirp that the first one
+  waits on, or inside the next one, so it accepts other stimuli that these
+  rules forbid.
+* A BIST start discards up to three words waiting in the input stage, read
+  requests among them, which then get no answer.
+* The macros' timing and power are estimates (see Macro views).
+* No capture cycle has been simulated on the netlist. The scan and BIST
+  netlist simulations run in two states and without delays.
+* The release of ``tap_trst_n`` is asynchronous to ``tap_tck``, and the
+  block relies on ``tap_tms`` being high, or ``tap_tck`` stopped, across it
+  (see Resets). This is not verified.
