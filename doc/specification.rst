@@ -1463,7 +1463,7 @@ pair the west macro is mirrored (MY) and the east one is placed in R0, so
 both pin edges face a shared channel of 14 um (``MACRO_CHANNEL``). A macro
 alone is placed in R0 with a 14 um channel of its own to its west. The
 channels hold the wrappers' input flops and BIST muxes, the hold buffers of
-the macro inputs and their taps. A section is as wide as its wider edge,
+the macro inputs, and taps. A section is as wide as its wider edge,
 macros and channels together, and the three need 151.32 um. The rest of the
 core's width is shared out in four equal gaps west of, between and east of
 the sections, 11.40 um each on the 196.94 um core.
@@ -1476,8 +1476,8 @@ the tracks. A halo of 1 um (``MACRO_HALO``) keeps the rows and the core's
 power grid off every macro. The script stops when the netlist's macros
 differ from the plan, when the sections are wider than the core, or when
 the rows leave less than one channel between them, and it fixes the macros
-where they stand. The band between the rows is 67.2 um high on the new core
-(151.20 um less two 42 um macros).
+where they stand. The band between the rows is 67.2 um high on this core (151.20 um
+less two 42 um macros).
 
 Pins
 ~~~~
@@ -1506,8 +1506,7 @@ controls. The script stops on any port left without a pin.
 Power grid
 ~~~~~~~~~~
 
-The grid is built on every layer from M1 to M9, with VDD and VSS
-alternating:
+The grid uses M1, M2 and M5 to M9, with VDD and VSS alternating:
 
 =====  ==========  ==============  =========================  =================================
 Layer  Direction   Width           Pitch of one rail          Use
@@ -1532,8 +1531,8 @@ and 0.114 um), because the default spacing breaks the kit's via rules. Each
 macro gets its own M5 straps because a narrow macro under the core straps
 alone drew its 3 mW through one pair of them and dropped more than the rows
 around it. The M8 and M9 straps alternate every 2.7 um because at twice
-that pitch the die's corners, furthest from their rail's bumps, dropped
-3.65% under the sustained workload (run second_route).
+that pitch the drop under the sustained workload reached 3.65%, at the
+die's south-west corner, furthest from its rail's bumps (run second_route).
 
 The grid is fed from bumps above it. For the drop analysis,
 ``scripts/bump_sources.py`` reads the final DEF and writes the power
@@ -1541,7 +1540,7 @@ sources of the sign-off configuration: one 50 um array centred on the die,
 VDD and VSS alternating like a checkerboard, with as many columns and rows
 as the die's width and height hold 50 um pitches. Each bump feeds the M9
 straps of its net under a 16 um pad (an assumed pad size), as points every
-2 um along each strap. The new die holds 4 by 3 bumps, 6 a rail, at x =
+2 um along each strap. This die holds 4 by 3 bumps, 6 a rail, at x =
 25.63, 75.63, 125.63 and 175.63 um and y = 27.76, 77.76 and 127.76 um, with
 VDD at the south-west corner. The limit is a static drop of 3% a rail, under
 the sustained workload and under all macros in BIST.
