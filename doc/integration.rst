@@ -157,8 +157,23 @@ The block's own constraints are ``constraints/func.sdc``,
 ``constraints/capture.sdc``, ``constraints/shift.sdc`` and
 ``constraints/mbist.sdc``, all built from ``constraints/common.sdc``. The
 hand-off constraints, ``handoff/snowbrush_pf_<mode>.sdc`` for each of the
-four modes, hold the same clocks, test controls and budgets. They stand
-alone, with no file sourced, and are in ps and fF.
+four modes, hold the same clocks, test controls and exceptions. They stand
+alone, with no file sourced, and are in ps and fF. Because they cannot find
+the mean arrival, they state each budget against the clock port, moved by
+the insertion delay of the register nearest the mean:
+
+=====================  ==========================================
+Delay                  Stated against the clock port as
+=====================  ==========================================
+Input, max             Budget + late insertion, slow corner
+Input, min             Budget + early insertion, fast corner
+Output, max            Budget - early insertion, slow corner
+Output, min            Budget - late insertion, fast corner
+=====================  ==========================================
+
+Setup at the slow corner and hold at the fast corner are thus timed as the
+block was signed off. Each file's header lists the insertion delays of the
+final layout that it used.
 
 Resets
 ------
@@ -237,11 +252,14 @@ enable as the shift loaded it.
   are clocked by the inverted clock and shift and capture on the falling
   edge of ``clk``.
 
-The chain map, ``handoff/snowbrush_pf_chains.tsv``, has one line per scan
-cell with the columns ``chain``, ``position`` (0 next to ``scan_in``),
-``instance``, ``scan_in_pin``, ``inverting`` (1 where the cell inverts) and
-``lockup`` (1 where a lockup latch stands ahead of the cell). In the
-netlist simulation, ``scan_in`` changes a quarter period after the rising
+The chain map, ``handoff/snowbrush_pf_chains.tsv``, is traced in the
+hand-off netlist from each ``scan_in`` to its ``scan_out``. Its comment lines
+give each chain's length, pins, overall inversion and lockup latches. It
+then has one line per scan cell with the columns ``chain``, ``position`` (0
+next to ``scan_in``), ``instance``, ``cell``, ``scan_in_pin``,
+``scan_out_pin``, ``inverting`` (1 where the cell and the stitch ahead of it
+together invert), ``lockup_latch`` and ``lockup_cell`` (the latch between the
+previous cell and this one, or ``-``). In the netlist simulation, ``scan_in`` changes a quarter period after the rising
 edge of ``clk`` and ``scan_out`` is read a tenth of a period before the next
 one.
 
