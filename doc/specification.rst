@@ -1621,14 +1621,17 @@ stitched into 20 chains by location:
 * Each strip is ordered as a loop from its foot up the west half and down
   the east half. Branches are grouped within 4 um bands so that a chain
   changes branch only a few times, and stitches over 20 um are undone where
-  the order allows. The plan's limit is 40 um.
+  the order allows, by moves that leave no stitch to a scan pin over 20 um.
+  The plan's limit is 40 um.
 * A synchronizer's first stage is kept ahead of a cell of its own branch.
   Followed by a lockup latch or by ``scan_out``, it would drive a second
   destination outside its scan mux, which the crossing checks reject. A
   first stage that is alone in its branch's run is moved beside its own
   synchronizer's next stage, and ahead of it in the chain.
 * The chain's pins are moved to the south edge below its ends, from west to
-  east, at least 0.6 um from any other south pin.
+  east, at least 0.3 um (six M5 tracks) from any other south pin. The
+  controls in a channel mouth leave gaps of about 1.7 um, and a wider
+  spacing would push the scan pins behind a macro.
 
 A buffer drives the first cell from ``scan_in``, and another drives
 ``scan_out`` from the last cell. At each change of branch a lockup latch,
