@@ -75,7 +75,7 @@ Port budgets
 ------------
 
 The block was closed against the budgets below, in the modes given. Each
-budget is the time that the outside takes: an input delay of 450 ps leaves
+budget is the time that the outside takes. An input delay of 450 ps leaves
 the block the rest of the 1,000 ps cycle, less the 30 ps setup uncertainty,
 and an output delay of 550 ps means that the block's output is valid within
 450 ps. Inputs are driven by a ``BUFx2_ASAP7_75t_L``.
@@ -305,8 +305,8 @@ Update-DR of MBIST_CTRL writes ``start`` as 1 where it was 0, so write 0 and
 then 1 to run again. The controller takes the start 3 or 4 ``clk`` cycles
 after the falling ``tap_tck`` edge of that Update-DR, and sets ``done``
 5,125 cycles later, so a run takes about 5,130 ``clk`` cycles (about 257
-``tap_tck`` cycles at 50 MHz). Poll ``done``, not ``busy``: the two cross
-separately, and once ``done`` reads 1 the fail bits and ``aborted`` belong
+``tap_tck`` cycles at 50 MHz). Poll ``done``, not ``busy``, because the two
+cross separately. Once ``done`` reads 1 the fail bits and ``aborted`` belong
 to the run just ended and stay until the next start. A core reset or a TAP
 reset stops a run, which then reports ``done`` and ``aborted``.
 

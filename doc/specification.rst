@@ -1445,8 +1445,8 @@ Macros
 ~~~~~~
 
 The macros form three sections from west to east, in the order of the data
-flow: the FFT's delay lines, the canceller's spectrum and coefficient banks,
-and the candidate lists. The positive half's banks and list are on the
+flow. They hold the FFT's delay lines, the canceller's spectrum and
+coefficient banks, and the candidate lists. The positive half's banks and list are on the
 north edge and the negative half's on the south edge.
 
 ==========  ===============================  ===============================  ========
@@ -1536,9 +1536,9 @@ die's south-west corner, furthest from its rail's bumps (run second_route).
 
 The grid is fed from bumps above it. For the drop analysis,
 ``scripts/bump_sources.py`` reads the final DEF and writes the power
-sources of the sign-off configuration: one 50 um array centred on the die,
-VDD and VSS alternating like a checkerboard, with as many columns and rows
-as the die's width and height hold 50 um pitches. Each bump feeds the M9
+sources of the sign-off configuration. It places one 50 um array centred
+on the die, VDD and VSS alternating like a checkerboard, with as many
+columns and rows as the die's width and height hold 50 um pitches. Each bump feeds the M9
 straps of its net under a 16 um pad (an assumed pad size), as points every
 2 um along each strap. This die holds 4 by 3 bumps, 6 a rail, at x =
 25.63, 75.63, 125.63 and 175.63 um and y = 27.76, 77.76 and 127.76 um, with
