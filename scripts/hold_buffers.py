@@ -336,9 +336,8 @@ class Design:
         return name is not None and REPEATER_CELL.match(self.cell(name).name) is not None
 
     def downstream(self, start):
-        """Sinks beyond a cell's output, through buffers and inverters, and the repeaters passed."""
+        """Sinks beyond a cell's output, through buffers and inverters."""
         sinks = []
-        passed = []
         seen = {start}
         queue = [self.output(start)]
         while queue:
@@ -347,11 +346,10 @@ class Design:
                 if self.repeater(name):
                     if name not in seen:
                         seen.add(name)
-                        passed.append(name)
                         queue.append(self.output(name))
                 else:
                     sinks.append((name, pin))
-        return sinks, passed
+        return sinks
 
     def trace_back(self, net, through_latches=False):
         """The cell or port behind a net, through buffers and inverters, and whether it is inverted."""
@@ -427,7 +425,7 @@ class Census:
         """The chain cell whose scan input a stitch sink feeds."""
         cell = self.design.cell(name) if name is not None else None
         if cell is not None and LOCKUP_LATCH.match(cell.name):
-            sinks, _ = self.design.downstream(name)
+            sinks = self.design.downstream(name)
             for sink in sinks:
                 if sink[0] is not None and self.sink_kind(*sink)[0] == "stitch":
                     return self.scan_cell_behind(*sink)
@@ -574,7 +572,7 @@ def main():
     census = Census(design, chains)
     results = {}
     for name in holds:
-        sinks, passed = design.downstream(name)
+        sinks = design.downstream(name)
         if not sinks:
             fail(f"{name} drives nothing")
         kinds = [census.sink_kind(*sink) for sink in sinks]
@@ -589,7 +587,7 @@ def main():
                 units.add(unit_of(target))
             unit = " + ".join(sorted(units)) if len(units) <= 3 else f"{len(units)} units"
         results[name] = {"class": klass, "classes": classes, "kinds": Counter(kind[1] for kind in kinds),
-                         "unit": unit, "sinks": sinks, "cell": design.cell(name)}
+                         "unit": unit, "sinks": sinks}
     log(f"classed {len(results)} hold buffers by their sinks")
 
     def area(names):
