@@ -237,12 +237,13 @@ def annotate(options):
               "holds port arcs only.",
               "- Arcs that exist only under another mode's case analysis. Each mode with a model of "
               "its own holds its constants: scan_in is timed only in shift, the stream inputs not in shift.",
-              "- Hold checks that the constraints remove with set_false_path -hold."]
+              "- The constraints' exceptions. The arcs time each port in full, so keep the hand-off "
+              "constraints' exceptions at the top. An input whose hold check they remove "
+              "(set_false_path -hold -from) has no hold arc."]
     if bounded:
-        notes.append("- Bounds that ignore the clock latency (set_max_delay -ignore_clock_latency on "
-                     f"{', '.join(bounded)}). The model counts these from the clock port, so it credits an "
-                     "input with the insertion delay and charges an output with it. Keep the hand-off "
-                     "constraints' bounds on these nets.")
+        notes.append("- The clock latency that a bound ignores (set_max_delay -ignore_clock_latency on "
+                     f"{', '.join(bounded)}). The model counts such a bound from the clock port, so an "
+                     "input gains the insertion delay and an output loses it.")
     notes += ["",
               "Clock-to-output delays carry no derate, so a derate that you set applies to them as to "
               "any cell. Setup and hold tables hold the block's own derates (5%, and 10% on the macros, "
