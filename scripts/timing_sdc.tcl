@@ -205,8 +205,10 @@ dict for {clock corners} $insertion {
 }
 lappend header \
     "# Setup at the slow corner and hold at the fast corner are thus timed as" \
-    "# signed off. At the other corner the registers' insertion differs by the" \
-    "# figures above, which the port paths gain or lose."
+    "# signed off, except that an output path loses the credit for the clock" \
+    "# path that its register shares with the reference register. At the other" \
+    "# corner the registers' insertion differs from the figures used, by which" \
+    "# input paths read short and output paths long."
 
 # Body: the commands in the project's order, each under its own comment
 proc body {skip} {
