@@ -283,12 +283,19 @@ Reset           Effect                                           Least length
                 after BIST. Not otherwise seen by the datapath.
 ==============  ===============================================  =============
 
-Both are asserted asynchronously and released synchronously. While
-``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-cycle in which it falls. After ``rst_n`` rises, ``s_axis_tready`` stays low
-for the coefficient clear. A word offered in the first cycle after
-``s_axis_tready`` rises is accepted. After ``tap_trst_n`` rises the TAP
-follows ``tap_tms`` from the first ``tap_tck`` rising edge.
+Both are asserted asynchronously. ``rst_n`` is released synchronously to
+``clk`` by the core reset synchronizer. While ``rst_n`` is low,
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle in which it
+falls. After ``rst_n`` rises, ``s_axis_tready`` stays low for the coefficient
+clear. A word offered in the first cycle after ``s_axis_tready`` rises is
+accepted.
+
+``tap_trst_n`` releases the TAP's own registers directly, not in step with
+``tap_tck``; only its path into the BIST controller is synchronized to
+``clk``. Hold ``tap_tms`` high while ``tap_trst_n`` rises and until the
+first ``tap_tck`` rising edge after it. Every TAP register then already has
+its reset value at its input, so a release close to a ``tap_tck`` edge
+changes nothing. After that edge the TAP follows ``tap_tms``.
 
 Requests that meet
 ------------------
