@@ -276,9 +276,10 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.
 # The netlist simulations of checks.mk run on the final netlist.
-LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad check-cells-bad
+LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-lef check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
+	check-lib check-sdc check-cells-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
 NETLIST_CHECKS := check-netsim check-netsim-bad
-signoff: $(FINAL)/$(TOP).gds
+signoff: $(FINAL)/$(TOP).gds views
 	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
@@ -294,3 +295,29 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 
 # Netlist simulations: scan shift, memory BIST and four-state reset
 include checks.mk
+
+# Hand-off views of the final layout: abstract, parasitics, scan netlist,
+# chain map and GDS
+include views.mk
+# Timing views of the final layout: stand-alone constraints and Liberty models
+include timing_views.mk
+.PHONY: views handoff
+views: views-physical views-timing
+
+# Copy the views that are committed into handoff/
+handoff: handoff-physical handoff-timing
+
+# Hold buffers of the final layout by class, and the figures of the hold
+# delay cells at both corners
+hold-census: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(RESULTS)/scan_chains.tsv --lef $(CELL_LEFS) \
+		| tee $(CHECKS)/hold_census.txt
+hold-figures: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+		HOLD_CORNER=$$corner DESIGN_DB=$(FINAL)/$(TOP).odb DESIGN_SPEF=$(FINAL_SPEF) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+		CONSTRAINTS_DIR=constraints $(ROUTER_RUN) scripts/hold_figures.tcl > $(CHECKS)/hold_figures_$$corner.txt 2>&1 \
+			|| { tail -5 $(CHECKS)/hold_figures_$$corner.txt; exit 1; }; \
+		cat $(CHECKS)/hold_figures_$$corner.txt; \
+	done

@@ -425,18 +425,33 @@ hand-off Liberty, is therefore an estimate.
 Hand-off
 --------
 
-=============================  ============================================  ==========================================
-View                           File                                          Note
-=============================  ============================================  ==========================================
-Abstract                       LEF in ``handoff/``                           Pins, obstructions, M9 supply pins
-Timing                         Liberty in ``handoff/``, one for each corner  Macro arcs from the typical-only views
-                               (slow, fast) and mode
-Constraints                    ``handoff/snowbrush_pf_<mode>.sdc``           func, capture, shift, mbist, in ps and fF
-Netlist                        Verilog in ``handoff/``                       Final, scan-inserted
-Chain map                      ``handoff/snowbrush_pf_chains.tsv``           Written with the netlist
-GDS, parasitics                ``build/flow/final/snowbrush_pf.gds``,        Built by ``make final``, never committed
-                               ``build/flow/final/snowbrush_pf.spef``
-=============================  ============================================  ==========================================
+=============================  ==================================================  ==========================================
+View                           File                                                Note
+=============================  ==================================================  ==========================================
+Abstract                       ``handoff/snowbrush_pf.lef``                        Pins, obstructions on M1 to M8, M9 supply
+                                                                                   pins on the straps
+Timing models                  ``handoff/snowbrush_pf_<mode>_<corner>.lib``        func (which serves mbist), capture and
+                                                                                   shift, each at slow and fast
+Constraints                    ``handoff/snowbrush_pf_<mode>.sdc``                 func, capture, shift, mbist, in ps and fF
+Netlist                        ``handoff/snowbrush_pf.v``                          Final, scan-inserted
+Chain map                      ``handoff/snowbrush_pf_chains.tsv``                 Traced through the netlist
+GDS                            ``build/flow/views/snowbrush_pf.gds``               Built by ``make views``, size and
+                                                                                   checksum in the release record
+Parasitics                     ``build/flow/views/snowbrush_pf.spef``              Sign-off's extraction; the kit's one rule
+                                                                                   set serves every corner
+=============================  ==================================================  ==========================================
+
+Each model holds setup and hold on the inputs against ``clk`` or
+``tap_tck``, setup alone on ``rst_n`` and ``tap_trst_n``, clock-to-output
+with early and late tables, and the insertion delay, least pulse width and
+period of each clock pin. It holds no combinational arc, and leaves out the
+internal paths, the macros, the clock crossings and the exceptions, which
+stay in the hand-off constraints: read both together. The setup and hold
+tables already hold the block's own derates, while the clock-to-output
+delays carry none, so your derate applies to them. Take input hold from the
+fast corner or from the model. Read at the slow corner, the hand-off
+constraints show input hold about 40 ps short, because one number per delay
+cannot follow the corner.
 
 The TAP instruction table is given above and in the interface page (TAP).
 The scan and BIST results on the final netlist are in the netlist

@@ -118,7 +118,7 @@ reason = "fail bits and aborted: held in u_tap.held, which is loaded in the firs
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the scan chains hold the shifted bit for half a cycle in a DLLx1 latch wherever they pass from one top-level clock branch to another"
+reason = "the scan chains hold the shifted bit for half a cycle in a lockup latch wherever they pass from one top-level clock branch to another; the latch is a DLLx1 or a DHLx1, as the edges and clock polarity of the cells on each side require"
 
 # Modes
 [[mode]]
@@ -164,3 +164,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Hand-off views, built by make views from the final layout
+[[rebuilt]]
+committed = "handoff/snowbrush_pf.lef"
+built = "$build/views/snowbrush_pf.lef"
+
+[[rebuilt]]
+committed = "handoff/snowbrush_pf.v"
+built = "$build/views/snowbrush_pf.v"
+
+[[rebuilt]]
+committed = "handoff/snowbrush_pf_chains.tsv"
+built = "$build/views/snowbrush_pf_chains.tsv"
+
+[[rebuilt]]
+committed = "handoff/snowbrush_pf_*.sdc"
+built = "$build/views/snowbrush_pf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/snowbrush_pf_*.lib"
+built = "$build/views/snowbrush_pf_*.lib"

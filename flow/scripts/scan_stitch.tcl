@@ -156,10 +156,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Loops turn 1 um above the shorter half, branches group within 4 um bands,
-# and stitches over 20 um are undone where the order allows
+# stitches over 20 um are undone where the order allows, and a cell with a
+# stitch over 30 um on either side may move to another chain
 set ::turn_margin [expr {1.0 * $dbu}]
 set ::band_height [expr {4.0 * $dbu}]
 set untangle_limit 20.0
+set stray_limit 30.0
 
 proc by_y {direction cells} {
     return [lsort -$direction -command {apply {{a b} {expr {[dict get $a y] - [dict get $b y]}}}} $cells]
@@ -358,66 +360,206 @@ proc first_stage {cell} {
     return [regexp {first_stage|[./]u_first[./]} [[dict get $cell inst] getName]]
 }
 
+# Give a cell that stands apart from the rest of its chain to the chain of the
+# nearest cell, as an address register beside a macro in another chain's
+# strip does, and take back that chain's cell that fits best where it stood,
+# so that both chains keep their lengths. A trade stands only where it
+# shortens the longest stitch that it touches.
+proc stitch_length {order i j} {
+    if {$i < 0 || $j >= [llength $order]} {
+        return 0
+    }
+    return [distance [lindex $order $i] [lindex $order $j]]
+}
+
+proc rehome_strays {orders limit} {
+    set traded 0
+    for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+        for {set i 0} {$i < [llength [lindex $orders $chain]]} {incr i} {
+            set order [lindex $orders $chain]
+            set cell [lindex $order $i]
+            set before [expr {max([stitch_length $order [expr {$i - 1}] $i], [stitch_length $order $i [expr {$i + 1}]])}]
+            if {$before <= $limit} {
+                continue
+            }
+
+            # The nearest cell of another chain
+            set best ""
+            for {set other_chain 0} {$other_chain < [llength $orders]} {incr other_chain} {
+                if {$other_chain == $chain} {
+                    continue
+                }
+                set other_order [lindex $orders $other_chain]
+                for {set j 0} {$j < [llength $other_order]} {incr j} {
+                    set length [distance $cell [lindex $other_order $j]]
+                    if {$best eq "" || $length < [lindex $best 0]} {
+                        set best [list $length $other_chain $j]
+                    }
+                }
+            }
+            lassign $best near other_chain j
+            if {$near >= $before} {
+                continue
+            }
+            set other_order [lindex $orders $other_chain]
+
+            # The cell of that chain to take back in its place
+            set best ""
+            for {set k 0} {$k < [llength $other_order]} {incr k} {
+                if {abs($k - $j) <= 1} {
+                    continue
+                }
+                set candidate [lindex $other_order $k]
+                set fit [expr {max([stitch_length [lreplace $order $i $i $candidate] [expr {$i - 1}] $i],
+                    [stitch_length [lreplace $order $i $i $candidate] $i [expr {$i + 1}]],
+                    [stitch_length $other_order [expr {$k - 1}] [expr {$k + 1}]])}]
+                if {$best eq "" || $fit < [lindex $best 0]} {
+                    set best [list $fit $k]
+                }
+            }
+            lassign $best fit k
+            set candidate [lindex $other_order $k]
+
+            # Put the cell before or after its nearest cell, whichever is shorter
+            set rest [lreplace $other_order $k $k]
+            set target [expr {$k < $j ? $j - 1 : $j}]
+            set ahead [linsert $rest $target $cell]
+            set behind [linsert $rest [expr {$target + 1}] $cell]
+            set ahead_fit [expr {max([stitch_length $ahead [expr {$target - 1}] $target], [stitch_length $ahead $target [expr {$target + 1}]])}]
+            set behind_fit [expr {max([stitch_length $behind $target [expr {$target + 1}]], [stitch_length $behind [expr {$target + 1}] [expr {$target + 2}]])}]
+            set placed [expr {$ahead_fit <= $behind_fit ? $ahead : $behind}]
+            set after [expr {max($fit, min($ahead_fit, $behind_fit))}]
+            if {$after >= $before} {
+                continue
+            }
+            lset orders $chain [lreplace $order $i $i $candidate]
+            lset orders $other_chain $placed
+            puts [format "Scan: %s moved from chain %d to chain %d for %s, longest stitch there %.1f um, was %.1f um" \
+                [[dict get $cell inst] getName] $chain $other_chain [[dict get $candidate inst] getName] \
+                [expr {$after / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+                [expr {$before / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+            incr traded
+        }
+    }
+    return $orders
+}
+
 # Keep every synchronizer's first stage ahead of a cell of its own branch in
 # the chain. At the end of a branch's run a lockup latch would follow it, and
 # at the end of the chain scan_out: either loads the first stage outside the
 # scan mux, which the crossing checks count as a second destination.
-proc shelter_first_stages {order} {
-    set last [expr {[llength $order] - 1}]
-    for {set i 0} {$i <= $last} {incr i} {
-        set cell [lindex $order $i]
-        if {![first_stage $cell]} {
-            continue
-        }
-        if {$i < $last && [dict get [lindex $order [expr {$i + 1}]] branch] eq [dict get $cell branch]} {
-            continue
-        }
-        set previous [expr {$i - 1}]
-        if {$previous >= 0 && [dict get [lindex $order $previous] branch] eq [dict get $cell branch] &&
-            ![first_stage [lindex $order $previous]]} {
-            lset order $i [lindex $order $previous]
-            lset order $previous $cell
-            continue
-        }
+proc sheltered {order i} {
+    set cell [lindex $order $i]
+    return [expr {$i < [llength $order] - 1 && [dict get [lindex $order [expr {$i + 1}]] branch] eq [dict get $cell branch]}]
+}
 
-        # Move a first stage that is alone in its branch's run, in the chain
-        # and on the die, to just ahead of its own synchronizer's next stage,
-        # else of the nearest cell of its branch in the chain. Its only load
-        # is that next stage, so the move also shortens the net between them.
-        regsub {first_stage.*$} [[dict get $cell inst] getName] {} prefix
-        set nearest -1
-        for {set j 0} {$j <= $last} {incr j} {
-            set other [lindex $order $j]
-            if {$j == $i || [dict get $other branch] ne [dict get $cell branch] || [first_stage $other]} {
-                continue
-            }
-            set length [distance $cell $other]
-            if {[string first $prefix [[dict get $other inst] getName]] == 0} {
-                set length -1
-            }
-            if {$nearest < 0 || $length < $best} {
-                set nearest $j
-                set best $length
+proc shelter_first_stages {orders} {
+    for {set round 0} {$round < 100} {incr round} {
+        set moved 0
+        for {set chain 0} {$chain < [llength $orders] && !$moved} {incr chain} {
+            set order [lindex $orders $chain]
+            for {set i 0} {$i < [llength $order]} {incr i} {
+                set cell [lindex $order $i]
+                if {![first_stage $cell] || [sheltered $order $i]} {
+                    continue
+                }
+
+                # Swap with the cell before it where that is of its branch
+                set previous [expr {$i - 1}]
+                if {$previous >= 0 && [dict get [lindex $order $previous] branch] eq [dict get $cell branch] &&
+                    ![first_stage [lindex $order $previous]]} {
+                    lset order $i [lindex $order $previous]
+                    lset order $previous $cell
+                    lset orders $chain $order
+                    set moved 1
+                    break
+                }
+
+                # Else move it, in the chains and on the die, to just ahead of
+                # its own synchronizer's next stage, else of the nearest cell
+                # of its branch in its chain, else in any chain. Its only load
+                # is that next stage, so the move also shortens the net
+                # between them.
+                regsub {first_stage.*$} [[dict get $cell inst] getName] {} prefix
+                set best ""
+                for {set other_chain 0} {$other_chain < [llength $orders]} {incr other_chain} {
+                    set other_order [lindex $orders $other_chain]
+                    for {set j 0} {$j < [llength $other_order]} {incr j} {
+                        set other [lindex $other_order $j]
+                        if {($other_chain == $chain && $j == $i) || [dict get $other branch] ne [dict get $cell branch] ||
+                            [first_stage $other]} {
+                            continue
+                        }
+                        if {[string first $prefix [[dict get $other inst] getName]] == 0} {
+                            set rank 0
+                        } elseif {$other_chain == $chain} {
+                            set rank 1
+                        } else {
+                            set rank 2
+                        }
+                        set key [list $rank [distance $cell $other]]
+                        if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+                            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+                            set best [concat $key $other_chain $j]
+                        }
+                    }
+                }
+                if {$best eq ""} {
+                    utl::error FLW 34 "[[dict get $cell inst] getName] has no cell of its branch in any chain."
+                }
+                lassign $best - - target_chain target_index
+                set target [lindex [lindex $orders $target_chain] $target_index]
+
+                # In another chain, trade it for that chain's cell nearest to
+                # where it stood, so that both chains keep their lengths
+                if {$target_chain != $chain} {
+                    set other_order [lindex $orders $target_chain]
+                    set trade -1
+                    for {set j 0} {$j < [llength $other_order]} {incr j} {
+                        set other [lindex $other_order $j]
+                        if {$j == $target_index || [first_stage $other]} {
+                            continue
+                        }
+                        set length [distance $cell $other]
+                        if {$trade < 0 || $length < $shortest} {
+                            set trade $j
+                            set shortest $length
+                        }
+                    }
+                    set traded [lindex $other_order $trade]
+                    lset order $i $traded
+                    set other_order [lreplace $other_order $trade $trade]
+                    if {$trade < $target_index} {
+                        incr target_index -1
+                    }
+                } else {
+                    set other_order [lreplace $order $i $i]
+                    if {$i < $target_index} {
+                        incr target_index -1
+                    }
+                }
+                set box [[dict get $target inst] getBBox]
+                place_near [dict get $cell inst] [$box xMax] [$box yMin]
+                lassign [center [dict get $cell inst]] x y
+                dict set cell x $x
+                dict set cell y $y
+                set other_order [linsert $other_order $target_index $cell]
+                if {$target_chain != $chain} {
+                    lset orders $chain $order
+                    puts "Scan: [[dict get $cell inst] getName] moved beside [[dict get $target inst] getName] into chain $target_chain, for [[dict get $traded inst] getName]"
+                } else {
+                    puts "Scan: [[dict get $cell inst] getName] moved beside [[dict get $target inst] getName], ahead of it in the chain"
+                }
+                lset orders $target_chain $other_order
+                set moved 1
+                break
             }
         }
-        if {$nearest < 0} {
-            utl::error FLW 34 "[[dict get $cell inst] getName] is alone in its branch in the chain."
+        if {!$moved} {
+            return $orders
         }
-        set target [lindex $order $nearest]
-        set box [[dict get $target inst] getBBox]
-        place_near [dict get $cell inst] [$box xMax] [$box yMin]
-        lassign [center [dict get $cell inst]] x y
-        dict set cell x $x
-        dict set cell y $y
-        set order [lreplace $order $i $i]
-        if {$nearest > $i} {
-            incr nearest -1
-        }
-        set order [linsert $order $nearest $cell]
-        puts "Scan: [[dict get $cell inst] getName] moved beside [[dict get $target inst] getName], ahead of it in the chain"
-        set i -1
     }
-    return $order
+    utl::error FLW 35 "The first stages of the synchronizers found no place in 100 rounds."
 }
 
 proc place_near {inst x y} {
@@ -512,6 +654,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lset chains $neighbour [concat $kept [lrange $own 0 [expr {$count - 1}]]]
         set own [concat [lrange $own $count end] $taken]
     }
+
     lset chains $chain $own
     puts [format "Scan: chain %d took a foot from its neighbours, %.1f um from the edge, was %.1f um" \
         $chain [expr {[foot $own] / double($dbu)}] [expr {$before / double($dbu)}]]
@@ -523,8 +666,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ends [dict create pin 1]
     set order [group_branches [loop [lindex $chains $chain]]]
     set order [lrange [untangle [concat [list $ends] $order [list $ends]] [expr {$untangle_limit * $dbu}]] 1 end-1]
-    set order [shelter_first_stages $order]
     lappend orders $order
+}
+set orders [rehome_strays $orders [expr {$stray_limit * $dbu}]]
+set orders [shelter_first_stages $orders]
+
+# Bring a chain end that stands over 30 um from the south edge halfway down
+# to where its pin will stand. Some channels hold no register in their lower
+# part, which the macros' input logic fills, and a chain ending there would
+# otherwise need a stitch of 40 um or more to its pin.
+set end_limit [expr {30.0 * $dbu}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
+    foreach end {0 end} {
+        set cell [lindex $order $end]
+        set length [distance $cell $::pin_end]
+        if {$length <= $end_limit} {
+            continue
+        }
+        set x [dict get $cell x]
+        set y [dict get $cell y]
+        set edge_x [on_free_edge $x $::free]
+        set inst [dict get $cell inst]
+        set box [$inst getBBox]
+        set new_x [expr {round(($x + $edge_x) / 2.0)}]
+        set new_y [expr {max(round(($y + $::die_bottom) / 2.0), [[$block getCoreArea] yMin] + [$box dy])}]
+        place_near $inst [expr {$new_x - [$box dx] / 2}] [expr {$new_y - [$box dy] / 2}]
+        lassign [center $inst] x y
+        dict set cell x $x
+        dict set cell y $y
+        lset order [expr {$end eq "end" ? [llength $order] - 1 : 0}] $cell
+        puts [format "Scan: chain %d's %s %s brought down to %.1f um from the edge, was %.1f um" $chain \
+            [expr {$end eq "end" ? "last" : "first"}] [$inst getName] [expr {[distance $cell $::pin_end] / double($dbu)}] \
+            [expr {$length / double($dbu)}]]
+    }
+    lset orders $chain $order
 }
 
 # Move each chain's scan pins to the south edge below its ends, in order from
