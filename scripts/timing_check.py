@@ -135,8 +135,12 @@ def lib(options):
     for path in options.insertion:
         with open(path) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
+                # The latest register's late arrival: its insertion, midway
+                # between early and late, plus half the early-to-late spread,
+                # which the reference register's own arrivals give
                 key = (row["mode"], row["corner"])
-                insertion[key] = max(insertion.get(key, 0.0), float(row["high_ps"]))
+                spread = (float(row["late_ps"]) - float(row["early_ps"])) / 2.0
+                insertion[key] = max(insertion.get(key, 0.0), float(row["high_ps"]) + spread)
     misses = 0
     largest = 0.0
     for mode, corner, model_name, flat_path, model_path, sdc in options.pair:
