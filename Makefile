@@ -307,17 +307,8 @@ views: views-physical views-timing
 # Copy the views that are committed into handoff/
 handoff: handoff-physical handoff-timing
 
-# Hold buffers of the final layout by class, and the figures of the hold
-# delay cells at both corners
+# Hold buffers of the final layout by class
 hold-census: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(RESULTS)/scan_chains.tsv --lef $(CELL_LEFS) \
 		| tee $(CHECKS)/hold_census.txt
-hold-figures: $(FINAL)/$(TOP).gds
-	@mkdir -p $(CHECKS)
-	@for corner in slow fast; do \
-		HOLD_CORNER=$$corner DESIGN_DB=$(FINAL)/$(TOP).odb DESIGN_SPEF=$(FINAL_SPEF) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-		CONSTRAINTS_DIR=constraints $(ROUTER_RUN) scripts/hold_figures.tcl > $(CHECKS)/hold_figures_$$corner.txt 2>&1 \
-			|| { tail -5 $(CHECKS)/hold_figures_$$corner.txt; exit 1; }; \
-		cat $(CHECKS)/hold_figures_$$corner.txt; \
-	done

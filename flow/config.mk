@@ -42,19 +42,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Barred cells
 # The Makefile's list (DONT_USE_CELLS) bars the platform's fractional-drive
-# cells (*xp*, *x1p*), the flops without a scan twin and the cells placed
-# only by hand; flow/scripts/dont_use.tcl sets it in every stage that
-# repairs. The cells below are the only barred ones the final netlist may
-# hold, each by name, and scripts/check_cells.py fails on any other.
+# cells (*xp*, *x1p*), the hold delay cells among them, the flops without a
+# scan twin and the cells placed only by hand; flow/scripts/dont_use.tcl sets
+# it in every stage that repairs, so hold repair buffers with BUF cells. The
+# cells below are the only barred ones the final netlist may hold, each by
+# name, and scripts/check_cells.py fails on any other.
 #
-# Hold delay cells, permitted to hold repair, which takes them although the
-# list bars them; every other repair is kept off them. They are the kit's
-# delay cells (HB1xp67 0.216 um and HB2xp67 0.270 um wide, one row high),
-# which the platform's pattern *xp* bars with the other fractional-drive
-# cells; the platform states no reason. A hold buffer drives one short net,
-# so its weak output stands within the slew and load limits; the figures of
-# the final layout are in runs/ with the run that measured them.
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 # Cells placed by hand, never by synthesis or repair: the scan flops of the
 # swap (flow/scripts/scan_swap.tcl, same drive as the flop they replace, and
 # repair may size them), the lockup latches of the stitch

@@ -3,8 +3,8 @@
 
 Reads a flat Verilog netlist and counts its instances by cell. A cell that
 matches a pattern of the barred list (the Makefile's DONT_USE) fails the
-check unless the flow settings permit it by name (HOLD_DELAY_CELLS and
-HAND_PLACED_CELLS in flow/config.mk). Prints one line for each barred cell
+check unless the flow settings permit it by name (HAND_PLACED_CELLS in
+flow/config.mk). Prints one line for each barred cell
 found, then a verdict line, and exits 1 on a miss or when the netlist cannot
 be read.
 
@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow settings that permit cells by name")
     args = parser.parse_args()
 
-    permitted_by = make_variables(args.config, ["HOLD_DELAY_CELLS", "HAND_PLACED_CELLS"])
+    permitted_by = make_variables(args.config, ["HAND_PLACED_CELLS"])
     barred = args.barred.split()
     if not barred:
         print("FAIL config: the barred list is empty")

@@ -6,9 +6,8 @@
 # not ahead of the floorplan's repair or in the ECO, which then picked the
 # barred fractional-drive cells; every stage that repairs sources this file.
 #
-# The hold delay cells stay on the list. The router's hold repair takes them
-# all the same, and the flow settings permit them by name (HOLD_DELAY_CELLS).
-# Freed here, they were also taken by setup repair as weak buffers with a
-# fanout of ten, whose loads then broke the slew limit.
+# The hold delay cells stay on the list too. Freed, they were also taken by
+# setup repair as weak buffers with a fanout of ten, whose loads then broke
+# the slew limit.
 
 set_dont_use $::env(DONT_USE_CELLS)
