@@ -144,9 +144,12 @@ covers it. Bench runs are named as in the testbench page (``+test=NAME``).
        waits for, and the input stops for good.
      - medium
      - No change to the design. The interface page (Coefficient port) states
-       the limit: accesses go between chirps, where the drain completes them,
-       and at most one inside a chirp. The model refuses a stimulus that
-       breaks it. This remains a weakness of the design.
+       the limit as rules: accesses go in a pause longer than ``DRAIN_TIME``,
+       where the drain completes them; outside one, an access waits until
+       the second chirp after the last one begun before it has taken its 29th
+       sample, and at most three more reads follow a waiting ``COEF_Q`` read.
+       The model refuses only part of what breaks the rules (F4). This
+       remains a weakness of the design.
      - ``config`` (one access inside a chirp, the rest between chirps)
    * - S8
      - One drain frame did not complete the last chirp: its last output
@@ -163,3 +166,84 @@ covers it. Bench runs are named as in the testbench page (``+test=NAME``).
      - The saturation was taken out of the FFT, and the specification gives
        the word growth bound. The model raises if any value leaves its word.
      - model self-test, every bench run through the model
+
+Findings on the landed work
+---------------------------
+
+A reading of the first full pass (run ``third_route``) added the F rows.
+Each is answered on the layout of run ``final_outline``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Hold repair put in HB delay cells that the platform's don't-use list
+       bars. A check of the whole netlist then found 11 barred cells in all,
+       among them 8,939 ``INVxp33``: the floorplan's repair ran before any
+       ``set_dont_use``, and the ECO ran without the list.
+     - medium
+     - The list is honoured. Every stage that repairs sets it, the HB cells
+       included, and the flow settings permit by name only the cells that
+       scripts place by hand (scan flops, lockup latches, and the clock
+       gates, reset flops and scan muxes of the RTL). Freeing the HB cells
+       for every repair was tried and dropped, because setup repair then took
+       an HB cell as a buffer with ten loads (0.606 ns slew against 0.32).
+       Hold repair now uses 3,665 BUF cells of 295.8 um2, against 3,703
+       cells of 264.3 um2 (1,684 of them HB) in ``third_route``.
+     - ``make check-cells`` and ``check-cells-bad`` (a planted ``INVxp33``);
+       the check fails on the ``third_route`` netlist
+   * - F2
+     - The BIST length appears as 5,125, 5,340 and 5,380 cycles.
+     - low
+     - Each figure is given with what it counts in the integration guide
+       (BIST through the TAP): 5,125 inside the controller from start to
+       done, counted from the RTL in the specification and shown by no
+       committed bench; 5,340 from the Update-DR of the start to the end of
+       the status scan that shows done, on the final netlist; 5,380 the same
+       span in the RTL bench, whose TCK stands still for 40 cycles after the
+       update (sign-off's ``bench_bist_cycles``).
+     - ``make check-bist``, bench run ``mbist``
+   * - F3
+     - The TAP reset's release against ``tap_tck`` was entered as not
+       verified.
+     - low
+     - The ``tap_reset`` run releases ``tap_trst_n`` with ``tap_tms`` high at
+       eight phases of ``tap_tck`` and reads IDCODE after a sequence that
+       reaches Shift-DR only from Test-Logic-Reset. A zero-delay simulation
+       cannot show recovery, removal or metastability of the release, and
+       sign-off enters the path as a crossing of scheme "other" without
+       verifying it. The interface page now asks for ``tap_tms`` high across
+       the release, under which every TAP register already holds its reset
+       value at its input.
+     - ``tap_reset``; its failing run on a release with ``tap_tms`` low is
+       in the testbench page
+   * - F4
+     - Review S7 stays a weakness of the release.
+     - medium
+     - The interface page (Coefficient port) states it as programming rules
+       with their consequence, and the integration guide lists it. Probing
+       the RTL corrected the rule: an access waits until the second chirp
+       after the last one begun before it has taken its 29th sample, and at
+       most three more reads may follow a waiting ``COEF_Q`` read. The
+       reference model refuses only a second access inside the open chirp
+       or the next, so it accepts stimulus that the rules forbid. No RTL
+       change.
+     - ``config``; the probes are not part of the testbench
+   * - F5
+     - About 4,300 hold buffers sit mostly on scan stitches.
+     - low
+     - ``scripts/hold_buffers.py`` classes every hold buffer by its sinks.
+       On the final layout: 1,337 on stitches (1,294 at scan inputs, 43 at
+       lockup latches), 496 at macro inputs, 1,818 on functional paths and
+       14 mixed, 295.8 um2 in all (2.9% of the cell area). Of the stitch
+       buffers, 1,208 sit on links between different clock leaves of one
+       branch, 43 on links across a branch change and 86 behind the scan
+       inputs; none is on a link between flops of one leaf. The stitching
+       is unchanged for it.
+     - ``make hold-census``
