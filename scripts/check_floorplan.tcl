@@ -15,8 +15,8 @@ set slvt_share 35.0
 # The plan's utilization holds for the final layout. A placed design has no
 # clock tree, hold repair or ECO yet, so its cell area is taken forward by the
 # growth from placement to the final layout, measured on the run
-# final_outline (cells and taps 9,994 um2 placed, 10,251 um2 final).
-set placed_growth 1.026
+# final_outline (cells and taps 9,983 um2 placed, 10,374 um2 final).
+set placed_growth 1.039
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 
 set failures 0
