@@ -12,9 +12,8 @@ close timing around it, feed its power, and test it in the chip. The word
 formats and registers are in the Snowbrush-PF interface page, and the
 layout is derived in the specification (Physical plan).
 
-Figures marked with a run were measured on the layout of that run. Run
-third_route was laid out on a core of 194.94 x 149.04 um, before the outline
-was set from its routed area.
+Figures marked with a run were measured on the layout of that run, the
+release layout ``final_outline``.
 
 Ports and pins
 --------------
@@ -59,16 +58,16 @@ clocked with the registers around them.
 ==========================================  ===========================  ===========
 Figure of the layout                        Value                        Run
 ==========================================  ===========================  ===========
-Insertion of ``clk``, slow corner           267 ps                       third_route
-Skew of ``clk``, slow corner (own check)    30.1 ps                      third_route
-Skew (sign-off)                             24.1 ps                      third_route
-Clock-pin slew (sign-off)                   29.8 ps                      third_route
-Setup slack, slow corner, all modes         0.0 ps (time borrowed by     third_route
-                                            the lockup latches behind
+Insertion of ``clk``, slow corner           248 to 270 ps                final_outline
+Skew of ``clk``, slow corner (own check)    21.6 ps                      final_outline
+Skew (sign-off)                             18.9 ps                      final_outline
+Clock-pin slew (sign-off)                   30.9 ps                      final_outline
+Setup slack, slow corner, all modes         0.0 ps (time borrowed by     final_outline
+                                            two lockup latches behind
                                             the TAP's falling-edge
-                                            registers), +65.0 ps
+                                            registers), +53.5 ps
                                             between flip-flops
-Hold slack, fast corner, all modes          +8.6 ps                      third_route
+Hold slack, fast corner, all modes          +7.9 ps                      final_outline
 ==========================================  ===========================  ===========
 
 Port budgets
@@ -266,9 +265,9 @@ one.
 ==============================================  ===========  ===========
 Figure of the layout                            Value        Run
 ==============================================  ===========  ===========
-Lockup latches                                  431          third_route
-Longest stitch, pins included                   33.6 um      third_route
-Chain holding the 19 falling-edge cells         6            third_route
+Lockup latches                                  450          final_outline
+Longest stitch, pins included                   29.2 um      final_outline
+Chains holding the 19 falling-edge cells        5 and 8      final_outline
 ==============================================  ===========  ===========
 
 Memory BIST
@@ -359,10 +358,10 @@ Figure                     What it counts                               Where it
                            pulses) to the cycle in which ``done`` is    and 4 cycles to drain the collar pipeline
                            set                                          (specification, Test architecture, March)
 5,340 ``clk`` cycles       Through the TAP, from the falling            Netlist BIST simulation of the final netlist
-                           ``tap_tck`` edge that ends the Update-DR     (run third_route), clean run of all 13 macros,
-                           writing ``start`` as 1 to the end of the     ``tap_tck`` at 50 MHz, polls of 3 bits (8
-                           first 3-bit status scan that shows           ``tap_tck`` cycles) from the update on
-                           ``done``, back in Run-Test/Idle. It
+                           ``tap_tck`` edge that ends the Update-DR     (runs third_route and final_outline), clean
+                           writing ``start`` as 1 to the end of the     run of all 13 macros, ``tap_tck`` at 50 MHz,
+                           first 3-bit status scan that shows           polls of 3 bits (8 ``tap_tck`` cycles) from
+                           ``done``, back in Run-Test/Idle. It          the update on
                            includes the start synchronizer, the
                            crossing of ``done`` to ``tap_tck`` and the
                            polling, so it bounds the run from above
@@ -398,10 +397,9 @@ command in ``signoff/snowbrush_pf.limits.toml``.
 ==========================================  =================  ===========
 Figure of the layout                        Value              Run
 ==========================================  =================  ===========
-Power, sustained workload (estimated)       59.4 mW            third_route
-Static drop, sustained workload             2.40% VDD,         third_route
-                                            2.40% VSS
-Static drop, all macros in BIST             2.02%              third_route
+Power, sustained workload (estimated)       59.9 mW            final_outline
+Static drop, sustained workload             2.28%              final_outline
+Static drop, all macros in BIST             1.63%              final_outline
 ==========================================  =================  ===========
 
 Layers

@@ -1417,7 +1417,8 @@ tree, hold repair and the ECO. The growth of 1.20 (``OUTLINE_CELL_GROWTH``)
 was measured on the final layout of run third_route, 10,340 um2 of cells
 and taps over 8,621 um2 synthesized. That layout stood on a core of
 194.94 x 149.04 um, sized with a growth of 1.16 taken from placement alone,
-and ended at 57.5%. The macro area is added as it is, and the sum is
+and ended at 57.5%. The layout on the new outline (run final_outline)
+ended at 56.2%, with 10,374 um2 of cells and taps, a growth of 1.203. The macro area is added as it is, and the sum is
 divided by the utilization of 56%.
 
 The width for an aspect ratio of 1.3:1 is rounded up to a whole site
@@ -1548,10 +1549,9 @@ the sustained workload and under all macros in BIST.
 =================================  ============  ==============
 Figure of the layout               Value         Run
 =================================  ============  ==============
-Static drop, sustained workload    2.40% VDD,    third_route
-                                   2.40% VSS
-Static drop, all macros in BIST    2.02%         third_route
-Feed points under the pads         162 a rail    third_route
+Static drop, sustained workload    2.28%         final_outline
+Static drop, all macros in BIST    1.63%         final_outline
+Feed points under the pads         162 a rail    final_outline
 =================================  ============  ==============
 
 Clock tree
@@ -1587,11 +1587,11 @@ insertion within 300 ps (30% of the period), and each macro clock pin within
 ==========================================================  ========  ===========
 Figure of the layout                                        Value     Run
 ==========================================================  ========  ===========
-Skew at the slow corner (own check)                         30.1 ps   third_route
-Insertion at the slow corner                                267 ps    third_route
-Skew (sign-off)                                             24.1 ps   third_route
-Clock-pin slew (sign-off)                                   29.8 ps   third_route
-Latest macro clock pin against its branch (cand_neg, read)  26.2 ps   third_route
+Skew at the slow corner (own check)                         21.6 ps   final_outline
+Insertion at the slow corner                                270 ps    final_outline
+Skew (sign-off)                                             18.9 ps   final_outline
+Clock-pin slew (sign-off)                                   30.9 ps   final_outline
+Latest macro clock pin against its branch (coef_neg)        5.5 ps    final_outline
 ==========================================================  ========  ===========
 
 Scan chains
@@ -1623,11 +1623,21 @@ stitched into 20 chains by location:
   changes branch only a few times, and stitches over 20 um are undone where
   the order allows, by moves that leave no stitch to a scan pin over 20 um.
   The plan's limit is 40 um.
+* A cell with a stitch over 30 um on either side, such as an address
+  register beside a macro in another chain's strip, moves to the chain of
+  its nearest cell, which gives back the cell that fits best in its place.
+  The trade stands only where it shortens the longest stitch that it
+  touches, and both chains keep their lengths.
 * A synchronizer's first stage is kept ahead of a cell of its own branch.
   Followed by a lockup latch or by ``scan_out``, it would drive a second
   destination outside its scan mux, which the crossing checks reject. A
   first stage that is alone in its branch's run is moved beside its own
-  synchronizer's next stage, and ahead of it in the chain.
+  synchronizer's next stage, and ahead of it in the chain, into that
+  stage's chain if need be, for that chain's nearest cell.
+* A chain end over 30 um from the south edge is moved halfway down to where
+  its pin will stand. The lower part of some channels holds the macros'
+  input logic and no register, so an end there would otherwise need a
+  stitch of about 40 um to its pin.
 * The chain's pins are moved to the south edge below its ends, from west to
   east, at least 0.3 um (six M5 tracks) from any other south pin. The
   controls in a channel mouth leave gaps of about 1.7 um, and a wider
@@ -1650,6 +1660,6 @@ The chains hold 12,431 cells, 621 or 622 a chain.
 ==============================  ===========  ===========
 Figure of the layout            Value        Run
 ==============================  ===========  ===========
-Lockup latches                  431          third_route
-Longest stitch, pins included   33.6 um      third_route
+Lockup latches                  450          final_outline
+Longest stitch, pins included   29.2 um      final_outline
 ==============================  ===========  ===========
