@@ -20,8 +20,13 @@ macro_pin_access         global route     not timed                        0 tra
 first_route              sign-off         +44.5 ps    0          +8.5 ps   0            0      10,250
 second_route             sign-off         0.0 ps *    0          +8.6 ps   0            0      10,189
 third_route              sign-off (PASS)  0.0 ps *    0          +8.6 ps   0            0      10,179
+final_outline            sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,211
+                         release)
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
 registers. The worst path between flip-flops had +44.6 ps in the second run
-and +65.0 ps in the third, by the flow's own extraction.
+and +65.0 ps in the third, by the flow's own extraction, and +72.6 ps in the
+third and +53.5 ps in final_outline by sign-off's own endpoint tables
+(``scripts/margins.py``). The first layouts of final_outline, which did not
+pass, are described in its record.

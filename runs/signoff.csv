@@ -1,16 +1,16 @@
 name,figure,value
 snowbrush_pf,bench_bist_cycles,5380
 snowbrush_pf,bench_chirp_cycles,1024
-snowbrush_pf,cell_area_um2,10179
-snowbrush_pf,core_area_um2,29053.9
-snowbrush_pf,die_area_um2,30558.5
-snowbrush_pf,excepted_endpoints,546
+snowbrush_pf,cell_area_um2,10211.4
+snowbrush_pf,core_area_um2,29777
+snowbrush_pf,die_area_um2,31299.6
+snowbrush_pf,excepted_endpoints,538
 snowbrush_pf,exceptions,21
-snowbrush_pf,hold_slack_ns,0.008642
+snowbrush_pf,hold_slack_ns,0.007865
 snowbrush_pf,max_delays_ns,11
 snowbrush_pf,period_ns,1
-snowbrush_pf,power_mw,59.3591
+snowbrush_pf,power_mw,59.9426
 snowbrush_pf,setup_slack_ns,0
 snowbrush_pf,synth_cells,60092
-snowbrush_pf,timed_endpoints,105761
-snowbrush_pf,wire_length_um,340480
+snowbrush_pf,timed_endpoints,105837
+snowbrush_pf,wire_length_um,343700
