@@ -12,42 +12,76 @@ BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is the routed layout of run `third_route` (macros in mirrored
+The picture is the routed layout of run `final_outline` (macros in mirrored
 pairs on the north and south edges, samples entering on the west, points
-leaving on the east; power grid left out), drawn by
+leaving on the east, test pins on the south; power grid left out), drawn by
 `scripts/layout_image.tcl`.
 
-The sign-off command gives **SIGNOFF PASS** on run `third_route`, with 28
-checks passed (`runs/route_signoff.txt`). The design is nevertheless **not
-signed off**: one of the project's own layout checks misses its target (see
-below and `signoff/pending`). The block is flat, so its own timing is the
-flat timing.
+## Release 1.0
+
+Release 1.0 is the layout of run `final_outline` (`runs/final_outline.rst`),
+built from the flow inputs of commit 4bfb473; the commits after it change
+records, documents and checks only. `make signoff` in a clean checkout of
+commit 7d8503a rebuilt the same DEF and netlist, byte for byte. On this
+layout the sign-off command gives **SIGNOFF PASS** both with `--record` (29
+checks passed) and with `--release` (30 checks passed, the record and the 13
+rebuilt hand-off views among them), with nothing pending
+(`runs/final_outline_signoff.txt`, `runs/release_signoff.txt`). Every one of
+the project's own checks of the final layout passes as well. The block is
+flat, so its own timing is the flat timing.
+
+Closed in this release: the outline at 56% sized from the routed area, the
+barred cells kept out of every repair, the hand-off views with their checks
+(`handoff/`, [doc/integration.rst](doc/integration.rst)), and the review's
+findings F1 to F5 ([doc/design_review.rst](doc/design_review.rst)).
+
+Open, as known weaknesses rather than failed checks:
+
+- The coefficient port stops the input for good if its programming rules are
+  broken (review S7); the reference model refuses only part of such
+  stimulus.
+- The macros have typical views only, so every macro timing, power and drop
+  figure is an estimate and carries a 10% derate.
+- Sign-off takes the `tap_trst_n` release as a crossing of scheme "other"
+  without verifying it; the bench shows the logic of the release at eight
+  phases of `tap_tck`, not its timing.
+- The bump pad size of 16 um is an assumption of the power grid.
+- The FFT's twiddle rounding after stage 8 has no test that sees a one-LSB
+  change; the list writer holds one redundant compare, whose mutant can only
+  survive.
+- The equivalence proof rests on 20,000 random cycles for 1,154 of its
+  38,637 compare points (sign-off `rtl`).
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
-its commit message and in `runs/`.
+its commit message and in `runs/`. There has been none.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures are from run `final_outline` unless the row names another source.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | sign-off `bench`, run `workload` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by the lockup latches behind the TAP's falling-edge registers); +44.6 ps between flip-flops by the flow's own extraction | `third_route`, sign-off `slack` |
-| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.6 ps | `third_route`, sign-off `slack` |
-| Clock skew, clock-pin slew | sign-off bars | 24.1 ps, 29.8 ps | `third_route`, sign-off `clocks` |
-| Cells | about 52,000 planned; at most 156,000 | 60,092 after synthesis, `CAND_PER_HALF` = 16 | `third_route`, sign-off `size` |
-| Utilization and outline | 56%, 1.3:1 | 57.5% (miss, open) on a core of 194.9 x 149.0 um; the routed area gives 196.9 x 151.2 um at 56% and 1.3:1 | `third_route`, own check |
-| SLVT share | at most 35% | 7.9% | `third_route`, own check |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells, longest stitch 33.6 um (pins included); all shift in the final netlist's simulation | `third_route`, own checks |
-| Macro clock arrival | within 30 ps of its own branch's registers nearby | 26.2 ps at `cand_neg`'s read clock (31.3 ps against all registers nearby) | `third_route`, own check |
-| BIST length | at most 30,000 cycles | 5,125 cycles from start to done; at most 5,340 in the netlist simulation through the TAP | MBIST unit simulation, netlist BIST simulation |
-| Static IR drop, sustained workload | at most 3% a rail | 2.40% VDD, 2.40% VSS | `third_route`, sign-off `ir` |
-| Static IR drop, all macros in BIST | at most 3% a rail | 2.02% | `third_route`, own check |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers); +53.5 ps between flip-flops | sign-off `slack`; `scripts/margins.py` |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +7.9 ps | sign-off `slack` |
+| Clock skew, clock-pin slew | sign-off bars | 18.9 ps, 30.9 ps | sign-off `clocks` |
+| Cells | about 52,000 planned; at most 156,000 | 60,092 after synthesis, `CAND_PER_HALF` = 16 | sign-off `size` |
+| Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um) | sign-off `goals` |
+| Utilization and outline | 56%, 1.3:1 | 56.2%, 1.302:1, core 196.94 x 151.20 um | own check `check-final` |
+| SLVT share | at most 35% | 6.1% | own check `check-final` |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells, longest stitch 29.2 um (pins included), 450 lockup latches; all shift in the final netlist's simulation | own checks |
+| Macro clock arrival | within 30 ps of its own branch's registers nearby | 5.5 ps | own check `check-clocks` |
+| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`); at most 5,340 on the final netlist; 5,125 inside the controller, counted from the RTL | sign-off `bench`, `make check-bist`, specification (Test architecture) |
+| Static IR drop, sustained workload | at most 3% a rail | 2.28% | sign-off `ir` |
+| Static IR drop, all macros in BIST | at most 3% a rail | 1.62% VDD, 1.63% VSS | own check `ir-bist` |
+| Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | own check `check-cells` |
 | Signal layers | M1 to M7, M8 and M9 power only | met | sign-off `routing` |
-| DRC, LVS, routing | clean | 0 violations | `third_route`, sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | 0 violations | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% lines and branches | 99.25% lines, 99.12% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Power | | 59.4 mW on the sustained workload, estimated | `third_route`, sign-off `power` |
+| Hand-off views | equal to a rebuild | 13 of 13 | sign-off `rebuilt` |
+| Power | | 59.9 mW on the sustained workload, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
 them is an estimate and carries a 10% derate. The macro power is the 3 mW
@@ -64,8 +98,11 @@ in [tools/README.rst](tools/README.rst).
 | `make synth` | Synthesis of the RTL, cell counts by unit |
 | `make place` | Floorplan, power grid, scan swap, placement and stitching |
 | `make final` | Clock tree, routing, ECO, fill, the final views and the GDS |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the project's own layout checks |
-| `make check-final`, `make check-clocks`, `make ir-bist` | Own checks of the final layout: outline, chains, SLVT share, clock skew and insertion, drop under the BIST load |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks |
+| `make check-final`, `make check-clocks`, `make ir-bist`, `make check-cells` | Own checks of the final layout: outline, chains, SLVT share, clock skew and insertion, drop under the BIST load, barred cells |
+| `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
+| `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
+| `make hold-census` | Hold buffers of the final layout by class |
 | `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist ([tb/netlist/README.rst](tb/netlist/README.rst)) |
 | `make timing` | Timing of the placed design in each mode |
 | `make equivalence` | Proof that the placed netlist equals the RTL |
@@ -82,6 +119,7 @@ to be a link to a scratch folder and is never committed.
 
 - [doc/specification.rst](doc/specification.rst): what the block computes, bit for bit, and how it is built
 - [doc/interface.rst](doc/interface.rst): ports, word formats, registers, resets and the outcome where requests meet
+- [doc/integration.rst](doc/integration.rst): integrating the block: pins, clocks, budgets, resets, test modes, scan and BIST through the TAP, power and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the test or run covering each finding
 - [tb/README.rst](tb/README.rst): the testbench and its runs
 - [tests/cases/README.rst](tests/cases/README.rst): the generated test cases
