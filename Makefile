@@ -56,7 +56,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-cells check-cells-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
+	check-final check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
 all: final
 
 # Stamps by content
@@ -210,6 +210,16 @@ check-final: $(FINAL)/$(TOP).gds
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/final.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|Floorplan)|slvt|utilization |aspect |chains/' $(CHECKS)/final.log; exit $$status
 
+# The same check must fail on the final layout with one lockup latch bypassed
+check-lockups-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/bypass_lockup.py $(FINAL_DEF) $(CHECKS)/bypassed_lockup.def \
+		$$(awk -F'\t' '$$6 == 1 { print "scan_lockup_" $$1 "_" $$2; exit }' $(RESULTS)/scan_chains.tsv)
+	@CHECK_STAGE=final CHECK_DEF=$(CHECKS)/bypassed_lockup.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
+		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/lockups_bad.log 2>&1; \
+		grep -E '^FAIL chains/lockups' $(CHECKS)/lockups_bad.log || { echo "check-lockups-bad: the check passed a bypassed lockup latch"; exit 1; }; \
+		echo "check-lockups-bad: the check failed on a bypassed lockup latch, as it must"
+
 # The same check must fail on the final layout with every LVT cell made SLVT
 check-slvt-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
@@ -277,7 +287,7 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # project's own layout checks. Every step runs; the target fails if any did.
 # The netlist simulations of checks.mk run on the final netlist.
 LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-lef check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
-	check-lib check-sdc check-cells-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
+	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
 NETLIST_CHECKS := check-netsim check-netsim-bad
 signoff: $(FINAL)/$(TOP).gds views
 	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \

@@ -107,6 +107,10 @@ Check                           Result
 Outline (``check-final``)       56.2%, 1.302:1, pins on their sides, SLVT 6.1% of
                                 72,231 cells, 20 chains of 621 to 622, longest
                                 stitch 29.2 um
+Lockup latches                  450 links between clock branches in the chains,
+                                each with a lockup latch, and no latch within a
+                                branch (``check-final``, added after the record's
+                                sign-off run and run on the same layout)
 Clocks (``check-clocks``)       clk skew 21.6 ps and insertion 270.1 ps at SS; the
                                 furthest macro clock pin 5.5 ps from its branch's
                                 registers nearby

@@ -305,10 +305,10 @@ judge [expr {[llength $supply_layers_found] && [lsort $supply_layers] eq [lsort 
 proc scan_inputs {net} {
     set found {}
     set seen {}
-    set nets [list [list $net 0]]
+    set nets [list [list $net 0 0]]
     while {[llength $nets]} {
         set nets [lassign $nets item]
-        lassign $item net inverted
+        lassign $item net inverted latches
         if {[dict exists $seen [$net getId]]} {
             continue
         }
@@ -321,20 +321,50 @@ proc scan_inputs {net} {
                 continue
             }
             if {[regexp {^SDF} $master] && $mterm eq "SI"} {
-                lappend found [list $inst [$inst findITerm QN] $inverted]
+                lappend found [list $inst [$inst findITerm QN] $inverted $latches]
             } elseif {[regexp {^AOI22} $master] && $mterm in {B1 B2} && [regexp {^(.*)\.u_scan_mux$} [$inst getName] -> prefix]} {
                 set flop [[ord::get_db_block] findInst "$prefix.u_flop"]
-                lappend found [list $flop [$flop findITerm QN] $inverted]
+                lappend found [list $flop [$flop findITerm QN] $inverted $latches]
             } elseif {[regexp {^(DLL|DHL)} $master] && $mterm eq "D"} {
-                lappend nets [list [[$inst findITerm Q] getNet] $inverted]
+                lappend nets [list [[$inst findITerm Q] getNet] $inverted [expr {$latches + 1}]]
             } elseif {[regexp {^(BUF|HB)} $master]} {
-                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted $latches]
             } elseif {[regexp {^INV} $master]} {
-                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}] $latches]
             }
         }
     }
     return $found
+}
+# Trace a scan cell's clock back through buffers and inverters to the gate,
+# mux or port that starts its branch, with the polarity on the way
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return "[[lindex [$net getBTerms] 0] getName]/$inverted"
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } else {
+            return "[$driver getName]/$inverted"
+        }
+    }
+    return ""
 }
 proc center {inst} {
     set box [$inst getBBox]
@@ -382,6 +412,10 @@ set chained 0
 set worst_stitch 0.0
 set worst_place ""
 set broken {}
+set unlatched {}
+set extra_latches {}
+set unclocked {}
+set crossings 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
     set term [$block findBTerm "scan_in\[$chain\]"]
     if {$term eq "NULL"} {
@@ -390,6 +424,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     }
     set net [$term getNet]
     set previous [pin_center $term]
+    set previous_cell ""
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= $scan_cells} {
@@ -407,10 +442,26 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
             }
             break
         }
-        lassign [lindex $next 0] inst output inverted
+        lassign [lindex $next 0] inst output inverted latches
         if {$inverted} {
             lappend odd_links [$inst getName]
         }
+        set branch [clock_branch $inst]
+        if {$branch eq ""} {
+            lappend unclocked [$inst getName]
+        }
+        if {$previous_cell ne ""} {
+            set crossing [expr {$branch ne [clock_branch $previous_cell]}]
+            if {$crossing} {
+                incr crossings
+            }
+            if {$crossing && !$latches} {
+                lappend unlatched "[$previous_cell getName] to [$inst getName]"
+            } elseif {!$crossing && $latches} {
+                lappend extra_latches "[$previous_cell getName] to [$inst getName]"
+            }
+        }
+        set previous_cell $inst
         set here [center $inst]
         set stitch [manhattan $previous $here]
         if {$stitch > $worst_stitch} {
@@ -435,6 +486,8 @@ if {[llength $lengths]} {
         "$chained of $scan_cells scan cells, chains of $shortest to $longest"
     judge [expr {![llength $odd_links]}] chains/polarity \
         "[llength $odd_links] links through an odd number of inverters[expr {[llength $odd_links] ? ": [join [lrange $odd_links 0 4] {, }]" : ""}]"
+    judge [expr {![llength $unlatched] && ![llength $unclocked]}] chains/lockups \
+        "[expr {$crossings}] links between clock branches, [llength $unlatched] without a lockup latch[expr {[llength $unlatched] ? ": [join [lrange $unlatched 0 2] {; }]" : ""}], [llength $extra_latches] latches within a branch, [llength $unclocked] cells with no traced clock"
     judge [expr {$worst_stitch <= $longest_stitch}] chains/stitch \
         [format "longest stitch %.1f um (%s), at most %.0f" $worst_stitch $worst_place $longest_stitch]
 } else {

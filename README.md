@@ -71,6 +71,7 @@ Figures are from run `final_outline` unless the row names another source.
 | Utilization and outline | 56%, 1.3:1 | 56.2%, 1.302:1, core 196.94 x 151.20 um | own check `check-final` |
 | SLVT share | at most 35% | 6.1% | own check `check-final` |
 | Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells, longest stitch 29.2 um (pins included), 450 lockup latches; all shift in the final netlist's simulation | own checks |
+| Lockup latches | one at every clock and branch crossing of a chain | 450 crossings, each with a latch | own check `check-final` |
 | Macro clock arrival | within 30 ps of its own branch's registers nearby | 5.5 ps | own check `check-clocks` |
 | BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`); at most 5,340 on the final netlist; 5,125 inside the controller, counted from the RTL | sign-off `bench`, `make check-bist`, specification (Test architecture) |
 | Static IR drop, sustained workload | at most 3% a rail | 2.28% | sign-off `ir` |
