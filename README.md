@@ -22,7 +22,9 @@ leaving on the east, test pins on the south; power grid left out), drawn by
 Release 1.0 is the layout of run `final_outline` (`runs/final_outline.rst`),
 built from the flow inputs of commit 4bfb473; the commits after it change
 records, documents and checks only. `make signoff` in a clean checkout of
-commit 7d8503a rebuilt the same DEF and netlist, byte for byte. On this
+commit 7d8503a rebuilt the same DEF and netlist, byte for byte, and passed
+every step: the sign-off command with SIGNOFF PASS (30 checks, the record
+compared), then every own layout and netlist check and its bad-input run. On this
 layout the sign-off command gives **SIGNOFF PASS** both with `--record` (29
 checks passed) and with `--release` (30 checks passed, the record and the 13
 rebuilt hand-off views among them), with nothing pending
