@@ -36,7 +36,8 @@ module sb_input
   output logic        tag_valid,
   output frame_tag_t  tag,
 
-  input  logic        coef_clear_busy
+  input  logic        coef_clear_busy,
+  input  logic        coef_busy
 );
 
   // Input buffer
@@ -73,6 +74,8 @@ module sb_input
   logic        step;
   logic        frame_end;
   logic        config_load;
+  logic        config_pop;
+  logic        refuse_pop;
   logic        discard_pop;
   logic        reserved_pop;
   logic        sample_waiting;
@@ -83,6 +86,19 @@ module sb_input
   logic [7:0]  tag_seq;
   settings_t   tag_settings;
   frame_kind_t tag_kind;
+
+  // Coefficient port and read answers, by position in the stream
+  logic        head_coef;
+  logic        head_read;
+  logic [1:0]  coef_age;
+  logic        took_29;
+  logic        coef_bound;
+  logic        bound_read;
+  logic [1:0]  reads_after;
+  logic        coef_between;
+  logic        catch_up;
+  logic        cfg_stalled;
+  logic        refuse;
 
   // Select the head word
   assign head          = buffer[read_ptr];
@@ -95,15 +111,17 @@ module sb_input
 
   // Decide this cycle's work
   assign filling          = padding || draining;
-  assign settings_pending = cfg_valid && !chirp_open;
+  assign settings_pending = (cfg_valid || catch_up) && !chirp_open;
   assign sample_step      = head_sample && !discarding && !filling && !settings_pending && fft_may_step;
   assign fill_step        = filling && fft_may_step;
   assign step             = sample_step || fill_step;
   assign frame_end        = step && position == 10'd1023;
   assign discard_pop      = head_sample && discarding;
   assign reserved_pop     = head_reserved;
-  assign config_load      = head_config && (!cfg_valid || cfg_ready);
-  assign pop              = sample_step || discard_pop || reserved_pop || config_load;
+  assign config_pop       = head_config && (!cfg_valid || cfg_ready);
+  assign config_load      = config_pop && !refuse;
+  assign refuse_pop       = config_pop && refuse;
+  assign pop              = sample_step || discard_pop || reserved_pop || config_pop;
 
   // Count words in the buffer
   assign push       = s_axis_tvalid && s_axis_tready;
@@ -149,9 +167,65 @@ module sb_input
                        || head_sample;
   assign sample_push    = push && s_axis_tdata[31:30] == WORD_SAMPLE;
 
-  // Time the idle stretch before a drain frame
+  // Refuse a word inside a chirp that could otherwise wait on samples behind
+  // it. A coefficient access taken inside a chirp waits for that chirp's
+  // spectrum, which leaves the transform when the second chirp after it takes
+  // its 29th sample. Until then a second access inside a chirp is refused, and
+  // so is a fourth read request after a COEF_Q read, whose answer holds the
+  // queue of four read answers.
+  assign head_coef  = head_config && head[29:24] == ADDR_COEF_Q;
+  assign head_read  = head_config && head_type == WORD_READ;
+  assign coef_bound = coef_age != 2'd3 && !(coef_age == 2'd2 && took_29);
+  assign refuse     = chirp_open && coef_bound
+                   && (head_coef || (head_read && bound_read && reads_after == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_age     <= 2'd3;
+      took_29      <= 1'b0;
+      bound_read   <= 1'b0;
+      reads_after  <= 2'd0;
+      coef_between <= 1'b0;
+    end else begin
+      // Count chirp starts, and note each chirp's 29th sample
+      if (sample_step && !chirp_open) begin
+        took_29 <= 1'b0;
+        if (coef_age != 2'd3) begin
+          coef_age <= coef_age + 2'd1;
+        end
+      end else if (sample_step && position == 10'd28) begin
+        took_29 <= 1'b1;
+      end
+
+      // An access between chirps is carried out, with every access before
+      // it, before the next chirp starts
+      if (config_load && head_coef) begin
+        coef_between <= !chirp_open;
+        coef_age     <= chirp_open ? 2'd0 : 2'd3;
+        bound_read   <= chirp_open && head_type == WORD_READ;
+        reads_after  <= 2'd0;
+      end else if (config_load && head_read) begin
+        if (!chirp_open && bound_read && coef_bound && reads_after == 2'd3) begin
+          // This read waits for the drain, which answers the COEF_Q read
+          bound_read <= 1'b0;
+        end else if (reads_after != 2'd3) begin
+          reads_after <= reads_after + 2'd1;
+        end
+      end
+    end
+  end
+
+  // A coefficient access taken between chirps holds the next chirp's first
+  // sample until it has been carried out
+  assign catch_up    = coef_between && coef_busy;
+  assign cfg_stalled = cfg_valid && !cfg_ready;
+
+  // Time the idle stretch before a drain frame. Between chirps, a word that
+  // waits on the coefficient port starts the drain at once, since the chirp
+  // it waits for leaves the transform only in a drain or behind later samples.
   assign timer_run   = need_drain && !chirp_open && !filling && !sample_waiting && !sample_push;
-  assign drain_start = timer_run && idle_cycles >= drain_time;
+  assign drain_start = (timer_run && idle_cycles >= drain_time)
+                    || (need_drain && !chirp_open && !filling && coef_busy && (cfg_stalled || coef_between));
 
   always_ff @(posedge clk) begin
     if (rst || !timer_run) begin
@@ -299,7 +373,7 @@ module sb_input
       bad_word_inc   <= 1'b0;
       lost_chirp_inc <= 1'b0;
     end else begin
-      bad_word_inc   <= discard_pop || reserved_pop;
+      bad_word_inc   <= discard_pop || reserved_pop || refuse_pop;
       lost_chirp_inc <= sample_step && (head_last != (position == 10'd1023));
     end
   end

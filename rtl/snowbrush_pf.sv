@@ -324,7 +324,8 @@ module snowbrush_pf
     .fft_may_step    (fft_may_step),
     .tag_valid       (tag_valid),
     .tag             (tag),
-    .coef_clear_busy (coef_clear_busy)
+    .coef_clear_busy (coef_clear_busy),
+    .coef_busy       (coef_req_valid)
   );
 
   // Registers and counters
