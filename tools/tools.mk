@@ -16,3 +16,8 @@ EQUIVALENCE = bash tools/equivalence.sh
 # skew bound, and the ECO, which repairs on extracted wires and reroutes in
 # the router's own commands
 FLOW_TOOL_VARS = CTS_ARGS='-max_skew 30' POST_DENSITY_FILL_TCL=$(CURDIR)/tools/eco.tcl
+
+# The functional ECO of release 1.1 runs in a flow variant of its own, whose
+# hook takes the routed layout of 1.0 to the target netlist with the router's
+# own netlist update, then places, routes and repairs what changed
+ECO_TOOL_VARS = POST_DENSITY_FILL_TCL=$(CURDIR)/tools/functional_eco.tcl
