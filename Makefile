@@ -11,6 +11,11 @@ export NUM_CORES
 
 # Sources and constraints
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Release 1.0, the start of the release 1.1 ECO, is built from its own RTL:
+# the files that changed since are kept in rtl/release_1_0
+RELEASE_1_0_CHANGED := $(wildcard rtl/release_1_0/*.sv)
+BASE_RTL := $(foreach file,$(RTL),$(if $(filter rtl/release_1_0/$(notdir $(file)),$(RELEASE_1_0_CHANGED)),rtl/release_1_0/$(notdir $(file)),$(file)))
 SDC := constraints/common.sdc constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/mbist.sdc
 FLOW_SDC := constraints/func.sdc
 
@@ -42,8 +47,12 @@ RESULTS := $(WORK)/results/asap7/$(TOP)/base
 # The layout stages run on a pinned thread count, so that a rebuild repeats
 # the layout that was signed off.
 FLOW_CORES := 8
-STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARS)
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)'
+STOCK_FLOW = $(FLOW_MAKE) $(FLOW_TOOL_VARS)
+
+# Synthesis also runs on a pinned thread count, so that it repeats exactly
+SYNTH_CORES := 4
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(RESULTS)/2_floorplan.odb
@@ -53,9 +62,9 @@ CTS_DB := $(RESULTS)/4_cts.odb
 GRT_DB := $(RESULTS)/5_1_grt.odb
 ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
-FINAL := $(BUILD)/final
+BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
 	check-final check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
 all: final
 
@@ -70,18 +79,23 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Synthesis
-$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(RTL)))
+# Synthesis of a list of sources into a folder
+define synthesize
+	@mkdir -p $(2)/stages
+	NUM_CORES=$(SYNTH_CORES) SYNTH_TOP=$(TOP) SYNTH_RTL='$(1)' SYNTH_SDC=$(FLOW_SDC) SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(2)/$(TOP).v.new \
+	SYNTH_REPORTS=$(2)/reports SYNTH_STAGES=$(2)/stages \
+	$(SYNTHESIZE) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	mv $(2)/$(TOP).v.new $(2)/$(TOP).v
+	$(PYTHON) scripts/unit_cells.py $(2)/$(TOP).v $(CELL_LEFS) | tee $(2)/reports/units.txt
+endef
+
+# Synthesis of release 1.0, the start of the layout
+$(eval $(call stamp,synth,$(BASE_RTL) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(BASE_RTL) $(SYNTH_CORES)))
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth
-	@mkdir -p $(@D) $(BUILD)/synth/stages
-	SYNTH_TOP=$(TOP) SYNTH_RTL='$(RTL)' SYNTH_SDC=$(FLOW_SDC) SYNTH_LIBS='$(SLOW_LIBS)' \
-	SYNTH_DONT_USE='$(DONT_USE)' TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	SYNTH_CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$@.new \
-	SYNTH_REPORTS=$(BUILD)/synth/reports SYNTH_STAGES=$(BUILD)/synth/stages \
-	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	mv $@.new $@
-	$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) | tee $(BUILD)/synth/reports/units.txt
+	$(call synthesize,$(BASE_RTL),$(BUILD)/synth)
 
 # Floorplan: outline, macros, pins, taps, power grid and the scan flop swap
 $(eval $(call stamp,floorplan,$(NETLIST) $(SDC) flow/config.mk flow/floorplan.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE)))
@@ -134,12 +148,74 @@ $(ECO_DB): $(STAMPS)/eco
 # mode at both corners in build/flow/orfs/reports/asap7/snowbrush_pf/base/6_modes.rpt
 FINAL_SCRIPTS := $(addprefix flow/scripts/,final_prepare.tcl final_timing.tcl modes.tcl)
 $(eval $(call stamp,final,$(ECO_DB) $(SDC) flow/config.mk flow/finish.mk $(FINAL_SCRIPTS),$(DONT_USE)))
-final: $(FINAL)/$(TOP).gds
-$(FINAL)/$(TOP).gds: $(STAMPS)/final
+base: $(BASE_FINAL)/$(TOP).gds
+$(BASE_FINAL)/$(TOP).gds: $(STAMPS)/final
 	$(STOCK_FLOW) do-6_report do-gds
-	@mkdir -p $(FINAL)
-	for kind in def v spef sdc gds odb; do cp $(RESULTS)/6_final.$$kind $(FINAL)/$(TOP).$$kind; done
+	@mkdir -p $(BASE_FINAL)
+	for kind in def v spef sdc gds odb; do cp $(RESULTS)/6_final.$$kind $(BASE_FINAL)/$(TOP).$$kind; done
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/base/6_modes.rpt
+
+# Release 1.1: a functional ECO on the final layout of release 1.0
+# The changed RTL is synthesised on its own. The register inputs of the
+# changed units are rebuilt from it in the netlist of the 1.0 layout, and the
+# chains are stitched again for the new registers. The router then takes the
+# layout to that netlist, placing and routing only what changed, and the
+# rest of the flow finishes the layout as before.
+RELEASE := build/eco
+ECO_UNITS := u_input
+ECO_NETLIST := $(RELEASE)/synth/$(TOP).v
+ECO_START := $(RELEASE)/start
+ECO_TARGET := $(RELEASE)/target
+ECO_RESULTS := $(WORK)/results/asap7/$(TOP)/eco
+ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco $(ECO_TOOL_VARS)
+PATCHED_DB := $(ECO_RESULTS)/6_1_fill.odb
+FINAL := $(RELEASE)/final
+FINAL_CHAIN_MAP := $(ECO_RESULTS)/scan_chains.tsv
+
+$(eval $(call stamp,eco_synth,$(RTL) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(RTL) $(SYNTH_CORES)))
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco_synth
+	$(call synthesize,$(RTL),$(RELEASE)/synth)
+
+# Chain map of the start layout, traced through its netlist
+$(ECO_START)/$(TOP)_chains.tsv: $(BASE_FINAL)/$(TOP).gds scripts/views_scan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/views_scan.py --netlist $(BASE_FINAL)/$(TOP).v --def $(BASE_FINAL)/$(TOP).def \
+		--chain-map $(RESULTS)/scan_chains.tsv --lefs $(CELL_LEFS) --netlist-out $(ECO_START)/$(TOP).v \
+		--chains-out $@ > $(ECO_START)/scan.log 2>&1 || { tail -3 $(ECO_START)/scan.log; exit 1; }
+
+# Target netlist, the chain changes and the new chain map
+$(eval $(call stamp,eco_target,$(ECO_NETLIST) $(BASE_FINAL)/$(TOP).v $(BASE_FINAL)/$(TOP).def $(ECO_START)/$(TOP)_chains.tsv scripts/eco_target.py,$(ECO_UNITS)))
+eco-target: $(ECO_TARGET)/$(TOP).v
+$(ECO_TARGET)/$(TOP).v: $(STAMPS)/eco_target
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_target.py --synth $(ECO_NETLIST) --layout $(BASE_FINAL)/$(TOP).v --def $(BASE_FINAL)/$(TOP).def \
+		--chains $(ECO_START)/$(TOP)_chains.tsv --liberty $(SLOW_LIBS) --units $(ECO_UNITS) --out $@.new \
+		--plan $(ECO_TARGET)/chain_changes.tsv --chain-map $(ECO_TARGET)/scan_chains.tsv \
+		> $(ECO_TARGET)/target.log 2>&1 || { tail -5 $(ECO_TARGET)/target.log; exit 1; }
+	@grep '^eco_target' $(ECO_TARGET)/target.log
+	mv $@.new $@
+
+# The patched, placed, routed and repaired layout, from the final database of 1.0
+$(eval $(call stamp,eco_route,$(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v $(ECO_TARGET)/$(TOP).v $(SDC) flow/config.mk flow/finish.mk tools/functional_eco.tcl tools/tools.mk flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
+eco-route: $(PATCHED_DB)
+$(PATCHED_DB): $(STAMPS)/eco_route
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_TARGET)/scan_chains.tsv $(FINAL_CHAIN_MAP)
+	$(ECO_FLOW) ECO_TARGET=$(CURDIR)/$(ECO_TARGET)/$(TOP).v ECO_PLAN=$(CURDIR)/$(ECO_TARGET)/chain_changes.tsv \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	@grep -E '^(ECO cells|TIMING eco)' $(WORK)/logs/asap7/$(TOP)/eco/6_1_fill.log
+
+# Final database, netlist, DEF, parasitics and GDS of the release
+$(eval $(call stamp,eco_final,$(PATCHED_DB) $(SDC) flow/config.mk flow/finish.mk $(FINAL_SCRIPTS),$(DONT_USE)))
+final: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(STAMPS)/eco_final
+	$(ECO_FLOW) do-6_report do-gds
+	@mkdir -p $(FINAL)
+	for kind in def v spef sdc gds odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FINAL)/$(TOP).$$kind; done
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/eco/6_modes.rpt
 
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(CELL_LEFS)
@@ -183,7 +259,7 @@ ir-early: $(FLOORPLAN)
 
 # Equivalence of the placed netlist with the RTL, scan held off
 equivalence: $(PLACED_DEF)
-	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(BASE_RTL)'
 
 # Stage check of the placed design: unconstrained endpoints, names that match
 # nothing, illegal macros and unconnected supplies
@@ -214,7 +290,7 @@ check-final: $(FINAL)/$(TOP).gds
 check-lockups-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@$(PYTHON) scripts/bypass_lockup.py $(FINAL_DEF) $(CHECKS)/bypassed_lockup.def \
-		$$(awk -F'\t' '$$6 == 1 { print "scan_lockup_" $$1 "_" $$2; exit }' $(RESULTS)/scan_chains.tsv)
+		$$(awk -F'\t' '$$6 == 1 { print "scan_lockup_" $$1 "_" $$2; exit }' $(FINAL_CHAIN_MAP))
 	@CHECK_STAGE=final CHECK_DEF=$(CHECKS)/bypassed_lockup.def CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' $(CHECK_ENV) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/lockups_bad.log 2>&1; \
 		grep -E '^FAIL chains/lockups' $(CHECKS)/lockups_bad.log || { echo "check-lockups-bad: the check passed a bypassed lockup latch"; exit 1; }; \
@@ -290,10 +366,10 @@ LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-lef check-sl
 	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
 NETLIST_CHECKS := check-netsim check-netsim-bad
 signoff: $(FINAL)/$(TOP).gds views
-	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
+	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(RELEASE)/signoff/full || status=1; \
 	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(RESULTS)/scan_chains.tsv NETSIM=$(BUILD)/netsim || status=1; done; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(FINAL_CHAIN_MAP) NETSIM=$(RELEASE)/netsim || status=1; done; \
 	exit $$status
 
 # Picture of the final layout, without the power grid
@@ -305,6 +381,11 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 
 # Netlist simulations: scan shift, memory BIST and four-state reset
 include checks.mk
+
+# Views and sign-off of the release
+VIEWS := $(RELEASE)/views
+VIEW_CHAIN_MAP := $(FINAL_CHAIN_MAP)
+VIEW_SIGNOFF := $(RELEASE)/signoff/full/report.json
 
 # Hand-off views of the final layout: abstract, parasitics, scan netlist,
 # chain map and GDS
@@ -320,5 +401,5 @@ handoff: handoff-physical handoff-timing
 # Hold buffers of the final layout by class
 hold-census: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(RESULTS)/scan_chains.tsv --lef $(CELL_LEFS) \
+	$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
 		| tee $(CHECKS)/hold_census.txt

@@ -3,7 +3,7 @@
 # NETLIST=path on the command line picks the netlist; the Makefile's own
 # NETLIST (the synthesized one) is not used here.
 CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/flow/place/snowbrush_pf.v)
-CHAIN_MAP ?= build/flow/orfs/results/asap7/snowbrush_pf/base/scan_chains.tsv
+CHAIN_MAP ?= build/flow/orfs/results/asap7/snowbrush_pf/eco/scan_chains.tsv
 NETSIM := build/netsim
 NETSIM_BAD := $(NETSIM)/bad
 PYTHON ?= python3
