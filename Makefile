@@ -372,12 +372,15 @@ signoff: $(FINAL)/$(TOP).gds views
 		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(FINAL_CHAIN_MAP) NETSIM=$(RELEASE)/netsim || status=1; done; \
 	exit $$status
 
-# Picture of the final layout, without the power grid
-picture: $(FINAL)/$(TOP).png
+# Picture of the final layout, without the power grid, and a map of the
+# cells that the ECO added and removed
+picture: $(FINAL)/$(TOP).png $(FINAL)/eco_map.png
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
+$(FINAL)/eco_map.png: $(FINAL)/$(TOP).gds scripts/eco_map.py
+	$(PYTHON) scripts/eco_map.py $(BASE_FINAL)/$(TOP).def $(FINAL_DEF) --lefs $(CELL_LEFS) --out $@
 
 # Netlist simulations: scan shift, memory BIST and four-state reset
 include checks.mk
