@@ -84,7 +84,7 @@ puts "ECO placed and routed: $result"
 report_modes patched
 
 # Repair what the change cost, routing and extracting again after each round
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(PATCH_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -verbose 1]
 finish_route
 
