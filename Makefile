@@ -167,7 +167,8 @@ ECO_NETLIST := $(RELEASE)/synth/$(TOP).v
 ECO_START := $(RELEASE)/start
 ECO_TARGET := $(RELEASE)/target
 ECO_RESULTS := $(WORK)/results/asap7/$(TOP)/eco
-ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco $(ECO_TOOL_VARS)
+include flow/eco.mk
+ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) $(ECO_TOOL_VARS)
 PATCHED_DB := $(ECO_RESULTS)/6_1_fill.odb
 FINAL := $(RELEASE)/final
 FINAL_CHAIN_MAP := $(ECO_RESULTS)/scan_chains.tsv
@@ -197,7 +198,7 @@ $(ECO_TARGET)/$(TOP).v: $(STAMPS)/eco_target
 	mv $@.new $@
 
 # The patched, placed, routed and repaired layout, from the final database of 1.0
-$(eval $(call stamp,eco_route,$(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v $(ECO_TARGET)/$(TOP).v $(SDC) flow/config.mk flow/finish.mk tools/functional_eco.tcl tools/tools.mk flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
+$(eval $(call stamp,eco_route,$(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v $(ECO_TARGET)/$(TOP).v $(SDC) flow/config.mk flow/finish.mk flow/eco.mk tools/functional_eco.tcl tools/tools.mk flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
 eco-route: $(PATCHED_DB)
 $(PATCHED_DB): $(STAMPS)/eco_route
 	@mkdir -p $(ECO_RESULTS)

@@ -10,14 +10,6 @@ export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)
 
-# Functional ECO of release 1.1
-# Its repair mends only hold misses that the change makes. A margin just under
-# zero leaves out the router's padding of endpoints that already meet hold
-# with less than its own allowance for coupling and variation; with the 5 ps
-# of the first ECO it padded about 400 endpoints away from the change with
-# 313 buffers, where the change made no hold miss at all.
-export PATCH_HOLD_MARGIN = -0.01
-
 # Final report
 # Every mode is timed at both corners on the final parasitics. The stock
 # drop analysis is left out: the project's own runs feed the grid from its
