@@ -154,6 +154,8 @@ $(BASE_FINAL)/$(TOP).gds: $(STAMPS)/final
 	@mkdir -p $(BASE_FINAL)
 	for kind in def v spef sdc gds odb; do cp $(RESULTS)/6_final.$$kind $(BASE_FINAL)/$(TOP).$$kind; done
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/base/6_modes.rpt
+# The netlist and DEF of release 1.0 are written with its GDS
+$(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v: $(BASE_FINAL)/$(TOP).gds ;
 
 # Release 1.1: a functional ECO on the final layout of release 1.0
 # The changed RTL is synthesised on its own. The register inputs of the
