@@ -1,5 +1,5 @@
 # Abstract of snowbrush_pf
-# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 108f314c0b14f78e944e2f14d27bc960be3437eb0df28e888909d3cebc4652f2).
+# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 100457bd43cce330e894cebede7997d3f96e04a9bc4b8b51e0e9cad9a957f191).
 # VDD and VSS are the M9 straps, where the bumps land. M1 to M8 are blocked over the whole block.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;

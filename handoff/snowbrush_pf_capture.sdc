@@ -6,8 +6,8 @@
 #
 # Clock insertion delay at the rising-edge registers (macros and clock gates
 # left out), midway between early and late arrival:
-#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12425 registers
-#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12425 registers
+#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12432 registers
+#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12432 registers
 #
 # Port budgets count from the mean clock arrival at the registers. Here they
 # are stated against the clock port, moved by the insertion of the register
@@ -17,7 +17,7 @@
 #   output -max  budget - early insertion at the slow corner
 #   output -min  budget - late insertion at the fast corner
 #   clock  slow late  slow early  fast early  fast late
-#   clk        258.8       217.5       130.7      153.7
+#   clk        258.5       217.9       131.0      153.4
 # Setup at the slow corner and hold at the fast corner are thus timed as
 # signed off, except that an output path loses the credit for the clock
 # path that its register shares with the reference register. At the other
@@ -59,16 +59,16 @@ set_load 10 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_load 4 [get_ports {s_axis_tready tap_tdo scan_out[*]}]
 
 # Samples and configuration in
-set_input_delay -clock clk -max 708.8 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 130.7 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_output_delay -clock clk -max 232.5 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -153.7 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 708.5 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 131 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_output_delay -clock clk -max 232.1 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -153.4 [get_ports s_axis_tready]
 
 # Points and register data out
-set_output_delay -clock clk -max 332.5 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -153.7 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay -clock clk -max 808.8 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 130.7 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 332.1 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -153.4 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay -clock clk -max 808.5 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 131 [get_ports m_axis_tready]
 
 # Core reset
 # rst_n is asserted asynchronously and released through the two-flop

@@ -6,8 +6,8 @@
 #
 # Clock insertion delay at the rising-edge registers (macros and clock gates
 # left out), midway between early and late arrival:
-#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12366 registers
-#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12366 registers
+#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12373 registers
+#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12373 registers
 #   tck  slow mean  113.3 ps, from  111.8 to  115.4 ps over 59 registers
 #   tck  fast mean   66.5 ps, from   65.7 to   67.5 ps over 59 registers
 #
@@ -19,7 +19,7 @@
 #   output -max  budget - early insertion at the slow corner
 #   output -min  budget - late insertion at the fast corner
 #   clock  slow late  slow early  fast early  fast late
-#   clk        258.8       217.6       131.0      153.4
+#   clk        258.8       217.6       131.2      153.2
 #   tck        121.8       103.3        61.5       71.3
 # Setup at the slow corner and hold at the fast corner are thus timed as
 # signed off, except that an output path loses the credit for the clock
@@ -68,15 +68,15 @@ set_load 4 [get_ports {s_axis_tready tap_tdo scan_out[*]}]
 
 # Samples and configuration in
 set_input_delay -clock clk -max 708.8 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -min 131 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay -clock clk -min 131.2 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_output_delay -clock clk -max 232.4 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -153.4 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -153.2 [get_ports s_axis_tready]
 
 # Points and register data out
 set_output_delay -clock clk -max 332.4 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -min -153.4 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay -clock clk -min -153.2 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_input_delay -clock clk -max 808.8 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 131 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 131.2 [get_ports m_axis_tready]
 
 # Core reset
 # rst_n is asserted asynchronously and released through the two-flop

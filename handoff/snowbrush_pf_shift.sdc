@@ -6,8 +6,8 @@
 #
 # Clock insertion delay at the rising-edge registers (macros and clock gates
 # left out), midway between early and late arrival:
-#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12425 registers
-#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12425 registers
+#   clk  slow mean  238.2 ps, from  231.2 to  248.6 ps over 12432 registers
+#   clk  fast mean  142.2 ps, from  136.4 to  151.7 ps over 12432 registers
 #
 # Port budgets count from the mean clock arrival at the registers. Here they
 # are stated against the clock port, moved by the insertion of the register
@@ -17,7 +17,7 @@
 #   output -max  budget - early insertion at the slow corner
 #   output -min  budget - late insertion at the fast corner
 #   clock  slow late  slow early  fast early  fast late
-#   clk        258.8       217.5       130.7      153.7
+#   clk        258.5       217.9       131.0      153.4
 # Setup at the slow corner and hold at the fast corner are thus timed as
 # signed off, except that an output path loses the credit for the clock
 # path that its register shares with the reference register. At the other
@@ -84,7 +84,7 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports tap_tdo]
 set_false_path -hold -to [get_ports tap_tdo]
 
 # Scan
-set_input_delay -clock clk -max 4258.8 [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 130.7 [get_ports {scan_in[*] scan_en scan_mode}]
-set_output_delay -clock clk -max 3782.5 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -153.7 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 4258.5 [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 131 [get_ports {scan_in[*] scan_en scan_mode}]
+set_output_delay -clock clk -max 3782.1 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -153.4 [get_ports {scan_out[*]}]
