@@ -82,12 +82,12 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=config",
+   "+test=backpressure +seed=1 +then=interleave_1",
+   "+test=config +then=coef_hang",
    "+test=adapt",
-   "+test=edges",
-   "+test=overflow",
-   "+test=malformed",
+   "+test=edges +then=coef_hang_read",
+   "+test=overflow +then=interleave_3",
+   "+test=malformed +then=interleave_2",
    "+test=core_reset",
    "+test=tap_reset",
    "+test=resets_together +seed=5",
