@@ -10,6 +10,9 @@ neighbours on one clock branch of its own clock, and the chains are evened
 out again by moving single flip-flops into the next chain along their edge.
 Gates left without a load are dropped. The router then changes the layout
 until it has the signals of this netlist, keeping every cell that serves.
+
+With --no-scan the start is a synthesised netlist without scan, and new
+registers are taken as synthesis made them, with no stitching.
 """
 
 import argparse
@@ -252,26 +255,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="resynthesised netlist")
     parser.add_argument("--layout", required=True, help="netlist of the start layout")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the start layout")
-    parser.add_argument("--chains", required=True, help="chain map of the start layout")
+    parser.add_argument("--def", dest="def_path", help="DEF of the start layout")
+    parser.add_argument("--chains", help="chain map of the start layout")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--plan", required=True, help="where each new register joins a chain")
-    parser.add_argument("--chain-map", required=True, help="stitching order after the ECO")
+    parser.add_argument("--plan", help="where each new register joins a chain")
+    parser.add_argument("--chain-map", help="stitching order after the ECO")
     parser.add_argument("--units", nargs="+", required=True, help="instances whose RTL changed")
+    parser.add_argument("--no-scan", action="store_true", help="start from a netlist without scan chains")
     args = parser.parse_args()
+    if not args.no_scan and not (args.def_path and args.chains and args.plan and args.chain_map):
+        parser.error("--def, --chains, --plan and --chain-map are needed unless --no-scan is given")
 
     outputs = liberty_outputs(args.liberty)
     print("eco_target: reading the netlists", flush=True)
     target = Netlist(args.synth)
     layout = Netlist(args.layout)
-    chains = read_chains(args.chains)
-    locations = read_locations(args.def_path)
+    chains = {} if args.no_scan else read_chains(args.chains)
+    locations = {} if args.no_scan else read_locations(args.def_path)
     layout_driver = layout.drivers(outputs)
     layout_clock = {}
 
     # Registers of each kind
-    layout_registers = {row["instance"] for rows in chains.values() for row in rows}
+    if args.no_scan:
+        layout_registers = {name for name, (master, _) in layout.cells.items()
+                            if master.startswith(("DFF", "SDF"))}
+    else:
+        layout_registers = {row["instance"] for rows in chains.values() for row in rows}
     target_registers = {name for name, (master, _) in target.cells.items()
                         if master.startswith(("DFF", "SDF"))}
     new_registers = sorted(target_registers - layout_registers)
@@ -279,7 +289,7 @@ def main():
     if gone_registers:
         sys.exit("eco_target: registers of the layout are missing from the new netlist: "
                  + ", ".join(gone_registers[:10]))
-    print(f"eco_target: {len(layout_registers)} registers in chains, "
+    print(f"eco_target: {len(layout_registers)} registers in the start, "
           f"{len(new_registers)} new: {' '.join(new_registers)}", flush=True)
 
     # Pick a stitch for each new register: two neighbours on one clock
@@ -335,8 +345,8 @@ def main():
             row["position"] = str(index)
 
     plan = []
-    shortest = min(len(rows) for rows in chains.values())
-    for register in new_registers:
+    shortest = min((len(rows) for rows in chains.values()), default=0)
+    for register in ([] if args.no_scan else new_registers):
         centre = neighbourhood(register)
         root = register_root(register)
         best = None
@@ -417,8 +427,8 @@ def main():
                      chains[sink][spot + 2]["instance"], clock_net(moved["instance"]), cost, here))
         return True
 
-    limit = math.ceil(sum(len(rows) for rows in chains.values()) / len(chains))
-    for _ in range(200):
+    limit = math.ceil(sum(len(rows) for rows in chains.values()) / len(chains)) if chains else 0
+    for _ in range(0 if args.no_scan else 200):
         long_chains = [chain for chain, rows in chains.items() if len(rows) > limit]
         if not long_chains:
             break
@@ -429,7 +439,7 @@ def main():
         step = 1 if sink > source else -1
         if not steal(source, source + step):
             sys.exit(f"eco_target: no flip-flop of chain {source} can move to chain {source + step}")
-    lengths = sorted(len(rows) for rows in chains.values())
+    lengths = sorted(len(rows) for rows in chains.values()) or [0]
     if lengths[-1] - lengths[0] > 1:
         sys.exit(f"eco_target: chains still differ by more than one flip-flop: {lengths}")
 
@@ -511,10 +521,19 @@ def main():
             stack.pop()
         return copies[net]
 
-    # Create the new registers, scan flip-flops clocked from their neighbours' branch
+    # Create the new registers: as synthesised without scan, else scan
+    # flip-flops clocked from their neighbours' branch
+    if args.no_scan:
+        for register in new_registers:
+            master, connections = synth.cells[register]
+            result.cells[register] = [master, {pin: None for pin in connections}]
+            result.order.append(register)
+        for register in new_registers:
+            clock = synth.cells[register][1].get("CLK")
+            result.cells[register][1]["CLK"] = mapped(clock) if clock else None
     new_rows = {row["instance"]: row for rows in chains.values() for row in rows
                 if row["instance"] in new_registers}
-    for register in new_registers:
+    for register in ([] if args.no_scan else new_registers):
         row = new_rows[register]
         rows = chains[int(row["chain"])]
         index = rows.index(row)
@@ -540,7 +559,8 @@ def main():
             if pin in outputs.get(master, ()) or pin == "CLK" or net is None:
                 continue
             driver = synth_driver.get(net)
-            if driver and synth.cells[driver[0]][0].startswith("TIE"):
+            if driver and synth.cells[driver[0]][0].startswith("TIE") \
+                    and result.cells[name][1].get(pin) is not None:
                 continue
             endpoints.append((name, pin, net))
     changed_pins = 0
@@ -554,7 +574,7 @@ def main():
           f"netlist with {len(copied_cells)} gates", flush=True)
 
     # Stitch again where a chain's order changed
-    original = read_chains(args.chains)
+    original = {} if args.no_scan else read_chains(args.chains)
     previous_of = {}
     for rows in original.values():
         for index, row in enumerate(rows):
@@ -572,7 +592,8 @@ def main():
             scan_inst, scan_pin = row["scan_in_pin"].rsplit("/", 1)
             result.cells[scan_inst][1][scan_pin] = result_net(out_inst, out_pin)
             stitches += 1
-    print(f"eco_target: {stitches} stitches made again", flush=True)
+    if not args.no_scan:
+        print(f"eco_target: {stitches} stitches made again", flush=True)
 
     # Drop the gates that drive nothing any more
     swept = 0
@@ -596,8 +617,15 @@ def main():
         dead_set = set(dead)
         result.order = [name for name in result.order if name not in dead_set]
         swept += len(dead)
-    print(f"eco_target: {swept} gates of the layout left with no load and dropped", flush=True)
+    print(f"eco_target: {swept} gates of the start left with no load and dropped", flush=True)
 
+    if args.no_scan:
+        banner = ("// Synthesised netlist of the ECO, written by scripts/eco_target.py from the\n"
+                  f"// start's synthesised netlist, with the register inputs of {' '.join(args.units)}\n"
+                  "// rebuilt from the resynthesised netlist\n")
+        result.write(args.out, banner)
+        print(f"eco_target: wrote the netlist, {len(new_registers)} new registers", flush=True)
+        return
     banner = ("// Target netlist of the ECO, written by scripts/eco_target.py from the\n"
               f"// layout's netlist, with the register inputs of {' '.join(args.units)} rebuilt\n"
               "// from the resynthesised netlist and the chains stitched again\n")

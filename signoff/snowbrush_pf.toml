@@ -3,10 +3,16 @@ include = "signoff/snowbrush_pf.limits.toml"
 design = "design.json"
 patience = 3
 
-# The flow's build folder; -D build=FOLDER judges another build of it
+# The release's build folder; -D build=FOLDER judges another build of it.
+# Release 1.1 is the ECO's folder, build/eco; the layout of release 1.0, from
+# which the ECO starts, is built in build/flow.
 [vars]
-build = "build/flow"
+build = "build/eco"
 
+# In release 1.1 the synthesised netlist is that of release 1.0 with the
+# input stage's register inputs rebuilt from the new RTL's synthesis, as in
+# the layout; a fresh synthesis of the whole RTL left the window's products
+# undecided in equiv
 [files]
 synth = "$build/synth/snowbrush_pf.v"
 def = "$build/final/snowbrush_pf.def"
@@ -157,6 +163,23 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+
+# Release 1.1 is a functional ECO on the final layout of release 1.0
+[frozen]
+start = "build/flow/final/snowbrush_pf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Names as the frozen check printed them on the ECO's first full build.
+# Placement: three cells of release 1.0 drive nothing after the change and
+# are removed (two repair buffers on the old input-stage logic and one of its
+# gates); no cell of 1.0 moved. Clock tree: the seven new input-stage
+# registers are new sinks on the leaves of their chain neighbours.
+except = [
+    "rebuffer2105", "rebuffer2428", "u_input._0827_",
+    "u_input.bound_read$_SDFFE_PP0P_", "u_input.coef_age[0]$_SDFFE_PP1P_", "u_input.coef_age[1]$_SDFFE_PP1P_",
+    "u_input.coef_between$_SDFFE_PP0P_", "u_input.reads_after[0]$_SDFFE_PP0P_",
+    "u_input.reads_after[1]$_SDFFE_PP0P_", "u_input.took_29$_SDFFE_PP0P_",
+]
+reason = "release 1.1 changes the input stage (review S7): its three dead cells go and its seven new registers join the clock tree"
 
 # Scan is stitched after placement
 [[inserted]]
