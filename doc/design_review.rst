@@ -143,14 +143,23 @@ covers it. Bench runs are named as in the testbench page (``+test=NAME``).
        behind one that still waits, holds back the very samples the first one
        waits for, and the input stops for good.
      - medium
-     - No change to the design. The interface page (Coefficient port) states
-       the limit as rules: accesses go in a pause longer than ``DRAIN_TIME``,
-       where the drain completes them; outside one, an access waits until
-       the second chirp after the last one begun before it has taken its 29th
-       sample, and at most three more reads follow a waiting ``COEF_Q`` read.
-       The model refuses only part of what breaks the rules (F4). This
-       remains a weakness of the design.
-     - ``config`` (one access inside a chirp, the rest between chirps)
+     - Release 1.0 stated the limit as programming rules and kept the hang.
+       Release 1.1 changes the input stage: it takes or refuses each
+       configuration word by its place in the stream, so that no word waits
+       for samples that stand behind it. Inside a chirp, a second
+       coefficient access within two chirps of one that may still wait,
+       and a fourth read request behind such a ``COEF_Q`` read, are refused
+       and counted in ``BAD_WORDS``. Between chirps every word is taken, and
+       an access that must wait drains the FFT at once (interface page,
+       Coefficient port). With ``m_axis_tready`` high, ``s_axis_tready`` is
+       never low for more than 6,144 cycles. The reference model applies
+       the same rules.
+     - ``coef_hang`` and ``coef_hang_read`` (the two failing cases of
+       release 1.0, after ``config`` and ``edges``), ``interleave_1`` to
+       ``interleave_3`` (configuration words at random among samples, with
+       back-pressure, after ``backpressure``, ``malformed`` and
+       ``overflow``), and the bound on every stretch of ``s_axis_tready``
+       low in every run; run ``release_1_1``
    * - S8
      - One drain frame did not complete the last chirp: its last output
        position leaves the FFT 28 steps into the second frame after it, so a
@@ -233,7 +242,7 @@ Each is answered on the layout of run ``final_outline``.
        most three more reads may follow a waiting ``COEF_Q`` read. The
        reference model refuses only a second access inside the open chirp
        or the next, so it accepts stimulus that the rules forbid. No RTL
-       change.
+       change in release 1.0; release 1.1 removes the rules (S7).
      - ``config``; the probes are not part of the testbench
    * - F5
      - About 4,300 hold buffers sit mostly on scan stitches.

@@ -467,12 +467,14 @@ named with each, unless the specification is named.
   another length is padded or cut, counted and dropped (Chirps and frames).
 * A processing setting applies from the first chirp that starts after its
   write (When settings take effect).
-* Send coefficient accesses in a pause of the samples longer than
-  ``DRAIN_TIME``. Outside one, send one access at a time, and no other until
+* Inside a chirp, send one coefficient access at a time, and no other until
   two more chirps have started and the second has taken its 29th sample.
-  After a ``COEF_Q`` read, send at most three more read requests until it is
-  answered. Breaking any of these stops the input stream for good
-  (Coefficient port).
+  After a ``COEF_Q`` read inside a chirp, send at most three more read
+  requests in that time. A word that breaks this is refused and counted in
+  ``BAD_WORDS``. Between chirps any number of accesses is taken, but one
+  that waits for a chirp still in the FFT drains it first, so the input
+  pauses (Coefficient port). Read ``BAD_WORDS`` after a table load to see
+  that nothing was refused.
 * Read ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` only while the
   block is idle (Registers).
 * Start BIST with the input stream idle (specification, Tags), and write
@@ -481,14 +483,10 @@ named with each, unless the specification is named.
 Known weaknesses
 ----------------
 
-* A second coefficient access, sent while an earlier one waits for a chirp
-  that is still in the FFT, stops the input stream for good (design review,
-  S7). A read request that finds the read answers full behind a waiting
-  ``COEF_Q`` read does the same. The design is unchanged, and the rules
-  above avoid it. The reference
-  model refuses only a second access inside the chirp that the first one
-  waits on, or inside the next one, so it accepts other stimuli that these
-  rules forbid.
+* A refused word is counted in ``BAD_WORDS`` together with reserved-type
+  and discarded words, so the counter does not tell them apart, and a
+  refused read gets no answer. ``VERSION`` still reads 0x5B0100 in release
+  1.1.
 * A BIST start discards up to three words waiting in the input stage, read
   requests among them, which then get no answer.
 * The macros' timing and power are estimates (see Macro views).

@@ -196,7 +196,7 @@ Addr  Name              R/W   Reset     Fields
 0x10  ``CHIRPS``        R     0         [23:0] chirps processed (end-of-chirp words)
 0x11  ``POINTS``        R     0         [23:0] points sent
 0x12  ``LOST_CHIRPS``   R     0         [23:0] malformed or aborted chirps
-0x13  ``BAD_WORDS``     R     0         [23:0] reserved-type and discarded words
+0x13  ``BAD_WORDS``     R     0         [23:0] reserved-type, discarded and refused words
 0x14  ``LMS_UPDATES``   R     0         [23:0] coefficient updates written
 0x15  ``DROPPED``       R     0         [11:0] up peaks dropped, [23:12] down peaks
 ====  ================  ====  ========  ============================================
@@ -239,27 +239,42 @@ used, the Nyquist one never.
 
 An access is carried out once the back end has finished the last chirp that
 started before it. That chirp's spectrum leaves the FFT only when the second
-chirp after it has taken its 29th sample (position 28), or during the drain.
-While the access waits, a second access is held in the input stage. The
-samples of an open chirp still pass it, but the next configuration word and
-the first sample of the next chirp wait behind it. A read request that finds
-the queue of four read answers full is held in the same way. You must
-therefore keep to these rules:
+chirp after it has taken its 29th sample (position 28), or during a drain.
+So that no access can wait for samples that stand behind it, the block
+takes or refuses each configuration word by its place in the stream, as
+below. A word inside a chirp is one that arrives between a chirp's first
+sample and its last, including the discarded tail of an over-long chirp.
 
-* Send coefficient accesses in a pause of the samples that lets the drain
-  run: after a chirp's last sample, send no sample for more than
-  ``DRAIN_TIME`` cycles. Configuration words do not stop the drain timer, so
-  any number of accesses can go in that pause.
-* Outside such a pause, send one access at a time. After it, send no other
-  coefficient access until two more chirps have started and the second of
-  them has taken its 29th sample.
-* After a ``COEF_Q`` read, send at most three more read requests until that
-  read has been answered.
+* A coefficient access between chirps is always taken. The next chirp's
+  first sample waits until the access has been carried out, and if the
+  access waits for a chirp that is still in the FFT, the block drains the
+  FFT at once, without waiting for ``DRAIN_TIME``. A table can therefore be
+  loaded between chirps at any time, at the cost of the drain.
+* A coefficient access inside a chirp is taken unless a coefficient access
+  was taken inside the same chirp or inside the chirp before it, or inside
+  the chirp two before it while the present chirp has not yet taken its
+  29th sample. An access taken between chirps clears this history.
+* A read request inside a chirp is taken unless the last coefficient
+  access taken inside a chirp was a ``COEF_Q`` read that is still held back
+  by the rule above and three read requests have been taken since it. Its
+  answer would wait at the head of the queue of four read answers.
 
-If you break a rule, the samples that the waiting access needs are held
-behind the word that waits for it, and the input stream stops for good.
-``s_axis_tready`` stays low until a core reset or a BIST run empties the
-input stage.
+A refused word has no effect: nothing is written, ``COEF_INDEX`` does not
+step and a refused read gets no answer. It adds one to ``BAD_WORDS``, in
+stream order like a discarded word, so a read of ``BAD_WORDS`` after it
+counts it. Words between chirps are never refused. With ``m_axis_tready``
+high, ``s_axis_tready`` is never low for more than 6,144 cycles at a time,
+apart from a core reset, a BIST run and the coefficient clear, and samples
+are then taken at one a cycle again.
+
+To keep the input at full rate, send coefficient accesses inside chirps, one
+at a time, each after the second chirp after the previous one has taken its
+29th sample. Traffic that kept to the rules of release 1.0 gets the same
+words as before, with one exception: a fourth read request inside a chirp
+after a ``COEF_Q`` read is refused while that read is held back by position,
+even if a drain has already answered it. Such traffic can be slower, since
+an access between chirps that release 1.0 carried out behind the running
+chirps now drains the FFT first.
 
 Coefficients are cleared to zero after a core reset and after every BIST
 run. ``s_axis_tready`` stays low until the clear is done (256 cycles).

@@ -71,7 +71,48 @@ A sample that would open a chirp waits while a configuration word is still
 in the configuration register. The register unit applies a write at the edge
 that takes it from there, so the settings taken with the chirp's first sample
 include every write ahead of that sample in the stream, at the cost of one
-cycle.
+cycle. It also waits while a coefficient access that was taken between
+chirps has not been carried out (``coef_req_valid`` high).
+
+Refused words
+~~~~~~~~~~~~~
+
+A configuration word leaves the buffer as in the table, but inside a chirp
+(``chirp_open`` high, which includes the dropped tail of an over-long chirp)
+the stage refuses it instead of loading it when it could wait for samples
+behind it. A refused word leaves the buffer as if it were loaded, pulses
+``bad_word_inc`` like a dropped word, and has no other effect. The stage
+keeps this state, all of it reset by the datapath reset:
+
+==================  ==========================================================
+State               Meaning
+==================  ==========================================================
+``coef_age``        Chirps started since the last coefficient access loaded
+                    inside a chirp, 0 to 3; 3 after a reset and after an access
+                    loaded between chirps
+``took_29``         The chirp last started has taken its sample at position 28
+``bound_read``      That access was a ``COEF_Q`` read
+``reads_after``     Read requests loaded since it, 0 to 3
+``coef_between``    The last coefficient access loaded came between chirps
+==================  ==========================================================
+
+The last access loaded inside a chirp is bound while ``coef_age`` is 0 or 1,
+or 2 without ``took_29``: until then the spectrum of the chirp it waits for
+can only leave the FFT behind later samples. Inside a chirp, a coefficient
+access is refused while that access is bound, and a read request is refused
+while it is bound, is a read and three read requests have been loaded since
+it. Between chirps nothing is refused. A read request loaded between chirps
+as the fourth after a bound read clears ``bound_read``, because it waits in
+the configuration register until the drain below has answered that read.
+
+So that no word waits between chirps for a chirp still in the FFT, the drain
+also starts at once, whatever the idle counter says, when a closed chirp
+frame has not been drained and the register unit holds a coefficient access
+(``coef_req_valid``) while the configuration register waits or that access
+came between chirps. From the drain's start, the access is carried out after
+at most the two drain frames and the back end's work on the chirps they
+complete, so ``s_axis_tready`` is low for at most 6,144 cycles with
+``m_axis_tready`` high.
 
 Steps and frames
 ~~~~~~~~~~~~~~~~
@@ -182,12 +223,10 @@ opens in that cycle, and ``next_seq`` is the sequence number of the first
 chirp that starts after the access. The request is held until
 ``coef_req_ready``, and a read answer waits until ``coef_rd_valid``.
 
-The interface page (Coefficient port) limits coefficient accesses inside an
-open chirp. The answer queue adds a limit of the same kind: behind a
-coefficient read that waits inside an open chirp, a fifth read request
-holds back the chirp's remaining samples, and the stream stops for good. Send
-at most three more read requests after such a read until the chirp has
-ended.
+The input stage refuses, inside a chirp, every coefficient access and read
+request that could wait here for samples behind it (see Refused words), so
+a word that waits in the configuration register is always carried out
+without further samples.
 
 When ``bist_hold`` rises, a request that the back end has not taken is
 dropped, because the run clears the coefficients anyway, and a read that
@@ -206,7 +245,7 @@ Register            Pulse                             Meaning of one pulse
                                                       aborted ones included
 ``POINTS``          ``points_inc``, output stage      A point word entered the output stage
 ``LOST_CHIRPS``     ``lost_chirp_inc``, input stage   A chirp closed as malformed
-``BAD_WORDS``       ``bad_word_inc``, input stage     A reserved or dropped word
+``BAD_WORDS``       ``bad_word_inc``, input stage     A reserved, dropped or refused word
 ``LMS_UPDATES``     ``lms_update_inc``, LMS unit      A coefficient word written back
 ``DROPPED``         ``dropped_up_inc``,               A peak of that half dropped at the list limit
                     ``dropped_dn_inc``, back end
