@@ -280,6 +280,10 @@ ir-early: $(FLOORPLAN)
 equivalence: $(PLACED_DEF)
 	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(BASE_RTL)'
 
+# Proof that the synthesis of the release's RTL equals that RTL
+equivalence-eco: $(ECO_NETLIST)
+	$(EQUIVALENCE) $(ECO_NETLIST) $(RELEASE)/equivalence $(RELEASE)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+
 # Stage check of the placed design: unconstrained endpoints, names that match
 # nothing, illegal macros and unconnected supplies
 check-place: $(PLACED_DEF)
