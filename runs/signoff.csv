@@ -1,7 +1,8 @@
 name,figure,value
 snowbrush_pf,bench_bist_cycles,5380
 snowbrush_pf,bench_chirp_cycles,1024
-snowbrush_pf,cell_area_um2,10211.4
+snowbrush_pf,bench_max_ready_low,1
+snowbrush_pf,cell_area_um2,10219.1
 snowbrush_pf,core_area_um2,29777
 snowbrush_pf,die_area_um2,31299.6
 snowbrush_pf,excepted_endpoints,538
@@ -9,8 +10,8 @@ snowbrush_pf,exceptions,21
 snowbrush_pf,hold_slack_ns,0.007865
 snowbrush_pf,max_delays_ns,11
 snowbrush_pf,period_ns,1
-snowbrush_pf,power_mw,59.9426
+snowbrush_pf,power_mw,59.9581
 snowbrush_pf,setup_slack_ns,0
-snowbrush_pf,synth_cells,60092
-snowbrush_pf,timed_endpoints,105837
-snowbrush_pf,wire_length_um,343700
+snowbrush_pf,synth_cells,60380
+snowbrush_pf,timed_endpoints,105893
+snowbrush_pf,wire_length_um,344468
