@@ -164,6 +164,7 @@ $(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v: $(BASE_FINAL)/$(TOP).gds ;
 # layout to that netlist, placing and routing only what changed, and the
 # rest of the flow finishes the layout as before.
 RELEASE := build/eco
+RELEASE_NAME := 1.1
 ECO_UNITS := u_input
 ECO_NETLIST := $(RELEASE)/resynth/$(TOP).v
 ECO_SYNTH := $(RELEASE)/synth/$(TOP).v
@@ -295,9 +296,9 @@ check-place: $(PLACED_DEF)
 		exit $$status
 
 # Layout checks of the final design
-# Each writes its log to build/flow/checks and fails on a miss. The targets
+# Each writes its log to the release's checks folder and fails on a miss. The targets
 # ending in -bad run a check on a bad input and fail unless the check does.
-CHECKS := $(BUILD)/checks
+CHECKS := $(RELEASE)/checks
 CHECK_ENV := CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=constraints
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_SPEF := $(FINAL)/$(TOP).spef
@@ -418,11 +419,20 @@ VIEW_SIGNOFF := $(RELEASE)/signoff/full/report.json
 include views.mk
 # Timing views of the final layout: stand-alone constraints and Liberty models
 include timing_views.mk
-.PHONY: views handoff
+.PHONY: views handoff paths equivalence-eco eco-splice
 views: views-physical views-timing
 
 # Copy the views that are committed into handoff/
 handoff: handoff-physical handoff-timing
+
+# Worst setup and hold paths of each mode and corner, from the release's
+# sign-off run, for runs/
+paths: $(VIEW_SIGNOFF)
+	@{ echo "# Worst setup and hold paths of release $(RELEASE_NAME), by mode and corner"; \
+	   echo "# Written by scripts/path_excerpt.py from the sign-off run's timing reports (DEF sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-8)...)"; \
+	   echo "# Slack in ps; the three longest stages of each data path follow its ends."; \
+	   $(PYTHON) scripts/path_excerpt.py $(RELEASE)/signoff/full; } > $(RELEASE)/signoff/paths.txt
+	@echo "paths: $(RELEASE)/signoff/paths.txt"
 
 # Hold buffers of the final layout by class
 hold-census: $(FINAL)/$(TOP).gds
