@@ -22,6 +22,9 @@ second_route             sign-off         0.0 ps *    0          +8.6 ps   0    
 third_route              sign-off (PASS)  0.0 ps *    0          +8.6 ps   0            0      10,179
 final_outline            sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,211
                          release)
+release_1_1              sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,219
+                         release), ECO
+                         on final_outline
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -29,4 +32,7 @@ registers. The worst path between flip-flops had +44.6 ps in the second run
 and +65.0 ps in the third, by the flow's own extraction, and +72.6 ps in the
 third and +53.5 ps in final_outline by sign-off's own endpoint tables
 (``scripts/margins.py``). The first layouts of final_outline, which did not
-pass, are described in its record.
+pass, are described in its record. Run release_1_1 is the functional ECO of release 1.1 on the
+final database of final_outline; its worst paths are in
+``release_1_1_paths.txt`` and those of release 1.0 in
+``release_1_0_paths.txt``.

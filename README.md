@@ -12,10 +12,60 @@ BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is the routed layout of run `final_outline` (macros in mirrored
+The picture is the routed layout of release 1.1, run `release_1_1` (macros in mirrored
 pairs on the north and south edges, samples entering on the west, points
 leaving on the east, test pins on the south; power grid left out), drawn by
 `scripts/layout_image.tcl`.
+
+## Release 1.1
+
+Release 1.1 removes the one way a host could stop the block's input for
+good (review S7): the input stage now refuses, and counts in `BAD_WORDS`,
+every coefficient access or read request inside a chirp that could wait for
+samples behind it, and an access between chirps drains the FFT at once
+([doc/interface.rst](doc/interface.rst), Coefficient port). With
+`m_axis_tready` high, `s_axis_tready` is never low for more than 6,144
+cycles. Legal traffic gives the same words as in 1.0, and
+`bench_chirp_cycles` stays 1,024. The layout of release 1.1 is built from the
+flow inputs of commit 7b902c7 (DEF sha256 100457bd...); the commits after it
+change records, documents, checks and CI only.
+
+The layout is a functional ECO on the final database of release 1.0
+([runs/release_1_1.rst](runs/release_1_1.rst)). `make final` rebuilds 1.0
+from its own RTL (`rtl/release_1_0` holds its two changed files), rebuilds
+the input stage's register inputs from the new RTL's synthesis inside 1.0's
+netlist, stitches the seven new registers into the chains, and lets the
+router place and route only what changed. The ECO added 75 cells (7
+registers, 43 gates, 25 inverters), removed 3, resized and moved none, and
+rerouted 238 nets; outline, pins, placement and clock tree of 1.0 are kept,
+as sign-off's `frozen` check shows. Every margin is that of 1.0: setup 0.0
+ps (two lockup latches borrowing, +53.5 ps between flip-flops) and hold
++7.9 ps in every mode ([runs/release_1_1_paths.txt](runs/release_1_1_paths.txt)).
+The added and removed cells are mapped in
+[runs/release_1_1_eco_map.png](runs/release_1_1_eco_map.png).
+
+On this layout the sign-off command gives **SIGNOFF PASS** with `--record`
+(30 checks passed) and with `--release` (31 checks passed, the record and
+the 13 rebuilt hand-off views among them), with nothing pending
+([runs/release_1_1_signoff.txt](runs/release_1_1_signoff.txt)), and every one of the
+project's own layout and netlist checks passes. The hand-off views in
+`handoff/` were rebuilt from the ECO layout: the chain map and scan netlist
+take the new registers, the Liberty models 7.7 um2 more and up to 6.4 ps
+more clock-to-output on `s_axis_tready`, and the constraints and abstract
+change only in figures of their headers and 0.2 ps of clock insertion.
+
+Release 1.0 stays buildable from this checkout: `make base` rebuilds its
+layout in `build/flow/final`, byte for byte the DEF that was signed off
+(sha256 108f314c...). Its sign-off record stays in
+`runs/release_signoff.txt`, because the sign-off configuration and the
+bench now read the RTL of 1.1; timing checks of 1.0 alone can still be run
+with `-D build=build/flow --only slack`.
+
+Closed in this release: review S7, with the two failing cases of 1.0 as
+bench cases (`coef_hang`, `coef_hang_read`) and a random interleave of
+configuration words with samples and back-pressure, all run in the twelve
+sign-off runs; and a test that sees a one-LSB change of the FFT's twiddle
+rounding after stage 8 (the `adapt` case).
 
 ## Release 1.0
 
@@ -37,38 +87,48 @@ barred cells kept out of every repair, the hand-off views with their checks
 (`handoff/`, [doc/integration.rst](doc/integration.rst)), and the review's
 findings F1 to F5 ([doc/design_review.rst](doc/design_review.rst)).
 
-Open, as known weaknesses rather than failed checks:
+Open, as known weaknesses rather than failed checks (release 1.1 unless
+marked):
 
-- The coefficient port stops the input for good if its programming rules are
-  broken (review S7); the reference model refuses only part of such
-  stimulus.
+- Release 1.0 only: the coefficient port stops the input for good if its
+  programming rules are broken (review S7).
+- A refused word is counted in `BAD_WORDS` with reserved and discarded ones,
+  and `VERSION` still reads 0x5B0100, since the scenarios read it.
+- The release's synthesised netlist is 1.0's with the input stage rebuilt
+  from the new synthesis, because sign-off's `equiv` left the window's
+  products undecided against a fresh synthesis of the whole RTL; CI proves
+  that fresh synthesis equal to the RTL.
 - The macros have typical views only, so every macro timing, power and drop
   figure is an estimate and carries a 10% derate.
 - Sign-off takes the `tap_trst_n` release as a crossing of scheme "other"
   without verifying it; the bench shows the logic of the release at eight
   phases of `tap_tck`, not its timing.
 - The bump pad size of 16 um is an assumption of the power grid.
-- The FFT's twiddle rounding after stage 8 has no test that sees a one-LSB
-  change; the list writer holds one redundant compare, whose mutant can only
-  survive.
-- The equivalence proof rests on 20,000 random cycles for 1,154 of its
-  38,637 compare points (sign-off `rtl`).
+- Release 1.0 only: the FFT's twiddle rounding after stage 8 has no test
+  that sees a one-LSB change. In both releases the list writer holds one
+  redundant compare, whose mutant can only survive.
+- The equivalence proof rests on 20,000 random cycles for 1,160 of its
+  38,658 compare points (sign-off `rtl`; 1,154 of 38,637 in 1.0).
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
-its commit message and in `runs/`. There has been none.
+its commit message and in `runs/`. There has been one, the input stage of
+release 1.1, for review S7 and the two failing cases of the coefficient
+port (commit bfe4097, `runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures are from run `final_outline` unless the row names another source.
+Figures are from run `release_1_1`, the layout of release 1.1, unless the row
+names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | sign-off `bench`, run `workload` |
+| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs (`bench_max_max_ready_low`), the refusal and interleave cases among them | sign-off `bench` |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers); +53.5 ps between flip-flops | sign-off `slack`; `scripts/margins.py` |
 | Hold at FF, 10 ps, all four modes | slack >= 0 | +7.9 ps | sign-off `slack` |
 | Clock skew, clock-pin slew | sign-off bars | 18.9 ps, 30.9 ps | sign-off `clocks` |
-| Cells | about 52,000 planned; at most 156,000 | 60,092 after synthesis, `CAND_PER_HALF` = 16 | sign-off `size` |
+| Cells | about 52,000 planned; at most 156,000 | 60,380 in the release's synthesised netlist (60,092 in 1.0), `CAND_PER_HALF` = 16 | sign-off `size` |
 | Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um) | sign-off `goals` |
 | Utilization and outline | 56%, 1.3:1 | 56.2%, 1.302:1, core 196.94 x 151.20 um | own check `check-final` |
 | SLVT share | at most 35% | 6.1% | own check `check-final` |
@@ -81,10 +141,10 @@ Figures are from run `final_outline` unless the row names another source.
 | Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | own check `check-cells` |
 | Signal layers | M1 to M7, M8 and M9 power only | met | sign-off `routing` |
 | DRC, LVS, routing | clean | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% lines and branches | 99.25% lines, 99.12% branches | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Hand-off views | equal to a rebuild | 13 of 13 | sign-off `rebuilt` |
-| Power | | 59.9 mW on the sustained workload, estimated | sign-off `power` |
+| Power | | 60.0 mW on the sustained workload, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
 them is an estimate and carries a 10% derate. The macro power is the 3 mW
@@ -98,17 +158,21 @@ in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make synth` | Synthesis of the RTL, cell counts by unit |
-| `make place` | Floorplan, power grid, scan swap, placement and stitching |
-| `make final` | Clock tree, routing, ECO, fill, the final views and the GDS |
+| `make synth` | Synthesis of release 1.0's RTL, cell counts by unit |
+| `make place` | Floorplan, power grid, scan swap, placement and stitching of release 1.0 |
+| `make base` | Release 1.0 to GDS: clock tree, routing, repair, fill and the final views, in `build/flow/final` |
+| `make final` | Release 1.1 to GDS: release 1.0, then the functional ECO (`eco-synth`, `eco-target`, `eco-route`) and the release's synthesised netlist (`eco-splice`), in `build/eco` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks |
 | `make check-final`, `make check-clocks`, `make ir-bist`, `make check-cells` | Own checks of the final layout: outline, chains, SLVT share, clock skew and insertion, drop under the BIST load, barred cells |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
 | `make hold-census` | Hold buffers of the final layout by class |
+| `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
+| `make picture` | Picture of the final layout and the map of the ECO's cells |
 | `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist ([tb/netlist/README.rst](tb/netlist/README.rst)) |
 | `make timing` | Timing of the placed design in each mode |
-| `make equivalence` | Proof that the placed netlist equals the RTL |
+| `make equivalence` | Proof that the placed netlist of release 1.0 equals its RTL |
+| `make equivalence-eco` | Proof that the synthesis of the release's RTL equals that RTL |
 | `make check-floorplan` | Floorplan and scan targets held to the plan |
 | `make ir-early` | Static drop of the floorplanned grid under a uniform load |
 | `python3 model/test_model.py` | The reference model's own tests |
