@@ -12,8 +12,10 @@ close timing around it, feed its power, and test it in the chip. The word
 formats and registers are in the Snowbrush-PF interface page, and the
 layout is derived in the specification (Physical plan).
 
-Figures marked with a run were measured on the layout of that run, the
-release layout ``final_outline``.
+Figures marked with a run were measured on the layout of that run. The
+layout of release 1.1 (run ``release_1_1``) is a functional ECO on that of
+release 1.0 (run ``final_outline``), and gives the same figures as shown
+here, apart from the rows that name it.
 
 Ports and pins
 --------------
@@ -397,7 +399,7 @@ command in ``signoff/snowbrush_pf.limits.toml``.
 ==========================================  =================  ===========
 Figure of the layout                        Value              Run
 ==========================================  =================  ===========
-Power, sustained workload (estimated)       59.9 mW            final_outline
+Power, sustained workload (estimated)       60.0 mW            release_1_1
 Static drop, sustained workload             2.28%              final_outline
 Static drop, all macros in BIST             1.63%              final_outline
 ==========================================  =================  ===========
