@@ -48,7 +48,13 @@ On this layout the sign-off command gives **SIGNOFF PASS** with `--record`
 (30 checks passed) and with `--release` (31 checks passed, the record and
 the 13 rebuilt hand-off views among them), with nothing pending
 ([runs/release_1_1_signoff.txt](runs/release_1_1_signoff.txt)), and every one of the
-project's own layout and netlist checks passes. The hand-off views in
+project's own layout and netlist checks passes. `make signoff` in a clean
+checkout of commit cbe6659 rebuilt both layouts (DEF sha256 108f314c... and
+100457bd...), the release's synthesised netlist and all 13 hand-off views
+byte for byte as committed, and passed every step: the sign-off command
+with SIGNOFF PASS (31 checks, the record compared), then every own layout
+and netlist check and its bad-input run. CI passed in a fresh clone with
+an empty HOME at commit de11743 (11 passed, 0 failed). The hand-off views in
 `handoff/` were rebuilt from the ECO layout: the chain map and scan netlist
 take the new registers, the Liberty models 7.7 um2 more and up to 6.4 ps
 more clock-to-output on `s_axis_tready`, and the constraints and abstract
