@@ -417,10 +417,22 @@ Macro views
 
 The 13 macros have a timing and power view at the typical corner only, and
 it serves both the slow and the fast corner. The block's timing derates the
-macros' cell delays by 10% for that reason, and the macro power is the 3 mW
-a macro at full access that the specification assumes. Every timing and
-power figure of the block that rests on a macro, in this guide and in the
-hand-off Liberty, is therefore an estimate.
+macros' cell delays by 10% for that reason. Every timing and power figure
+of the block that rests on a macro, in this guide and in the hand-off
+Liberty, is therefore an estimate.
+
+The two power figures rest on different macro loads:
+
+- Sign-off's power and its drop on the sustained workload charge each
+  macro what the kit's Liberty gives it: 1.345 pJ on each edge of each
+  clock pin, and 0.13 mW of leakage. On the workload of release 1.1 that
+  is 1.86 to 5.22 mW a macro (a two-clock register file counts both clock
+  pins) and 36.4 mW for the 13, of the block's 60.0 mW (sign-off
+  ``power``, its instance table, run release_1_1). The drop of 2.28% on
+  that workload rests on these figures.
+- The drop under the BIST load (``make ir-bist``) takes the specification's
+  3 mW a macro at full access, 39 mW for the 13, on top of the cells' own
+  power. It is the only figure that uses 3 mW.
 
 Hand-off
 --------

@@ -67,6 +67,20 @@ layout in `build/flow/final`, byte for byte the DEF that was signed off
 bench now read the RTL of 1.1; timing checks of 1.0 alone can still be run
 with `-D build=build/flow --only slack`.
 
+Release 1.1 does not take the form that the requirements give an ECO
+(Requirements, Sign-off). There the frozen design's RTL and scripts stay as
+they are, an RTL or test change is a patch in `eco/` that make applies to a
+copy, and the ECO has a sign-off configuration of its own with the same
+limits. In 1.1 the RTL and the bench were changed in place, 1.0's two
+changed RTL files were kept in `rtl/release_1_0`, and the one configuration,
+`signoff/snowbrush_pf.toml`, became 1.1's. The reason was that the bench,
+the reference model and the sign-off command read the RTL where it stands.
+As a result, 1.0's full sign-off, its bench included, can no longer be run
+from this checkout, only its build and its timing. From release 1.2 on the
+requirements' form is kept: the 1.1 GHz grade has its own configuration,
+`signoff/snowbrush_pf_1100.toml`, and an RTL change for it would be a patch
+in `eco/`.
+
 Closed in this release: review S7, with the two failing cases of 1.0 as
 bench cases (`coef_hang`, `coef_hang_read`) and a random interleave of
 configuration words with samples and back-pressure, all run in the twelve
@@ -153,8 +167,13 @@ names another source.
 | Power | | 60.0 mW on the sustained workload, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
-them is an estimate and carries a 10% derate. The macro power is the 3 mW
-a macro at full access that the specification gives, not a measurement.
+them is an estimate and carries a 10% derate. The power figure and the drop
+on the sustained workload rest on the kit Liberty's energy per macro clock
+edge (1.345 pJ an edge of each clock pin): sign-off's power report of
+release 1.1 gives 1.86 to 5.22 mW a macro on the workload, a two-clock
+register file counting both clock pins, and 36.4 mW for the 13 of the
+block's 60.0 mW. Only the own BIST-load check (`make ir-bist`) takes the
+specification's 3 mW a macro at full access.
 
 ## Using the repository
 
