@@ -21,3 +21,8 @@ FLOW_TOOL_VARS = CTS_ARGS='-max_skew 30' POST_DENSITY_FILL_TCL=$(CURDIR)/tools/e
 # hook takes the routed layout of 1.0 to the target netlist with the router's
 # own netlist update, then places, routes and repairs what changed
 ECO_TOOL_VARS = POST_DENSITY_FILL_TCL=$(CURDIR)/tools/functional_eco.tcl
+
+# The ECO of the 1.1 GHz grade (release 1.2) runs in a flow variant of its
+# own, whose hook swaps thresholds on the late paths of the routed layout of
+# release 1.1 and repairs what is left with the router's routed repair
+GRADE_TOOL_VARS = POST_DENSITY_FILL_TCL=$(CURDIR)/tools/grade_eco.tcl
