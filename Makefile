@@ -65,7 +65,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco base final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
+	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
 all: final
 
 # Stamps by content
@@ -154,8 +154,9 @@ $(BASE_FINAL)/$(TOP).gds: $(STAMPS)/final
 	@mkdir -p $(BASE_FINAL)
 	for kind in def v spef sdc gds odb; do cp $(RESULTS)/6_final.$$kind $(BASE_FINAL)/$(TOP).$$kind; done
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/base/6_modes.rpt
-# The netlist and DEF of release 1.0 are written with its GDS
-$(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v: $(BASE_FINAL)/$(TOP).gds ;
+# The database, netlist, DEF, parasitics and constraints of release 1.0 are
+# written with its GDS
+$(foreach kind,odb def v spef sdc,$(BASE_FINAL)/$(TOP).$(kind)): $(BASE_FINAL)/$(TOP).gds ;
 
 # Release 1.1: a functional ECO on the final layout of release 1.0
 # The changed RTL is synthesised on its own. The register inputs of the
@@ -163,24 +164,23 @@ $(BASE_FINAL)/$(TOP).def $(BASE_FINAL)/$(TOP).v: $(BASE_FINAL)/$(TOP).gds ;
 # chains are stitched again for the new registers. The router then takes the
 # layout to that netlist, placing and routing only what changed, and the
 # rest of the flow finishes the layout as before.
-RELEASE := build/eco
-RELEASE_NAME := 1.1
+ECO_DIR := build/eco
 ECO_UNITS := u_input
-ECO_NETLIST := $(RELEASE)/resynth/$(TOP).v
-ECO_SYNTH := $(RELEASE)/synth/$(TOP).v
-ECO_START := $(RELEASE)/start
-ECO_TARGET := $(RELEASE)/target
+ECO_NETLIST := $(ECO_DIR)/resynth/$(TOP).v
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_START := $(ECO_DIR)/start
+ECO_TARGET := $(ECO_DIR)/target
 ECO_RESULTS := $(WORK)/results/asap7/$(TOP)/eco
 include flow/eco.mk
 ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) $(ECO_TOOL_VARS)
 PATCHED_DB := $(ECO_RESULTS)/6_1_fill.odb
-FINAL := $(RELEASE)/final
-FINAL_CHAIN_MAP := $(ECO_RESULTS)/scan_chains.tsv
+ECO_FINAL := $(ECO_DIR)/final
+ECO_CHAIN_MAP := $(ECO_RESULTS)/scan_chains.tsv
 
 $(eval $(call stamp,eco_synth,$(RTL) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(RTL) $(SYNTH_CORES)))
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(STAMPS)/eco_synth
-	$(call synthesize,$(RTL),$(RELEASE)/resynth)
+	$(call synthesize,$(RTL),$(ECO_DIR)/resynth)
 
 # Synthesised netlist of the release, which sign-off proves the layout
 # against: that of release 1.0, with the register inputs of the changed
@@ -223,19 +223,100 @@ $(PATCHED_DB): $(STAMPS)/eco_route
 	@mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(ECO_TARGET)/scan_chains.tsv $(FINAL_CHAIN_MAP)
+	cp $(ECO_TARGET)/scan_chains.tsv $(ECO_CHAIN_MAP)
 	$(ECO_FLOW) ECO_TARGET=$(CURDIR)/$(ECO_TARGET)/$(TOP).v ECO_PLAN=$(CURDIR)/$(ECO_TARGET)/chain_changes.tsv \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	@grep -E '^(ECO cells|TIMING eco)' $(WORK)/logs/asap7/$(TOP)/eco/6_1_fill.log
 
 # Final database, netlist, DEF, parasitics and GDS of the release
 $(eval $(call stamp,eco_final,$(PATCHED_DB) $(SDC) flow/config.mk flow/finish.mk $(FINAL_SCRIPTS),$(DONT_USE)))
-final: $(FINAL)/$(TOP).gds $(ECO_SYNTH)
-$(FINAL)/$(TOP).gds: $(STAMPS)/eco_final
+final: $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH)
+$(ECO_FINAL)/$(TOP).gds: $(STAMPS)/eco_final
 	$(ECO_FLOW) do-6_report do-gds
-	@mkdir -p $(FINAL)
-	for kind in def v spef sdc gds odb; do cp $(ECO_RESULTS)/6_final.$$kind $(FINAL)/$(TOP).$$kind; done
+	@mkdir -p $(ECO_FINAL)
+	for kind in def v spef sdc gds odb; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/$(TOP).$$kind; done
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/eco/6_modes.rpt
+# The database, netlist, DEF, parasitics and constraints of the release and
+# its chain map are written with its GDS
+$(foreach kind,odb def v spef sdc,$(ECO_FINAL)/$(TOP).$(kind)): $(ECO_FINAL)/$(TOP).gds ;
+$(ECO_CHAIN_MAP): $(PATCHED_DB) ;
+
+# Release 1.2: the 1.1 GHz grade
+# The grade keeps the die, pins and macros of release 1.1 and starts from its
+# final layout. Its constraints are those of the 1.0 GHz grade with the core
+# clock at 909 ps (constraints/grade_1100). The ECO swaps thresholds on the
+# late paths, then repairs what is left on extracted wires and routes the
+# change; the rest of the flow finishes the layout as before.
+GRADE_DIR := build/grade_1100
+GRADE_CONSTRAINTS := constraints/grade_1100
+GRADE_SDC := $(foreach mode,func capture shift mbist,$(GRADE_CONSTRAINTS)/$(mode).sdc)
+GRADE_RESULTS := $(WORK)/results/asap7/$(TOP)/grade_1100
+GRADE_DB := $(GRADE_RESULTS)/6_1_fill.odb
+GRADE_FINAL := $(GRADE_DIR)/final
+GRADE_SYNTH := $(GRADE_DIR)/synth/$(TOP).v
+GRADE_CHAIN_MAP := $(GRADE_RESULTS)/scan_chains.tsv
+include flow/grade.mk
+GRADE_FLOW = $(FLOW_MAKE) FLOW_VARIANT=grade_1100 CONSTRAINTS_DIR=$(CURDIR)/$(GRADE_CONSTRAINTS) $(GRADE_FLOW_VARS) $(GRADE_TOOL_VARS)
+
+# The repaired and routed layout, from the final database of release 1.1
+$(eval $(call stamp,grade_eco,$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(SDC) $(GRADE_SDC) flow/config.mk flow/finish.mk flow/grade.mk tools/grade_eco.tcl tools/tools.mk flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
+grade-eco: $(GRADE_DB)
+$(GRADE_DB): $(STAMPS)/grade_eco
+	@mkdir -p $(GRADE_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(GRADE_RESULTS)/5_route.odb
+	cp $(GRADE_CONSTRAINTS)/func.sdc $(GRADE_RESULTS)/5_route.sdc
+	cp $(ECO_CHAIN_MAP) $(GRADE_CHAIN_MAP)
+	$(GRADE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	@grep -E '^(GRADE|TIMING grade)' $(WORK)/logs/asap7/$(TOP)/grade_1100/6_1_fill.log
+$(GRADE_CHAIN_MAP): $(GRADE_DB) ;
+
+# Final database, netlist, DEF, parasitics and GDS of the grade
+$(eval $(call stamp,grade_final,$(GRADE_DB) $(SDC) $(GRADE_SDC) flow/config.mk flow/finish.mk $(FINAL_SCRIPTS),$(DONT_USE)))
+grade: $(GRADE_FINAL)/$(TOP).gds $(GRADE_SYNTH)
+$(GRADE_FINAL)/$(TOP).gds: $(STAMPS)/grade_final
+	$(GRADE_FLOW) do-6_report do-gds
+	@mkdir -p $(GRADE_FINAL)
+	for kind in def v spef sdc gds odb; do cp $(GRADE_RESULTS)/6_final.$$kind $(GRADE_FINAL)/$(TOP).$$kind; done
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/grade_1100/6_modes.rpt
+$(foreach kind,odb def v spef sdc,$(GRADE_FINAL)/$(TOP).$(kind)): $(GRADE_FINAL)/$(TOP).gds ;
+
+# The grade changes no logic, so its synthesised netlist is release 1.1's
+$(GRADE_SYNTH): $(ECO_SYNTH)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The release that the checks, the views and sign-off judge: release 1.1,
+# the 1.0 GHz grade, or with GRADE=1100 release 1.2, the 1.1 GHz grade. The
+# drop under the BIST load takes 3 mW a macro at 1.0 GHz and, with the energy
+# of an access fixed, 3.3 mW at 1.1 GHz.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+RELEASE := $(ECO_DIR)
+RELEASE_NAME := 1.1
+FINAL := $(ECO_FINAL)
+FINAL_CHAIN_MAP := $(ECO_CHAIN_MAP)
+RELEASE_SYNTH := $(ECO_SYNTH)
+RELEASE_START := $(BASE_FINAL)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CHECK_CONSTRAINTS := constraints
+HANDOFF := handoff
+IR_MACRO_W := 0.003
+BIST_CLOCK_NS :=
+else ifeq ($(GRADE),1100)
+RELEASE := $(GRADE_DIR)
+RELEASE_NAME := 1.2
+FINAL := $(GRADE_FINAL)
+FINAL_CHAIN_MAP := $(GRADE_CHAIN_MAP)
+RELEASE_SYNTH := $(GRADE_SYNTH)
+RELEASE_START := $(ECO_FINAL)
+SIGNOFF_CONFIG := signoff/$(TOP)_1100.toml
+CHECK_CONSTRAINTS := $(GRADE_CONSTRAINTS)
+HANDOFF := handoff/grade_1100
+IR_MACRO_W := 0.0033
+BIST_CLOCK_NS := 0.909
+else
+$(error GRADE is 1000 (release 1.1) or 1100 (release 1.2))
+endif
 
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(CELL_LEFS)
@@ -283,7 +364,7 @@ equivalence: $(PLACED_DEF)
 
 # Proof that the synthesis of the release's RTL equals that RTL
 equivalence-eco: $(ECO_NETLIST)
-	$(EQUIVALENCE) $(ECO_NETLIST) $(RELEASE)/equivalence $(RELEASE)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+	$(EQUIVALENCE) $(ECO_NETLIST) $(ECO_DIR)/equivalence $(ECO_DIR)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
 
 # Stage check of the placed design: unconstrained endpoints, names that match
 # nothing, illegal macros and unconnected supplies
@@ -299,7 +380,7 @@ check-place: $(PLACED_DEF)
 # Each writes its log to the release's checks folder and fails on a miss. The targets
 # ending in -bad run a check on a bad input and fail unless the check does.
 CHECKS := $(RELEASE)/checks
-CHECK_ENV := CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=constraints
+CHECK_ENV := CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(CHECK_CONSTRAINTS)
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_SPEF := $(FINAL)/$(TOP).spef
 
@@ -328,6 +409,30 @@ check-slvt-bad: $(FINAL)/$(TOP).gds
 		$(ROUTER_RUN) scripts/check_floorplan.tcl > $(CHECKS)/slvt_bad.log 2>&1; \
 		grep -E '^FAIL slvt' $(CHECKS)/slvt_bad.log || { echo "check-slvt-bad: the check passed an all-SLVT layout"; exit 1; }; \
 		echo "check-slvt-bad: the check failed on an all-SLVT layout, as it must"
+
+# Macro places: master, origin, orientation and status of each macro as in
+# the final layout that the release starts from (release 1.0 for release 1.1,
+# release 1.1 for the 1.1 GHz grade)
+check-macros: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_macros.py $(FINAL_DEF) --reference $(RELEASE_START)/$(TOP).def > $(CHECKS)/macros.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Macro check)' $(CHECKS)/macros.log; exit $$status
+
+# The same check must fail on the final layout with one macro moved by
+# 0.54 um and another turned
+check-macros-bad: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
+	@mkdir -p $(CHECKS)
+	@awk '$$1 == "-" && $$2 == "u_dl32.u_macro" && $$6 == "(" { $$7 += 540 } \
+		$$1 == "-" && $$2 == "u_coef_neg.u_macro" && $$6 == "(" { $$10 = ($$10 == "N" ? "FN" : "N") } { print }' \
+		$(FINAL_DEF) > $(CHECKS)/moved_macros.def
+	@[ $$(diff $(FINAL_DEF) $(CHECKS)/moved_macros.def | grep -c '^>') -eq 2 ] || { echo "check-macros-bad: the faults were not planted"; exit 1; }
+	@$(PYTHON) scripts/check_macros.py $(CHECKS)/moved_macros.def --reference $(RELEASE_START)/$(TOP).def > $(CHECKS)/macros_bad.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|Macro check)' $(CHECKS)/macros_bad.log; \
+		[ $$status -ne 0 ] || { echo "check-macros-bad: the check passed moved macros"; exit 1; }; \
+		for name in u_dl32.u_macro u_coef_neg.u_macro; do \
+			grep -q "^FAIL $$name: " $(CHECKS)/macros_bad.log || { echo "check-macros-bad: $$name was not caught"; exit 1; }; \
+		done; \
+		echo "check-macros-bad: the check failed on a moved and a turned macro, as it must"
 
 # Barred cells in the final netlist: none but those the flow settings permit
 check-cells: $(FINAL)/$(TOP).gds
@@ -366,9 +471,10 @@ check-clocks-bad: $(PLACED_DEF)
 			|| { echo "check-clocks-bad: the check passed a design without a clock tree"; exit 1; }; \
 		echo "check-clocks-bad: the check failed on a design without a clock tree, as it must"
 
-# Static IR drop under the BIST load: all 13 macros at 3 mW each
+# Static IR drop under the BIST load: all 13 macros at 3 mW each, or 3.3 mW
+# in the 1.1 GHz grade
 IR_BIST_ENV = TYPICAL_LIBS='$(TYPICAL_LIBS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
-	IR_MACRO_W=0.003 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0
+	IR_MACRO_W=$(IR_MACRO_W) IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0
 ir-bist: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)/ir_bist
 	@$(IR_BIST_ENV) IR_BUMP_PITCH=50 IR_OUT=$(CHECKS)/ir_bist $(ROUTER_RUN) scripts/ir_bist.tcl > $(CHECKS)/ir_bist.log 2>&1; status=$$?; \
@@ -386,14 +492,15 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.
 # The netlist simulations of checks.mk run on the final netlist.
-LAYOUT_CHECKS := check-final check-clocks ir-bist check-cells check-lef check-slvt-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
+LAYOUT_CHECKS := check-final check-macros check-clocks ir-bist check-cells check-lef check-slvt-bad check-macros-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
 	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
 NETLIST_CHECKS := check-netsim check-netsim-bad
-signoff: $(FINAL)/$(TOP).gds $(ECO_SYNTH) views
-	@status=0; signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(RELEASE)/signoff/full || status=1; \
+signoff: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RELEASE)/signoff/full || status=1; \
 	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(FINAL_CHAIN_MAP) NETSIM=$(RELEASE)/netsim || status=1; done; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(FINAL_CHAIN_MAP) NETSIM=$(RELEASE)/netsim \
+			BIST_CLOCK_NS=$(BIST_CLOCK_NS) || status=1; done; \
 	exit $$status
 
 # Picture of the final layout, without the power grid, and a map of the
@@ -404,7 +511,7 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
 $(FINAL)/eco_map.png: $(FINAL)/$(TOP).gds scripts/eco_map.py
-	$(PYTHON) scripts/eco_map.py $(BASE_FINAL)/$(TOP).def $(FINAL_DEF) --lefs $(CELL_LEFS) --out $@
+	$(PYTHON) scripts/eco_map.py $(RELEASE_START)/$(TOP).def $(FINAL_DEF) --lefs $(CELL_LEFS) --out $@
 
 # Netlist simulations: scan shift, memory BIST and four-state reset
 include checks.mk

@@ -13,8 +13,11 @@ PYTHON ?= python3
 check-scan:
 	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) --build $(NETSIM)
 
+# BIST_CLOCK_NS=period runs the core clock at another period than 1 ns
+BIST_CLOCK = $(if $(BIST_CLOCK_NS),--clock-ns $(BIST_CLOCK_NS))
+
 check-bist:
-	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_NETLIST) --build $(NETSIM)
+	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_NETLIST) --build $(NETSIM) $(BIST_CLOCK)
 
 check-fourstate:
 	bash tools/fourstate.sh $(CHECK_NETLIST) $(NETSIM)/fourstate
@@ -44,7 +47,7 @@ check-scan-bad:
 check-bist-bad:
 	@mkdir -p $(NETSIM_BAD)
 	$(PYTHON) scripts/netsim_mutate.py --netlist $(CHECK_NETLIST) --tie 'u_coef_pos.u_collar.fail_q$$_DFFE_PP_:D:0' --out $(NETSIM_BAD)/fail_muted.v
-	@$(PYTHON) scripts/check_bist.py --netlist $(NETSIM_BAD)/fail_muted.v --build $(NETSIM_BAD)/bist --only coef_pos \
+	@$(PYTHON) scripts/check_bist.py --netlist $(NETSIM_BAD)/fail_muted.v --build $(NETSIM_BAD)/bist --only coef_pos $(BIST_CLOCK) \
 		> $(NETSIM_BAD)/fail_muted.log 2>&1; $(call expect_failure,$(NETSIM_BAD)/fail_muted.log,FAIL stuck bit in coef_pos: fail bits 0{13})
 	@echo "check-bist-bad: the BIST check failed on the unreported fault, as it must"
 

@@ -29,7 +29,7 @@ TIMING_SDC_FILES := $(foreach mode,$(TIMING_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 TIMING_LIB_FILES := $(foreach mode,$(TIMING_MODEL_MODES),$(foreach corner,$(TIMING_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 TIMING_INSERTION := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/insertion_$(mode)_$(corner).tsv))
 TIMING_READ := scripts/timing_read.tcl
-TIMING_CONSTRAINTS := constraints/common.sdc $(foreach mode,$(TIMING_MODES),constraints/$(mode).sdc)
+TIMING_CONSTRAINTS := $(sort constraints/common.sdc $(foreach dir,constraints $(CHECK_CONSTRAINTS),$(foreach mode,$(TIMING_MODES),$(dir)/$(mode).sdc)))
 
 # One router session at a time, whatever make's -j
 TIMING_RUN = flock $(TIMING_WORK)/.session $(ROUTER_RUN)
@@ -43,15 +43,15 @@ views-timing: $(TIMING_SDC_FILES) $(TIMING_LIB_FILES)
 
 # Copy the committed views into handoff/
 handoff-timing: views-timing
-	@mkdir -p handoff
-	cp $(TIMING_SDC_FILES) $(TIMING_LIB_FILES) handoff/
+	@mkdir -p $(HANDOFF)
+	cp $(TIMING_SDC_FILES) $(TIMING_LIB_FILES) $(HANDOFF)/
 
 # Clock insertion delay at the registers, in each mode at each corner
 define timing_insertion_rule
 $(TIMING_WORK)/insertion_$(1)_$(2).tsv: $(TIMING_LAYOUT).odb $(TIMING_LAYOUT).spef $(TIMING_CONSTRAINTS) scripts/timing_measure.tcl $(TIMING_READ)
 	@mkdir -p $$(@D)
 	@VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$$(call timing_libs,$(2))' VIEW_DESIGN=$(TIMING_LAYOUT).odb VIEW_TOP=$(TOP) \
-		VIEW_SDC=constraints/$(1).sdc VIEW_SPEF=$(TIMING_LAYOUT).spef VIEW_OUT=$$@.new \
+		VIEW_SDC=$(CHECK_CONSTRAINTS)/$(1).sdc VIEW_SPEF=$(TIMING_LAYOUT).spef VIEW_OUT=$$@.new \
 		$$(TIMING_RUN) scripts/timing_measure.tcl > $(TIMING_WORK)/insertion_$(1)_$(2).log 2>&1 \
 		|| { tail -5 $(TIMING_WORK)/insertion_$(1)_$(2).log; exit 1; }
 	@grep '^INSERTION' $(TIMING_WORK)/insertion_$(1)_$(2).log
@@ -64,7 +64,7 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call 
 define timing_sdc_rule
 $(VIEWS)/$(TOP)_$(1).sdc $(TIMING_WORK)/model_$(1).sdc &: $(TIMING_WORK)/insertion_$(1)_slow.tsv $(TIMING_WORK)/insertion_$(1)_fast.tsv \
 		$(TIMING_CONSTRAINTS) scripts/timing_sdc.tcl
-	tclsh scripts/timing_sdc.tcl $(1) $(VIEWS)/$(TOP)_$(1).sdc $(TIMING_WORK)/model_$(1).sdc $$(filter %.tsv,$$^)
+	CONSTRAINTS_DIR=$(CHECK_CONSTRAINTS) tclsh scripts/timing_sdc.tcl $(1) $(VIEWS)/$(TOP)_$(1).sdc $(TIMING_WORK)/model_$(1).sdc $$(filter %.tsv,$$^)
 $(TIMING_WORK)/wrapper_$(1).sdc: $(VIEWS)/$(TOP)_$(1).sdc scripts/timing_check.py
 	@$(PYTHON) scripts/timing_check.py wrapper --top $(TOP) --sdc $$< --constraints $$@
 endef

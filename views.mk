@@ -20,8 +20,8 @@ views-physical: $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 
 # Copy the committed views into handoff/
 handoff-physical: views-physical
-	@mkdir -p handoff
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_NAMES)) handoff/
+	@mkdir -p $(HANDOFF)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_NAMES)) $(HANDOFF)/
 
 # Abstract, from the router's database
 $(VIEWS)/$(TOP).lef: $(VIEW_LAYOUT).odb $(VIEW_LAYOUT).def scripts/views_physical.tcl

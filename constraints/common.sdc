@@ -2,11 +2,19 @@
 
 set_units -time ps -capacitance fF
 
+# Core clock period
+# core_period is the period of clk in the functional, capture and BIST modes:
+# 1000 ps in the 1.0 GHz grade. A speed grade's mode files set it before they
+# read this file (constraints/grade_1100 for the 1.1 GHz grade).
+if {![info exists core_period]} {
+    set core_period 1000
+}
+
 # Core clock
 if {$sdc_mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 }
 
 # Test clock
@@ -78,7 +86,7 @@ if {$sdc_mode ne "shift"} {
 # rst_n is asserted asynchronously and released through the two-flop
 # synchronizer, so it has no budget. Bound it to one core cycle because it
 # clears the ready and valid flops in the cycle in which it falls.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # TAP
@@ -93,7 +101,7 @@ if {$sdc_mode in {func mbist}} {
     # TAP reset
     # tap_trst_n clears the TAP asynchronously and reaches the core through a
     # synchronizer, so it is bounded like rst_n and not by the TAP budget.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports tap_trst_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports tap_trst_n]
     set_false_path -hold -from [get_ports tap_trst_n]
 
     # TAP and core crossings
@@ -101,9 +109,9 @@ if {$sdc_mode in {func mbist}} {
     # synchronizers and data through holding registers that a synchronized
     # flag qualifies, so bound each crossing to one core cycle to keep the
     # bits of a word together, and drop its hold check.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 } else {
     # Hold the TAP inputs in the scan modes, where the tester keeps them still

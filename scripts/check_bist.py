@@ -60,6 +60,18 @@ def bist_run(binary, build, label, plusargs, expected):
     return cycles, fails, problems
 
 
+def clocked_copy(bench, period_ns, build):
+    """Write a copy of the bench whose core clock has another period."""
+    text = bench.read_text()
+    line = "localparam real CLK_HALF_NS = 0.5;"
+    if text.count(line) != 1:
+        netsim.fail(f"{bench} does not set the core clock's half period in one line: {line}")
+    copy = build / "bist_tb.sv"
+    copy.write_text(text.replace(line, f"localparam real CLK_HALF_NS = {period_ns / 2};"))
+    log(f"core clock at {period_ns} ns, from a copy of {bench.name} in {build}")
+    return copy
+
+
 def names(bits):
     listed = [MACROS[m][0] for m in range(len(MACROS)) if bits is not None and bits >> m & 1]
     return " ".join(listed) if listed else "none"
@@ -71,6 +83,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--build", default="build/netsim")
     parser.add_argument("--only", help="run the clean run and the stuck runs of these macros, comma separated")
+    parser.add_argument("--clock-ns", type=float,
+                        help="core clock period; the bench then runs from a copy with this period in place of 1 ns")
     arguments = parser.parse_args()
     netlist = Path(arguments.netlist)
     build = Path(arguments.build)
@@ -84,7 +98,10 @@ def main():
         if len(selected) != len(wanted):
             netsim.fail(f"unknown macro in --only {arguments.only}")
 
-    binary = netsim.build("bist_tb", [netsim.ROOT / "tb/netlist/bist_tb.sv"], netlist, build)
+    bench = netsim.ROOT / "tb/netlist/bist_tb.sv"
+    if arguments.clock_ns:
+        bench = clocked_copy(bench, arguments.clock_ns, build)
+    binary = netsim.build("bist_tb", [bench], netlist, build)
     errors = []
 
     # Clean run

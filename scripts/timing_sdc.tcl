@@ -132,7 +132,11 @@ project eval {
         error "not an SDC command of this generator: [lindex $args 0]"
     }
 }
-project eval [list source constraints/$mode.sdc]
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+    set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+project eval [list source $constraints_dir/$mode.sdc]
 
 # Comments of the project's files, above the command or the branch around it
 proc comment_above {file line} {
