@@ -2,12 +2,12 @@
 
 # Limits of the tree. It is built to a skew bound of 30 ps, and the tree
 # builder keeps about 25 ps back for what routing adds, so the registers of a
-# clock may lie 55 ps apart. Insertion stays within 30% of the core period.
+# clock may lie 55 ps apart. Insertion stays within 30% of the core period
+# (core_period of the constraints: 300 ps at 1.0 GHz, 272.7 ps at 1.1 GHz).
 # A macro's clock pin hangs on its branch's leaves and must lie within 30 ps
 # of the mean arrival at its branch's registers within 25 um of it, sign-off's
 # bar for port registers on this kit.
 set skew_limit 55.0
-set insertion_limit 300.0
 set macro_limit 30.0
 set neighbourhood 25.0
 
@@ -34,6 +34,11 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+if {![info exists ::core_period]} {
+    puts "FAIL the constraints set no core_period"
+    exit 1
+}
+set insertion_limit [expr {0.3 * $::core_period}]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } else {
@@ -112,7 +117,7 @@ foreach clock [all_clocks] {
     judge [expr {$high - $low <= $skew_limit}] "$mode/$corner/$name/skew" \
         [format "%.1f ps over %d registers, at most %.0f" [expr {$high - $low}] [llength $arrivals] $skew_limit]
     judge [expr {$high <= $insertion_limit}] "$mode/$corner/$name/insertion" \
-        [format "%.1f ps at the latest register, at most %.0f" $high $insertion_limit]
+        [format "%.1f ps at the latest register, at most %.1f" $high $insertion_limit]
 
     # Macros against the registers around them
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
