@@ -15,3 +15,19 @@ snowbrush_pf,setup_slack_ns,0
 snowbrush_pf,synth_cells,60380
 snowbrush_pf,timed_endpoints,105893
 snowbrush_pf,wire_length_um,344468
+snowbrush_pf_1100,bench_bist_cycles,5380
+snowbrush_pf_1100,bench_chirp_cycles,1024
+snowbrush_pf_1100,bench_max_ready_low,1
+snowbrush_pf_1100,cell_area_um2,10266.5
+snowbrush_pf_1100,core_area_um2,29777
+snowbrush_pf_1100,die_area_um2,31299.6
+snowbrush_pf_1100,excepted_endpoints,538
+snowbrush_pf_1100,exceptions,21
+snowbrush_pf_1100,hold_slack_ns,0.00788
+snowbrush_pf_1100,max_delays_ns,11.909
+snowbrush_pf_1100,period_ns,0.909
+snowbrush_pf_1100,power_mw,65.865
+snowbrush_pf_1100,setup_slack_ns,0
+snowbrush_pf_1100,synth_cells,60380
+snowbrush_pf_1100,timed_endpoints,105893
+snowbrush_pf_1100,wire_length_um,346310
