@@ -256,3 +256,69 @@ Each is answered on the layout of run ``final_outline``.
        inputs; none is on a link between flops of one leaf. The stitching
        is unchanged for it.
      - ``make hold-census``
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan of release 1.2, a second speed grade of the block at 1.1 GHz in the
+same outline, was reviewed before the work. Each G row is answered on the
+grade's layout, run ``release_1_2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The two grades share the bench, so a pending row under the locked
+       ``*`` could name the 1.0 GHz grade and turn a miss of the released
+       grade into an open item.
+     - medium
+     - Rows of ``tb/pending`` may name only the 1.1 GHz grade
+       (``snowbrush_pf_1100``). The grade met every check, so the file holds
+       no row.
+     - Sign-off of the 1.0 GHz grade at the end of the work, SIGNOFF PASS
+       with nothing pending
+   * - G2
+     - A grade that is "signed off with its misses listed" cannot be: a
+       listed miss gives SIGNOFF OPEN, and a release run allows nothing
+       open.
+     - medium
+     - A missed grade would go out not signed off, with SIGNOFF OPEN, each
+       miss and its cause listed, and the README saying so first. The grade
+       met its targets, so this was not needed.
+     - The grade's ``--release`` run and the README's release 1.2 section
+   * - G3
+     - Sign-off's frozen check sees a macro move only through
+       ``placement``, which a re-implementation cannot keep, so a moved or
+       turned macro would pass.
+     - high
+     - ``make check-macros`` compares each macro's master, origin,
+       orientation and status with the final layout that the release starts
+       from (release 1.1 for the grade). The grade is an ECO and keeps
+       ``placement`` in its frozen check as well.
+     - ``make check-macros GRADE=1100``, and ``check-macros-bad``, which
+       moves one macro by 0.54 um and turns another
+   * - G4
+     - Adding 3.3 mW a macro to sign-off's power would count the macros
+       twice, because the kit Liberty already charges each macro clock pin
+       1.345 pJ an edge, which scales with the clock.
+     - medium
+     - The grade's sign-off configuration gives ``[power]`` no macro figure,
+       so its power and drop take the Liberty energy alone. The BIST-load
+       check takes 3.3 mW a macro, 42.9 mW for the 13.
+     - Sign-off ``power`` and ``ir`` of the grade, and ``make ir-bist
+       GRADE=1100``
+   * - G5
+     - The die is fixed and the outline check allows 56 +/- 1%, so only
+       about 238 um2 of cells (2.3%) can be added, and sizing, buffering and
+       hold repair at the faster clock can spend more.
+     - high
+     - The grade starts with threshold swaps, which keep footprints, and
+       its repair returns every moved cell to its place. It added 47.4 um2
+       of cells, to 56.4%.
+     - ``make check-final GRADE=1100``

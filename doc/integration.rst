@@ -447,9 +447,9 @@ Timing models                  ``handoff/snowbrush_pf_<mode>_<corner>.lib``     
 Constraints                    ``handoff/snowbrush_pf_<mode>.sdc``                 func, capture, shift, mbist, in ps and fF
 Netlist                        ``handoff/snowbrush_pf.v``                          Final, scan-inserted
 Chain map                      ``handoff/snowbrush_pf_chains.tsv``                 Traced through the netlist
-GDS                            ``build/flow/views/snowbrush_pf.gds``               Built by ``make views``, size and
+GDS                            ``build/eco/views/snowbrush_pf.gds``                Built by ``make views``, size and
                                                                                    checksum in the release record
-Parasitics                     ``build/flow/views/snowbrush_pf.spef``              Sign-off's extraction; the kit's one rule
+Parasitics                     ``build/eco/views/snowbrush_pf.spef``               Sign-off's extraction; the kit's one rule
                                                                                    set serves every corner
 =============================  ==================================================  ==========================================
 
@@ -468,6 +468,26 @@ cannot follow the corner.
 The TAP instruction table is given above and in the interface page (TAP).
 The scan and BIST results on the final netlist are in the netlist
 simulation guide (Results on the final netlist).
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.2 is a second speed grade of the block, with ``clk`` at 1.1 GHz
+(0.909 ns) in the functional, capture and BIST modes. It has the die, pins,
+pin order, macro places and placement of release 1.1, so the SoC's
+floorplan takes either grade unchanged, and its abstract equals 1.1's but
+for the checksum in its header. Shift stays at 100 MHz and ``tap_tck`` at
+50 MHz. Its port budgets are the same in picoseconds, so less of the cycle
+is left inside the block: 459 ps for samples and 359 ps for points.
+
+Its views are in ``handoff/grade_1100`` and ``build/grade_1100/views``
+(``make views GRADE=1100``), with the names of the table above. Its
+constraints differ from the 1.0 GHz grade's in the core period and in the
+one-cycle bounds on the resets and on the clock crossings, which are 909 ps.
+Everything else in this guide holds for both grades, with the figures of
+release 1.2 in its run record (``runs/release_1_2.rst``). Under the BIST
+load the grade's own check takes 3.3 mW a macro, because the energy of an
+access is fixed and the clock is 10% faster.
 
 Programming rules
 -----------------

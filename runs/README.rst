@@ -24,7 +24,11 @@ final_outline            sign-off (PASS,  0.0 ps *    0          +7.9 ps   0    
                          release)
 release_1_1              sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,219
                          release), ECO
-                         on final_outline
+                         on
+                         final_outline
+release_1_2              sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,266.5
+(1.1 GHz)                release), ECO
+                         on release_1_1
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -35,4 +39,7 @@ third and +53.5 ps in final_outline by sign-off's own endpoint tables
 pass, are described in its record. Run release_1_1 is the functional ECO of release 1.1 on the
 final database of final_outline; its worst paths are in
 ``release_1_1_paths.txt`` and those of release 1.0 in
-``release_1_0_paths.txt``.
+``release_1_0_paths.txt``. Run release_1_2 is the 1.1 GHz grade, an ECO on
+the final database of release_1_1 timed at 0.909 ns: its worst path between
+flip-flops has +7.4 ps by sign-off's endpoint tables, its worst paths are in
+``release_1_2_paths.txt``, and its tries a1 to a4 are in its record.

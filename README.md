@@ -8,7 +8,8 @@ with two CFARs, pairs them, and sends range, radial velocity and intensity out
 as 64-bit AXI4-Stream points. Image pairs adapt the image-rejection
 coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7 at 1.0 GHz, with 13 SRAM macros, full scan, memory
-BIST and an IEEE 1149.1 TAP.
+BIST and an IEEE 1149.1 TAP. Release 1.2 adds a 1.1 GHz speed grade of the
+same block in the same outline and pins.
 
 ![Routed layout of the block](doc/layout.png)
 
@@ -16,6 +17,66 @@ The picture is the routed layout of release 1.1, run `release_1_1` (macros in mi
 pairs on the north and south edges, samples entering on the west, points
 leaving on the east, test pins on the south; power grid left out), drawn by
 `scripts/layout_image.tcl`.
+
+## Release 1.2: the 1.1 GHz grade
+
+Release 1.2 is a second speed grade of the block, with the core clock at
+1.1 GHz (0.909 ns) in the functional, capture and BIST modes, and the die,
+pins, pin order, macro places and placement of release 1.1, so that the
+SoC's floorplan takes either grade unchanged. It is signed off: the sign-off
+command gives **SIGNOFF PASS** on it with `--record` (30 checks) and with
+`--release` (31 checks, the record and the 13 rebuilt hand-off views among
+them; [runs/release_1_2_signoff.txt](runs/release_1_2_signoff.txt)), against the grade's own configuration
+`signoff/snowbrush_pf_1100.toml` and limits, with nothing pending, and every
+own layout and netlist check passes on it. The 1.0 GHz grade, release 1.1,
+stays as it was, and the tables below describe it.
+
+The grade is an ECO on the final database of release 1.1
+([runs/release_1_2.rst](runs/release_1_2.rst)), built from the flow inputs
+of commit 87f08c7 (DEF sha256 fbd5cec7...). It changes no logic and no RTL.
+At 0.909 ns release 1.1's layout missed setup by 37.5 ps on 207 endpoints,
+all register to register but one port path
+([runs/release_1_2_first_timing.txt](runs/release_1_2_first_timing.txt)).
+The ECO swaps 1,539 cells between LVT and SLVT, which share footprints, and
+the router's routed repair resizes 294 and adds 549 buffers. The repair
+moves cells to make room for larger ones, so every moved cell of 1.1 goes
+back to its place afterwards, and sign-off's `frozen` check finds no cell
+moved and the clock tree unchanged. Four tries shaped this; the record
+gives each. The grade's hand-off views are in `handoff/grade_1100`, and its
+abstract equals 1.1's but for its header's checksum.
+
+| Figure | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) |
+|---|---|---|
+| Setup at SS between flip-flops | +53.5 ps at 1.0 ns | +7.4 ps at 0.909 ns |
+| Setup at SS, every path | 0.0 ps (two lockup latches borrowing) | 0.0 ps (the same latches) |
+| Hold at FF, every mode | +7.9 ps | +7.9 ps |
+| Clock insertion, latest register at SS | 270.1 ps (bound 300) | 270.1 ps (bound 272.7) |
+| Cell area, utilization | 10,219 um2, 56.2% | 10,266.5 um2, 56.4% |
+| SLVT share | 6.1% | 8.8% |
+| Power, sustained workload (estimated) | 60.0 mW | 65.9 mW |
+| Static drop, sustained workload | 2.28% | 2.51% |
+| Static drop, BIST load | 1.63% (3 mW a macro) | 1.79% (3.3 mW a macro) |
+| BIST on the final netlist | 5,340 cycles, 13 stuck bits found | 5,340 cycles, 13 stuck bits found |
+| Bench, coverage, mutants | as listed below | the same twelve runs pass at 0.909 ns; 99.25% lines, 99.13% branches; 29/30, 19/20 |
+
+Figures of the 1.1 GHz grade are from its sign-off runs and own checks
+(run `release_1_2`). `make signoff` builds and signs off the 1.0 GHz grade
+from a clean checkout, and `make signoff GRADE=1100` the 1.1 GHz grade:
+both build release 1.0, then 1.1, and the second then the grade, before the
+sign-off command and the own checks. In a clean checkout of commit a784c66,
+`make grade` rebuilt the layouts of release 1.0, 1.1 and the grade byte for
+byte (DEF sha256 108f314c..., 100457bd... and fbd5cec7...).
+
+Closed in this release: the grade itself, with its review findings G1 to
+G5 ([doc/design_review.rst](doc/design_review.rst)), and three faults of
+release 1.1: the views now have rules for the final database, DEF and
+parasitics, so that a parallel make builds them (a dry run of `make -j4
+signoff` in a fresh clone found a rule for every file; the runs named here
+used make without `-j` and the sign-off command with `-j 4`), and the
+README states the ECO form of 1.1 and what the power figures rest on. Open: the grade's
+setup margin between flip-flops is 7.4 ps and its insertion bound is met by
+2.6 ps; the flow's own timing read 5 to 7 ps worse than sign-off's; and the
+earlier releases' weaknesses stand for it too.
 
 ## Release 1.1
 
@@ -187,8 +248,10 @@ in [tools/README.rst](tools/README.rst).
 | `make place` | Floorplan, power grid, scan swap, placement and stitching of release 1.0 |
 | `make base` | Release 1.0 to GDS: clock tree, routing, repair, fill and the final views, in `build/flow/final` |
 | `make final` | Release 1.1 to GDS: release 1.0, then the functional ECO (`eco-synth`, `eco-target`, `eco-route`) and the release's synthesised netlist (`eco-splice`), in `build/eco` |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks |
-| `make check-final`, `make check-clocks`, `make ir-bist`, `make check-cells` | Own checks of the final layout: outline, chains, SLVT share, clock skew and insertion, drop under the BIST load, barred cells |
+| `make grade` | Release 1.2, the 1.1 GHz grade, to GDS: release 1.1, then the grade's ECO (`grade-eco`), in `build/grade_1100` |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks, for release 1.1 |
+| `make signoff GRADE=1100` | The same for release 1.2; `GRADE=1100` points every check, view and picture target below at the grade |
+| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells` | Own checks of the final layout: outline, chains, SLVT share, macro places against the layout the release starts from, clock skew and insertion, drop under the BIST load, barred cells |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
 | `make hold-census` | Hold buffers of the final layout by class |
