@@ -281,8 +281,9 @@ grade's layout, run ``release_1_2``.
      - Rows of ``tb/pending`` may name only the 1.1 GHz grade
        (``snowbrush_pf_1100``). The grade met every check, so the file holds
        no row.
-     - Sign-off of the 1.0 GHz grade at the end of the work, SIGNOFF PASS
-       with nothing pending
+     - Sign-off of the 1.0 GHz grade at the end of the work: ``--release``,
+       SIGNOFF PASS with nothing pending
+       (``runs/release_1_1_signoff_at_1_2.txt``)
    * - G2
      - A grade that is "signed off with its misses listed" cannot be: a
        listed miss gives SIGNOFF OPEN, and a release run allows nothing

@@ -29,7 +29,9 @@ command gives **SIGNOFF PASS** on it with `--record` (30 checks) and with
 them; [runs/release_1_2_signoff.txt](runs/release_1_2_signoff.txt)), against the grade's own configuration
 `signoff/snowbrush_pf_1100.toml` and limits, with nothing pending, and every
 own layout and netlist check passes on it. The 1.0 GHz grade, release 1.1,
-stays as it was, and the tables below describe it.
+stays as it was, and the tables below describe it: at the end of this work
+its own `--release` run again gave SIGNOFF PASS (31 checks, nothing
+pending; [runs/release_1_1_signoff_at_1_2.txt](runs/release_1_1_signoff_at_1_2.txt)).
 
 The grade is an ECO on the final database of release 1.1
 ([runs/release_1_2.rst](runs/release_1_2.rst)), built from the flow inputs
@@ -63,9 +65,14 @@ Figures of the 1.1 GHz grade are from its sign-off runs and own checks
 (run `release_1_2`). `make signoff` builds and signs off the 1.0 GHz grade
 from a clean checkout, and `make signoff GRADE=1100` the 1.1 GHz grade:
 both build release 1.0, then 1.1, and the second then the grade, before the
-sign-off command and the own checks. In a clean checkout of commit a784c66,
-`make grade` rebuilt the layouts of release 1.0, 1.1 and the grade byte for
-byte (DEF sha256 108f314c..., 100457bd... and fbd5cec7...).
+sign-off command and the own checks. `make signoff GRADE=1100` in a clean
+checkout of commit a784c66 rebuilt the layouts of release 1.0, 1.1 and the
+grade byte for byte (DEF sha256 108f314c..., 100457bd... and fbd5cec7...)
+and the grade's 13 hand-off views as committed, and passed every step: the
+sign-off command with SIGNOFF PASS (31 checks, the record compared), then
+every own layout and netlist check and its bad-input run. CI passed in a
+fresh clone with an empty HOME at commit 731c43a (12 passed, 0 failed), the
+bench at the grade's clock among its steps.
 
 Closed in this release: the grade itself, with its review findings G1 to
 G5 ([doc/design_review.rst](doc/design_review.rst)), and three faults of
