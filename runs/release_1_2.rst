@@ -93,8 +93,9 @@ Figures
 Figures from sign-off of the final layout (DEF sha256 fbd5cec7...) unless
 named otherwise.
 
-Sign-off (``--record``, SIGNOFF PASS, 30 checks; excerpt in
-``release_1_2_signoff.txt``) and the own checks, beside release 1.1:
+Sign-off (``--record``, SIGNOFF PASS, 30 checks, then ``--release``, 31; the
+latter's lines in ``release_1_2_signoff.txt``) and the own checks, beside
+release 1.1:
 
 =======================================  ======================  ======================
 Figure                                   Release 1.1, 1.0 GHz    Release 1.2, 1.1 GHz
