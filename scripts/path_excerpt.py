@@ -3,7 +3,11 @@
 
 Reads timing/MODE/CORNER/setup.rpt and hold.rpt of a sign-off run folder and
 prints, for each, the path with the least slack: its start and end, the
-slack, and the stages of the data path that take longest.
+slack, and the stages of the data path that take longest. Where that path
+ends at a latch, the worst path that does not end at a latch follows it,
+labelled "worst to non-latch". That path may start or end at a port or an
+internal pin, so it is not the worst path between flip-flops (margins.py
+gives that figure).
 """
 
 import argparse
@@ -97,9 +101,9 @@ def main():
                     continue
                 worst = min(found, key=lambda path: path["slack"])
                 shown = [("worst", worst)]
-                flops = [path for path in found if "latch" not in path["end"]]
-                if "latch" in worst["end"] and flops:
-                    shown.append(("between flip-flops", min(flops, key=lambda path: path["slack"])))
+                others = [path for path in found if "latch" not in path["end"]]
+                if "latch" in worst["end"] and others:
+                    shown.append(("worst to non-latch", min(others, key=lambda path: path["slack"])))
                 for label, path in shown:
                     print(f"{mode:8} {corner} {check:5} {label:18} slack {path['slack'] * 1000:8.1f} ps  "
                           f"({path['group']})")
