@@ -5,7 +5,8 @@ Each run that decided something has a record of its own in this folder. The
 table gives its main figures. Setup is at the slow corner, hold at the fast
 corner, worst over the four modes from the clock tree on. Figures of routed
 runs are sign-off's where it ran, else the flow's own. signoff.csv holds the
-figures of the last run recorded as the reference.
+figures of the last run recorded as the reference. The release notes in
+``doc/`` give each release in short, with the runs behind its figures.
 
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 Run                      Stage reached    Setup WNS   Setup TNS  Hold WNS  Overflow     DRC    Cell area um2

@@ -1,0 +1,222 @@
+Snowbrush-PF release notes
+==========================
+
+Snowbrush-PF is released as signed-off layouts of one flat block in two
+speed grades of the core clock, 1.0 GHz and 1.1 GHz, which share the die,
+pins and macro places. Each release below names the run that its figures
+come from, and that run's record in ``runs/`` holds the detail. The newest
+release comes first.
+
+=======  =======  ================================================  =================  ============
+Release  Grade    Form                                              Run                DEF sha256
+=======  =======  ================================================  =================  ============
+1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  being built        being built
+                  and decap
+1.2      1.1 GHz  ECO on the final database of release 1.1          ``release_1_2``    fbd5cec7...
+1.1      1.0 GHz  Functional ECO on the final database of 1.0       ``release_1_1``    100457bd...
+1.0      1.0 GHz  First implementation                              ``final_outline``  108f314c...
+=======  =======  ================================================  =================  ============
+
+Release 1.3: spare cells and decap
+----------------------------------
+
+Release 1.3 is an all-layer revision of the 1.0 GHz grade. It implements
+release 1.1's RTL, unchanged, afresh in release 1.1's outline, pins and
+macro places, and adds spare cells and decoupling capacitance, so that a
+later logic fix of the block can be made in metal only. It is being built,
+and release 1.1 stays the 1.0 GHz grade's current release until it is
+signed off. Its method, figures and run are added here when it lands.
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is a second speed grade of the block, with the core clock at
+1.1 GHz (0.909 ns) in the functional, capture and BIST modes. It keeps the
+die, pins, pin order, macro places and placement of release 1.1, so the
+SoC's floorplan takes either grade unchanged. It changes no logic and no
+RTL. Its hand-off views are in ``handoff/grade_1100``, and its abstract
+equals 1.1's but for its header's checksum.
+
+The grade is an ECO on the final database of release 1.1, built from the
+flow inputs of commit 87f08c7 (DEF sha256 fbd5cec7...), and its
+`run record <../runs/release_1_2.rst>`__ gives the method in full. At
+0.909 ns release 1.1's layout missed setup by 37.5 ps on 207 endpoints, all
+of them register to register but one port path
+(`first timing <../runs/release_1_2_first_timing.txt>`__). The ECO swaps
+1,539 cells between LVT and SLVT, which share footprints, and the router's
+routed repair then resizes 294 cells and adds 549 buffers. The repair moves
+cells to make room for larger ones, so every moved cell of 1.1 is returned
+to its place afterwards. Sign-off's ``frozen`` check finds no cell moved and
+the clock tree unchanged. Four tries shaped the method, and the run record
+gives each.
+
+The grade is signed off. The sign-off command gives SIGNOFF PASS on it with
+``--record`` (30 checks) and with ``--release`` (31 checks, the record and
+the 13 rebuilt hand-off views among them), against the grade's own
+configuration ``signoff/snowbrush_pf_1100.toml`` and limits, with nothing
+pending (`sign-off excerpt <../runs/release_1_2_signoff.txt>`__). Every own
+layout and netlist check passes on it. At the end of this work the 1.0 GHz
+grade's own ``--release`` run gave SIGNOFF PASS again (31 checks, nothing
+pending, `excerpt <../runs/release_1_1_signoff_at_1_2.txt>`__).
+
+Figures of the 1.1 GHz grade are from its sign-off runs and own checks, run
+``release_1_2``, beside those of release 1.1 from run ``release_1_1``:
+
+=====================================  ==================================  ====================================
+Figure                                 1.0 GHz grade (release 1.1)         1.1 GHz grade (release 1.2)
+=====================================  ==================================  ====================================
+Setup at SS between flip-flops         +53.5 ps at 1.0 ns                  +7.4 ps at 0.909 ns
+Setup at SS, every path                0.0 ps (two lockup latches          0.0 ps (the same latches)
+                                       borrowing)
+Hold at FF, every mode                 +7.9 ps                             +7.9 ps
+Clock insertion, latest register, SS   270.1 ps (bound 300)                270.1 ps (bound 272.7)
+Cell area, utilization                 10,219 um2, 56.2%                   10,266.5 um2, 56.4%
+SLVT share                             6.1%                                8.8%
+Power, sustained workload (estimated)  60.0 mW                             65.9 mW
+Static drop, sustained workload        2.28%                               2.51%
+Static drop, BIST load                 1.63% (3 mW a macro)                1.79% (3.3 mW a macro)
+BIST on the final netlist              5,340 cycles, 13 stuck bits found   5,340 cycles, 13 stuck bits found
+Bench, coverage, mutants               twelve runs pass; 99.25% lines,     the same twelve runs pass at
+                                       99.13% branches; 29/30, 19/20       0.909 ns; 99.25% lines, 99.13%
+                                                                           branches; 29/30, 19/20
+=====================================  ==================================  ====================================
+
+``make signoff GRADE=1100`` builds release 1.0, then 1.1, then the grade,
+and runs the sign-off command and the own checks on the grade. In a clean
+checkout of commit a784c66 it rebuilt the layouts of release 1.0, 1.1 and
+the grade byte for byte (DEF sha256 108f314c..., 100457bd... and
+fbd5cec7...) and the grade's 13 hand-off views as committed. It passed every
+step: the sign-off command with SIGNOFF PASS (31 checks, the record
+compared), then every own layout and netlist check and its bad-input run.
+CI passed in a fresh clone with an empty HOME at commit 731c43a (12 passed,
+0 failed), with the bench at the grade's clock among its steps.
+
+Closed in this release are the grade itself, with the review's findings G1
+to G5 (Design review, Review of the 1.1 GHz grade), and three faults of
+release 1.1:
+
+* The views have rules for the final database, DEF and parasitics, so a
+  parallel make builds them. A dry run of ``make -j4 signoff`` in a fresh
+  clone found a rule for every file. The runs named here used make without
+  ``-j`` and the sign-off command with ``-j 4``.
+* The ECO form of release 1.1 is written down (Release 1.1 below).
+* What the power figures rest on is written down (README, Targets and
+  results).
+
+Open in this release are the grade's setup margin between flip-flops of
+7.4 ps and its insertion bound, which is met by 2.6 ps. The flow's own
+timing read 5 to 7 ps worse than sign-off's on these layouts, and no setup
+margin beyond zero is kept at sign-off for it. The earlier releases'
+weaknesses stand for the grade too.
+
+Release 1.1
+-----------
+
+Release 1.1 removes the one way a host could stop the block's input for
+good (review S7). The input stage now refuses, and counts in
+``BAD_WORDS``, every coefficient access or read request inside a chirp that
+could wait for samples behind it, and an access between chirps drains the
+FFT at once (Interface, Coefficient port). With ``m_axis_tready`` high,
+``s_axis_tready`` is never low for more than 6,144 cycles. Legal traffic
+gives the same words as in 1.0, and ``bench_chirp_cycles`` stays 1,024. The
+layout of release 1.1 is built from the flow inputs of commit 7b902c7 (DEF
+sha256 100457bd...). The commits after it, up to the release's record,
+change records, documents, checks and CI only.
+
+The layout is a functional ECO on the final database of release 1.0
+(`run record <../runs/release_1_1.rst>`__). ``make final`` rebuilds 1.0
+from its own RTL (``rtl/release_1_0`` holds its two changed files). It then
+rebuilds the input stage's register inputs from the new RTL's synthesis
+inside 1.0's netlist, stitches the seven new registers into the chains, and
+lets the router place and route only what changed. The ECO added 75 cells
+(7 registers, 43 gates and 25 inverters), removed 3, resized and moved
+none, and rerouted 238 nets. The outline, pins, placement and clock tree of
+1.0 are kept, as sign-off's ``frozen`` check shows. Every margin is that of
+1.0, with setup at 0.0 ps (two lockup latches borrowing, +53.5 ps between
+flip-flops) and hold at +7.9 ps in every mode
+(`worst paths <../runs/release_1_1_paths.txt>`__). The added and removed
+cells are mapped in the `ECO map <../runs/release_1_1_eco_map.png>`__.
+
+On this layout the sign-off command gives SIGNOFF PASS with ``--record``
+(30 checks passed) and with ``--release`` (31 checks passed, the record and
+the 13 rebuilt hand-off views among them), with nothing pending
+(`sign-off excerpt <../runs/release_1_1_signoff.txt>`__). Every one of the
+project's own layout and netlist checks passes. ``make signoff`` in a clean
+checkout of commit cbe6659 rebuilt both layouts (DEF sha256 108f314c... and
+100457bd...), the release's synthesised netlist and all 13 hand-off views
+byte for byte as committed. It passed every step: the sign-off command with
+SIGNOFF PASS (31 checks, the record compared), then every own layout and
+netlist check and its bad-input run. CI passed in a fresh clone with an
+empty HOME at commit de11743 (11 passed, 0 failed).
+
+The hand-off views in ``handoff/`` were rebuilt from the ECO layout. The
+chain map and scan netlist take the new registers, and the Liberty models
+gain 7.7 um2 and up to 6.4 ps of clock-to-output on ``s_axis_tready``. The
+constraints and abstract change only in figures of their headers and 0.2 ps
+of clock insertion.
+
+Release 1.0 stays buildable from this checkout. ``make base`` rebuilds its
+layout in ``build/flow/final``, byte for byte the DEF that was signed off
+(sha256 108f314c...). Its sign-off record stays in
+``runs/release_signoff.txt``, because the sign-off configuration and the
+bench now read the RTL of 1.1. Timing checks of 1.0 alone can still be run
+with ``-D build=build/flow --only slack``.
+
+Release 1.1 does not take the form that the requirements give an ECO
+(Requirements, Sign-off). In that form the frozen design's RTL and scripts
+stay as they are, an RTL or test change is a patch in ``eco/`` that make
+applies to a copy, and the ECO has a sign-off configuration of its own with
+the same limits. In 1.1 the RTL and the bench were changed in place, 1.0's
+two changed RTL files were kept in ``rtl/release_1_0``, and the one
+configuration, ``signoff/snowbrush_pf.toml``, became 1.1's. This was done
+because the bench, the reference model and the sign-off command read the
+RTL where it stands. As a result, 1.0's full sign-off, its bench included,
+can no longer be run from this checkout, only its build and its timing.
+From release 1.2 on the requirements' form is kept. The 1.1 GHz grade has
+its own configuration, ``signoff/snowbrush_pf_1100.toml``, and an RTL
+change for it would be a patch in ``eco/``.
+
+Closed in this release are review S7, with the two failing cases of 1.0 as
+bench cases (``coef_hang`` and ``coef_hang_read``) and a random interleave
+of configuration words with samples and back-pressure, all run in the
+twelve sign-off runs, and a test that sees a one-LSB change of the FFT's
+twiddle rounding after stage 8 (the ``adapt`` case). The input stage is the
+one RTL change after the freeze (commit bfe4097). The weaknesses that stay
+open are listed in the README.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of run ``final_outline``
+(`run record <../runs/final_outline.rst>`__), built from the flow inputs of
+commit 4bfb473. The commits after it, up to the release's record, change
+records, documents and checks only. ``make signoff`` in a clean checkout of
+commit 7d8503a rebuilt the same DEF and netlist byte for byte and passed
+every step: the sign-off command with SIGNOFF PASS (30 checks, the record
+compared), then every own layout and netlist check and its bad-input run.
+
+On this layout the sign-off command gives SIGNOFF PASS both with
+``--record`` (29 checks passed) and with ``--release`` (30 checks passed,
+the record and the 13 rebuilt hand-off views among them), with nothing
+pending (``runs/final_outline_signoff.txt``, ``runs/release_signoff.txt``).
+Every one of the project's own checks of the final layout passes as well.
+The block is flat, so its own timing is the flat timing. Its figures beside
+those of release 1.1 are in the run record of release 1.1 (Sign-off and own
+checks).
+
+Closed in this release are the outline at 56% sized from the routed area,
+the barred cells kept out of every repair, the hand-off views with their
+checks (``handoff/`` and the integration guide), and the review's findings
+F1 to F5 (Design review).
+
+Two weaknesses of release 1.0 alone were closed in release 1.1:
+
+* The coefficient port stops the input for good if its programming rules
+  are broken (review S7).
+* The FFT's twiddle rounding after stage 8 has no test that sees a one-LSB
+  change.
+
+Its equivalence proof rests on 20,000 random cycles for 1,154 of its 38,637
+compare points (sign-off ``rtl``). The README's open items on the macro
+views, the ``tap_trst_n`` release, the bump pad size and the list writer's
+redundant compare held for release 1.0 as well.
