@@ -447,8 +447,8 @@ Timing models                  ``handoff/snowbrush_pf_<mode>_<corner>.lib``     
 Constraints                    ``handoff/snowbrush_pf_<mode>.sdc``                 func, capture, shift, mbist, in ps and fF
 Netlist                        ``handoff/snowbrush_pf.v``                          Final, scan-inserted
 Chain map                      ``handoff/snowbrush_pf_chains.tsv``                 Traced through the netlist
-GDS                            ``build/eco/views/snowbrush_pf.gds``                Built by ``make views``, size and
-                                                                                   checksum in the release record
+GDS                            ``build/eco/views/snowbrush_pf.gds``                Built by ``make views REL=1.1``, size
+                                                                                   and checksum in the release record
 Parasitics                     ``build/eco/views/snowbrush_pf.spef``               Sign-off's extraction; the kit's one rule
                                                                                    set serves every corner
 =============================  ==================================================  ==========================================
@@ -488,6 +488,73 @@ Everything else in this guide holds for both grades, with the figures of
 release 1.2 in its run record (``runs/release_1_2.rst``). Under the BIST
 load the grade's own check takes 3.3 mW a macro, because the energy of an
 access is fixed and the clock is 10% faster.
+
+Release 1.3, with spare cells
+-----------------------------
+
+Release 1.3 is a new layout of the 1.0 GHz grade with spare cells and decap
+designed in, so that a later logic fix needs new metal layers only. It has
+the die, pins, pin order and macro places of release 1.1, so it drops into
+the SoC's floorplan in place of 1.1. Its placement and clock tree are new,
+and its timing, power and drop figures are in its run record
+([[R13: run record]]). The power and drop figures leave the decap out,
+because the kit states no capacitance for it. The rest of this guide holds
+for release 1.3, apart from the figures, each of which names its run. The
+RTL is that of release 1.1, unchanged, so IDCODE (0x15B01001) and
+``VERSION`` (0x5B0100) read as in release 1.1, and the two releases cannot
+be told apart from the ports.
+
+Its hand-off views are in ``handoff/release_1_3``, with the names of the
+table above, and its GDS and parasitics are built in ``build/r13/views``
+(``make views REL=1.3``). The chains hold [[R13: chain lengths]] cells
+each, spare flops included, so a load or unload takes
+[[R13: longest chain]] cycles. One view is new, the spare map
+``handoff/release_1_3/snowbrush_pf_spares.tsv``:
+
+======================  ===========================================================
+Column                  Content
+======================  ===========================================================
+``name``                Instance, ``spare_<k>_<cell>``, for example ``spare_12_nand0``
+``cell``                Master, for example ``NAND2x1_ASAP7_75t_L``
+``x_um``, ``y_um``      Place of the cell, in um
+``orientation``         Orientation, as in the DEF
+``cluster``             ``k``
+======================  ===========================================================
+
+A cluster holds two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, a scan flop and a TIEHI and TIELO cell, and the
+specification (Physical plan, Spare cells) gives the cells and their ties.
+Every standard cell lies within 20 um of a cluster by route length, and
+every macro channel holds at least one. The decap cells (``decap_<n>``)
+stand LOCKED in the rows.
+
+To make a fix in metal only:
+
+#. Pick the cells from the spare map, from the cluster nearest to the logic
+   that you change, and from the next one if it runs short. An unused
+   input of a gate that you take stays on its tie net (a NAND2 with one
+   input on ``spare_<k>_hi`` is an inverter).
+#. Clear the dont_touch flag of each cell that you take and of the tie
+   nets that you change. The spare gates, tie cells and tie nets carry it
+   so that no repair touches them, and the database refuses to reconnect a
+   dont_touch cell or net. Set it again on the tie nets, which still hold
+   the cluster's other inputs.
+#. Disconnect the cell's inputs from ``spare_<k>_hi`` or ``spare_<k>_lo``
+   and connect them to the fix's nets, then connect its output, which is
+   open, to the net that it drives.
+#. Keep every cell, filler and decap cell where it stands, and run no
+   placement, legalization or filler step. Sign-off's ``frozen`` check with
+   ``base_layers``, against release 1.3's final DEF, rejects a moved or
+   removed cell or filler.
+#. Reroute only the nets that you touched: run global routing
+   incrementally, remove the touched nets' wires, and route them in detail.
+
+A spare flop is clocked from the branch of the registers nearest to it and
+already sits in a scan chain, so you can use it as a register without
+touching the clock or the chain. Disconnect its D from ``spare_<k>_lo``,
+whose dont_touch flag you clear first, and connect it to the fix's logic. Take the register's output from QN, which is
+inverted and already drives the next cell's SI (or ``scan_out``) in the
+chain. Leave SI, SE and CLK as they are, so that the chain map still holds.
 
 Programming rules
 -----------------

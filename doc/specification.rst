@@ -1446,6 +1446,23 @@ Bumps for the drop      ``scripts/bump_sources.py``          On the final DEF, f
 The settings of each stage are in ``flow/floorplan.mk``, ``flow/place.mk``,
 ``flow/cts.mk``, ``flow/route.mk`` and ``flow/finish.mk``.
 
+Release 1.3 lays out release 1.1's RTL afresh on release 1.1's floorplan and
+adds spare cells and decap, so that a later logic fix can be made in metal
+only. Its settings are in ``flow/release_1_3.mk``. It replaces or adds the
+steps below, and the others run as in the table above.
+
+======================  =========================================  =================================
+Step                    Script                                     Runs
+======================  =========================================  =================================
+Floorplan table         ``scripts/floorplan_table.py``             Once, on release 1.1's final DEF
+Outline                 ``flow/scripts/table_outline.tcl``         Before the floorplan
+Macros                  ``flow/scripts/table_macros.tcl``          Macro placement
+Pins                    ``flow/scripts/table_pins.tcl``            After macro placement
+Spare cells             ``flow/scripts/spares.tcl``, through       After the first global placement,
+                        ``flow/scripts/place_spares.tcl``          before the scan stitch
+Decap                   ``flow/scripts/decap.tcl``                 Before detailed routing
+======================  =========================================  =================================
+
 Outline
 ~~~~~~~
 
@@ -1543,6 +1560,48 @@ never behind a macro. The scan stitching later moves each chain's two pins
 below the chain's ends (see Scan chains), so the order above holds for the
 controls. The script stops on any port left without a pin.
 
+Floorplan of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is built in release 1.1's floorplan, which is taken as it
+stands and not derived again: the die of 201.26 x 155.52 um, the core of
+196.94 x 151.20 um at (2.16, 2.16) um, every pin's shape and place (the 40
+scan pins included), and each macro's origin and orientation. The outline
+above sizes the core from the synthesized cell area, and a fresh synthesis
+of the same RTL can differ by enough to widen the core by one site, which
+would move every east pin with it.
+
+``scripts/floorplan_table.py`` read release 1.1's final DEF once and wrote
+the committed table ``flow/release_1_3/floorplan.tsv``, whose header gives
+the DEF's checksum and the columns. The table is in the DEF's units (1,000
+a micron), so nothing is rounded. The flow reads it in three scripts:
+
+==================================  ===========================================================
+Script                              Action
+==================================  ===========================================================
+``flow/scripts/table_outline.tcl``  Sets the die and core, in place of the outline script
+``flow/scripts/table_macros.tcl``   Places each macro at its origin and orientation, FIRM
+``flow/scripts/table_pins.tcl``     Draws each signal pin's rectangle at its place, FIXED, so
+                                    that the pin placer leaves it
+==================================  ===========================================================
+
+Each script stops when the table and the netlist do not name the same
+macros or ports, or when a macro's master differs. The supply pins come
+from the power grid, as in the other releases. CI's floorplan table check
+(``make check-floorplan-table``) compares the die, core, pins and macros
+of the placed design with the table, and fails on an input with one pin
+moved (``make check-floorplan-table-bad``). Sign-off keeps the ports, pins,
+pin order and outline frozen against release 1.1's final DEF, and the own
+macro check compares each macro's origin and orientation with that DEF.
+
+The outline check counts spare cells as cells and leaves decap and filler
+out. Release 1.1 uses 56.23% of the core (10,219 um2 of cells, about 163 um2
+of taps and 6,362 um2 of macros on 29,777 um2, run release_1_1), and the
+check allows 57%, so about 229 um2 of cells can be added. About 65 spare
+clusters of 1.429 um2 take about 93 um2 of that, which leaves about 136 um2
+for the repair of the new placement. A layout that needs more is a recorded
+miss, with neither a larger die nor fewer clusters than the reach needs.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1593,6 +1652,115 @@ Static drop, all macros in BIST    1.63%         final_outline
 Feed points under the pads         162 a rail    final_outline
 =================================  ============  ==============
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 holds spare cells in clusters, so that a logic fix can use them
+with new wiring alone. A cluster ``k`` (0, 1, ...) holds 13 cells named
+``spare_<k>_<cell>``, 1.429 um2 in all:
+
+===============  =======================  ==========  ===============================
+``<cell>``       Cell                     Area, um2   Inputs and output
+===============  =======================  ==========  ===============================
+inv0, inv1       ``INVx1_ASAP7_75t_L``    0.044 each  Tied, output open
+buf              ``BUFx2_ASAP7_75t_L``    0.073       Tied, output open
+nand0, nand1     ``NAND2x1_ASAP7_75t_L``  0.087 each  Tied, output open
+nor0, nor1       ``NOR2x1_ASAP7_75t_L``   0.087 each  Tied, output open
+aoi              ``AOI22x1_ASAP7_75t_L``  0.146       Tied, output open
+oai              ``OAI22x1_ASAP7_75t_L``  0.146       Tied, output open
+xor              ``XOR2x1_ASAP7_75t_L``   0.175       Tied, output open
+flop             ``SDFHx1_ASAP7_75t_L``   0.365       See below
+tiehi            ``TIEHIx1_ASAP7_75t_L``  0.044       Drives ``spare_<k>_hi``
+tielo            ``TIELOx1_ASAP7_75t_L``  0.044       Drives ``spare_<k>_lo``
+===============  =======================  ==========  ===============================
+
+Each gate is the smallest drive of its function that the don't-use list
+permits, in LVT. The flop is the scan flop that the scan swap already
+places by hand, and no other barred cell is used. Every gate input is on
+one of its own cluster's two tie nets, ``spare_<k>_hi`` or ``spare_<k>_lo``,
+and none is on a supply rail. The gate outputs are left unconnected.
+
+The flop has D on ``spare_<k>_lo`` and SE on the ``scan_en`` net. Its CLK is
+on the clock net of the register nearest to it, so it is a sink of that
+register's branch (see Clock tree). Its SI is on its own QN net,
+``spare_<k>_flop_qn``, until the stitch takes it into a chain (see Scan
+chains).
+
+The spare gates, both tie cells and both tie nets are dont_touch, so that no
+repair sizes, buffers or removes them. The flop is left free, because the
+tree builder stops on a dont_touch sink.
+
+``flow/scripts/place_spares.tcl`` runs after the first global placement. It
+calls ``flow/scripts/spares.tcl``, which makes the clusters, and then the
+scan stitch, so the spare flops are stitched with the rest. The placement is
+then legalized with the spares in it. The clusters are placed for reach:
+
+* Every standard cell lies within 20 um of a cluster's centre by route
+  length (the x distance plus the y distance).
+* Every macro channel holds at least one cluster about 15 um in from its
+  mouth at the core edge, and a deep channel more clusters further in.
+  Clusters spaced for the band alone would leave the channels' input
+  flops, BIST muxes and address registers, where fixes are likely, far out
+  of reach.
+
+The spare map, ``snowbrush_pf_spares.tsv`` in release 1.3's hand-off, lists
+each spare cell with its cell, place, orientation and cluster. The own spare
+and decap check (``make check-spares``) holds every cluster complete and
+placed, its inputs on its own tie nets, its outputs open, and the reach and
+channel clusters above. It fails on a layout with one cluster removed and
+one spare output tied to a net (``make check-spares-bad``).
+
+==================================================  ==============================  ==================
+Figure of the layout                                Value                           Run
+==================================================  ==============================  ==================
+Clusters                                            [[R13: clusters]]               [[R13: run]]
+Clusters in macro channels                          [[R13: channel clusters]]       [[R13: run]]
+Spare cells                                         [[R13: spare cells]]            [[R13: run]]
+Spare cell area                                     [[R13: spare area]] um2         [[R13: run]]
+Farthest standard cell from a cluster's centre      [[R13: reach]] um               [[R13: run]]
+==================================================  ==============================  ==================
+
+Decap
+~~~~~
+
+Release 1.3 fills part of the free sites with the kit's decap cells
+(``DECAPx*_ASAP7_75t_L``, LEF class CORE SPACER), named ``decap_<n>``.
+``flow/scripts/decap.tcl`` places them after global routing and before
+detailed routing, largest cells first, in two passes:
+
+* Into the gaps beside the drivers of the clock nets.
+* Into the gaps of the densest logic of the canceller, the FFT's
+  butterflies and the pairing comparators, densest first. The core is cut
+  into squares of 20 rows (5.4 um), and a square is taken when its cell
+  density is at least the median and these units hold at least half of its
+  cells.
+
+The routed repair still needs room after the decap is in. It puts its hold
+buffers in the rows just above and below the registers that they feed, and
+it sizes cells up. Every gap therefore keeps at least 8 sites and half its
+length free, and it keeps 8 sites beside a register or a cell of a path
+with less than 5% of the period of setup slack, and 2 beside any other
+cell. The script lists the decap in ``decap.tsv`` of the results folder
+(name, master, x_um and y_um of the lower left corner). Plain filler takes
+the sites left after routing, as in the other releases.
+
+The decap is placed LOCKED, because the routed repair starts by removing
+every spacer cell that is not locked. The own spare and decap check finds
+every listed decap cell in the final DEF. A later metal-only fix keeps every
+decap and filler cell where it stands.
+
+The kit's decap cells have no Liberty view and the kit states no
+capacitance for them, so no figure of the block rests on their
+capacitance. Their count and area are recorded. The outline check, the
+power and the static drop leave them out.
+
+======================  =============================  ==================
+Figure of the layout    Value                          Run
+======================  =============================  ==================
+Decap cells             [[R13: decap count]]           [[R13: run]]
+Decap area              [[R13: decap area]] um2        [[R13: run]]
+======================  =============================  ==================
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1632,6 +1800,13 @@ Skew (sign-off)                                             18.9 ps   final_outl
 Clock-pin slew (sign-off)                                   30.9 ps   final_outline
 Latest macro clock pin against its branch (coef_neg)        5.5 ps    final_outline
 ==========================================================  ========  ===========
+
+In release 1.3 each spare flop is made on the clock net of the register
+nearest to it, so the tree builder takes it as a sink of that register's
+branch, and a fix in that logic finds a flop clocked with the registers
+around it. The spare flops are counted with the rest when the gates are
+moved to the middle of the cells that they clock, and the limits above hold
+for release 1.3 as well.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1702,3 +1877,31 @@ Figure of the layout            Value        Run
 Lockup latches                  450          final_outline
 Longest stitch, pins included   29.2 um      final_outline
 ==============================  ===========  ===========
+
+In release 1.3 the scan pins stand where release 1.1 put them, as the
+floorplan table gives them, and the stitch takes them as fixed
+(``SCAN_PINS_FIXED`` in the release's settings). It stops on any scan pin
+that is not placed and fixed. The strips are cut and ordered as above, and
+each chain's ends are then picked next to its own pair of pins:
+
+* A strip with no cell within 20 um of its pins takes cells near them from
+  its neighbours, as a strip far up a channel does above.
+* A chain's loop runs the way round that brings its ends nearer their
+  pins.
+* An end over 30 um from its pin is moved halfway towards it.
+
+The pins are not moved, so the ports, pins and pin order stay those of
+release 1.1.
+
+The spare flops are stitched like any other flop, with a lockup latch
+wherever a chain changes branch, and take their place in the chain map.
+The chains hold [[R13: chain cells]] cells, [[R13: chain lengths]] a chain
+(about 625), still within one cell of each other. The own chain check in
+``make check-final`` holds every stitch, pins included, within 40 um.
+
+==============================  ===========================  ==================
+Figure of release 1.3           Value                        Run
+==============================  ===========================  ==================
+Lockup latches                  [[R13: lockup latches]]      [[R13: run]]
+Longest stitch, pins included   [[R13: longest stitch]] um   [[R13: run]]
+==============================  ===========================  ==================
