@@ -323,3 +323,84 @@ grade's layout, run ``release_1_2``.
        its repair returns every moved cell to its place. It added 47.4 um2
        of cells, to 56.4%.
      - ``make check-final GRADE=1100``
+
+Review of the spare-cell revision
+---------------------------------
+
+The plan of release 1.3, a fresh layout of release 1.1's RTL in release
+1.1's floorplan with spare cells and decap, was read against the
+requirements, the flow scripts and the sign-off rules before the work. Each
+H row is answered on the release's layout, run [[R13: run]].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The outline script sizes the core from the synthesized cell area, and
+       release 1.1's width of 3,647 sites comes out only for 8,613.3 to
+       8,620.9 um2. A fresh synthesis of the same RTL at 8,621.5 um2 gives
+       3,648 sites, a core 196.99 um wide and a die 201.31 um wide. Every
+       east pin then moves, and sign-off's frozen check fails on outline
+       and pins.
+     - high
+     - Die, core, pins and macro places are not computed. They are read
+       from ``flow/release_1_3/floorplan.tsv``, which
+       ``scripts/floorplan_table.py`` wrote once from release 1.1's final
+       DEF (specification, Floorplan of release 1.3).
+     - ``make check-floorplan-table`` in CI, and
+       ``check-floorplan-table-bad`` (one pin moved); sign-off ``frozen``
+       (ports, pins, pin_order, outline) against release 1.1's final DEF:
+       [[R13: frozen result]]
+   * - H2
+     - The stitch places each scan pin below its chain's ends. A new
+       netlist with about 65 spare flops, about 625 cells a chain against
+       621 or 622, moves the 40 scan pins, and the frozen check fails on
+       pins and pin order.
+     - high
+     - The stitch takes the scan pins as fixed and picks each chain's ends
+       next to its own pins, within the stitch limit of 40 um
+       (specification, Scan chains).
+     - Sign-off ``frozen`` against release 1.1's final DEF; the own chain
+       check in ``make check-final`` (every stitch within 40 um, pins
+       included): longest stitch [[R13: longest stitch]] um
+   * - H3
+     - The kit's decap cells are CORE SPACER cells. The routed repair
+       starts by removing fillers and ends by placing plain filler, so
+       decap placed before detailed routing would be gone from the final
+       DEF while sign-off still passed.
+     - medium
+     - Decap is placed LOCKED, which the filler removal keeps, and the own
+       check counts it in the final DEF. A metal-only fix never removes or
+       re-places fill, which ``base_layers`` would reject.
+     - The own spare and decap check ``make check-spares``, with
+       ``check-spares-bad``: [[R13: decap count]] decap cells of the list
+       found in the final DEF
+   * - H4
+     - An 18 um grid cannot put every cell within 15 um of a cluster by
+       route length, and no offset of it puts a cluster in every macro
+       channel. A cell at (128, 5) um in the coef_neg channel would lie
+       about 41 um from the nearest cluster, among the BIST muxes and
+       address registers where fixes are likely.
+     - medium
+     - Reach is 20 um by route length from a cluster's centre, and every
+       macro channel holds at least one cluster about 15 um in from its
+       mouth, more in a deep channel (specification, Spare cells).
+     - ``make check-spares`` (reach and channels), with
+       ``check-spares-bad`` (one cluster removed): [[R13: clusters]]
+       clusters, [[R13: channel clusters]] in channels, farthest cell
+       [[R13: reach]] um
+   * - H5
+     - The area headroom was overstated. Release 1.1 is at 56.23% with its
+       taps, so 229 um2 of cells (not 238) can be added before 57%, and
+       about 136 um2 is left after the spares.
+     - low
+     - The budget was corrected in the plan. A layout that needs more is a
+       recorded miss, not a larger die.
+     - The utilization of ``make check-final`` on the final layout:
+       [[R13: utilization]]%, [[R13: cell area]] um2 of cells
