@@ -89,7 +89,7 @@
    "+test=overflow +then=interleave_3",
    "+test=malformed +then=interleave_2",
    "+test=core_reset",
-   "+test=tap_reset",
+   "+test=tap_reset +then=coef_banks",
    "+test=resets_together +seed=5",
    "+test=mbist",
    "+test=mbist_stuck +stuck=u_c:5:17:1"
