@@ -248,6 +248,9 @@ proc distance {a b} {
     if {[dict exists $a pin]} {
         lassign [list $b $a] a b
     }
+    if {[dict exists $b pin] && [dict exists $b x]} {
+        return [expr {abs([dict get $a x] - [dict get $b x]) + abs([dict get $a y] - [dict get $b y])}]
+    }
     if {[dict exists $b pin]} {
         set x [dict get $a x]
         return [expr {abs($x - [on_free_edge $x $::free]) + [dict get $a y] - $::die_bottom}]
@@ -607,21 +610,47 @@ proc on_free_edge {x free} {
 # chain can then climb to its cells and come back down on these.
 set foot_limit [expr {20.0 * $dbu}]
 set ::pin_end [dict create pin 1]
-proc foot {cells} {
-    return [tcl::mathfunc::min {*}[lmap cell $cells {distance $cell $::pin_end}]]
+
+# Take the pins as they stand where the floorplan fixed them. Each chain's
+# ends then lie next to its own pair of pins rather than the pins following
+# the ends.
+set ::fixed_pins [expr {[info exists ::env(SCAN_PINS_FIXED)] && $::env(SCAN_PINS_FIXED)}]
+proc pin_point {name} {
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL" || ![llength [$term getBPins]]} {
+        utl::error FLW 36 "Scan pin $name is not placed."
+    }
+    set pin [lindex [$term getBPins] 0]
+    if {[$pin getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        utl::error FLW 37 "Scan pin $name is [$pin getPlacementStatus], not fixed."
+    }
+    set box [$pin getBBox]
+    return [dict create pin 1 x [expr {([$box xMin] + [$box xMax]) / 2}] y [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ::chain_ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$::fixed_pins} {
+        lappend ::chain_ends [list [pin_point "scan_in\[$chain\]"] [pin_point "scan_out\[$chain\]"]]
+    } else {
+        lappend ::chain_ends [list $::pin_end $::pin_end]
+    }
+}
+proc foot {cells chain} {
+    lassign [lindex $::chain_ends $chain] first last
+    return [tcl::mathfunc::min {*}[lmap cell $cells {expr {min([distance $cell $first], [distance $cell $last])}}]]
 }
 proc by_u {direction cells} {
     return [lsort -$direction -command {apply {{a b} {expr {[dict get $a u] < [dict get $b u] ? -1 : [dict get $a u] > [dict get $b u]}}}} $cells]
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set own [lindex $chains $chain]
-    if {[foot $own] <= $foot_limit} {
+    if {[foot $own $chain] <= $foot_limit} {
         continue
     }
     set low_x [extent $own x min]
     set high_x [extent $own x max]
     set floor [extent $own y min]
-    set before [foot $own]
+    set before [foot $own $chain]
     foreach neighbour [list [expr {$chain - 1}] [expr {$chain + 1}]] {
         if {$neighbour < 0 || $neighbour >= $chain_count} {
             continue
@@ -656,16 +685,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     lset chains $chain $own
-    puts [format "Scan: chain %d took a foot from its neighbours, %.1f um from the edge, was %.1f um" \
-        $chain [expr {[foot $own] / double($dbu)}] [expr {$before / double($dbu)}]]
+    puts [format "Scan: chain %d took a foot from its neighbours, %.1f um from %s, was %.1f um" \
+        $chain [expr {[foot $own $chain] / double($dbu)}] [expr {$::fixed_pins ? "its pins" : "the edge"}] \
+        [expr {$before / double($dbu)}]]
 }
 
 # Order every chain
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set ends [dict create pin 1]
+    lassign [lindex $::chain_ends $chain] first last
     set order [group_branches [loop [lindex $chains $chain]]]
-    set order [lrange [untangle [concat [list $ends] $order [list $ends]] [expr {$untangle_limit * $dbu}]] 1 end-1]
+
+    # Run the loop the way round that brings its ends nearer their pins
+    if {$::fixed_pins} {
+        set ahead [expr {max([distance $first [lindex $order 0]], [distance [lindex $order end] $last])}]
+        set reversed [expr {max([distance $first [lindex $order end]], [distance [lindex $order 0] $last])}]
+        if {$reversed < $ahead} {
+            set order [lreverse $order]
+        }
+    }
+    set order [lrange [untangle [concat [list $first] $order [list $last]] [expr {$untangle_limit * $dbu}]] 1 end-1]
     lappend orders $order
 }
 set orders [rehome_strays $orders [expr {$stray_limit * $dbu}]]
@@ -678,15 +717,15 @@ set orders [shelter_first_stages $orders]
 set end_limit [expr {30.0 * $dbu}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $orders $chain]
-    foreach end {0 end} {
+    foreach end {0 end} pin [lindex $::chain_ends $chain] {
         set cell [lindex $order $end]
-        set length [distance $cell $::pin_end]
+        set length [distance $cell $pin]
         if {$length <= $end_limit} {
             continue
         }
         set x [dict get $cell x]
         set y [dict get $cell y]
-        set edge_x [on_free_edge $x $::free]
+        set edge_x [expr {$::fixed_pins ? [dict get $pin x] : [on_free_edge $x $::free]}]
         set inst [dict get $cell inst]
         set box [$inst getBBox]
         set new_x [expr {round(($x + $edge_x) / 2.0)}]
@@ -696,8 +735,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict set cell x $x
         dict set cell y $y
         lset order [expr {$end eq "end" ? [llength $order] - 1 : 0}] $cell
-        puts [format "Scan: chain %d's %s %s brought down to %.1f um from the edge, was %.1f um" $chain \
-            [expr {$end eq "end" ? "last" : "first"}] [$inst getName] [expr {[distance $cell $::pin_end] / double($dbu)}] \
+        puts [format "Scan: chain %d's %s %s brought down to %.1f um from %s, was %.1f um" $chain \
+            [expr {$end eq "end" ? "last" : "first"}] [$inst getName] [expr {[distance $cell $pin] / double($dbu)}] \
+            [expr {$::fixed_pins ? "its pin" : "the edge"}] \
             [expr {$length / double($dbu)}]]
     }
     lset orders $chain $order
@@ -705,46 +745,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Move each chain's scan pins to the south edge below its ends, in order from
 # west to east and clear of the other south pins
-set die [$block getDieArea]
-set others {}
-foreach term [$block getBTerms] {
-    set box [[lindex [$term getBPins] 0] getBBox]
-    if {[$box yMin] == [$die yMin] && ![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} {
-        lappend others [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-}
-set wanted {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set order [lindex $orders $chain]
-    lappend wanted [list "scan_in\[$chain\]" [dict get [lindex $order 0] x]]
-    lappend wanted [list "scan_out\[$chain\]" [dict get [lindex $order end] x]]
-}
-proc crowded {x taken spacing} {
-    foreach other $taken {
-        if {abs($other - $x) < $spacing} {
-            return 1
+if {!$::fixed_pins} {
+    set die [$block getDieArea]
+    set others {}
+    foreach term [$block getBTerms] {
+        set box [[lindex [$term getBPins] 0] getBBox]
+        if {[$box yMin] == [$die yMin] && ![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} {
+            lappend others [expr {([$box xMin] + [$box xMax]) / 2}]
         }
     }
-    return 0
-}
-# Keep the scan pins 0.3 um (six M5 tracks) apart. The TAP and test pins
-# spread through the channel mouths leave gaps of about 1.7 um, which at a
-# wider spacing take one scan pin each and push the rest across a macro.
-set spacing [expr {0.3 * $dbu}]
-set taken $others
-foreach pin [lsort -real -index 1 $wanted] {
-    lassign $pin name x
-    set wanted_x $x
-    for {set step 0} {$step < 400} {incr step} {
-        set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing / 2}]
-        set x [expr {round([on_free_edge [expr {$wanted_x + $offset}] $::free])}]
-        if {![crowded $x $taken $spacing]} {
-            break
-        }
+    set wanted {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set order [lindex $orders $chain]
+        lappend wanted [list "scan_in\[$chain\]" [dict get [lindex $order 0] x]]
+        lappend wanted [list "scan_out\[$chain\]" [dict get [lindex $order end] x]]
     }
-    lappend taken $x
-    place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}]] \
-        -force_to_die_boundary
+    proc crowded {x taken spacing} {
+        foreach other $taken {
+            if {abs($other - $x) < $spacing} {
+                return 1
+            }
+        }
+        return 0
+    }
+    # Keep the scan pins 0.3 um (six M5 tracks) apart. The TAP and test pins
+    # spread through the channel mouths leave gaps of about 1.7 um, which at a
+    # wider spacing take one scan pin each and push the rest across a macro.
+    set spacing [expr {0.3 * $dbu}]
+    set taken $others
+    foreach pin [lsort -real -index 1 $wanted] {
+        lassign $pin name x
+        set wanted_x $x
+        for {set step 0} {$step < 400} {incr step} {
+            set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing / 2}]
+            set x [expr {round([on_free_edge [expr {$wanted_x + $offset}] $::free])}]
+            if {![crowded $x $taken $spacing]} {
+                break
+            }
+        }
+        lappend taken $x
+        place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}]] \
+            -force_to_die_boundary
+    }
 }
 
 set map [open $::env(SCAN_CHAIN_MAP) w]
