@@ -64,8 +64,8 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff picture FORCE
+.PHONY: all synth floorplan place cts grt route eco base final r13 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad FORCE
 all: final
 
 # Stamps by content
@@ -285,14 +285,97 @@ $(GRADE_SYNTH): $(ECO_SYNTH)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The release that the checks, the views and sign-off judge: release 1.1,
-# the 1.0 GHz grade, or with GRADE=1100 release 1.2, the 1.1 GHz grade. The
-# drop under the BIST load takes 3 mW a macro at 1.0 GHz and, with the energy
-# of an access fixed, 3.3 mW at 1.1 GHz.
-GRADE ?= 1000
-ifeq ($(GRADE),1000)
+# Release 1.3: an all-layer revision of the 1.0 GHz grade
+# A fresh layout of release 1.1's RTL from its fresh synthesis, in release
+# 1.1's die, pins and macro places, with spare cells and decap
+R13_DIR := build/r13
+R13_RESULTS := $(WORK)/results/asap7/$(TOP)/r13
+R13_SYNTH := $(R13_DIR)/synth/$(TOP).v
+R13_FLOORPLAN := $(R13_RESULTS)/2_floorplan.odb
+R13_PLACED := $(R13_RESULTS)/3_place.odb
+R13_PLACED_DEF := $(R13_DIR)/place/$(TOP).def
+R13_CTS := $(R13_RESULTS)/4_cts.odb
+R13_GRT := $(R13_RESULTS)/5_1_grt.odb
+R13_ROUTED := $(R13_RESULTS)/5_route.odb
+R13_ECO := $(R13_RESULTS)/6_1_fill.odb
+R13_FINAL := $(R13_DIR)/final
+R13_CHAIN_MAP := $(R13_RESULTS)/scan_chains.tsv
+include flow/release_1_3.mk
+R13_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r13 SYNTH_NETLIST_FILES=$(CURDIR)/$(R13_SYNTH) $(R13_FLOW_VARS) $(FLOW_TOOL_VARS)
+R13_FLOW_SCRIPTS := flow/config.mk $(wildcard flow/release_1_3/*)
+# Each stage's stamp holds the settings of flow/release_1_3.mk that it reads
+r13_settings = $(subst ',,$(subst $(CURDIR)/,,$(1))) $(DONT_USE)
+
+# The synthesised netlist is the fresh synthesis of the release's RTL
+$(R13_SYNTH): $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Floorplan from release 1.1's table, power grid and scan flop swap
+R13_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,table_outline.tcl table_macros.tcl table_pins.tcl dont_use.tcl scan_swap.tcl pdn.tcl)
+$(eval $(call stamp,r13_floorplan,$(ECO_NETLIST) $(SDC) flow/floorplan.mk $(R13_FLOW_SCRIPTS) $(R13_FLOORPLAN_SCRIPTS),$(call r13_settings,$(R13_FLOORPLAN_VARS))))
+r13-floorplan: $(R13_FLOORPLAN)
+$(R13_FLOORPLAN): $(STAMPS)/r13_floorplan $(R13_SYNTH)
+	@mkdir -p $(R13_RESULTS)
+	cp $(R13_SYNTH) $(R13_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(R13_RESULTS)/1_2_yosys.sdc
+	$(R13_FLOW) do-1_synth do-floorplan
+
+# Placement, with the spare cells and the stitch to the table's scan pins
+R13_PLACE_SCRIPTS := $(addprefix flow/scripts/,place_spares.tcl spares.tcl scan_stitch.tcl)
+$(eval $(call stamp,r13_place,$(R13_FLOORPLAN) flow/place.mk $(R13_FLOW_SCRIPTS) $(R13_PLACE_SCRIPTS),$(call r13_settings,$(R13_PLACE_VARS))))
+r13-place: $(R13_PLACED_DEF)
+$(R13_PLACED): $(STAMPS)/r13_place
+	$(R13_FLOW) do-place
+$(R13_PLACED_DEF): $(R13_PLACED)
+	@mkdir -p $(@D)
+	DESIGN_DB=$(R13_PLACED) DEF_OUT=$@ VERILOG_OUT=$(@D)/$(TOP).v $(ROUTER_RUN) flow/scripts/export.tcl \
+		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
+
+# Clock tree and global routing, each with repair in every mode
+$(eval $(call stamp,r13_cts,$(R13_PLACED) $(SDC) flow/cts.mk tools/tools.mk $(R13_FLOW_SCRIPTS) $(CTS_SCRIPTS),$(DONT_USE)))
+r13-cts: $(R13_CTS)
+$(R13_CTS): $(STAMPS)/r13_cts
+	$(R13_FLOW) do-cts
+$(eval $(call stamp,r13_grt,$(R13_CTS) $(SDC) flow/route.mk $(R13_FLOW_SCRIPTS) flow/scripts/grt_repair.tcl flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(DONT_USE)))
+r13-grt: $(R13_GRT)
+$(R13_GRT): $(STAMPS)/r13_grt
+	$(R13_FLOW) do-5_1_grt
+	@grep -E 'Total|overflow' $(WORK)/logs/asap7/$(TOP)/r13/5_1_grt.log | tail -4
+
+# Decap, detailed routing, antenna repair and fill cells
+$(eval $(call stamp,r13_route,$(R13_GRT) flow/route.mk $(R13_FLOW_SCRIPTS) flow/scripts/decap.tcl,$(call r13_settings,$(R13_ROUTE_VARS))))
+r13-route: $(R13_ROUTED)
+$(R13_ROUTED): $(STAMPS)/r13_route
+	$(R13_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Routed repair, then the final database, netlist, DEF, parasitics and GDS
+$(eval $(call stamp,r13_eco,$(R13_ROUTED) $(SDC) flow/finish.mk $(R13_FLOW_SCRIPTS) $(ECO_SCRIPTS),$(call r13_settings,$(R13_ROUTE_VARS))))
+r13-eco: $(R13_ECO)
+$(R13_ECO): $(STAMPS)/r13_eco
+	$(R13_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+$(R13_CHAIN_MAP): $(R13_PLACED) ;
+$(eval $(call stamp,r13_final,$(R13_ECO) $(SDC) flow/finish.mk $(R13_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(DONT_USE)))
+r13: $(R13_FINAL)/$(TOP).gds $(R13_SYNTH)
+$(R13_FINAL)/$(TOP).gds: $(STAMPS)/r13_final
+	$(R13_FLOW) do-6_report do-gds
+	@mkdir -p $(R13_FINAL)
+	for kind in def v spef sdc gds odb; do cp $(R13_RESULTS)/6_final.$$kind $(R13_FINAL)/$(TOP).$$kind; done
+	cp $(R13_RESULTS)/decap.tsv $(R13_FINAL)/decap.tsv
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r13/6_modes.rpt
+$(foreach kind,odb def v spef sdc,$(R13_FINAL)/$(TOP).$(kind)) $(R13_FINAL)/decap.tsv: $(R13_FINAL)/$(TOP).gds ;
+
+# The release that the checks, the views and sign-off judge: REL=1.1 (the
+# 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade) or REL=1.3 (the
+# 1.0 GHz grade's revision with spare cells, the default). GRADE=1100 stays
+# another name for REL=1.2. The drop under the BIST load takes 3 mW a macro
+# at 1.0 GHz and, with the energy of an access fixed, 3.3 mW at 1.1 GHz.
+ifeq ($(GRADE),1100)
+REL ?= 1.2
+endif
+REL ?= 1.3
+ifeq ($(REL),1.1)
 RELEASE := $(ECO_DIR)
-RELEASE_NAME := 1.1
 FINAL := $(ECO_FINAL)
 FINAL_CHAIN_MAP := $(ECO_CHAIN_MAP)
 RELEASE_SYNTH := $(ECO_SYNTH)
@@ -302,9 +385,8 @@ CHECK_CONSTRAINTS := constraints
 HANDOFF := handoff
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
-else ifeq ($(GRADE),1100)
+else ifeq ($(REL),1.2)
 RELEASE := $(GRADE_DIR)
-RELEASE_NAME := 1.2
 FINAL := $(GRADE_FINAL)
 FINAL_CHAIN_MAP := $(GRADE_CHAIN_MAP)
 RELEASE_SYNTH := $(GRADE_SYNTH)
@@ -314,14 +396,31 @@ CHECK_CONSTRAINTS := $(GRADE_CONSTRAINTS)
 HANDOFF := handoff/grade_1100
 IR_MACRO_W := 0.0033
 BIST_CLOCK_NS := 0.909
+else ifeq ($(REL),1.3)
+RELEASE := $(R13_DIR)
+FINAL := $(R13_FINAL)
+FINAL_CHAIN_MAP := $(R13_CHAIN_MAP)
+RELEASE_SYNTH := $(R13_SYNTH)
+RELEASE_START := $(ECO_FINAL)
+SIGNOFF_CONFIG := signoff/$(TOP)_1_3.toml
+CHECK_CONSTRAINTS := constraints
+HANDOFF := handoff/release_1_3
+IR_MACRO_W := 0.003
+BIST_CLOCK_NS :=
 else
-$(error GRADE is 1000 (release 1.1) or 1100 (release 1.2))
+$(error REL is 1.1, 1.2 or 1.3)
 endif
+RELEASE_NAME := $(REL)
+
+# The placed design that CI checks: release 1.3's, the current RTL with spare
+# cells
+CHECK_PLACED := $(R13_PLACED)
+CHECK_PLACED_DEF := $(R13_PLACED_DEF)
 
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(CELL_LEFS)
-check-floorplan: $(PLACED_DEF)
-	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+check-floorplan: $(CHECK_PLACED_DEF)
+	CHECK_STAGE=placed CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The same check on a floorplan with planted faults must fail on each of them
@@ -337,13 +436,40 @@ check-floorplan-bad:
 		done; \
 		echo "check-floorplan-bad: the check failed on every planted fault, as it must"
 
+# Floorplan of release 1.3 against its table: die, core, every signal pin and
+# every macro
+FLOORPLAN_TABLE_DEF ?= $(R13_PLACED_DEF)
+check-floorplan-table: $(FLOORPLAN_TABLE_DEF) $(R13_TABLE)
+	@mkdir -p $(R13_DIR)/checks
+	@$(PYTHON) scripts/check_floorplan_table.py $(FLOORPLAN_TABLE_DEF) --table $(R13_TABLE) \
+		> $(R13_DIR)/checks/floorplan_table.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|Floorplan table check)' $(R13_DIR)/checks/floorplan_table.log; exit $$status
+
+# The same check must fail on a copy of that DEF with scan_out[3] moved by
+# 0.3 um along the south edge
+check-floorplan-table-bad: $(FLOORPLAN_TABLE_DEF) $(R13_TABLE)
+	@mkdir -p $(R13_DIR)/checks
+	@awk '/^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+		inside && $$1 == "-" && $$2 == "scan_out[3]" { pin = 1 } \
+		pin && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += 300; pin = 0 } { print }' \
+		$(FLOORPLAN_TABLE_DEF) > $(R13_DIR)/checks/moved_pin.def
+	@[ $$(diff $(FLOORPLAN_TABLE_DEF) $(R13_DIR)/checks/moved_pin.def | grep -c '^>') -eq 1 ] \
+		|| { echo "check-floorplan-table-bad: the fault was not planted"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan_table.py $(R13_DIR)/checks/moved_pin.def --table $(R13_TABLE) \
+		> $(R13_DIR)/checks/floorplan_table_bad.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Floorplan table check)' $(R13_DIR)/checks/floorplan_table_bad.log; \
+		[ $$status -ne 0 ] || { echo "check-floorplan-table-bad: the check passed a moved pin"; exit 1; }; \
+		grep -q '^FAIL pin scan_out\[3\]: ' $(R13_DIR)/checks/floorplan_table_bad.log \
+			|| { echo "check-floorplan-table-bad: scan_out[3] was not caught"; exit 1; }; \
+		echo "check-floorplan-table-bad: the check failed on a moved scan pin, as it must"
+
 # Timing of the placed design in every mode
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MODES := func capture shift mbist
-timing: $(PLACED_DEF)
+timing: $(CHECK_PLACED_DEF)
 	@mkdir -p $(BUILD)/timing
 	@for mode in $(MODES); do \
-		DESIGN_DB=$(PLACED) MODE_SDC=constraints/$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+		DESIGN_DB=$(CHECK_PLACED) MODE_SDC=constraints/$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) flow/scripts/report_timing.tcl > $(BUILD)/timing/$$mode.txt 2>&1; \
 		grep '^TIMING' $(BUILD)/timing/$$mode.txt || { tail -5 $(BUILD)/timing/$$mode.txt; exit 1; }; \
 	done
@@ -351,15 +477,19 @@ timing: $(PLACED_DEF)
 # Early static IR drop of the floorplanned grid under a uniform load
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 IR_POWER_W := 0.100
-ir-early: $(FLOORPLAN)
+ir-early: $(R13_FLOORPLAN)
 	@mkdir -p $(BUILD)/ir
-	DESIGN_DB=$(FLOORPLAN) TYPICAL_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(BUILD)/ir \
+	DESIGN_DB=$(R13_FLOORPLAN) TYPICAL_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(BUILD)/ir \
 	IR_POWER_W=$(IR_POWER_W) IR_BUMP_PITCH=50 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0 \
 		$(ROUTER_RUN) scripts/ir_early.tcl > $(BUILD)/ir/ir_early.log 2>&1; status=$$?; \
 		grep '^IR' $(BUILD)/ir/ir_early.log; [ $$status -eq 0 ] || { tail -5 $(BUILD)/ir/ir_early.log; exit 1; }
 
 # Equivalence of the placed netlist with the RTL, scan held off
-equivalence: $(PLACED_DEF)
+equivalence: $(CHECK_PLACED_DEF)
+	$(EQUIVALENCE) $(R13_DIR)/place/$(TOP).v $(R13_DIR)/equivalence $(ECO_DIR)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+
+# The same proof for release 1.0's placed netlist and RTL
+equivalence-base: $(PLACED_DEF)
 	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/equivalence $(BUILD)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(BASE_RTL)'
 
 # Proof that the synthesis of the release's RTL equals that RTL
@@ -368,9 +498,9 @@ equivalence-eco: $(ECO_NETLIST)
 
 # Stage check of the placed design: unconstrained endpoints, names that match
 # nothing, illegal macros and unconnected supplies
-check-place: $(PLACED_DEF)
+check-place: $(CHECK_PLACED_DEF)
 	@mkdir -p $(BUILD)/checks
-	DESIGN_DB=$(PLACED) FLOW_SDC=$(FLOW_SDC) ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_DB=$(CHECK_PLACED) FLOW_SDC=$(FLOW_SDC) ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_stage.tcl > $(BUILD)/checks/place.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|Stage)' $(BUILD)/checks/place.log; \
 		if grep -E 'STA-03(4[0-9]|5[0-9]|6[0-9])\]' $(BUILD)/checks/place.log; then echo "FAIL constraints: a name matches nothing"; exit 1; fi; \
@@ -434,6 +564,32 @@ check-macros-bad: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
 		done; \
 		echo "check-macros-bad: the check failed on a moved and a turned macro, as it must"
 
+# Spare cells and decap of release 1.3: every cluster complete, placed, its
+# inputs tied and outputs open, the reach and the channel clusters, and every
+# decap cell of the insertion's list still in place. The cluster count comes
+# from the committed spare map, so that a cluster lost from the layout fails.
+SPARE_MAP := $(HANDOFF)/$(TOP)_spares.tsv
+SPARE_CLUSTERS = $$(awk -F'\t' '!/^#/ && $$1 != "name" { print $$6 }' $(SPARE_MAP) | sort -u | wc -l)
+check-spares: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS) \
+		> $(CHECKS)/spares.log 2>&1; status=$$?; \
+		grep -vE '^(CHANNEL|read )' $(CHECKS)/spares.log; exit $$status
+
+# The same check must fail on the final layout with one cluster removed and
+# one spare output tied to a net
+check-spares-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/plant_spare_faults.py $(FINAL_DEF) --out $(CHECKS)/bad_spares.def \
+		--remove-cluster 3 --tie-output spare_5_nand0:Y
+	@$(PYTHON) scripts/check_spares.py $(CHECKS)/bad_spares.def --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS) \
+		> $(CHECKS)/spares_bad.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Spare and decap check)' $(CHECKS)/spares_bad.log; \
+		[ $$status -ne 0 ] || { echo "check-spares-bad: the check passed a removed cluster and a tied output"; exit 1; }; \
+		grep -q '^FAIL clusters: cluster 3 missing' $(CHECKS)/spares_bad.log || { echo "check-spares-bad: the removed cluster was not caught"; exit 1; }; \
+		grep -q '^FAIL outputs: spare_5_nand0 Y on net' $(CHECKS)/spares_bad.log || { echo "check-spares-bad: the tied output was not caught"; exit 1; }; \
+		echo "check-spares-bad: the check failed on a removed cluster and a tied output, as it must"
+
 # Barred cells in the final netlist: none but those the flow settings permit
 check-cells: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
@@ -491,25 +647,42 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 
 # Sign-off: rebuild every stage to GDS, run the sign-off command, then the
 # project's own layout checks. Every step runs; the target fails if any did.
-# The netlist simulations of checks.mk run on the final netlist.
+# The netlist simulations of checks.mk run on the final netlist. Plain
+# `make signoff` does this for each release in signoff/ in turn; REL on the
+# command line picks one.
 LAYOUT_CHECKS := check-final check-macros check-clocks ir-bist check-cells check-lef check-slvt-bad check-macros-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
 	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
+ifeq ($(REL),1.3)
+LAYOUT_CHECKS += check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad
+endif
 NETLIST_CHECKS := check-netsim check-netsim-bad
-signoff: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
+SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3)
+signoff:
+	@status=0; for rel in $(SIGNOFF_RELEASES); do echo "==== release $$rel"; \
+		$(MAKE) --no-print-directory signoff-release REL=$$rel || status=1; done; exit $$status
+
+signoff-release: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RELEASE)/signoff/full || status=1; \
-	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(LAYOUT_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check FLOORPLAN_TABLE_DEF=$(FINAL_DEF) || status=1; done; \
 	for check in $(NETLIST_CHECKS); do echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL)/$(TOP).v CHAIN_MAP=$(FINAL_CHAIN_MAP) NETSIM=$(RELEASE)/netsim \
 			BIST_CLOCK_NS=$(BIST_CLOCK_NS) || status=1; done; \
 	exit $$status
 
 # Picture of the final layout, without the power grid, and a map of the
-# cells that the ECO added and removed
+# cells that the ECO added and removed, or for release 1.3 the picture with
+# its spare clusters framed in red and its decap in green
+ifeq ($(REL),1.3)
+picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png
+else
 picture: $(FINAL)/$(TOP).png $(FINAL)/eco_map.png
+endif
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
+$(FINAL)/$(TOP)_spares.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
+	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
 $(FINAL)/eco_map.png: $(FINAL)/$(TOP).gds scripts/eco_map.py
 	$(PYTHON) scripts/eco_map.py $(RELEASE_START)/$(TOP).def $(FINAL_DEF) --lefs $(CELL_LEFS) --out $@
 
@@ -526,7 +699,7 @@ VIEW_SIGNOFF := $(RELEASE)/signoff/full/report.json
 include views.mk
 # Timing views of the final layout: stand-alone constraints and Liberty models
 include timing_views.mk
-.PHONY: views handoff paths equivalence-eco eco-splice
+.PHONY: views handoff paths equivalence-eco equivalence-base eco-splice
 views: views-physical views-timing
 
 # Copy the views that are committed into handoff/

@@ -10,6 +10,10 @@ VIEW_LIBERTY ?= $(firstword $(SLOW_LIBS))
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_NAMES := $(TOP).lef $(TOP).spef $(TOP).v $(TOP)_chains.tsv $(TOP).gds
 HANDOFF_NAMES := $(TOP).lef $(TOP).v $(TOP)_chains.tsv
+ifeq ($(REL),1.3)
+VIEW_NAMES += $(TOP)_spares.tsv
+HANDOFF_NAMES += $(TOP)_spares.tsv
+endif
 
 .PHONY: views-physical handoff-physical check-lef check-lef-bad check-chains-bad
 
@@ -51,6 +55,12 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_chains.tsv &: $(VIEW_LAYOUT).v $(VIEW_LAYOUT).
 		[ $$status -eq 0 ] || { tail -3 $(VIEWS)/scan.log; exit 1; }
 	mv $(VIEWS)/$(TOP).v.new $(VIEWS)/$(TOP).v
 	mv $(VIEWS)/$(TOP)_chains.tsv.new $(VIEWS)/$(TOP)_chains.tsv
+
+# Spare map: each spare cell's name, master, origin, orientation and cluster
+$(VIEWS)/$(TOP)_spares.tsv: $(VIEW_LAYOUT).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $(VIEW_LAYOUT).def -o $@.new > $(VIEWS)/spares.log 2>&1 || { tail -3 $(VIEWS)/spares.log; exit 1; }
+	mv $@.new $@
 
 # Layout, as the flow merged it
 $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT).gds
