@@ -569,7 +569,7 @@ check-macros-bad: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
 # decap cell of the insertion's list still in place. The cluster count comes
 # from the committed spare map, so that a cluster lost from the layout fails.
 SPARE_MAP := $(HANDOFF)/$(TOP)_spares.tsv
-SPARE_CLUSTERS = $$(awk -F'\t' '!/^#/ && $$1 != "name" { print $$6 }' $(SPARE_MAP) | sort -u | wc -l)
+SPARE_CLUSTERS = $$(awk -F'\t' 'NR > 2 { print $$6 }' $(SPARE_MAP) | sort -u | wc -l)
 check-spares: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
 	@mkdir -p $(CHECKS)
 	@$(PYTHON) scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS) \
@@ -671,7 +671,7 @@ signoff-release: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
 
 # Picture of the final layout, without the power grid, and a map of the
 # cells that the ECO added and removed, or for release 1.3 the picture with
-# its spare clusters framed in red and its decap in green
+# its spare clusters framed in red and its decap in white
 ifeq ($(REL),1.3)
 picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png
 else

@@ -14,7 +14,7 @@ import zlib
 import numpy
 
 SPARE = (255, 40, 40, 255)
-DECAP = (40, 220, 80, 255)
+DECAP = (255, 255, 255, 255)
 
 
 def read_png(path):
@@ -151,7 +151,7 @@ def main():
     for _, _, x, y, cell_width, cell_height in decaps:
         left, top = pixel(x, y + cell_height)
         right, bottom = pixel(x + cell_width, y)
-        image[max(top, 0):max(bottom, top + 1), max(left, 0):max(right, left + 1)] = DECAP
+        image[max(top - 1, 0):max(bottom, top + 1), max(left, 0):max(right, left + 1)] = DECAP
 
     # Frame each spare cluster
     clusters = {}
