@@ -31,3 +31,19 @@ snowbrush_pf_1100,setup_slack_ns,0
 snowbrush_pf_1100,synth_cells,60380
 snowbrush_pf_1100,timed_endpoints,105893
 snowbrush_pf_1100,wire_length_um,346310
+snowbrush_pf_1_3,bench_bist_cycles,5380
+snowbrush_pf_1_3,bench_chirp_cycles,1024
+snowbrush_pf_1_3,bench_max_ready_low,1
+snowbrush_pf_1_3,cell_area_um2,10258.4
+snowbrush_pf_1_3,core_area_um2,29777
+snowbrush_pf_1_3,die_area_um2,31299.6
+snowbrush_pf_1_3,excepted_endpoints,566
+snowbrush_pf_1_3,exceptions,21
+snowbrush_pf_1_3,hold_slack_ns,0.008186
+snowbrush_pf_1_3,max_delays_ns,11
+snowbrush_pf_1_3,period_ns,1
+snowbrush_pf_1_3,power_mw,59.723
+snowbrush_pf_1_3,setup_slack_ns,0
+snowbrush_pf_1_3,synth_cells,59774
+snowbrush_pf_1_3,timed_endpoints,106337
+snowbrush_pf_1_3,wire_length_um,355460
