@@ -330,7 +330,7 @@ Review of the spare-cell revision
 The plan of release 1.3, a fresh layout of release 1.1's RTL in release
 1.1's floorplan with spare cells and decap, was read against the
 requirements, the flow scripts and the sign-off rules before the work. Each
-H row is answered on the release's layout, run [[R13: run]].
+H row is answered on the release's layout, run ``release_1_3``.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ H row is answered on the release's layout, run [[R13: run]].
      - ``make check-floorplan-table`` in CI, and
        ``check-floorplan-table-bad`` (one pin moved); sign-off ``frozen``
        (ports, pins, pin_order, outline) against release 1.1's final DEF:
-       [[R13: frozen result]]
+       ports, pins, pin order and outline unchanged (4 of 4 items)
    * - H2
      - The stitch places each scan pin below its chain's ends. A new
        netlist with about 65 spare flops, about 625 cells a chain against
@@ -368,7 +368,7 @@ H row is answered on the release's layout, run [[R13: run]].
        (specification, Scan chains).
      - Sign-off ``frozen`` against release 1.1's final DEF; the own chain
        check in ``make check-final`` (every stitch within 40 um, pins
-       included): longest stitch [[R13: longest stitch]] um
+       included): longest stitch 34.1 um
    * - H3
      - The kit's decap cells are CORE SPACER cells. The routed repair
        starts by removing fillers and ends by placing plain filler, so
@@ -379,7 +379,7 @@ H row is answered on the release's layout, run [[R13: run]].
        check counts it in the final DEF. A metal-only fix never removes or
        re-places fill, which ``base_layers`` would reject.
      - The own spare and decap check ``make check-spares``, with
-       ``check-spares-bad``: [[R13: decap count]] decap cells of the list
+       ``check-spares-bad``: 2,296 decap cells of the list
        found in the final DEF
    * - H4
      - An 18 um grid cannot put every cell within 15 um of a cluster by
@@ -392,9 +392,9 @@ H row is answered on the release's layout, run [[R13: run]].
        macro channel holds at least one cluster about 15 um in from its
        mouth, more in a deep channel (specification, Spare cells).
      - ``make check-spares`` (reach and channels), with
-       ``check-spares-bad`` (one cluster removed): [[R13: clusters]]
-       clusters, [[R13: channel clusters]] in channels, farthest cell
-       [[R13: reach]] um
+       ``check-spares-bad`` (one cluster removed): 68
+       clusters, 27 in channels, farthest cell
+       17.7 um
    * - H5
      - The area headroom was overstated. Release 1.1 is at 56.23% with its
        taps, so 229 um2 of cells (not 238) can be added before 57%, and
@@ -403,4 +403,4 @@ H row is answered on the release's layout, run [[R13: run]].
      - The budget was corrected in the plan. A layout that needs more is a
        recorded miss, not a larger die.
      - The utilization of ``make check-final`` on the final layout:
-       [[R13: utilization]]%, [[R13: cell area]] um2 of cells
+       56.4%, [[R13: cell area]] um2 of cells

@@ -497,7 +497,7 @@ designed in, so that a later logic fix needs new metal layers only. It has
 the die, pins, pin order and macro places of release 1.1, so it drops into
 the SoC's floorplan in place of 1.1. Its placement and clock tree are new,
 and its timing, power and drop figures are in its run record
-([[R13: run record]]). The power and drop figures leave the decap out,
+(runs/release_1_3.rst). The power and drop figures leave the decap out,
 because the kit states no capacitance for it. The rest of this guide holds
 for release 1.3, apart from the figures, each of which names its run. The
 RTL is that of release 1.1, unchanged, so IDCODE (0x15B01001) and
@@ -506,9 +506,9 @@ be told apart from the ports.
 
 Its hand-off views are in ``handoff/release_1_3``, with the names of the
 table above, and its GDS and parasitics are built in ``build/r13/views``
-(``make views REL=1.3``). The chains hold [[R13: chain lengths]] cells
+(``make views REL=1.3``). The chains hold 625 to 626 cells
 each, spare flops included, so a load or unload takes
-[[R13: longest chain]] cycles. One view is new, the spare map
+626 cycles. One view is new, the spare map
 ``handoff/release_1_3/snowbrush_pf_spares.tsv``:
 
 ======================  ===========================================================

@@ -1601,6 +1601,8 @@ check allows 57%, so about 229 um2 of cells can be added. About 65 spare
 clusters of 1.429 um2 take about 93 um2 of that, which leaves about 136 um2
 for the repair of the new placement. A layout that needs more is a recorded
 miss, with neither a larger die nor fewer clusters than the reach needs.
+The reach took 68 clusters (97.2 um2), and the layout of run
+``release_1_3`` ends at 56.4%.
 
 Power grid
 ~~~~~~~~~~
@@ -1713,11 +1715,11 @@ one spare output tied to a net (``make check-spares-bad``).
 ==================================================  ==============================  ==================
 Figure of the layout                                Value                           Run
 ==================================================  ==============================  ==================
-Clusters                                            [[R13: clusters]]               [[R13: run]]
-Clusters in macro channels                          [[R13: channel clusters]]       [[R13: run]]
-Spare cells                                         [[R13: spare cells]]            [[R13: run]]
-Spare cell area                                     [[R13: spare area]] um2         [[R13: run]]
-Farthest standard cell from a cluster's centre      [[R13: reach]] um               [[R13: run]]
+Clusters                                            68                              ``release_1_3``
+Clusters in macro channels                          27                              ``release_1_3``
+Spare cells                                         884                             ``release_1_3``
+Spare cell area                                     97.2 um2                        ``release_1_3``
+Farthest standard cell from a cluster's centre      17.7 um                         ``release_1_3``
 ==================================================  ==============================  ==================
 
 Decap
@@ -1741,8 +1743,11 @@ it sizes cells up. Every gap therefore keeps at least 8 sites and half its
 length free, and it keeps 8 sites beside a register or a cell of a path
 with less than 5% of the period of setup slack, and 2 beside any other
 cell. The script lists the decap in ``decap.tsv`` of the results folder
-(name, master, x_um and y_um of the lower left corner). Plain filler takes
-the sites left after routing, as in the other releases.
+(name, master, x_um and y_um of the lower left corner). Plain filler of
+both thresholds takes the sites left after routing. In releases 1.0 to 1.2
+the platform's fill list also laid ``DECAPx*_ASAP7_75t_SL`` cells there as
+fill (1,598 cells and 254.1 um2 in release 1.1), which release 1.3 leaves
+out, so all of its decap is placed, locked and listed.
 
 The decap is placed LOCKED, because the routed repair starts by removing
 every spacer cell that is not locked. The own spare and decap check finds
@@ -1757,8 +1762,8 @@ power and the static drop leave them out.
 ======================  =============================  ==================
 Figure of the layout    Value                          Run
 ======================  =============================  ==================
-Decap cells             [[R13: decap count]]           [[R13: run]]
-Decap area              [[R13: decap area]] um2        [[R13: run]]
+Decap cells             2,296                          ``release_1_3``
+Decap area              341.2 um2                      ``release_1_3``
 ======================  =============================  ==================
 
 Clock tree
@@ -1895,13 +1900,13 @@ release 1.1.
 
 The spare flops are stitched like any other flop, with a lockup latch
 wherever a chain changes branch, and take their place in the chain map.
-The chains hold [[R13: chain cells]] cells, [[R13: chain lengths]] a chain
+The chains hold 12,506 cells, 625 to 626 a chain
 (about 625), still within one cell of each other. The own chain check in
 ``make check-final`` holds every stitch, pins included, within 40 um.
 
 ==============================  ===========================  ==================
 Figure of release 1.3           Value                        Run
 ==============================  ===========================  ==================
-Lockup latches                  [[R13: lockup latches]]      [[R13: run]]
-Longest stitch, pins included   [[R13: longest stitch]] um   [[R13: run]]
+Lockup latches                  493                          ``release_1_3``
+Longest stitch, pins included   34.1 um                      ``release_1_3``
 ==============================  ===========================  ==================
