@@ -403,4 +403,4 @@ H row is answered on the release's layout, run ``release_1_3``.
      - The budget was corrected in the plan. A layout that needs more is a
        recorded miss, not a larger die.
      - The utilization of ``make check-final`` on the final layout:
-       56.4%, 10,258             um2 of cells
+       56.4%, 10,258 um2 of cells (sign-off), 10,421 um2 with the taps
