@@ -292,7 +292,7 @@ grade's layout, run ``release_1_2``.
      - A missed grade would go out not signed off, with SIGNOFF OPEN, each
        miss and its cause listed, and the README saying so first. The grade
        met its targets, so this was not needed.
-     - The grade's ``--release`` run and the README's release 1.2 section
+     - The grade's ``--release`` run and the release notes' Release 1.2 section
    * - G3
      - Sign-off's frozen check sees a macro move only through
        ``placement``, which a re-implementation cannot keep, so a moved or

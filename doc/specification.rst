@@ -1699,8 +1699,9 @@ then legalized with the spares in it. The clusters are placed for reach:
 
 * Every standard cell lies within 20 um of a cluster's centre by route
   length (the x distance plus the y distance).
-* Every macro channel holds at least one cluster about 15 um in from its
-  mouth at the core edge, and a deep channel more clusters further in.
+* Every macro channel, and the strip at each end of a macro row, holds at
+  least one cluster about 15 um in from its mouth, where it opens into the
+  band between the macro rows, and a deep channel more clusters further in.
   Clusters spaced for the band alone would leave the channels' input
   flops, BIST muxes and address registers, where fixes are likely, far out
   of reach.

@@ -178,7 +178,9 @@ itself the worst setup at SS is +118.4 ps (1.0: +117.8 ps), at
 registers have at least +175.9 ps of setup and +14.0 ps of hold. The worst
 paths of each mode and corner are in ``release_1_1_paths.txt``, and those
 of 1.0 in ``release_1_0_paths.txt``; they name the same paths, and only the
-setup slack between flip-flops at FF moves, by 0.4 ps.
+setup slack of the line then labelled "between flip-flops" at FF moves, by
+0.4 ps. That line selects the worst path not ending at a latch, here one
+from the port ``m_axis_tready``, and is now labelled "worst to non-latch".
 
 Hand-off views
 --------------
