@@ -10,7 +10,7 @@ release comes first.
 =======  =======  ================================================  =================  ============
 Release  Grade    Form                                              Run                DEF sha256
 =======  =======  ================================================  =================  ============
-1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  being built        being built
+1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  ``release_1_3``    371abde4...
                   and decap
 1.2      1.1 GHz  ECO on the final database of release 1.1          ``release_1_2``    fbd5cec7...
 1.1      1.0 GHz  Functional ECO on the final database of 1.0       ``release_1_1``    100457bd...
@@ -20,12 +20,52 @@ Release  Grade    Form                                              Run         
 Release 1.3: spare cells and decap
 ----------------------------------
 
-Release 1.3 is an all-layer revision of the 1.0 GHz grade. It implements
-release 1.1's RTL, unchanged, afresh in release 1.1's outline, pins and
-macro places, and adds spare cells and decoupling capacitance, so that a
-later logic fix of the block can be made in metal only. It is being built,
-and release 1.1 stays the 1.0 GHz grade's current release until it is
-signed off. Its method, figures and run are added here when it lands.
+Release 1.3 is an all-layer revision of the 1.0 GHz grade and its current
+release. It lays out release 1.1's RTL, unchanged, afresh from the fresh
+synthesis of that RTL, in release 1.1's die, pins, pin order and macro
+places, and adds spare cells and decap, so that a later logic fix of the
+block can be made in metal only. The RTL is that of release 1.1, so IDCODE
+and ``VERSION`` read as in release 1.1. Releases 1.1 and 1.2 stay as they
+were, buildable from the same checkout with their own configurations and
+views, and the 1.1 GHz grade stays at release 1.2 without spares.
+
+The layout is built by ``make r13`` in ``build/r13`` from the flow inputs
+of commit f3ca973 (DEF sha256 371abde4...) and judged by
+``signoff/snowbrush_pf_1_3.toml`` against the 1.0 GHz grade's locked limits
+(``runs/release_1_3.rst``). Die, core, pins and macro places come from a
+table written once from release 1.1's final DEF, and the stitch keeps the
+scan pins where the table puts them. The layout holds 68 spare clusters of
+13 cells (884 cells, 97.2 um2), every standard cell within 17.7 um of a
+cluster and every macro channel with a cluster 15 um in, and 2,296 locked
+decap cells (341.2 um2). Its hand-off views, with the spare map, are in
+``handoff/release_1_3``. The abstract equals release 1.1's but for its
+header's checksum.
+
+The sign-off command gives **SIGNOFF PASS** on the layout with ``--record``
+(30 checks) and with ``--release`` (31 checks, the record and the 14 rebuilt
+hand-off views among them), with nothing pending
+(``runs/release_1_3_signoff.txt``), and every own layout and netlist check
+passes on it, each failing on its bad input. Beside release 1.1, setup
+between flip-flops is +44.2 ps (+53.5 ps), hold +8.2 ps (+7.9 ps), the
+static drop 2.27% on the workload (2.28%) and 1.61% under the BIST load
+(1.63%), power 59.7 mW estimated (60.0 mW), SLVT 6.9% (6.1%), and the
+chains hold 625 to 626 cells with 493 lockup latches. CI passed in a fresh
+clone with an empty HOME at commit c9b3e26 (15 passed, 0 failed), with its
+flow through placement now that of release 1.3.
+
+Closed in this release: the spare cells and decap with the review's
+findings H1 to H5 (``doc/design_review.rst``), and four faults found in
+reading release 1.2. The README is short and the release history is here.
+``make signoff`` builds and signs off every configuration in ``signoff/``.
+The two surviving mutants got a better test, ``coef_banks``, which catches
+two bank mutants that no earlier run caught, and an argument in the bench
+README for why neither survivor can change an output. The path excerpts'
+second line is labelled "worst to non-latch", which is what it selects.
+
+Found and left alone: releases 1.0 to 1.2 hold ``DECAPx*_ASAP7_75t_SL``
+cells laid as fill by the platform's fill list (1,598 cells and 254.1 um2
+in release 1.1), although the plan said that they hold none. The plan's
+cluster of "14 cells" is 13 by its own list and area.
 
 Release 1.2: the 1.1 GHz grade
 ------------------------------

@@ -30,6 +30,10 @@ release_1_1              sign-off (PASS,  0.0 ps *    0          +7.9 ps   0    
 release_1_2              sign-off (PASS,  0.0 ps *    0          +7.9 ps   0            0      10,266.5
 (1.1 GHz)                release), ECO
                          on release_1_1
+release_1_3              sign-off (PASS,  0.0 ps *    0          +8.2 ps   0            0      10,258.4
+                         record), new
+                         layout with
+                         spare cells
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -43,4 +47,8 @@ final database of final_outline; its worst paths are in
 ``release_1_0_paths.txt``. Run release_1_2 is the 1.1 GHz grade, an ECO on
 the final database of release_1_1 timed at 0.909 ns: its worst path between
 flip-flops has +7.4 ps by sign-off's endpoint tables, its worst paths are in
-``release_1_2_paths.txt``, and its tries a1 to a4 are in its record.
+``release_1_2_paths.txt``, and its tries a1 to a4 are in its record. Run release_1_3 is the 1.0 GHz grade's
+all-layer revision with spare cells and decap, laid out afresh from release
+1.1's RTL in its floorplan: its worst path between flip-flops has +44.2 ps
+by sign-off's endpoint tables, and its worst paths are in
+``release_1_3_paths.txt``.

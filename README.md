@@ -10,14 +10,17 @@ coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7, with 13 SRAM macros, full scan, memory BIST and an
 IEEE 1149.1 TAP. It comes in two speed grades of the core clock, 1.0 GHz and
 1.1 GHz, with the same die, pins and macro places, so the SoC's floorplan
-takes either grade unchanged.
+takes either grade unchanged. The 1.0 GHz grade's current release, 1.3,
+holds spare cells and decap, so that a later logic fix can be made in metal
+only.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is the routed layout of release 1.1, run `release_1_1` (macros in mirrored
-pairs on the north and south edges, samples entering on the west, points
-leaving on the east, test pins on the south, power grid left out), drawn by
-`scripts/layout_image.tcl`.
+The picture is the routed layout of release 1.3, run `release_1_3` (macros
+in mirrored pairs on the north and south edges, samples entering on the
+west, points leaving on the east, test pins on the south, power grid left
+out), drawn by `scripts/layout_image.tcl`, with the 68 spare clusters
+framed in red and the 2,296 decap cells in white by `scripts/mark_layout.py`.
 
 ## Releases
 
@@ -30,18 +33,26 @@ figures and rebuilds of every release, and the run records in
 
 | Grade | Current release | Run | Layout built from commit | DEF sha256 | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1.1, a functional ECO on release 1.0 | `release_1_1` | 7b902c7 | 100457bd... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_1_signoff.txt)), and again at the end of release 1.2 ([excerpt](runs/release_1_1_signoff_at_1_2.txt)) |
+| 1.0 GHz | 1.3, an all-layer revision of release 1.1's RTL with spare cells and decap | `release_1_3` | f3ca973 | 371abde4... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_3_signoff.txt)), after `--record`, 30 checks |
 | 1.1 GHz | 1.2, an ECO on release 1.1 | `release_1_2` | 87f08c7 | fbd5cec7... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_2_signoff.txt)) |
-| 1.0 GHz | **Release 1.3, filled in when it lands** | | | | |
 
-**Release 1.3 (filled in when it lands).** Release 1.3 is an all-layer
-revision of the 1.0 GHz grade that adds spare cells and decap, so that a
-later logic fix can be made in metal only. It is being built now. Until it
-is signed off, release 1.1 stays the 1.0 GHz grade's current release.
+Release 1.3 lays out release 1.1's RTL, unchanged, afresh in release 1.1's
+die, pins, pin order and macro places, which it reads from a table written
+once from release 1.1's final DEF ([runs/release_1_3.rst](runs/release_1_3.rst)).
+It holds 68 spare clusters of 13 cells (884 cells, 97.2 um2), with every
+standard cell within 17.7 um (x plus y) of a cluster and a cluster in each
+of the 15 macro channels, and 2,296 locked decap cells (341.2 um2). Its
+hand-off views, the spare map among them, are in `handoff/release_1_3`, and
+its abstract equals release 1.1's but for its header's checksum, so it drops
+into the SoC's floorplan in place of release 1.1. The RTL is release 1.1's,
+so IDCODE and `VERSION` read as in release 1.1. Release 1.1 (run
+`release_1_1`, DEF sha256 100457bd..., commit 7b902c7) stays buildable and
+signed off with its own configuration and views.
 
-`make signoff GRADE=1100` in a clean checkout of commit a784c66 rebuilt the
-layouts of release 1.0, 1.1 and 1.2 byte for byte and passed every step, and
-CI passed in a fresh clone at commit 731c43a (release notes, Release 1.2).
+CI passed in a fresh clone with an empty HOME at commit c9b3e26 (15
+passed, 0 failed), its flow through placement now that of release 1.3. A
+clean-checkout run of `make signoff` over all three releases is under way
+at commit 6fb862d; its result and time are added here when it ends.
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
@@ -51,38 +62,41 @@ port (commit bfe4097, [runs/release_1_1.rst](runs/release_1_1.rst)).
 
 ## Targets and results
 
-Figures of release 1.1 are from run `release_1_1` and those of release 1.2
-from run `release_1_2`, unless the row names another source. The 1.1 GHz
+Figures of release 1.3 are from run `release_1_3` and those of release 1.2
+from run `release_1_2`, unless the row names another source. Release 1.1's
+figures are in the [release notes](doc/release_notes.rst). The 1.1 GHz
 grade is timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and
 its BIST-load check takes 3.3 mW a macro. Its other limits are those of the
 1.0 GHz grade. A cell that reads "passes" means that the check passed on
 that layout and its figure was not recorded.
 
-| Target | Specification | 1.0 GHz grade, release 1.1 | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 1.2 | Source |
-|---|---|---|---|---|---|
-| Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | *to be filled* | 1,024 cycles a chirp | sign-off `bench`, run `workload` |
-| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs (`bench_max_max_ready_low`), the refusal and interleave cases among them | *to be filled* | the same RTL, and the twelve runs pass at 0.909 ns | sign-off `bench` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers), +53.5 ps between flip-flops | *to be filled* | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py` |
-| Hold at FF, 10 ps, all four modes | slack >= 0 | +7.9 ps | *to be filled* | +7.9 ps | sign-off `slack` |
-| Clock skew, clock-pin slew | sign-off bars | 18.9 ps, 30.9 ps | *to be filled* | 18.8 ps, passes | sign-off `clocks` |
-| Clock insertion, latest register at SS | 30% of the core period | 270.1 ps of 300 | *to be filled* | 270.1 ps of 272.7 | own check `check-clocks` |
-| Cells | about 52,000 planned, at most 156,000 | 60,380 in the release's synthesised netlist (60,092 in 1.0), `CAND_PER_HALF` = 16 | *to be filled* | 60,380, the netlist of release 1.1 | sign-off `size` |
-| Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um) | *to be filled* | the same die | sign-off `goals` |
-| Utilization and outline | 56%, 1.3:1 | 56.2%, 1.302:1, core 196.94 x 151.20 um, 10,219 um2 of cells | *to be filled* | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final`, sign-off cell area |
-| SLVT share | at most 35% | 6.1% | *to be filled* | 8.8% | own check `check-final` |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 621 to 622 cells, longest stitch 29.2 um (pins included), all shift in the final netlist's simulation | *to be filled* | passes | own checks |
-| Lockup latches | one at every clock and branch crossing of a chain | 450 crossings, each with a latch | *to be filled* | passes, 450 latches | own check `check-final` |
-| Macro clock arrival | within 30 ps of its own branch's registers nearby | 5.5 ps | *to be filled* | passes | own check `check-clocks` |
-| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), at most 5,340 on the final netlist with its 13 stuck bits found, 5,125 inside the controller, counted from the RTL | *to be filled* | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist`, specification (Test architecture) |
-| Static IR drop, sustained workload | at most 3% a rail | 2.28% | *to be filled* | 2.51% | sign-off `ir` |
-| Static IR drop, all macros in BIST | at most 3% a rail | 1.62% VDD, 1.63% VSS | *to be filled* | 1.79% | own check `ir-bist` |
-| Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | *to be filled* | passes | own check `check-cells` |
-| Signal layers | M1 to M7, M8 and M9 power only | met | *to be filled* | met | sign-off `routing` |
-| DRC, LVS, routing | clean | 0 violations | *to be filled* | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% lines and branches | 99.25% lines, 99.13% branches | *to be filled* | 99.25% lines, 99.13% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | *to be filled* | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Hand-off views | equal to a rebuild | 13 of 13 | *to be filled* | 13 of 13 | sign-off `rebuilt` |
-| Power | | 60.0 mW on the sustained workload, estimated | *to be filled* | 65.9 mW, estimated | sign-off `power` |
+| Target | Specification | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 1.2 | Source |
+|---|---|---|---|---|
+| Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | 1,024 cycles a chirp | sign-off `bench`, run `workload` |
+| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs (`bench_max_max_ready_low`), the refusal and interleave cases among them | the same RTL, and the twelve runs pass at 0.909 ns | sign-off `bench` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers), +44.2 ps between flip-flops | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py` |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.2 ps | +7.9 ps | sign-off `slack` |
+| Clock skew, clock-pin slew | sign-off bars | 19.8 ps, 29.2 ps | 18.8 ps, passes | sign-off `clocks` |
+| Clock insertion, latest register at SS | 30% of the core period | 264.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
+| Cells | about 52,000 planned, at most 156,000 | 59,774 in the release's synthesised netlist, the fresh synthesis of release 1.1's RTL | 60,380, the netlist of release 1.1 | sign-off `size` |
+| Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um), release 1.1's die | the same die | sign-off `goals` |
+| Utilization and outline | 56%, 1.3:1 | 56.4%, 1.302:1, core 196.94 x 151.20 um, 10,258 um2 of cells, spare cells included | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final`, sign-off cell area |
+| SLVT share | at most 35% | 6.9% | 8.8% | own check `check-final` |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them, longest stitch 34.1 um (pins included), all shift in the final netlist's simulation | passes | own checks |
+| Lockup latches | one at every clock and branch crossing of a chain | 493 crossings, each with a latch | passes, 450 latches | own check `check-final` |
+| Macro clock arrival | within 30 ps of its own branch's registers nearby | 8.2 ps | passes | own check `check-clocks` |
+| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), at most 5,340 on the final netlist with its 13 stuck bits found, 5,125 inside the controller, counted from the RTL | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist`, specification (Test architecture) |
+| Static IR drop, sustained workload | at most 3% a rail | 2.27% | 2.51% | sign-off `ir` |
+| Static IR drop, all macros in BIST | at most 3% a rail | 1.61% VDD, 1.47% VSS | 1.79% | own check `ir-bist` |
+| Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | passes | own check `check-cells` |
+| Spare cells | every standard cell within 20 um (x plus y) of a cluster, a cluster in every macro channel | 68 clusters of 13 cells, 884 cells, 97.2 um2; farthest cell 17.7 um; 15 of 15 channels | none | own check `check-spares` |
+| Decap | locked, in the final DEF | 2,296 cells, 341.2 um2, all in place | none placed (DECAP cells laid as fill only) | own check `check-spares` |
+| Signal layers | M1 to M7, M8 and M9 power only | met | met | sign-off `routing` |
+| DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off `drc`, `lvs`, `routing` |
+| Coverage | 90% lines and branches | 99.25% lines, 99.13% branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Hand-off views | equal to a rebuild | 14 of 14, the spare map among them | 13 of 13 | sign-off `rebuilt` |
+| Power |  | 59.7 mW on the sustained workload, estimated | 65.9 mW, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
 them is an estimate and carries a 10% derate. The power figure and the drop
@@ -90,19 +104,39 @@ on the sustained workload rest on the kit Liberty's energy per macro clock
 edge (1.345 pJ an edge of each clock pin). Sign-off's power report of
 release 1.1 gives 1.86 to 5.22 mW a macro on the workload, a two-clock
 register file counting both clock pins, and 36.4 mW for the 13 of the
-block's 60.0 mW. Only the own BIST-load check (`make ir-bist`) takes the
+block's 60.0 mW (36.4 of 59.7 mW in release 1.3). Neither figure counts
+the decap, for which the kit states no capacitance. Only the own BIST-load check (`make ir-bist`) takes the
 specification's 3 mW a macro at full access.
 
 ## Closed and open
 
 Release 1.0 closed the review's findings F1 to F5, release 1.1 review S7,
-and release 1.2 the grade's findings G1 to G5
-([doc/design_review.rst](doc/design_review.rst)). The release notes list
-everything that each release closed.
+release 1.2 the grade's findings G1 to G5, and release 1.3 the spare-cell
+findings H1 to H5 ([doc/design_review.rst](doc/design_review.rst)). Release
+1.3 also closed four faults found in reading release 1.2: this README is
+short and the release history is in the release notes, `make signoff`
+builds and signs off every configuration in `signoff/`, the two surviving
+mutants have a better test and a written argument, and the path excerpts
+label the line that they select. The release notes list everything that
+each release closed.
 
-Open, as known weaknesses rather than failed checks (both grades unless
+Open, as known weaknesses rather than failed checks (every release unless
 marked):
 
+- The two mutants that sign-off's draw leaves alive, #25 (the always-on
+  clock gate's `SE` at 1) and #101 (`coef_req_bin[9]` at 0 in the
+  coefficient port's bank compare), can change no output, by an argument
+  from the RTL and scratch builds, not by proof
+  ([tb/README.rst](tb/README.rst), Surviving mutants). The new case
+  `coef_banks` catches two neighbouring bank mutants instead.
+- Release 1.3: the reach of the spare cells is measured to each cluster's
+  centre, so a fix that needs one particular cell may go about 3 um
+  further. No metal-only fix has been tried on the layout. The decap count
+  is checked against the insertion's own list from the same run.
+- Releases 1.0 to 1.2 hold `DECAPx*_ASAP7_75t_SL` cells that the platform's
+  fill list laid as fill after routing (1,598 cells in release 1.1),
+  although the plan says that they hold no decap. They were left as they
+  are.
 - The 1.1 GHz grade's setup margin between flip-flops is 7.4 ps, and its
   insertion bound is met by 2.6 ps. The flow's own timing read 5 to 7 ps
   worse than sign-off's on its layouts, and no setup margin beyond zero is
@@ -113,10 +147,10 @@ marked):
   timing (release notes, Release 1.1).
 - A refused word is counted in `BAD_WORDS` with reserved and discarded ones,
   and `VERSION` still reads 0x5B0100, since the scenarios read it.
-- The release's synthesised netlist is 1.0's with the input stage rebuilt
+- Release 1.1's synthesised netlist is 1.0's with the input stage rebuilt
   from the new synthesis, because sign-off's `equiv` left the window's
-  products undecided against a fresh synthesis of the whole RTL. CI proves
-  that fresh synthesis equal to the RTL.
+  products undecided against a fresh synthesis of the whole RTL. Release
+  1.3 is built from the fresh synthesis, and `equiv` proves it.
 - The macros have typical views only, so every macro timing, power and drop
   figure is an estimate and carries a 10% derate.
 - Sign-off takes the `tap_trst_n` release as a crossing of scheme "other"
@@ -125,12 +159,12 @@ marked):
 - The bump pad size of 16 um is an assumption of the power grid.
 - The list writer holds one redundant compare, whose mutant can only
   survive.
-- The equivalence proof rests on 20,000 random cycles for 1,160 of its
-  38,658 compare points in release 1.1 and 1,159 in release 1.2 (sign-off
-  `rtl`).
+- The equivalence proof rests on 20,000 random cycles for part of its
+  compare points (sign-off `rtl`): 1,189 of 38,779 in release 1.3, 1,160 of
+  38,658 in release 1.1 and 1,159 in release 1.2.
 - Sign-off's `drc` runs its deck on 68 of the die's 336 windows, and does
-  not judge the markers of 15 rules that stock blocks break too (66,288 on
-  release 1.1, 66,731 on release 1.2).
+  not judge the markers of the rules that stock blocks break too (65,346 in
+  14 rules on release 1.3, 66,288 on release 1.1, 66,731 on release 1.2).
 
 The integration guide lists the weaknesses that an integrator meets
 ([doc/integration.rst](doc/integration.rst), Known weaknesses).
@@ -143,28 +177,29 @@ in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make synth` | Synthesis of release 1.0's RTL, cell counts by unit |
-| `make place` | Floorplan, power grid, scan swap, placement and stitching of release 1.0 |
-| `make base` | Release 1.0 to GDS: clock tree, routing, repair, fill and the final views, in `build/flow/final` |
+| `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1`, `REL=1.2` or `REL=1.3` does one |
+| `make r13` | Release 1.3 to GDS in `build/r13`: floorplan from the table, placement with spare cells and the stitch, clock tree, routing with decap, routed repair, fill and the final views (`r13-floorplan`, `r13-place`, `r13-cts`, `r13-grt`, `r13-route`, `r13-eco` for one stage) |
 | `make final` | Release 1.1 to GDS: release 1.0, then the functional ECO (`eco-synth`, `eco-target`, `eco-route`) and the release's synthesised netlist (`eco-splice`), in `build/eco` |
 | `make grade` | Release 1.2, the 1.1 GHz grade, to GDS: release 1.1, then the grade's ECO (`grade-eco`), in `build/grade_1100` |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks, for release 1.1 |
-| `make signoff GRADE=1100` | The same for release 1.2; `GRADE=1100` points every check, view and picture target below at the grade |
-| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells` | Own checks of the final layout: outline, chains, SLVT share, macro places against the layout the release starts from, clock skew and insertion, drop under the BIST load, barred cells |
+| `make synth`, `make place`, `make base` | Release 1.0: synthesis with cell counts by unit, placement, and the layout to GDS in `build/flow/final` |
+| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against release 1.1 (or 1.0 for 1.1), clock skew and insertion, drop under the BIST load, barred cells, and for release 1.3 the spare cells and decap; `REL` picks the release (1.3 by default) |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
 | `make hold-census` | Hold buffers of the final layout by class |
 | `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
-| `make picture` | Picture of the final layout and the map of the ECO's cells |
+| `make picture` | Picture of the final layout, with release 1.3's spare clusters and decap marked, or the map of an ECO's cells |
 | `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist ([tb/netlist/README.rst](tb/netlist/README.rst)) |
-| `make timing` | Timing of the placed design in each mode |
-| `make equivalence` | Proof that the placed netlist of release 1.0 equals its RTL |
-| `make equivalence-eco` | Proof that the synthesis of the release's RTL equals that RTL |
-| `make check-floorplan` | Floorplan and scan targets held to the plan |
-| `make ir-early` | Static drop of the floorplanned grid under a uniform load |
+| `make check-floorplan-table` | Die, core, pins and macros of release 1.3's placed design against the floorplan table |
+| `make check-floorplan`, `make check-place`, `make timing` | Floorplan and scan targets, stage check and timing of release 1.3's placed design |
+| `make equivalence` | Proof that release 1.3's placed netlist, spare cells included, equals the RTL (`equivalence-base` for release 1.0's) |
+| `make equivalence-eco` | Proof that the fresh synthesis of the RTL equals that RTL |
+| `make ir-early` | Static drop of release 1.3's floorplanned grid under a uniform load |
 | `python3 model/test_model.py` | The reference model's own tests |
-| `signoff run signoff/snowbrush_pf.toml --only lock,design,bench` | Sign-off of the sources and testbench |
+| `signoff run signoff/snowbrush_pf_1_3.toml --only lock,design,bench` | Sign-off of the sources and testbench |
 | `bash .ci/run` | What CI runs on every landing |
+
+Every check target ending in `-bad` runs its check on a bad input and fails
+unless the check does.
 
 A stage is redone when the content of its inputs changes. `build/` is meant
 to be a link to a scratch folder and is never committed.
