@@ -41,7 +41,7 @@ die, pins, pin order and macro places, which it reads from a table written
 once from release 1.1's final DEF ([runs/release_1_3.rst](runs/release_1_3.rst)).
 It holds 68 spare clusters of 13 cells (884 cells, 97.2 um2), with every
 standard cell within 17.7 um (x plus y) of a cluster and a cluster in each
-of the 15 macro channels, and 2,296 locked decap cells (341.2 um2). Its
+of the 15 macro channels and end strips, and 2,296 locked decap cells (341.2 um2). Its
 hand-off views, the spare map among them, are in `handoff/release_1_3`, and
 its abstract equals release 1.1's but for its header's checksum, so it drops
 into the SoC's floorplan in place of release 1.1. The RTL is release 1.1's,
