@@ -53,6 +53,14 @@ chains hold 625 to 626 cells with 493 lockup latches. CI passed in a fresh
 clone with an empty HOME at commit c9b3e26 (15 passed, 0 failed), with its
 flow through placement now that of release 1.3.
 
+``make signoff`` in a clean checkout of commit 6fb862d built and signed off
+releases 1.1, 1.2 and 1.3 in turn in 179 minutes (make without ``-j``, the
+sign-off command with ``-j 4``). It rebuilt the layouts of 1.0, 1.1, 1.2
+and 1.3 byte for byte (DEF sha256 108f314c..., 100457bd..., fbd5cec7...
+and 371abde4...) and every release's hand-off views as committed, and
+passed every step: SIGNOFF PASS on each release (31 checks, the record
+compared), then every own check and its bad-input run.
+
 Closed in this release: the spare cells and decap with the review's
 findings H1 to H5 (``doc/design_review.rst``), and four faults found in
 reading release 1.2. The README is short and the release history is here.

@@ -211,7 +211,9 @@ Hand-off views
 1.1's but for the layout checksum in its header, so the SoC's floorplan
 takes release 1.3 in place of 1.1. The RTL is unchanged, so IDCODE and
 ``VERSION`` read as in release 1.1. The GDS (sha256 434f294a...) and SPEF
-(sha256 01776b92...) are built by ``make views REL=1.3``.
+(sha256 01776b92...) are built by ``make views REL=1.3``. A rebuild in a
+clean checkout gave the same DEF and SPEF, and a GDS that differs only in
+the date stamps of its library and cell records.
 
 Not checked
 -----------

@@ -49,10 +49,17 @@ so IDCODE and `VERSION` read as in release 1.1. Release 1.1 (run
 `release_1_1`, DEF sha256 100457bd..., commit 7b902c7) stays buildable and
 signed off with its own configuration and views.
 
+`make signoff` in a clean checkout of commit 6fb862d built and signed off
+all three releases in turn in 179 minutes, with make run without `-j` and
+the sign-off command with `-j 4` (`NUM_CORES=4`) on this 15-core machine.
+It rebuilt the layouts of release 1.0, 1.1, 1.2 and 1.3 byte for byte (DEF
+sha256 108f314c..., 100457bd..., fbd5cec7... and 371abde4...), and the
+hand-off views of each release as committed. The sign-off command gave
+SIGNOFF PASS on each (31 checks, the record compared), and every own layout
+and netlist check passed, each failing on its bad input. The GDS of a
+rebuild differs only in the date stamps of its library and cell records.
 CI passed in a fresh clone with an empty HOME at commit c9b3e26 (15
-passed, 0 failed), its flow through placement now that of release 1.3. A
-clean-checkout run of `make signoff` over all three releases is under way
-at commit 6fb862d; its result and time are added here when it ends.
+passed, 0 failed), its flow through placement now that of release 1.3.
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
