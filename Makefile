@@ -64,7 +64,7 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final r13 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
 	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad FORCE
 all: final
 
@@ -364,6 +364,31 @@ $(R13_FINAL)/$(TOP).gds: $(STAMPS)/r13_final
 	cp $(R13_RESULTS)/decap.tsv $(R13_FINAL)/decap.tsv
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r13/6_modes.rpt
 $(foreach kind,odb def v spef sdc,$(R13_FINAL)/$(TOP).$(kind)) $(R13_FINAL)/decap.tsv: $(R13_FINAL)/$(TOP).gds ;
+
+# Release 1.4: a metal-only revision of release 1.3
+# The RTL, bench, cases and model of release 1.4 are those of the checkout
+# with the patches of eco/release_1_4 applied, in a copy in the build folder.
+R14_DIR := build/r14
+R14_DESIGN := $(R14_DIR)/design
+R14_PATCHES := $(sort $(wildcard eco/release_1_4/*.patch))
+R14_SOURCES := $(shell find rtl tb tests model -type f -not -name '*.pyc' | sort) design.json
+R14_RTL := $(addprefix $(R14_DESIGN)/,$(RTL))
+$(eval $(call stamp,r14_design,$(R14_SOURCES) $(R14_PATCHES) scripts/patched_design.py,$(R14_PATCHES)))
+r14-design: $(R14_DESIGN)/design.json
+$(R14_DESIGN)/design.json: $(STAMPS)/r14_design
+	rm -rf $(R14_DESIGN)
+	mkdir -p $(R14_DESIGN)
+	cp -r rtl tb tests model $(R14_DESIGN)/
+	for patch in $(R14_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(R14_DESIGN) < $$patch || exit 1; done
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(R14_DESIGN) --out $@
+$(R14_RTL): $(R14_DESIGN)/design.json ;
+
+# Synthesis of the patched RTL, which finds the changed register inputs
+R14_RESYNTH := $(R14_DIR)/resynth/$(TOP).v
+$(eval $(call stamp,r14_synth,$(RTL) $(R14_PATCHES) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SYNTH_CORES)))
+r14-synth: $(R14_RESYNTH)
+$(R14_RESYNTH): $(STAMPS)/r14_synth $(R14_DESIGN)/design.json
+	$(call synthesize,$(R14_RTL),$(R14_DIR)/resynth)
 
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
 # 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade) or REL=1.3 (the
