@@ -64,7 +64,7 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
 	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad FORCE
 all: final
 
@@ -390,15 +390,80 @@ r14-synth: $(R14_RESYNTH)
 $(R14_RESYNTH): $(STAMPS)/r14_synth $(R14_DESIGN)/design.json
 	$(call synthesize,$(R14_RTL),$(R14_DIR)/resynth)
 
+# Synthesised netlist of release 1.4, which sign-off proves the layout
+# against: release 1.3's, with the register inputs of the changed units
+# rebuilt from the synthesis of the patched RTL. That synthesis differs from
+# 1.3's in every unit, as release 1.1's did.
+R14_UNITS := u_input u_regs u_tap
+R14_SYNTH := $(R14_DIR)/synth/$(TOP).v
+$(eval $(call stamp,r14_splice,$(R14_RESYNTH) $(R13_SYNTH) scripts/eco_target.py,$(R14_UNITS)))
+r14-splice: $(R14_SYNTH)
+$(R14_SYNTH): $(STAMPS)/r14_splice
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_target.py --no-scan --synth $(R14_RESYNTH) --layout $(R13_SYNTH) --liberty $(SLOW_LIBS) \
+		--units $(R14_UNITS) --out $@.new > $(@D)/splice.log 2>&1 || { tail -5 $(@D)/splice.log; exit 1; }
+	@grep '^eco_target' $(@D)/splice.log
+	mv $@.new $@
+	$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) > $(@D)/units.txt
+
+# The metal-only ECO on release 1.3's final database: the table's rows are
+# applied, the changed nets alone are routed with every other net held, and
+# their wiring is spliced into the patched DEF
+R14_ECO := $(R14_DIR)/eco
+R14_TABLE := eco/release_1_4/eco_table.tsv
+R14_RESULTS := $(WORK)/results/asap7/$(TOP)/r14
+R14_FINAL := $(R14_DIR)/final
+R14_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+R14_THREADS := 8
+R14_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r14 $(FLOW_TOOL_VARS)
+$(eval $(call stamp,r14_apply,$(R13_FINAL)/$(TOP).odb $(R14_TABLE) flow/scripts/eco_apply.tcl,))
+r14-apply: $(R14_ECO)/patched.def
+$(R14_ECO)/patched.def: $(STAMPS)/r14_apply
+	@mkdir -p $(@D)
+	ECO_START_DB=$(R13_FINAL)/$(TOP).odb ECO_TABLE=$(R14_TABLE) ECO_NETS=$(R14_ECO)/nets.txt \
+	ECO_OUT_DB=$(R14_ECO)/patched.odb ECO_OUT_DEF=$@.new $(ROUTER_RUN) flow/scripts/eco_apply.tcl \
+		> $(R14_ECO)/apply.log 2>&1 || { tail -5 $(R14_ECO)/apply.log; exit 1; }
+	@grep '^ECO:' $(R14_ECO)/apply.log
+	mv $@.new $@
+$(R14_ECO)/nets.txt: $(R14_ECO)/patched.def ;
+
+$(eval $(call stamp,r14_route,$(R14_ECO)/patched.def $(R14_ECO)/nets.txt flow/config.mk flow/route.mk flow/scripts/eco_route.tcl scripts/splice_nets.py,$(R14_THREADS)))
+r14-route: $(R14_ECO)/spliced.def
+$(R14_ECO)/spliced.def: $(STAMPS)/r14_route
+	ECO_LEFS='$(R14_LEFS)' ECO_DEF=$(R14_ECO)/patched.def ECO_NETS=$(R14_ECO)/nets.txt ECO_THREADS=$(R14_THREADS) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 ECO_DRC_REPORT=$(R14_ECO)/route_drc.rpt \
+	ECO_ROUTED_DEF=$(R14_ECO)/routed_scratch.def $(ROUTER_RUN) flow/scripts/eco_route.tcl \
+		> $(R14_ECO)/route.log 2>&1 || { tail -5 $(R14_ECO)/route.log; exit 1; }
+	@grep -E '^ECO route|Number of violations' $(R14_ECO)/route.log | tail -3
+	$(PYTHON) scripts/splice_nets.py $(R14_ECO)/patched.def $(R14_ECO)/routed_scratch.def --nets $(R14_ECO)/nets.txt --out $@.new
+	mv $@.new $@
+
+# Final database, netlist, DEF, parasitics and GDS of release 1.4: the stock
+# flow's final report and merge on a database read from the spliced DEF
+$(eval $(call stamp,r14_final,$(R14_ECO)/spliced.def $(R14_TABLE) $(R13_FINAL)/$(TOP).sdc flow/config.mk flow/finish.mk flow/scripts/eco_database.tcl $(FINAL_SCRIPTS),$(DONT_USE)))
+r14: $(R14_FINAL)/$(TOP).gds $(R14_SYNTH)
+$(R14_FINAL)/$(TOP).gds: $(STAMPS)/r14_final
+	@mkdir -p $(R14_RESULTS) $(R14_FINAL)
+	ECO_LEFS='$(R14_LEFS)' ECO_DEF=$(R14_ECO)/spliced.def ECO_TABLE=$(R14_TABLE) ECO_OUT_DB=$(R14_RESULTS)/6_1_fill.odb \
+		$(ROUTER_RUN) flow/scripts/eco_database.tcl > $(R14_ECO)/database.log 2>&1 || { tail -5 $(R14_ECO)/database.log; exit 1; }
+	@grep '^ECO database' $(R14_ECO)/database.log
+	cp $(R13_RESULTS)/6_1_fill.sdc $(R14_RESULTS)/6_1_fill.sdc
+	cp $(R13_RESULTS)/6_final.sdc $(R14_RESULTS)/6_final.sdc
+	$(R14_FLOW) do-6_report do-gds
+	for kind in def v spef sdc gds odb; do cp $(R14_RESULTS)/6_final.$$kind $(R14_FINAL)/$(TOP).$$kind; done
+	cp $(R13_FINAL)/decap.tsv $(R14_FINAL)/decap.tsv
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r14/6_modes.rpt
+$(foreach kind,odb def v spef sdc,$(R14_FINAL)/$(TOP).$(kind)) $(R14_FINAL)/decap.tsv: $(R14_FINAL)/$(TOP).gds ;
+
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
-# 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade) or REL=1.3 (the
-# 1.0 GHz grade's revision with spare cells, the default). GRADE=1100 stays
-# another name for REL=1.2. The drop under the BIST load takes 3 mW a macro
+# 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade), REL=1.3 (the
+# 1.0 GHz grade's revision with spare cells) or REL=1.4 (its metal-only
+# revision, the default). GRADE=1100 stays another name for REL=1.2. The drop under the BIST load takes 3 mW a macro
 # at 1.0 GHz and, with the energy of an access fixed, 3.3 mW at 1.1 GHz.
 ifeq ($(GRADE),1100)
 REL ?= 1.2
 endif
-REL ?= 1.3
+REL ?= 1.4
 ifeq ($(REL),1.1)
 RELEASE := $(ECO_DIR)
 FINAL := $(ECO_FINAL)
@@ -432,8 +497,19 @@ CHECK_CONSTRAINTS := constraints
 HANDOFF := handoff/release_1_3
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
+else ifeq ($(REL),1.4)
+RELEASE := $(R14_DIR)
+FINAL := $(R14_FINAL)
+FINAL_CHAIN_MAP := $(R13_CHAIN_MAP)
+RELEASE_SYNTH := $(R14_SYNTH)
+RELEASE_START := $(R13_FINAL)
+SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
+CHECK_CONSTRAINTS := constraints
+HANDOFF := handoff/release_1_4
+IR_MACRO_W := 0.003
+BIST_CLOCK_NS :=
 else
-$(error REL is 1.1, 1.2 or 1.3)
+$(error REL is 1.1, 1.2, 1.3 or 1.4)
 endif
 RELEASE_NAME := $(REL)
 
@@ -677,11 +753,11 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # command line picks one.
 LAYOUT_CHECKS := check-final check-macros check-clocks ir-bist check-cells check-lef check-slvt-bad check-macros-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
 	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
-ifeq ($(REL),1.3)
+ifneq ($(filter 1.3 1.4,$(REL)),)
 LAYOUT_CHECKS += check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad
 endif
 NETLIST_CHECKS := check-netsim check-netsim-bad
-SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3)
+SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4)
 signoff:
 	@status=0; for rel in $(SIGNOFF_RELEASES); do echo "==== release $$rel"; \
 		$(MAKE) --no-print-directory signoff-release REL=$$rel || status=1; done; exit $$status
