@@ -6,7 +6,8 @@ Snowbrush-PF takes one receive channel's complex baseband samples on a
 shares the input stream, and register reads come back in the output stream.
 Every port is synchronous to ``clk`` except the TAP, which runs on
 ``tap_tck``. This page gives what you need to drive and check the block from
-its ports.
+its ports. Release 1.4 adds the register ``REFUSED`` and new identifiers to
+releases 1.1 to 1.3, and the page names the release wherever they differ.
 
 Ports
 -----
@@ -178,7 +179,8 @@ read-only or unused address is ignored.
 ====  ================  ====  ========  ============================================
 Addr  Name              R/W   Reset     Fields
 ====  ================  ====  ========  ============================================
-0x00  ``VERSION``       R     0x5B0100  Design identifier
+0x00  ``VERSION``       R     0x5B0104  Design identifier. Releases 1.0 to 1.3 read
+                                        0x5B0100 (Identifiers by release)
 0x01  ``CTRL``          RW    0x3       [0] cancel_en, [1] lms_en
 0x02  ``CFAR_SCALE``    RW    40        [7:0] threshold factor T
 0x03  ``CFAR_MIN``      RW    64        [23:0] least peak power
@@ -199,14 +201,17 @@ Addr  Name              R/W   Reset     Fields
 0x13  ``BAD_WORDS``     R     0         [23:0] reserved-type, discarded and refused words
 0x14  ``LMS_UPDATES``   R     0         [23:0] coefficient updates written
 0x15  ``DROPPED``       R     0         [11:0] up peaks dropped, [23:12] down peaks
+0x16  ``REFUSED``       R     0         [0] a configuration word was refused
+                                        (release 1.4, unused before it)
 ====  ================  ====  ========  ============================================
 
 Counters saturate at their largest value and clear only on a core reset.
 Each field of ``DROPPED`` saturates on its own.
 
-A read returns the registers, ``BAD_WORDS`` and ``LOST_CHIRPS`` as they stand
-after every input word ahead of the read request. A malformed chirp is
-counted when its frame closes, at its ``s_axis_tlast`` or its 1,024th sample.
+A read returns the registers, ``BAD_WORDS``, ``LOST_CHIRPS`` and ``REFUSED``
+as they stand after every input word ahead of the read request. A malformed
+chirp is counted when its frame closes, at its ``s_axis_tlast`` or its
+1,024th sample.
 ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` follow the back end, so a
 read of them is exact only while the block is idle: no chirp open, the last
 chirp drained and its end-of-chirp word sent. A ``COEF_Q`` read follows the
@@ -259,10 +264,11 @@ sample and its last, including the discarded tail of an over-long chirp.
   by the rule above and three read requests have been taken since it. Its
   answer would wait at the head of the queue of four read answers.
 
-A refused word has no effect: nothing is written, ``COEF_INDEX`` does not
-step and a refused read gets no answer. It adds one to ``BAD_WORDS``, in
+A refused word is not carried out. Nothing is written, ``COEF_INDEX`` does
+not step and a refused read gets no answer. It adds one to ``BAD_WORDS``, in
 stream order like a discarded word, so a read of ``BAD_WORDS`` after it
-counts it. Words between chirps are never refused. With ``m_axis_tready``
+counts it, and in release 1.4 it also sets ``REFUSED`` (see Refused-word
+flag). Words between chirps are never refused. With ``m_axis_tready``
 high, ``s_axis_tready`` is never low for more than 6,144 cycles at a time,
 apart from a core reset, a BIST run and the coefficient clear, and samples
 are then taken at one a cycle again.
@@ -278,6 +284,31 @@ chirps now drains the FFT first.
 
 Coefficients are cleared to zero after a core reset and after every BIST
 run. ``s_axis_tready`` stays low until the clear is done (256 cycles).
+
+Refused-word flag
+~~~~~~~~~~~~~~~~~
+
+In release 1.4, bit 0 of ``REFUSED`` is set by the first configuration word
+that the block refuses under the rules above, and stays set until a core
+reset. Bits 31 to 1 read 0. A refused word still adds one to ``BAD_WORDS``
+as well. Reserved-type words and the discarded samples of an over-long chirp
+are counted in ``BAD_WORDS`` but never set the flag, and neither do the
+words discarded when a BIST run starts. You can therefore tell a refusal
+from malformed traffic: when ``BAD_WORDS`` has grown and ``REFUSED`` reads
+0, every counted word was malformed or discarded.
+
+A BIST run and the coefficient clear leave the flag as it is. A scan test
+loads it like any other register, and the core reset that must follow the
+test clears it.
+
+The flag follows the read-ordering rule of the other status registers: a
+read of ``REFUSED`` that is taken behind a refused word in the stream
+returns 1. A read that is itself refused gets no answer, as any refused
+read. Inside a chirp, the fourth read request after a ``COEF_Q`` read that
+is still held back by position is refused, and so is a read of ``REFUSED``
+right behind it, so that read tells you nothing. Read ``REFUSED`` between
+chirps, where no word is refused, or inside a chirp once the second chirp
+after the held ``COEF_Q`` read has taken its 29th sample.
 
 Resets
 ------
@@ -347,8 +378,8 @@ loads 0001. Unlisted codes select BYPASS.
 =====  ================  ======  ===========================================
 Code   Instruction       Length  Data register
 =====  ================  ======  ===========================================
-0001   IDCODE            32      0x15B01001 (version 1, part 0x5B01,
-                                 manufacturer field zero)
+0001   IDCODE            32      0x25B01001 in release 1.4, 0x15B01001
+                                 before it (Identifiers by release)
 1000   MBIST_CTRL        14      [0] start, [13:1] macro mask; 1 tests the
                                  macro
 1001   MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,
@@ -362,3 +393,28 @@ dl256, dl128, dl64, dl32, spec_pos_a, spec_pos_b, spec_neg_a, spec_neg_b,
 coef_pos, coef_neg, cand_pos, cand_neg (bit 1 to bit 13); the fail bits
 follow the same order. Status is captured at Capture-DR and is stable once
 ``done`` is set.
+
+Identifiers by release
+----------------------
+
+``VERSION`` holds the block number 0x5B in [23:16], the major release in
+[15:8] and the minor release in [7:0]. IDCODE holds the version in [31:28],
+the part number 0x5B01 in [27:12] and a manufacturer field of zero in
+[11:1], with [0] set.
+
+=======  =======  ===========  ===========  ===============
+Release  Grade    ``VERSION``  IDCODE       Address 0x16
+=======  =======  ===========  ===========  ===============
+1.0      1.0 GHz  0x5B0100     0x15B01001   Unused, reads 0
+1.1      1.0 GHz  0x5B0100     0x15B01001   Unused, reads 0
+1.2      1.1 GHz  0x5B0100     0x15B01001   Unused, reads 0
+1.3      1.0 GHz  0x5B0100     0x15B01001   Unused, reads 0
+1.4      1.0 GHz  0x5B0104     0x25B01001   ``REFUSED``
+=======  =======  ===========  ===========  ===============
+
+To tell release 1.4 from the earlier ones, read ``VERSION`` and test the
+minor release (0x04), or scan IDCODE and test the version (2). A read of
+address 0x16 cannot tell them apart, because ``REFUSED`` reads 0 until a
+word is refused. Releases 1.0 to 1.3 give the same identifiers, so
+software cannot tell them apart by reading them. The 1.1 GHz grade stays
+at release 1.2 with the older identifiers.
