@@ -15,6 +15,12 @@ page defines what the block computes, bit for bit, and how it is built. The
 reference model in ``model/`` follows it exactly, and every output word of the
 RTL must equal the model's.
 
+Release 1.4 adds a refused-word flag to the register unit and changes the
+identifiers (see Refused-word flag and TAP registers). Its RTL, bench, cases
+and model are those of the checkout with the patches of ``eco/release_1_4``
+applied. ``make r14-design`` writes them to ``build/r14/design``, and
+``rtl/``, ``tb/``, ``tests/`` and ``model/`` stay as release 1.3 has them.
+
 Arithmetic conventions
 ----------------------
 
@@ -105,6 +111,10 @@ it. Between chirps nothing is refused. A read request loaded between chirps
 as the fourth after a bound read clears ``bound_read``, because it waits in
 the configuration register until the drain below has answered that read.
 
+In release 1.4 the stage also drives ``word_refused`` high in the cycle in
+which a refused word leaves the buffer, unless the datapath reset holds the
+stage. The register unit keeps it as the refused-word flag.
+
 So that no word waits between chirps for a chirp still in the FFT, the drain
 also starts at once, whatever the idle counter says, when a closed chirp
 frame has not been drained and the register unit holds a coefficient access
@@ -138,7 +148,9 @@ malformed, and ``bad_word_inc`` in the cycle after a reserved or dropped word
 leaves the buffer. The counters take the pulse at the end of that cycle, one
 cycle before a read request behind the word can reach the register unit, so
 a read of ``LOST_CHIRPS`` or ``BAD_WORDS`` counts every word ahead of it in
-the stream.
+the stream. ``word_refused`` comes one cycle earlier still, so the
+refused-word flag of release 1.4 is also set before a read behind the word
+arrives.
 
 Drain
 ~~~~~
@@ -258,6 +270,25 @@ that is neither malformed nor aborted (``chirp_closed`` from the output
 stage). In every cycle in which ``bist_hold`` is high it adds that number to
 ``LOST_CHIRPS`` and clears it. A chirp is therefore counted lost exactly once,
 whether it was malformed, aborted, or both.
+
+Refused-word flag
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds one register to the unit, ``refused``, on clk_aon.
+``word_refused`` from the input stage sets it, and only the core reset
+clears it. A BIST run holds the input stage in the datapath reset, under
+which ``word_refused`` stays low, so neither the run, the words that it
+discards nor the coefficient clear after it changes the flag. A read of
+address 0x16 (``REFUSED``) answers {31'd0, ``refused``}, and ``VERSION``
+reads 0x5B0104. In releases 1.0 to 1.3 address 0x16 is unused and reads 0,
+and ``VERSION`` reads 0x5B0100.
+
+A read of ``REFUSED`` is answered with the value in the cycle in which the
+unit takes the request, as every register read is. A request that stands
+behind a refused word therefore reads 1. A read request that the input
+stage refuses is not answered at all, and this holds for a read of
+``REFUSED`` right behind a refused fourth read after a bound ``COEF_Q``
+read (interface page, Refused-word flag).
 
 Window
 ------
@@ -1267,7 +1298,8 @@ change on the falling edge of ``tap_tck`` in Update-IR and Update-DR, and
 ======  ================  ======  =================================  ===================
 Code    Instruction       Length  Capture-DR loads                   Update-DR
 ======  ================  ======  =================================  ===================
-0001    IDCODE            32      0x15B01001                         none
+0001    IDCODE            32      0x25B01001 in release 1.4,         none
+                                  0x15B01001 in releases 1.0 to 1.3
 1000    MBIST_CTRL        14      the register, [0] start,           writes the register
                                   [13:1] mask
 1001    MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,   none
@@ -1462,6 +1494,10 @@ Spare cells             ``flow/scripts/spares.tcl``, through       After the fir
                         ``flow/scripts/place_spares.tcl``          before the scan stitch
 Decap                   ``flow/scripts/decap.tcl``                 Before detailed routing
 ======================  =========================================  =================================
+
+Release 1.4 builds no new floorplan, placement, clock tree or scan chains.
+It is a change in metal alone of release 1.3's final database (see
+Metal-only revision of release 1.4).
 
 Outline
 ~~~~~~~
@@ -1911,3 +1947,77 @@ Figure of release 1.3           Value                        Run
 Lockup latches                  493                          ``release_1_3``
 Longest stitch, pins included   34.1 um                      ``release_1_3``
 ==============================  ===========================  ==================
+
+Metal-only revision of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes release 1.3's routed database in metal alone. No cell
+is added, moved or removed, and the placement, fill, decap, clock tree and
+scan chains stay as release 1.3 has them. The logic change is made with
+spare cells of clusters 21, 36 and 37 and by moving pins of existing cells
+to new nets. The committed table ``eco/release_1_4/eco_table.tsv`` gives
+every change. Each row moves one pin of one cell from the net that it has
+in release 1.3 (``-`` for an open output) to another net, and the nets
+named ``eco14_*`` are new. The rows are grouped by change:
+
+=================  =================================  =====================================
+Change             Cells                              What the rows build
+=================  =================================  =====================================
+``refused``        ``spare_36_nand0``, ``inv0`` and   The flag: ``word_refused`` from two
+                   ``nand1``, ``spare_37_oai`` and    input-stage nets and the stage's
+                   ``spare_37_flop``                  reset, and the flop's next state,
+                                                      cleared by the core reset
+``read_bit0``      ``spare_37_nand0``, ``nor0``,      The address decode of 0x16 and bit 0
+                   ``aoi`` and ``inv0``, and six      of the read answer, which takes the
+                   pins of four register-unit cells   flag there
+``read_bit2``      ``spare_37_nand1`` and ``inv1``,   Bit 2 of the read answer, which
+                   and one pin of a register-unit     ``VERSION`` now sets
+                   cell
+``idcode_bit28``   One pin of a TAP cell, tied to     IDCODE capture bit 28 at 0
+                   ``spare_21_lo``
+``idcode_bit29``   ``spare_21_nor0`` and ``inv0``,    IDCODE capture bit 29 at 1
+                   and the D pin of the TAP's
+                   ``dr_shift[29]``
+=================  =================================  =====================================
+
+The flag is held in ``spare_37_flop``, which the spare placement clocked
+from its nearest register on clk_aon, the branch of the register unit. Its
+SI, SE and CLK stay as they are, so it keeps its place in its scan chain
+and release 1.3's chain map holds for release 1.4. The flag is read from
+its QN, ``spare_37_flop_qn``.
+
+The change is made in three steps, each from the output of the one before:
+
+===================  ======================================  =================================================
+Step                 Script                                  Action
+===================  ======================================  =================================================
+``make r14-apply``   ``flow/scripts/eco_apply.tcl``          Checks every row's ``from`` net in release 1.3's
+                                                             final database, makes the new nets, clears
+                                                             dont_touch on exactly the cells and nets that a
+                                                             row touches, moves the pins and removes the
+                                                             wiring of every touched net
+``make r14-route``   ``flow/scripts/eco_route.tcl``,         Routes the changed nets alone, in a session
+                     ``scripts/splice_nets.py``              read from the patched DEF with every other net
+                                                             held as special wiring, and splices their
+                                                             wiring into the patched DEF
+``make r14``         ``flow/scripts/eco_database.tcl``       Reads the spliced DEF into a database, and the
+                                                             flow's final report and merge write the
+                                                             netlist, DEF, parasitics and GDS
+===================  ======================================  =================================================
+
+The spare gates, tie cells and tie nets of release 1.3 are dont_touch,
+and the database refuses to reconnect a dont_touch cell or net. After the
+pins have moved, the apply step sets dont_touch again on the tie nets,
+which still feed the cluster's other spares, and stops if a free spare
+gate or tie cell has lost it. A spare that a row uses stays free of it, as
+any other logic. On a routed database the router also moves untouched
+neighbours and clock trunks, so the route step gives it the changed nets
+alone and holds every other net as it is.
+
+Sign-off's frozen check holds the base layers, ports, pins, pin order,
+outline and clock tree to release 1.3's final DEF. Its equivalence check
+proves the layout's netlist against the synthesized netlist that ``make
+r14-splice`` writes: release 1.3's, with the register inputs of the changed
+units (``u_input``, ``u_regs`` and ``u_tap``) rebuilt from the synthesis of
+the patched RTL. A fresh synthesis of the whole patched RTL differs from
+release 1.3's in every unit, so it would not serve as the reference.
