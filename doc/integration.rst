@@ -289,8 +289,10 @@ Registers shift in and out least significant bit first.
 =====  ================  ======  ===========================================
 Code   Instruction       Length  Data register
 =====  ================  ======  ===========================================
-0001   IDCODE            32      0x15B01001 (version 1, part 0x5B01,
-                                 manufacturer field zero)
+0001   IDCODE            32      0x25B01001 in release 1.4 (version 2),
+                                 0x15B01001 in releases 1.0 to 1.3
+                                 (version 1), part 0x5B01, manufacturer
+                                 field zero
 1000   MBIST_CTRL        14      [0] start, [13:1] macro mask, 1 tests the
                                  macro
 1001   MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,
@@ -556,6 +558,47 @@ whose dont_touch flag you clear first, and connect it to the fix's logic. Take t
 inverted and already drives the next cell's SI (or ``scan_out``) in the
 chain. Leave SI, SE and CLK as they are, so that the chain map still holds.
 
+Release 1.4, metal-only revision
+--------------------------------
+
+Release 1.4 is a metal-only revision of release 1.3. It adds the read-only
+register ``REFUSED`` at address 0x16, whose bit 0 tells you that the block
+has refused a configuration word since the last core reset, and it changes
+the identifiers (interface page, Refused-word flag and Identifiers by
+release):
+
+=============  ===================  ==============
+Identifier     Releases 1.0 to 1.3  Release 1.4
+=============  ===================  ==============
+``VERSION``    0x5B0100             0x5B0104
+IDCODE         0x15B01001           0x25B01001
+=============  ===================  ==============
+
+The 1.1 GHz grade stays at release 1.2 with the older identifiers. A test
+program or boot code that compares IDCODE or ``VERSION`` with a fixed value
+must take the value of the release that it runs on.
+
+Nothing else changes for the SoC. The change is made with spare cells and
+new wiring on release 1.3's layout, so the die, pins, pin order, macro
+places, placement, clock tree and scan chains are release 1.3's. The pins
+and the abstract are those of release 1.3, and the timing models and
+constraints have the same ports, clocks, modes and budgets. They are built
+again from release 1.4's layout, and its timing, power and drop figures
+are in its run record. The hand-off views are in ``handoff/release_1_4``,
+with the names of the hand-off table, and the GDS and parasitics are built
+in ``build/r14/views`` (``make views REL=1.4``).
+
+The flag is held in a spare flop that already sat in a scan chain, and its
+SI, SE and CLK are unchanged, so the chains keep their lengths and release
+1.3's chain map holds. After a scan test the flag holds whatever the test
+left in it, and the core reset that you assert after every test clears
+it.
+
+The spare cells that release 1.4 uses, in clusters 21, 36 and 37, are no
+longer free. For a later fix, take cells from release 1.3's spare map that
+``eco/release_1_4/eco_table.tsv`` does not name, and follow the steps above
+with release 1.4's final DEF in place of release 1.3's.
+
 Programming rules
 -----------------
 
@@ -574,8 +617,10 @@ named with each, unless the specification is named.
   requests in that time. A word that breaks this is refused and counted in
   ``BAD_WORDS``. Between chirps any number of accesses is taken, but one
   that waits for a chirp still in the FFT drains it first, so the input
-  pauses (Coefficient port). Read ``BAD_WORDS`` after a table load to see
-  that nothing was refused.
+  pauses (Coefficient port). After a table load, read ``REFUSED`` in
+  release 1.4, or ``BAD_WORDS`` in the earlier releases, to see that
+  nothing was refused. Read it between chirps, because a read that is
+  itself refused gets no answer (Refused-word flag).
 * Read ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` only while the
   block is idle (Registers).
 * Start BIST with the input stream idle (specification, Tags), and write
@@ -584,10 +629,15 @@ named with each, unless the specification is named.
 Known weaknesses
 ----------------
 
-* A refused word is counted in ``BAD_WORDS`` together with reserved-type
-  and discarded words, so the counter does not tell them apart, and a
-  refused read gets no answer. ``VERSION`` still reads 0x5B0100 in release
-  1.1.
+* In releases 1.1 to 1.3 a refused word is counted in ``BAD_WORDS``
+  together with reserved-type and discarded words, so the counter does not
+  tell them apart. Release 1.4's ``REFUSED`` tells a refusal from a
+  malformed word.
+* Releases 1.0 to 1.3 give the same ``VERSION`` and IDCODE, so software
+  cannot tell them apart.
+* A refused read gets no answer in every release. In release 1.4 this
+  includes a read of ``REFUSED`` right behind a refused read, inside the
+  window of a held-back ``COEF_Q`` read.
 * A BIST start discards up to three words waiting in the input stage, read
   requests among them, which then get no answer.
 * The macros' timing and power are estimates (see Macro views).
