@@ -404,3 +404,87 @@ H row is answered on the release's layout, run ``release_1_3``.
        recorded miss, not a larger die.
      - The utilization of ``make check-final`` on the final layout:
        56.4%, 10,258 um2 of cells (sign-off), 10,421 um2 with the taps
+
+Review of the metal-only revision
+---------------------------------
+
+The plan of release 1.4, a metal-only revision of release 1.3 that adds the
+refused-word flag and new identifiers with spare cells, was read against
+the requirements, the project's scripts and the sign-off rules before the
+work began. Each I row is answered on the release's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Release 1.3's database holds every spare gate, tie cell and tie net
+       as dont_touch, and the database refuses to reconnect a dont_touch
+       cell or net. The table's rows cannot be applied to it as they
+       stand.
+     - high
+     - The ECO script clears dont_touch on exactly the cells and nets that
+       a row of the table touches, moves the pins, and then sets it again
+       on the tie nets, which still feed the cluster's other spares. The
+       free spares keep it, and the script stops if one has lost it.
+     - The ECO stage's log ``build/r14/eco/apply.log`` (``make
+       r14-apply``), and the own spare check on release 1.4 (``make
+       check-spares REL=1.4``), which holds the used cells and their
+       connections to the table and every free spare to dont_touch, with
+       its bad-input run
+   * - I2
+     - The netlist benches and the main bench hold release 1.3's IDCODE
+       and cases as fixed values. On release 1.4 they would fail on the
+       new identifiers, or pass while reading the old ones.
+     - high
+     - Every bench, case and netlist bench of release 1.4 is taken from the
+       patched copy or is given the release's identifiers as a parameter.
+       Each own check names the release that it judged.
+     - The netlist simulations on release 1.4 (``make check-netsim
+       REL=1.4``), and their bad-input runs given release 1.3's
+       identifiers
+   * - I3
+     - Detailed routing on a routed database does not keep to the changed
+       nets. It also moves untouched neighbours and clock trunks, which a
+       metal-only change must leave as they are.
+     - high
+     - Only the changed nets are routed, in a session read from the DEF in
+       which every other net is held as special wiring, and their wiring
+       is spliced into the patched DEF. The router may release a held net,
+       which it names in a warning, and every such net is listed.
+     - The route stage's log ``build/r14/eco/route.log`` (``make
+       r14-route``), a comparison of the wiring of every untouched net and
+       of the clock nets with release 1.3's DEF (``make compare-wiring``),
+       and sign-off's slack beside release 1.3's
+   * - I4
+     - The rule that a read behind a refused word returns 1 fails for a
+       read that is itself refused. Inside a chirp, the fourth read
+       request after a held-back ``COEF_Q`` read is refused, and so is a
+       read of ``REFUSED`` right behind it, so neither is answered.
+     - medium
+     - The rule is stated with this exception (interface page, Refused-word
+       flag). The bench reads ``REFUSED`` between chirps after the refusal
+       window, and inside a chirp where a read is answered.
+     - The patched bench's refusal runs (testbench page, Release 1.4)
+   * - I5
+     - Sign-off's rtl check passes with undecided points that rest on
+       random cycles, so nothing makes sure that the changed cones are
+       proved. An equivalence check against a fresh synthesis of the whole
+       patched RTL may also stay undecided.
+     - medium
+     - An own check reads the proof's list of unproved points and fails if
+       it names a register of a changed cone: bits 0 and 2 of the read
+       answer, bits 28 and 29 of the IDCODE capture, or the flag. The
+       fresh synthesis differs from release 1.3's outside the changed
+       units, so the reference is release 1.3's synthesized netlist with
+       the register inputs of ``u_input``, ``u_regs`` and ``u_tap`` rebuilt
+       from the patched synthesis (``make r14-splice``), and the release's
+       record says so.
+     - That check on release 1.4's sign-off run (``make check-unproved``),
+       with its bad-input run on a list that names a changed-cone
+       register, and sign-off ``equiv``
