@@ -17,6 +17,55 @@ Release  Grade    Form                                              Run         
 1.0      1.0 GHz  First implementation                              ``final_outline``  108f314c...
 =======  =======  ================================================  =================  ============
 
+Release 1.4: the refused-word flag
+----------------------------------
+
+Release 1.4 is a metal-only revision of release 1.3 in the 1.0 GHz grade.
+For users it adds one register and changes the identifiers:
+
+==================  ==================================  ======================================
+Item                Releases 1.0 to 1.3                 Release 1.4
+==================  ==================================  ======================================
+``VERSION`` (0x00)  0x5B0100                            0x5B0104
+IDCODE              0x15B01001 (version 1)              0x25B01001 (version 2)
+``REFUSED`` (0x16)  Unused address, reads 0             [0] set by the first refused
+                                                        configuration word, cleared only by a
+                                                        core reset
+``BAD_WORDS``       Reserved-type, discarded and        Unchanged
+                    refused words (from release 1.1)
+==================  ==================================  ======================================
+
+``REFUSED`` lets software tell a refusal of the input stage from a
+malformed word, which ``BAD_WORDS`` counts alike. Reserved-type and
+discarded words do not set it, and a BIST run and the coefficient clear
+leave it as it is. A read of it behind a refused word returns 1, as the
+status registers are read in stream order, but a read that is itself
+refused still gets no answer (Interface, Refused-word flag). Traffic that
+keeps to the programming rules gets the same output words as from release
+1.3, apart from the answer to a read of ``VERSION``. Release 1.4 reads the
+new identifiers, and releases 1.0 to 1.3 the old ones. The 1.1 GHz grade
+stays at release 1.2 with the old identifiers. The flag removes a weakness
+listed for releases 1.1 to 1.3 (Integration guide, Known weaknesses).
+
+The release takes the ECO form of the requirements. ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` stay as release 1.3 has them, and the RTL, bench,
+cases and model of release 1.4 are patches in ``eco/release_1_4`` that
+``make r14-design`` applies to a copy in ``build/r14/design``. The layout
+changes release 1.3's final database in metal alone, as the committed
+table ``eco/release_1_4/eco_table.tsv`` gives it (Specification,
+Metal-only revision of release 1.4). The flag is held in the spare flop of
+cluster 37 on the always-on branch, and bits 0 and 2 of the read answer and
+bits 28 and 29 of the IDCODE capture are patched with spare gates of
+clusters 21, 36 and 37. No cell is added, moved or removed. The layout is
+built by ``make r14`` in ``build/r14`` and judged by
+``signoff/snowbrush_pf_1_4.toml``, whose frozen check holds the base
+layers, pins, pin order, outline and clock tree to release 1.3's final DEF.
+Its hand-off views are in ``handoff/release_1_4``, and the SoC takes it in
+place of release 1.3 with nothing changed but the identifiers (Integration
+guide, Release 1.4, metal-only revision). The review's findings I1 to I5
+and their fixes are in the design review (Review of the metal-only
+revision).
+
 Release 1.3: spare cells and decap
 ----------------------------------
 
