@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+from check_spares import InputError, read_def, read_lef
+from spare_reach import REACH_COLUMNS, SpareError, reach, reach_fields, reach_line, read_table, used_spares
+
 GENERATOR = "scripts/spare_map.py"
 CLUSTER = {
     "inv0": "INVx1_ASAP7_75t_L",
@@ -119,31 +122,84 @@ def check_clusters(spares, expected):
     return clusters
 
 
+def write_through(path, lines):
+    """Write a file through a temporary one, so that a failed run leaves none."""
+    output = Path(path)
+    partial = output.with_name(output.name + ".partial")
+    with open(partial, "w") as out:
+        out.writelines(lines)
+    os.replace(partial, output)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the spare map of a final layout.")
     parser.add_argument("def_file", help="final DEF of the layout")
     parser.add_argument("-o", "--output", required=True, help="spare map to write (TSV)")
     parser.add_argument("--clusters", type=int, help="number of clusters expected; by default the highest index plus one")
+    parser.add_argument("--eco", help="ECO table whose rows use spares; adds a column that marks each spare"
+                        " free or used")
+    parser.add_argument("--reach", help="reach report to write (TSV): the worst distance to a free spare of"
+                        " each kind")
+    parser.add_argument("--lef", nargs="+", help="cell and macro LEFs, needed for the reach report")
     options = parser.parse_args()
+    if options.reach and not options.lef:
+        parser.error("--reach needs --lef")
 
     # Read the spare cells
     log(f"spare map from {options.def_file}")
     design, units, spares = read_spares(options.def_file)
     clusters = check_clusters(spares, options.clusters)
     log(f"{len(clusters)} complete clusters of {len(CLUSTER)} cells, {len(spares)} spare cells")
+    checksum = sha256(options.def_file)
+    source = f"from the layout {Path(options.def_file).name} (sha256 {checksum})"
 
-    # Write the map through a temporary file, so that a failed run leaves none
+    # Mark the spares that the ECO table uses
+    used = {}
+    if options.eco:
+        try:
+            rows = read_table(options.eco)
+        except SpareError as error:
+            fail(str(error))
+        used = used_spares(rows)
+        unknown = sorted(name for name in used if name not in spares)
+        if unknown:
+            fail(f"the ECO table uses spares that the layout lacks: {', '.join(unknown)}")
+        log(f"ECO table {options.eco}: {len(rows)} rows, {len(used)} spares used")
+        source += f" and the ECO table {options.eco} (sha256 {sha256(options.eco)})"
+
+    # Measure the reach over the free spares
+    report = None
+    if options.reach:
+        try:
+            masters = read_lef(options.lef)
+            layout = read_def(options.def_file)
+            report, cells, _ = reach(layout, masters, used)
+        except (InputError, SpareError) as error:
+            fail(str(error))
+        for row in report:
+            log(f"reach of {reach_line(row)}")
+
+    # Write the map
     rows = sorted(spares.items(), key=lambda item: (item[1][4], item[0]))
-    output = Path(options.output)
-    partial = output.with_name(output.name + ".partial")
-    with open(partial, "w") as out:
-        out.write(f"# Spare map of {design}, written by {GENERATOR} from the layout "
-                  f"{Path(options.def_file).name} (sha256 {sha256(options.def_file)})\n")
-        out.write("\t".join(COLUMNS) + "\n")
-        for name, (master, x, y, orientation, index, cell) in rows:
-            out.write(f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orientation}\t{index}\n")
-    os.replace(partial, output)
-    log(f"wrote {output} ({len(rows)} cells)")
+    lines = [f"# Spare map of {design}, written by {GENERATOR} {source}\n",
+             "\t".join(COLUMNS + (["use"] if options.eco else [])) + "\n"]
+    for name, (master, x, y, orientation, index, cell) in rows:
+        use = ["used " + ",".join(used[name]) if name in used else "free"] if options.eco else []
+        lines.append("\t".join([name, master, f"{x / units:.3f}", f"{y / units:.3f}", orientation, str(index)] + use)
+                     + "\n")
+    write_through(options.output, lines)
+    log(f"wrote {options.output} ({len(rows)} cells)")
+
+    # Write the reach report
+    if report is not None:
+        lines = [f"# Spare reach of {design}, written by {GENERATOR} {source}\n",
+                 f"# Worst x plus y distance between cell centres from any of {cells} standard cells (no fill,"
+                 f" tap, decap or spare cell) to the nearest free spare of each kind, and of the spare flops by"
+                 f" clock branch; {len(used)} spares used\n",
+                 "\t".join(REACH_COLUMNS) + "\n"]
+        lines += ["\t".join(reach_fields(row)) + "\n" for row in report]
+        write_through(options.reach, lines)
+        log(f"wrote {options.reach} ({len(report)} kinds and clock branches)")
 
 
 if __name__ == "__main__":
