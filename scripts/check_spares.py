@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Spare cells and decap of a layout.
 
-    check_spares.py DEF --lef LEF... --decap decap.tsv [--clusters N]
+    check_spares.py DEF --lef LEF... --decap decap.tsv [--clusters N] [--eco TABLE --dont-touch LIST]
 """
 
 import argparse
 import re
 import sys
+
+from spare_reach import TIES, SpareError, buffer_root, layout_name, reach, reach_line, read_table, used_spares
 
 CLUSTER = {
     "inv0": "INVx1_ASAP7_75t_L",
@@ -366,6 +368,35 @@ def core_box(layout):
     return x0 / layout.units, ys[0] / layout.units, x1 / layout.units, (ys[-1] + height) / layout.units
 
 
+# ECO table
+
+class Eco:
+    """The rows of an ECO table in the layout's names, and the spares they use."""
+
+    def __init__(self, rows, layout):
+        self.rows = rows
+        self.listed = {}
+        self.onto = {}
+        self.sources = set()
+        for row in rows:
+            row.layout_cell = layout_name(row.cell, layout.components) or row.cell
+            row.layout_target = row.target if row.target == "-" else layout_name(row.target, layout.nets) or row.target
+            row.layout_source = row.source if row.source == "-" else layout_name(row.source, layout.nets) or row.source
+            self.listed[(row.layout_cell, row.pin)] = row
+            self.onto.setdefault(row.layout_target, set()).add((row.layout_cell, row.pin))
+            self.sources.add(row.layout_source)
+        self.used = {layout_name(name, layout.components) or name: changes
+                     for name, changes in used_spares(rows).items()}
+
+    def allows(self, pair, net):
+        """Whether the table puts this pin on this net."""
+        row = self.listed.get(pair)
+        return row is not None and row.layout_target == net
+
+    def note(self, name):
+        return " (used, and the ECO table does not list it)" if name in self.used else ""
+
+
 # Checks
 
 class Report:
@@ -442,8 +473,9 @@ def signal_pins(masters, master, direction):
             if data["direction"] == direction and data["use"] in ("SIGNAL", "CLOCK")]
 
 
-def check_ties(layout, masters, report, clusters):
+def check_ties(layout, masters, report, clusters, eco):
     failures = 0
+    moved = 0
     if not clusters:
         report.fail("ties", "no complete cluster to check")
         failures += 1
@@ -464,7 +496,8 @@ def check_ties(layout, masters, report, clusters):
             if drivers != [(driver, output)]:
                 report.fail("ties", f"net {net} driven by {drivers or 'nothing'}, not by {driver} {output}")
                 failures += 1
-            strangers = [f"{a} {b}" for a, b in pairs if not a.startswith(f"spare_{index}_")]
+            strangers = [f"{a} {b}" for a, b in pairs if not a.startswith(f"spare_{index}_")
+                         and not (eco and eco.allows((a, b), net))]
             if strangers:
                 report.fail("ties", f"net {net} also reaches {', '.join(strangers[:4])}")
                 failures += 1
@@ -473,18 +506,25 @@ def check_ties(layout, masters, report, clusters):
             for pin in signal_pins(masters, CLUSTER[cell], "INPUT"):
                 inputs += 1
                 net = layout.pin_net.get((name, pin))
+                tie = f"spare_{index}_{TIES[cell].get(pin, '?')}"
                 if (name, pin) in special_pins or net in supplies:
                     report.fail("ties", f"{name} {pin} on a supply")
                     failures += 1
-                elif net not in (f"spare_{index}_hi", f"spare_{index}_lo"):
-                    report.fail("ties", f"{name} {pin} on {net or 'no net'}, not on its cluster's tie nets")
+                elif eco and (name, pin) in eco.listed:
+                    moved += 1
+                elif net != tie:
+                    report.fail("ties", f"{name} {pin} on {net or 'no net'}, not on its tie net {tie}"
+                                + (eco.note(name) if eco else ""))
                     failures += 1
+    moves = f", {moved} moved by the ECO table and left to its check" if eco else ""
     report.verdict("ties", failures, f"{inputs} gate inputs of {len(clusters)} clusters checked on their own"
-                   " cluster's tie nets, each net driven by its own tie cell, no input on a supply")
+                   f" cluster's tie net of their level{moves}, each net driven by its own tie cell, no input on a"
+                   " supply")
 
 
-def check_outputs(layout, masters, report, clusters):
+def check_outputs(layout, masters, report, clusters, eco):
     failures = 0
+    moved = 0
     if not clusters:
         report.fail("outputs", "no complete cluster to check")
         failures += 1
@@ -494,15 +534,19 @@ def check_outputs(layout, masters, report, clusters):
             name = f"spare_{index}_{cell}"
             for pin in signal_pins(masters, CLUSTER[cell], "OUTPUT"):
                 outputs += 1
+                if eco and (name, pin) in eco.listed:
+                    moved += 1
+                    continue
                 net = layout.pin_net.get((name, pin))
                 if net is None:
                     continue
                 others = [f"{a} {b}" for a, b in layout.nets[net] if (a, b) != (name, pin)]
                 if others:
                     report.fail("outputs", f"{name} {pin} on net {net} with {len(others)} other pins"
-                                f" ({', '.join(others[:3])})")
+                                f" ({', '.join(others[:3])}){eco.note(name) if eco else ''}")
                     failures += 1
-    report.verdict("outputs", failures, f"{outputs} gate outputs of {len(clusters)} clusters checked open")
+    moves = f", {moved} moved by the ECO table and left to its check" if eco else ""
+    report.verdict("outputs", failures, f"{outputs} gate outputs of {len(clusters)} clusters checked open{moves}")
 
 
 def registers(layout, masters):
@@ -515,7 +559,7 @@ def registers(layout, masters):
     return found
 
 
-def check_flops(layout, masters, report, clusters):
+def check_flops(layout, masters, report, clusters, eco):
     failures = 0
     if not clusters:
         report.fail("flops", "no complete cluster to check")
@@ -523,25 +567,164 @@ def check_flops(layout, masters, report, clusters):
     flops = registers(layout, masters)
     for index in clusters:
         name = f"spare_{index}_flop"
+        listed = {pin for cell, pin in eco.listed if cell == name} if eco else set()
         problems = []
-        if layout.pin_net.get((name, "D")) != f"spare_{index}_lo":
+        if "D" not in listed and layout.pin_net.get((name, "D")) != f"spare_{index}_lo":
             problems.append(f"D on {layout.pin_net.get((name, 'D')) or 'no net'}, not spare_{index}_lo")
         clock = layout.pin_net.get((name, "CLK"))
         sinks = [a for a, b in layout.nets.get(clock, []) if a in flops and a != name and not SPARE.match(a)
                  and masters[layout.components[a][0]]["pins"].get(b, {}).get("use") == "CLOCK"]
-        if not sinks:
+        if "CLK" not in listed and not sinks:
             problems.append(f"CLK on {clock or 'no net'}, which reaches no other register's clock")
         scan_in = layout.pin_net.get((name, "SI"))
         scan_out = layout.pin_net.get((name, "QN"))
-        loads = [f"{a} {b}" for a, b in layout.nets.get(scan_out, []) if (a, b) not in ((name, "QN"), (name, "SI"))]
+        loads = [f"{a} {b}" for a, b in layout.nets.get(scan_out, []) if (a, b) not in ((name, "QN"), (name, "SI"))
+                 and not (eco and eco.allows((a, b), scan_out))]
         feeds = [f"{a} {b}" for a, b in layout.nets.get(scan_in, []) if (a, b) not in ((name, "QN"), (name, "SI"))]
-        if not loads or not feeds:
+        if "SE" not in listed and buffer_root(layout, masters, layout.pin_net.get((name, "SE"))) != ("PIN", "scan_en"):
+            problems.append(f"SE on {layout.pin_net.get((name, 'SE')) or 'no net'}, which is not buffered from"
+                            " scan_en")
+        if not listed & {"SI", "QN"} and (not loads or not feeds):
             problems.append(f"SI on {scan_in or 'no net'} and QN on {scan_out or 'no net'}, not in a chain")
+        elif "QN" not in listed and len(loads) > 1:
+            problems.append(f"QN on {scan_out} drives {', '.join(loads[:4])}, more than the next stage of its chain")
         if problems:
-            report.fail("flops", f"{name}: " + ", ".join(problems))
+            report.fail("flops", f"{name}: " + ", ".join(problems) + (eco.note(name) if eco else ""))
             failures += 1
     report.verdict("flops", failures, f"{len(clusters)} spare flops with D low, CLK on a register clock"
-                   " net and SI and QN in a chain")
+                   " net, SE buffered from scan_en and SI and QN in a chain" + (" where the ECO table leaves them"
+                                                                                 if eco else ""))
+
+
+def expected_source(name, pin, masters):
+    """Net that the flow gives a spare pin, '-' for an open output, or None where it varies."""
+    match = SPARE.match(name)
+    index, cell = match.group(1), match.group(2)
+    if cell in TIES:
+        if pin in TIES[cell]:
+            return f"spare_{index}_{TIES[cell][pin]}"
+        if pin in signal_pins(masters, CLUSTER[cell], "OUTPUT"):
+            return "-"
+    if cell == "flop" and pin == "D":
+        return f"spare_{index}_lo"
+    if cell == "tiehi" and pin == "H":
+        return f"spare_{index}_hi"
+    if cell == "tielo" and pin == "L":
+        return f"spare_{index}_lo"
+    return None
+
+
+def check_eco(layout, masters, report, eco):
+    failures = 0
+    unsure = []
+    for row in eco.rows:
+        where = f"line {row.number} ({row.change} {row.cell} {row.pin})"
+        component = layout.components.get(row.layout_cell)
+        if component is None:
+            report.fail("eco", f"{where}: no cell {row.cell} in the layout")
+            failures += 1
+            continue
+        if row.pin not in masters[component[0]]["pins"]:
+            report.fail("eco", f"{where}: {component[0]} has no pin {row.pin}")
+            failures += 1
+            continue
+        net = layout.pin_net.get((row.layout_cell, row.pin))
+        if (net or "-") != row.layout_target:
+            report.fail("eco", f"{where}: on {net or 'no net'}, the table moves it to {row.target}")
+            failures += 1
+        if SPARE.match(row.layout_cell):
+            source = expected_source(row.layout_cell, row.pin, masters)
+            if source is None:
+                unsure.append(f"{row.cell} {row.pin}")
+            elif source != row.layout_source:
+                report.fail("eco", f"{where}: the table moves it from {row.source}, the flow gave it {source}")
+                failures += 1
+
+    # Judge the nets that used spare outputs drive
+    for (cell, pin), row in eco.listed.items():
+        match = SPARE.match(cell)
+        if not match or cell not in layout.components or row.layout_target == "-":
+            continue
+        if masters[layout.components[cell][0]]["pins"].get(pin, {}).get("direction") != "OUTPUT":
+            continue
+        net = row.layout_target
+        if net in eco.sources:
+            unsure.append(f"the other pins of {net}, which the table also takes pins off")
+            continue
+        others = [f"{a} {b}" for a, b in layout.nets.get(net, []) if (a, b) not in eco.onto.get(net, set())]
+        if others:
+            report.fail("eco", f"{net}, driven by {cell} {pin}, also reaches {', '.join(others[:4])}, which the"
+                        " table does not list")
+            failures += 1
+    for text in unsure:
+        print(f"ECO unjudged: {text}")
+    changes = sorted({row.change for row in eco.rows})
+    report.verdict("eco", failures, f"{len(eco.rows)} rows of {len(changes)} changes ({', '.join(changes)}),"
+                   f" {len(eco.used)} spares used, each row's pin on its net and each spare row moved from the"
+                   f" net that the flow gave it; {len(unsure)} points unjudged")
+
+
+def read_dont_touch(path):
+    """Instance and net counts, and the dont_touch mark of each spare cell and tie net."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    if not lines:
+        raise InputError(f"{path}: empty")
+    words = lines[0].split()
+    if len(words) != 6 or words[0] != "design" or words[2] != "instances" or words[4] != "nets" \
+            or not words[3].isdigit() or not words[5].isdigit():
+        raise InputError(f"{path}:1: no line 'design NAME instances N nets N'")
+    marks = {"cell": {}, "net": {}}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in marks or fields[2] not in ("0", "1"):
+            raise InputError(f"{path}:{number}: unknown line: {line}")
+        marks[fields[0]][fields[1]] = fields[2] == "1"
+    return int(words[3]), int(words[5]), marks
+
+
+def check_dont_touch(layout, masters, report, path, eco):
+    failures = 0
+    if path is None:
+        report.fail("dont_touch", "no dont_touch list of the database given (--dont-touch)")
+        report.verdict("dont_touch", 1, "free spares and tie nets not checked")
+        return
+    instances, nets, marks = read_dont_touch(path)
+    if (instances, nets) != (len(layout.components), len(layout.nets)):
+        report.fail("dont_touch", f"{path} lists a database of {instances} instances and {nets} nets, the"
+                    f" layout holds {len(layout.components)} and {len(layout.nets)}")
+        failures += 1
+    used = eco.used if eco else {}
+    spares = sorted(name for name in layout.components if SPARE.match(name))
+    ties = sorted(name for name in layout.nets if re.match(r"^spare_\d+_(hi|lo)$", name))
+    for kind, names in (("cell", spares), ("net", ties)):
+        missing = [name for name in names if name not in marks[kind]]
+        extra = sorted(set(marks[kind]) - set(names))
+        if missing or extra:
+            report.fail("dont_touch", f"{path}: {kind}s " + ", ".join(missing[:3] + extra[:3])
+                        + " differ from the layout's")
+            failures += 1
+    free = [name for name in spares if name not in used and SPARE.match(name).group(2) != "flop"]
+    held = set()
+    for name in free:
+        if not marks["cell"].get(name, False):
+            report.fail("dont_touch", f"{name} is free and not dont_touch in the database")
+            failures += 1
+        for pin in masters[layout.components[name][0]]["pins"]:
+            net = layout.pin_net.get((name, pin))
+            if net in ties:
+                held.add(net)
+    for name in sorted(held):
+        if not marks["net"].get(name, False):
+            report.fail("dont_touch", f"tie net {name} holds free spares and is not dont_touch in the database")
+            failures += 1
+    marked = sum(1 for name in used if marks["cell"].get(name, False))
+    report.verdict("dont_touch", failures, f"{len(free)} free spare gates and ties and the {len(held)} tie nets"
+                   f" that they stand on checked dont_touch in the database; {len(used)} used spares, {marked} of"
+                   " them still dont_touch, not judged")
 
 
 def cluster_centres(layout, masters, clusters):
@@ -552,7 +735,7 @@ def cluster_centres(layout, masters, clusters):
     return centres
 
 
-def check_reach(layout, masters, report, centres, limit):
+def check_reach(layout, masters, report, centres, limit, used):
     worst = (-1.0, None, None)
     far = 0
     cells = 0
@@ -576,6 +759,12 @@ def check_reach(layout, masters, report, centres, limit):
     distance, name, index = worst
     if far:
         report.fail("reach", f"{far} of {cells} cells lie over {limit:g} um from every cluster")
+    try:
+        for row in reach(layout, masters, used)[0]:
+            print(f"REACH {reach_line(row)}")
+    except SpareError as error:
+        report.fail("reach", f"reach by kind: {error}")
+        far += 1
     report.verdict("reach", far or not cells, f"worst {name} at {distance:.2f} um (x plus y) from cluster {index},"
                    f" limit {limit:g} um, {cells} cells")
 
@@ -693,6 +882,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--decap", required=True, help="decap list of the insertion (name, master, x_um, y_um)")
     parser.add_argument("--clusters", type=int, help="number of clusters; by default the highest index plus one")
+    parser.add_argument("--eco", help="ECO table whose rows use spares: its rows are accepted and checked in place")
+    parser.add_argument("--dont-touch", help="dont_touch marks of the spare cells and tie nets, read from the"
+                        " database; needed with --eco")
     parser.add_argument("--reach", type=float, default=20.0, help="largest x plus y distance to a cluster, um")
     parser.add_argument("--channel-depth", type=float, default=15.0, help="cluster depth in a channel, um")
     parser.add_argument("--channel-tolerance", type=float, default=5.0, help="tolerance of that depth, um")
@@ -710,16 +902,25 @@ def main():
         unknown = sorted({master for master, *rest in layout.components.values() if master not in masters})
         if unknown:
             raise InputError(f"masters without LEF: {', '.join(unknown[:5])}")
+        eco = None
+        if options.eco:
+            eco = Eco(read_table(options.eco), layout)
+            print(f"ECO table {options.eco}: {len(eco.rows)} rows, {len(eco.used)} spares used"
+                  f" ({', '.join(sorted(eco.used))})", flush=True)
         clusters = check_clusters(layout, masters, report, options.clusters)
-        check_ties(layout, masters, report, clusters)
-        check_outputs(layout, masters, report, clusters)
-        check_flops(layout, masters, report, clusters)
+        check_ties(layout, masters, report, clusters, eco)
+        check_outputs(layout, masters, report, clusters, eco)
+        check_flops(layout, masters, report, clusters, eco)
+        if eco:
+            check_eco(layout, masters, report, eco)
+        if eco or options.dont_touch:
+            check_dont_touch(layout, masters, report, options.dont_touch, eco)
         centres = cluster_centres(layout, masters, clusters)
-        check_reach(layout, masters, report, centres, options.reach)
+        check_reach(layout, masters, report, centres, options.reach, eco.used if eco else {})
         check_channels(layout, masters, report, centres, options.channel_depth, options.channel_tolerance,
                        options.edge)
         check_decap(layout, masters, report, options.decap)
-    except InputError as error:
+    except (InputError, SpareError) as error:
         print(f"FAIL input: {error}")
         print("Spare and decap check FAIL: the inputs could not be read in full")
         return 1
