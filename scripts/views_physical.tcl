@@ -44,13 +44,33 @@ puts $out "# VDD and VSS are the M9 straps, where the bumps land. M1 to M8 are b
 set section ""
 set skipping 0
 set removed 0
+set supply_pins {}
+set supply ""
 foreach line [split [string trimright $text "\n"] "\n"] {
     if {[string match "#*" $line]} {
         continue
     }
     set words [regexp -all -inline {\S+} $line]
     set first [lindex $words 0]
+
+    # Hold the supply pins back and write them after the signal pins, since
+    # the writer keeps the database's pin order, which differs between a
+    # database built by the flow and one read from a DEF
+    if {$first eq "PIN" && [lindex $words 1] in {VDD VSS}} {
+        set supply [lindex $words 1]
+    }
+    if {$supply ne ""} {
+        lappend supply_pins $line
+        if {$first eq "END" && [lindex $words 1] eq $supply} {
+            set supply ""
+        }
+        continue
+    }
     if {$first eq "OBS"} {
+        foreach held $supply_pins {
+            puts $out $held
+        }
+        set supply_pins {}
         set section OBS
     } elseif {$first eq "END" && $section eq "OBS" && [llength $words] == 1} {
         set section ""
@@ -65,6 +85,10 @@ foreach line [split [string trimright $text "\n"] "\n"] {
 }
 close $out
 file delete $raw
+if {[llength $supply_pins] > 0} {
+    puts "FAIL abstract: the supply pins were not written, no OBS section"
+    exit 1
+}
 if {$removed != 1} {
     puts "FAIL obstruction: expected one M9 obstruction in the abstract, found $removed"
     exit 1
