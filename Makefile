@@ -65,7 +65,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad FORCE
+	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach FORCE
 all: final
 
 # Stamps by content
@@ -506,6 +506,7 @@ RELEASE_START := $(R13_FINAL)
 SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
 CHECK_CONSTRAINTS := constraints
 HANDOFF := handoff/release_1_4
+SPARE_TABLE := $(R14_TABLE)
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
 else
@@ -665,31 +666,148 @@ check-macros-bad: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
 		done; \
 		echo "check-macros-bad: the check failed on a moved and a turned macro, as it must"
 
-# Spare cells and decap of release 1.3: every cluster complete, placed, its
-# inputs tied and outputs open, the reach and the channel clusters, and every
+# Spare cells and decap: every cluster complete, placed, its inputs tied at
+# their level and outputs open, the reach and the channel clusters, and every
 # decap cell of the insertion's list still in place. The cluster count comes
 # from the committed spare map, so that a cluster lost from the layout fails.
+# Release 1.4 gives its ECO table, whose rows the check accepts and finds in
+# place, and the dont_touch marks of the free spares and their tie nets, which
+# only the final database holds.
 SPARE_MAP := $(HANDOFF)/$(TOP)_spares.tsv
 SPARE_CLUSTERS = $$(awk -F'\t' 'NR > 2 { print $$6 }' $(SPARE_MAP) | sort -u | wc -l)
-check-spares: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS)
+ifneq ($(SPARE_TABLE),)
+SPARE_DONT_TOUCH := $(CHECKS)/spares_dont_touch.txt
+SPARE_ECO = --eco $(SPARE_TABLE) --dont-touch $(SPARE_DONT_TOUCH)
+endif
+$(CHECKS)/spares_dont_touch.txt: $(FINAL)/$(TOP).gds scripts/spare_dont_touch.tcl
+	@mkdir -p $(@D)
+	@SPARE_ODB=$(FINAL)/$(TOP).odb SPARE_DONT_TOUCH=$@ $(ROUTER_RUN) scripts/spare_dont_touch.tcl > $(CHECKS)/spares_dont_touch.log 2>&1 \
+		|| { tail -5 $(CHECKS)/spares_dont_touch.log; exit 1; }
+	@grep '^Spares:' $(CHECKS)/spares_dont_touch.log
+
+check-spares: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP) $(SPARE_TABLE) $(SPARE_DONT_TOUCH)
 	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS) \
-		> $(CHECKS)/spares.log 2>&1; status=$$?; \
+	@$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_ECO) > $(CHECKS)/spares.log 2>&1; status=$$?; \
 		grep -vE '^(CHANNEL|read )' $(CHECKS)/spares.log; exit $$status
 
 # The same check must fail on the final layout with one cluster removed and
 # one spare output tied to a net
-check-spares-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
+check-spares-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP) $(SPARE_TABLE) $(SPARE_DONT_TOUCH)
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/plant_spare_faults.py $(FINAL_DEF) --out $(CHECKS)/bad_spares.def \
 		--remove-cluster 3 --tie-output spare_5_nand0:Y
-	@$(PYTHON) scripts/check_spares.py $(CHECKS)/bad_spares.def --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS) \
-		> $(CHECKS)/spares_bad.log 2>&1; status=$$?; \
+	@$(SPARE_CHECK) $(CHECKS)/bad_spares.def $(SPARE_ECO) > $(CHECKS)/spares_bad.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|Spare and decap check)' $(CHECKS)/spares_bad.log; \
 		[ $$status -ne 0 ] || { echo "check-spares-bad: the check passed a removed cluster and a tied output"; exit 1; }; \
 		grep -q '^FAIL clusters: cluster 3 missing' $(CHECKS)/spares_bad.log || { echo "check-spares-bad: the removed cluster was not caught"; exit 1; }; \
 		grep -q '^FAIL outputs: spare_5_nand0 Y on net' $(CHECKS)/spares_bad.log || { echo "check-spares-bad: the tied output was not caught"; exit 1; }; \
 		echo "check-spares-bad: the check failed on a removed cluster and a tied output, as it must"
+
+# With the ECO table the check must also fail on a spare input moved that the
+# table does not list, on the table with one row left out, whose pin then
+# stands on a net that no row names, and on a free spare that has lost its
+# dont_touch mark
+SPARE_DROP_ROW := spare_36_nand1:B
+check-spares-eco-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP) $(SPARE_TABLE) $(SPARE_DONT_TOUCH)
+	@[ -n "$(SPARE_TABLE)" ] || { echo "check-spares-eco-bad: release $(REL) has no ECO table"; exit 1; }
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/plant_spare_faults.py $(FINAL_DEF) --out $(CHECKS)/bad_spares_rewired.def --rewire spare_5_nand0:A
+	@$(SPARE_CHECK) $(CHECKS)/bad_spares_rewired.def $(SPARE_ECO) > $(CHECKS)/spares_bad_rewired.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Spare and decap check)' $(CHECKS)/spares_bad_rewired.log; \
+		[ $$status -ne 0 ] || { echo "check-spares-eco-bad: the check passed a rewired spare"; exit 1; }; \
+		grep -q '^FAIL ties: spare_5_nand0 A on .*, not on its tie net spare_5_hi$$' $(CHECKS)/spares_bad_rewired.log \
+			|| { echo "check-spares-eco-bad: the rewired spare was not caught"; exit 1; }
+	$(PYTHON) scripts/plant_spare_faults.py --table $(SPARE_TABLE) --drop-row $(SPARE_DROP_ROW) --table-out $(CHECKS)/bad_eco_table.tsv
+	@$(SPARE_CHECK) $(FINAL_DEF) --eco $(CHECKS)/bad_eco_table.tsv --dont-touch $(SPARE_DONT_TOUCH) > $(CHECKS)/spares_bad_table.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|Spare and decap check)' $(CHECKS)/spares_bad_table.log; \
+		[ $$status -ne 0 ] || { echo "check-spares-eco-bad: the check passed a table without one of its rows"; exit 1; }; \
+		grep -q '^FAIL [a-z]*: $(subst :, ,$(SPARE_DROP_ROW)) on .*(used, and the ECO table does not list it)$$' $(CHECKS)/spares_bad_table.log \
+			|| { echo "check-spares-eco-bad: the row left out was not caught"; exit 1; }
+	$(PYTHON) scripts/plant_spare_faults.py --dont-touch $(SPARE_DONT_TOUCH) --loosen spare_5_nand0 --dont-touch-out $(CHECKS)/bad_spares_dont_touch.txt
+	@$(SPARE_CHECK) $(FINAL_DEF) --eco $(SPARE_TABLE) --dont-touch $(CHECKS)/bad_spares_dont_touch.txt > $(CHECKS)/spares_bad_dont_touch.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|Spare and decap check)' $(CHECKS)/spares_bad_dont_touch.log; \
+		[ $$status -ne 0 ] || { echo "check-spares-eco-bad: the check passed a free spare without dont_touch"; exit 1; }; \
+		grep -q '^FAIL dont_touch: spare_5_nand0 is free and not dont_touch' $(CHECKS)/spares_bad_dont_touch.log \
+			|| { echo "check-spares-eco-bad: the free spare without dont_touch was not caught"; exit 1; }
+	@echo "check-spares-eco-bad: the check failed on a rewired spare, a row left out and a free spare without dont_touch, as it must"
+
+# Reach by kind: the worst distance from a standard cell to the nearest free
+# spare of each kind and of the spare flops by clock branch, over the spares
+# that the release's ECO table leaves free. REL=1.3 writes the committed run
+# file runs/release_1_3_spare_reach.tsv.
+SPARE_REACH ?= runs/release_$(subst .,_,$(REL))_spare_reach.tsv
+spare-reach: $(FINAL)/$(TOP).gds $(SPARE_TABLE)
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) -o $(CHECKS)/spare_reach_map.tsv $(if $(SPARE_TABLE),--eco $(SPARE_TABLE)) \
+		--lef $(CELL_LEFS) --reach $(SPARE_REACH) > $(CHECKS)/spare_reach.log 2>&1 || { tail -3 $(CHECKS)/spare_reach.log; exit 1; }
+	@cat $(SPARE_REACH)
+
+# Registers of release 1.4's changed cones: the read answer's bits 0 and 2,
+# IDCODE capture bits 28 and 29, and the flag, by its RTL and its layout name.
+# Sign-off's rtl check lets undecided points rest on random cycles; none of
+# these may be among them.
+CHANGED_CONES := u_regs.answer_value[*][0] u_regs.answer_value[*][2] u_tap.dr_shift[28] u_tap.dr_shift[29] u_regs.refused spare_37_flop
+UNPROVED_POINTS ?= $(RELEASE)/signoff/full/rtl/points.txt
+check-unproved:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_unproved.py $(UNPROVED_POINTS) --release $(RELEASE_NAME) --registers $(CHANGED_CONES) \
+		> $(CHECKS)/unproved.log 2>&1; status=$$?; grep -E '^(FAIL|Unproved point check)' $(CHECKS)/unproved.log; exit $$status
+
+# The same check must fail on that list with one changed-cone register added
+check-unproved-bad:
+	@mkdir -p $(CHECKS)
+	@{ cat $(UNPROVED_POINTS) && echo 'undecided registers u_regs.answer_value[1][2]'; } > $(CHECKS)/unproved_bad.txt
+	@$(PYTHON) scripts/check_unproved.py $(CHECKS)/unproved_bad.txt --release $(RELEASE_NAME) --registers $(CHANGED_CONES) \
+		> $(CHECKS)/unproved_bad.log 2>&1; status=$$?; grep -E '^(FAIL|Unproved point check)' $(CHECKS)/unproved_bad.log; \
+		[ $$status -ne 0 ] || { echo "check-unproved-bad: the check passed a changed-cone register left unproved"; exit 1; }; \
+		grep -q '^FAIL unproved: undecided registers u_regs.answer_value\[1\]\[2\] is in a changed cone' $(CHECKS)/unproved_bad.log \
+			|| { echo "check-unproved-bad: the register was not named"; exit 1; }; \
+		echo "check-unproved-bad: the check failed on an unproved changed-cone register, as it must"
+
+# Wiring of release 1.4 against release 1.3's final layout: every net that
+# the ECO table does not touch keeps its wires and vias exactly, the clock
+# nets above all. R14_RELEASED names the nets that the router had to release
+# and route again, which may change too.
+R14_RELEASED ?=
+R14_CHECKS := $(R14_DIR)/checks
+check-wiring: $(R14_FINAL)/$(TOP).def $(R13_FINAL)/$(TOP).def $(R14_TABLE) scripts/compare_wiring.py
+	@mkdir -p $(R14_CHECKS)
+	@$(PYTHON) scripts/compare_wiring.py $(R13_FINAL)/$(TOP).def $(R14_FINAL)/$(TOP).def --table $(R14_TABLE) \
+		$(if $(strip $(R14_RELEASED)),--released $(R14_RELEASED)) > $(R14_CHECKS)/wiring.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|nets |clock nets compared|components |pins |Wiring comparison)' $(R14_CHECKS)/wiring.log; exit $$status
+
+# The same comparison must pass release 1.3 against itself, and fail on a copy
+# with one M3 segment of the clock net clknet_leaf_0__2508_ moved by one track
+# (36 nm) and on a copy with one via of the signal net _0004_ removed
+check-wiring-bad: $(R13_FINAL)/$(TOP).def $(R14_TABLE) scripts/compare_wiring.py
+	@mkdir -p $(R14_CHECKS)
+	@awk '/^NETS / { inside = 1 } /^END NETS/ { inside = 0 } inside && $$1 == "-" { net = $$2 } \
+		inside && net == "clknet_leaf_0__2508_" && !done && $$1 == "NEW" && $$2 == "M3" && $$7 == "(" && $$8 == "*" { $$4 += 36; done = 1 } \
+		{ print }' $(R13_FINAL)/$(TOP).def > $(R14_CHECKS)/moved_clock_segment.def
+	@[ $$(diff $(R13_FINAL)/$(TOP).def $(R14_CHECKS)/moved_clock_segment.def | grep -c '^>') -eq 1 ] \
+		|| { echo "check-wiring-bad: the clock segment was not moved"; exit 1; }
+	@awk '/^NETS / { inside = 1 } /^END NETS/ { inside = 0 } inside && $$1 == "-" { net = $$2 } \
+		inside && net == "_0004_" && !done && $$1 == "NEW" && NF == 7 && $$7 ~ /^VIA/ { done = 1; next } \
+		{ print }' $(R13_FINAL)/$(TOP).def > $(R14_CHECKS)/removed_via.def
+	@[ $$(diff $(R13_FINAL)/$(TOP).def $(R14_CHECKS)/removed_via.def | grep -c '^[<>]') -eq 1 ] \
+		|| { echo "check-wiring-bad: the via was not removed"; exit 1; }
+	@$(PYTHON) scripts/compare_wiring.py $(R13_FINAL)/$(TOP).def $(R13_FINAL)/$(TOP).def --table $(R14_TABLE) \
+		> $(R14_CHECKS)/wiring_same.log 2>&1 || { grep -E '^(FAIL|Wiring)' $(R14_CHECKS)/wiring_same.log; \
+		echo "check-wiring-bad: release 1.3 against itself failed"; exit 1; }
+	@grep '^Wiring comparison' $(R14_CHECKS)/wiring_same.log
+	@for case in moved_clock_segment:clknet_leaf_0__2508_ removed_via:_0004_; do \
+		copy=$${case%%:*}; net=$${case##*:}; \
+		$(PYTHON) scripts/compare_wiring.py $(R13_FINAL)/$(TOP).def $(R14_CHECKS)/$$copy.def --table $(R14_TABLE) \
+			> $(R14_CHECKS)/wiring_$$copy.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Wiring comparison)' $(R14_CHECKS)/wiring_$$copy.log; \
+		[ $$status -ne 0 ] || { echo "check-wiring-bad: the comparison passed $$copy.def"; exit 1; }; \
+		grep -q "^nets changed unexpectedly: 1: $$net$$" $(R14_CHECKS)/wiring_$$copy.log \
+			|| { echo "check-wiring-bad: $$net was not caught alone"; exit 1; }; \
+	done
+	@grep -q '^FAIL clock net clknet_leaf_0__2508_: routing differs' $(R14_CHECKS)/wiring_moved_clock_segment.log \
+		|| { echo "check-wiring-bad: the moved segment was not reported on a clock net"; exit 1; }
+	@echo "check-wiring-bad: the comparison passed release 1.3 against itself and failed on a moved clock segment and a removed via, as it must"
 
 # Barred cells in the final netlist: none but those the flow settings permit
 check-cells: $(FINAL)/$(TOP).gds
@@ -756,6 +874,9 @@ LAYOUT_CHECKS := check-final check-macros check-clocks ir-bist check-cells check
 ifneq ($(filter 1.3 1.4,$(REL)),)
 LAYOUT_CHECKS += check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad
 endif
+ifeq ($(REL),1.4)
+LAYOUT_CHECKS += check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad
+endif
 NETLIST_CHECKS := check-netsim check-netsim-bad
 SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4)
 signoff:
@@ -784,8 +905,13 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
 $(FINAL)/$(TOP)_spares.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
 	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
+ifeq ($(REL),1.4)
+$(FINAL)/eco_map.png: $(FINAL)/$(TOP).png $(R14_TABLE) scripts/eco_wiring_map.py scripts/compare_wiring.py scripts/mark_layout.py
+	$(PYTHON) scripts/eco_wiring_map.py $< $(FINAL_DEF) --table $(R14_TABLE) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
+else
 $(FINAL)/eco_map.png: $(FINAL)/$(TOP).gds scripts/eco_map.py
 	$(PYTHON) scripts/eco_map.py $(RELEASE_START)/$(TOP).def $(FINAL_DEF) --lefs $(CELL_LEFS) --out $@
+endif
 
 # Netlist simulations: scan shift, memory BIST and four-state reset
 include checks.mk

@@ -14,6 +14,10 @@ ifeq ($(REL),1.3)
 VIEW_NAMES += $(TOP)_spares.tsv
 HANDOFF_NAMES += $(TOP)_spares.tsv
 endif
+ifeq ($(REL),1.4)
+VIEW_NAMES += $(TOP)_spares.tsv $(TOP)_spare_reach.tsv
+HANDOFF_NAMES += $(TOP)_spares.tsv $(TOP)_spare_reach.tsv
+endif
 
 .PHONY: views-physical handoff-physical check-lef check-lef-bad check-chains-bad
 
@@ -57,10 +61,21 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_chains.tsv &: $(VIEW_LAYOUT).v $(VIEW_LAYOUT).
 	mv $(VIEWS)/$(TOP)_chains.tsv.new $(VIEWS)/$(TOP)_chains.tsv
 
 # Spare map: each spare cell's name, master, origin, orientation and cluster
+# Spare map of release 1.4: each spare marked free or used by its change in
+# the ECO table, and beside it the reach over the free spares
+ifeq ($(REL),1.4)
+$(VIEWS)/$(TOP)_spares.tsv $(VIEWS)/$(TOP)_spare_reach.tsv &: $(VIEW_LAYOUT).def $(SPARE_TABLE) scripts/spare_map.py scripts/spare_reach.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $(VIEW_LAYOUT).def -o $(VIEWS)/$(TOP)_spares.tsv.new --eco $(SPARE_TABLE) --lef $(CELL_LEFS) \
+		--reach $(VIEWS)/$(TOP)_spare_reach.tsv.new > $(VIEWS)/spares.log 2>&1 || { tail -3 $(VIEWS)/spares.log; exit 1; }
+	mv $(VIEWS)/$(TOP)_spares.tsv.new $(VIEWS)/$(TOP)_spares.tsv
+	mv $(VIEWS)/$(TOP)_spare_reach.tsv.new $(VIEWS)/$(TOP)_spare_reach.tsv
+else
 $(VIEWS)/$(TOP)_spares.tsv: $(VIEW_LAYOUT).def scripts/spare_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_map.py $(VIEW_LAYOUT).def -o $@.new > $(VIEWS)/spares.log 2>&1 || { tail -3 $(VIEWS)/spares.log; exit 1; }
 	mv $@.new $@
+endif
 
 # Layout, as the flow merged it
 $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT).gds

@@ -202,3 +202,7 @@ built = "$build/views/snowbrush_pf_*.lib"
 [[rebuilt]]
 committed = "handoff/release_1_4/snowbrush_pf_spares.tsv"
 built = "$build/views/snowbrush_pf_spares.tsv"
+
+[[rebuilt]]
+committed = "handoff/release_1_4/snowbrush_pf_spare_reach.tsv"
+built = "$build/views/snowbrush_pf_spare_reach.tsv"
