@@ -65,7 +65,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach FORCE
+	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths FORCE
 all: final
 
 # Stamps by content
@@ -808,6 +808,24 @@ check-wiring-bad: $(R13_FINAL)/$(TOP).def $(R14_TABLE) scripts/compare_wiring.py
 	@grep -q '^FAIL clock net clknet_leaf_0__2508_: routing differs' $(R14_CHECKS)/wiring_moved_clock_segment.log \
 		|| { echo "check-wiring-bad: the moved segment was not reported on a clock net"; exit 1; }
 	@echo "check-wiring-bad: the comparison passed release 1.3 against itself and failed on a moved clock segment and a removed via, as it must"
+
+# Worst setup path at the slow corner and hold path at the fast corner
+# through each net of release 1.4's ECO, in every mode, for the run record
+eco-paths: $(R14_FINAL)/$(TOP).gds
+	@mkdir -p $(R14_CHECKS)
+	@for mode in $(MODES); do for corner in slow fast; do \
+		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DEF=$(R14_FINAL)/$(TOP).def CHECK_SPEF=$(R14_FINAL)/$(TOP).spef \
+		ECO_NETS=$(R14_ECO)/nets.txt CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=constraints \
+			$(ROUTER_RUN) scripts/eco_paths.tcl > $(R14_CHECKS)/eco_paths_$${mode}_$$corner.log 2>&1 \
+			|| { tail -3 $(R14_CHECKS)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
+		grep -q '^ECO_PATH '$$mode' '$$corner':' $(R14_CHECKS)/eco_paths_$${mode}_$$corner.log \
+			|| { echo "eco-paths: no summary in $$mode at $$corner"; exit 1; }; \
+	done; done
+	@cat $(R14_CHECKS)/eco_paths_*.log | grep '^ECO_PATH' > $(R14_CHECKS)/eco_paths.txt
+	@grep -E '^ECO_PATH [a-z]+ (slow|fast):' $(R14_CHECKS)/eco_paths.txt
+	@awk '$$1 == "ECO_PATH" && $$4 ~ /^(setup|hold)$$/ && $$6 ~ /^-?[0-9.]+$$/ { key = $$4; if (!(key in worst) || $$6 < worst[key]) { worst[key] = $$6; where[key] = $$2 " " $$3 " " $$5 } } \
+		END { for (key in worst) printf "eco-paths: worst %s slack through the ECO %.1f ps (%s)\n", key, worst[key], where[key] }' $(R14_CHECKS)/eco_paths.txt
 
 # Barred cells in the final netlist: none but those the flow settings permit
 check-cells: $(FINAL)/$(TOP).gds
