@@ -4,10 +4,14 @@
 set -u
 netlist=${1:?netlist}
 build=${2:?build folder}
+shift 2
 mkdir -p "$build"
+rm -f "$build/judged.txt"
 
+# Further options (--idcode, --release, --watch) go to the inputs script
 echo "fourstate: inputs for $netlist"
-python3 scripts/fourstate_inputs.py --netlist "$netlist" --build "$build" || { echo "FOURSTATE FAIL: no inputs"; exit 1; }
+python3 scripts/fourstate_inputs.py --netlist "$netlist" --build "$build" "$@" || { echo "FOURSTATE FAIL: no inputs"; exit 1; }
+judged=$(cat "$build/judged.txt")
 gate_options=()
 while read -r gate; do
     [ -n "$gate" ] && gate_options+=(--two-state-module "$gate")
@@ -41,8 +45,8 @@ for start in closed unknown; do
 done
 
 if [ $status -eq 0 ]; then
-    echo "FOURSTATE PASS: no control output or unit valid unknown after the reset, gates closed or unknown at the start"
+    echo "FOURSTATE PASS: $judged: IDCODE read back, no control output or watched register unknown after the reset, gates closed or unknown at the start"
 else
-    echo "FOURSTATE FAIL: see $build/fourstate_*.log"
+    echo "FOURSTATE FAIL: $judged: see $build/fourstate_*.log"
 fi
 exit $status
