@@ -17,6 +17,7 @@ MACROS = [
     ("coef_pos", 256, 64), ("coef_neg", 256, 64), ("cand_pos", 64, 64), ("cand_neg", 64, 64),
 ]
 BIST_CYCLE_LIMIT = 30000
+RELEASE_1_3_IDCODE = "0x15B01001"
 
 
 def stuck_bit(index):
@@ -85,7 +86,18 @@ def main():
     parser.add_argument("--only", help="run the clean run and the stuck runs of these macros, comma separated")
     parser.add_argument("--clock-ns", type=float,
                         help="core clock period; the bench then runs from a copy with this period in place of 1 ns")
+    parser.add_argument("--idcode", default=RELEASE_1_3_IDCODE,
+                        help="IDCODE that the netlist must shift out (default release 1.3's)")
+    parser.add_argument("--release", default="1.3", help="release of the netlist, for the messages")
     arguments = parser.parse_args()
+    try:
+        idcode = int(arguments.idcode, 16)
+    except ValueError:
+        netsim.fail(f"--idcode {arguments.idcode} is not a hexadecimal number")
+    if not 0 <= idcode < 1 << 32:
+        netsim.fail(f"--idcode {arguments.idcode} does not fit in 32 bits")
+    judged = f"release {arguments.release}, IDCODE 0x{idcode:08X}"
+    log(f"{judged} expected of {arguments.netlist}")
     netlist = Path(arguments.netlist)
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -101,7 +113,7 @@ def main():
     bench = netsim.ROOT / "tb/netlist/bist_tb.sv"
     if arguments.clock_ns:
         bench = clocked_copy(bench, arguments.clock_ns, build)
-    binary = netsim.build("bist_tb", [bench], netlist, build)
+    binary = netsim.build("bist_tb", [bench], netlist, build, extra=[f"-GEXPECT_IDCODE={idcode}"])
     errors = []
 
     # Clean run
@@ -124,10 +136,10 @@ def main():
     for error in errors:
         log(f"FAIL {error}")
     if errors:
-        print(f"BIST FAIL: {len(errors)} errors on {netlist}", flush=True)
+        print(f"BIST FAIL: {judged}: {len(errors)} errors on {netlist}", flush=True)
         return 1
-    print(f"BIST PASS: clean run in {cycles} cycles, and each of {len(selected)} stuck bits reported in its macro "
-          "alone", flush=True)
+    print(f"BIST PASS: {judged}: IDCODE read back, clean run in {cycles} cycles, and each of {len(selected)} "
+          "stuck bits reported in its macro alone", flush=True)
     return 0
 
 

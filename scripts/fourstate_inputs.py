@@ -23,6 +23,7 @@ PORT_REGISTERS = [
     "core_rst", "datapath_rst",
 ]
 REGISTER = re.compile(r"^(SDF[HL]x\d|DFFASRHQNx\d)")
+RELEASE_1_3_IDCODE = "0x15B01001"
 
 
 def main():
@@ -30,7 +31,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--idcode", default=RELEASE_1_3_IDCODE,
+                        help="IDCODE that the netlist must shift out (default release 1.3's)")
+    parser.add_argument("--release", default="1.3", help="release of the netlist, for the messages")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="another register that must be known after the reset, by its instance name")
     arguments = parser.parse_args()
+    try:
+        idcode = int(arguments.idcode, 16)
+    except ValueError:
+        netsim.fail(f"--idcode {arguments.idcode} is not a hexadecimal number")
+    if not 0 <= idcode < 1 << 32:
+        netsim.fail(f"--idcode {arguments.idcode} does not fit in 32 bits")
     netlist = Path(arguments.netlist).resolve()
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -60,7 +72,7 @@ def main():
     # Registers to watch
     registers = [name for master, name in instances if REGISTER.match(master)]
     probes = []
-    for port in PORT_REGISTERS:
+    for port in PORT_REGISTERS + arguments.watch:
         found = [name for name in registers if re.fullmatch(re.escape(port) + r"(\[\d+\])?(\$\w+)?", name)]
         if not found:
             netsim.fail(f"no register {port} in the netlist")
@@ -81,11 +93,18 @@ def main():
     for index, name in enumerate(gate_instances):
         lines.append(f"assign gate_clocks[{index}] = dut.\\{name} .GCLK;\n")
     (build / "fourstate_probes.svh").write_text("".join(lines))
-    log(f"{len(probes)} registers of {len(PORT_REGISTERS)} unit ports and reset registers watched")
+    log(f"{len(probes)} registers of {len(PORT_REGISTERS)} unit ports and reset registers watched"
+        + "".join(f", and {name}" for name in arguments.watch))
+
+    # What the run judges, for its verdict line
+    judged = f"release {arguments.release}, IDCODE 0x{idcode:08X}"
+    (build / "judged.txt").write_text(judged + "\n")
+    log(f"{judged} expected of {netlist}")
 
     # Source list
     files = [build / "kit_cells.v", *netsim.MACRO_MODELS, netlist, netsim.ROOT / "tb/netlist/fourstate_tb.sv"]
-    (build / "fourstate.f").write_text(f"+incdir+{build.resolve()}\n" + "".join(f"{Path(path).resolve()}\n" for path in files))
+    (build / "fourstate.f").write_text(f"+incdir+{build.resolve()}\n-GEXPECT_IDCODE={idcode}\n"
+                                       + "".join(f"{Path(path).resolve()}\n" for path in files))
     return 0
 
 
