@@ -65,7 +65,7 @@ ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
-	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths FORCE
+	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths check-changed-cones check-changed-cones-bad FORCE
 all: final
 
 # Stamps by content
@@ -405,6 +405,26 @@ $(R14_SYNTH): $(STAMPS)/r14_splice
 	@grep '^eco_target' $(@D)/splice.log
 	mv $@.new $@
 	$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) > $(@D)/units.txt
+
+# Registers whose next state differs between release 1.3's synthesised
+# netlist and release 1.4's, found over random values of every source, must
+# be the changed cones and no others. The same check must fail on release
+# 1.3's netlist against itself, in which it finds no change.
+CHANGED_CONE_NAMES := u_regs.answer_value[*][0] u_regs.answer_value[*][2] u_tap.dr_shift[28] u_tap.dr_shift[29] u_regs.refused
+check-changed-cones: $(R14_SYNTH) $(R13_SYNTH)
+	@mkdir -p $(R14_DIR)/checks
+	@$(PYTHON) scripts/changed_cones.py $(R13_SYNTH) $(R14_SYNTH) --liberty $(SLOW_LIBS) --units $(R14_UNITS) \
+		--expect $(CHANGED_CONE_NAMES) > $(R14_DIR)/checks/changed_cones.log 2>&1; status=$$?; \
+		grep -E '^(CHANGED|FAIL|changed_cones: [0-9]+ of|Changed cone check)' $(R14_DIR)/checks/changed_cones.log; exit $$status
+check-changed-cones-bad: $(R13_SYNTH)
+	@mkdir -p $(R14_DIR)/checks
+	@$(PYTHON) scripts/changed_cones.py $(R13_SYNTH) $(R13_SYNTH) --liberty $(SLOW_LIBS) --units $(R14_UNITS) \
+		--expect $(CHANGED_CONE_NAMES) > $(R14_DIR)/checks/changed_cones_bad.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Changed cone check)' $(R14_DIR)/checks/changed_cones_bad.log; \
+		[ $$status -ne 0 ] || { echo "check-changed-cones-bad: the check passed an unchanged netlist"; exit 1; }; \
+		grep -q '^FAIL changed cones: nothing found for u_regs.refused' $(R14_DIR)/checks/changed_cones_bad.log \
+			|| { echo "check-changed-cones-bad: the missing flag was not reported"; exit 1; }; \
+		echo "check-changed-cones-bad: the check failed on release 1.3's netlist against itself, as it must"
 
 # The metal-only ECO on release 1.3's final database: the table's rows are
 # applied, the changed nets alone are routed with every other net held, and
@@ -893,7 +913,7 @@ ifneq ($(filter 1.3 1.4,$(REL)),)
 LAYOUT_CHECKS += check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad
 endif
 ifeq ($(REL),1.4)
-LAYOUT_CHECKS += check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad
+LAYOUT_CHECKS += check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad check-changed-cones check-changed-cones-bad
 endif
 NETLIST_CHECKS := check-netsim check-netsim-bad
 SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4)
