@@ -930,10 +930,13 @@ signoff-release: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
 	exit $$status
 
 # Picture of the final layout, without the power grid, and a map of the
-# cells that the ECO added and removed, or for release 1.3 the picture with
-# its spare clusters framed in red and its decap in white
+# cells that the ECO added and removed; for release 1.3 the picture with
+# its spare clusters framed in red and its decap in white, and for release
+# 1.4 that picture and the map of its rerouted nets and used spares
 ifeq ($(REL),1.3)
 picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png
+else ifeq ($(REL),1.4)
+picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png $(FINAL)/eco_map.png
 else
 picture: $(FINAL)/$(TOP).png $(FINAL)/eco_map.png
 endif

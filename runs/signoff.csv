@@ -47,3 +47,19 @@ snowbrush_pf_1_3,setup_slack_ns,0
 snowbrush_pf_1_3,synth_cells,59774
 snowbrush_pf_1_3,timed_endpoints,106337
 snowbrush_pf_1_3,wire_length_um,355460
+snowbrush_pf_1_4,bench_bist_cycles,5380
+snowbrush_pf_1_4,bench_chirp_cycles,1024
+snowbrush_pf_1_4,bench_max_ready_low,1
+snowbrush_pf_1_4,cell_area_um2,10258.4
+snowbrush_pf_1_4,core_area_um2,29777
+snowbrush_pf_1_4,die_area_um2,31299.6
+snowbrush_pf_1_4,excepted_endpoints,566
+snowbrush_pf_1_4,exceptions,21
+snowbrush_pf_1_4,hold_slack_ns,0.008186
+snowbrush_pf_1_4,max_delays_ns,11
+snowbrush_pf_1_4,period_ns,1
+snowbrush_pf_1_4,power_mw,59.724
+snowbrush_pf_1_4,setup_slack_ns,0
+snowbrush_pf_1_4,synth_cells,59942
+snowbrush_pf_1_4,timed_endpoints,106341
+snowbrush_pf_1_4,wire_length_um,355740
