@@ -411,7 +411,8 @@ Review of the metal-only revision
 The plan of release 1.4, a metal-only revision of release 1.3 that adds the
 refused-word flag and new identifiers with spare cells, was read against
 the requirements, the project's scripts and the sign-off rules before the
-work began. Each I row is answered on the release's layout.
+work began. Each I row is answered on the release's layout, run
+``release_1_4``.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,8 @@ work began. Each I row is answered on the release's layout.
        r14-apply``), and the own spare check on release 1.4 (``make
        check-spares REL=1.4``), which holds the used cells and their
        connections to the table and every free spare to dont_touch, with
-       its bad-input run
+       its bad-input runs (``make check-spares-eco-bad``: a spare rewired,
+       a row left out, a free spare without dont_touch)
    * - I2
      - The netlist benches and the main bench hold release 1.3's IDCODE
        and cases as fixed values. On release 1.4 they would fail on the
@@ -459,8 +461,9 @@ work began. Each I row is answered on the release's layout.
        which it names in a warning, and every such net is listed.
      - The route stage's log ``build/r14/eco/route.log`` (``make
        r14-route``), a comparison of the wiring of every untouched net and
-       of the clock nets with release 1.3's DEF (``make compare-wiring``),
-       and sign-off's slack beside release 1.3's
+       of the clock nets with release 1.3's DEF (``make check-wiring``,
+       with ``check-wiring-bad``), and sign-off's slack beside release
+       1.3's
    * - I4
      - The rule that a read behind a refused word returns 1 fails for a
        read that is itself refused. Inside a chirp, the fourth read

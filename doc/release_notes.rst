@@ -10,6 +10,7 @@ release comes first.
 =======  =======  ================================================  =================  ============
 Release  Grade    Form                                              Run                DEF sha256
 =======  =======  ================================================  =================  ============
+1.4      1.0 GHz  Metal-only revision of 1.3 with its spare cells   ``release_1_4``    e8c5a3e2...
 1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  ``release_1_3``    371abde4...
                   and decap
 1.2      1.1 GHz  ECO on the final database of release 1.1          ``release_1_2``    fbd5cec7...
@@ -65,6 +66,23 @@ place of release 1.3 with nothing changed but the identifiers (Integration
 guide, Release 1.4, metal-only revision). The review's findings I1 to I5
 and their fixes are in the design review (Review of the metal-only
 revision).
+
+The table uses 13 of the 884 spare cells: one flop, one AOI22, one OAI22,
+four NAND2, two NOR2 and four inverters. Sign-off's ``frozen`` counts 0
+cells added, removed, resized or moved and 31 nets routed again, 12 of
+them new. Every other net keeps release 1.3's wiring, the 493 clock nets
+among them (``make check-wiring``). Run ``release_1_4`` gave **SIGNOFF
+PASS** with ``--record`` (30 checks) and with ``--release``, and every own
+check passed, each failing on its bad input (``runs/release_1_4.rst``).
+Its figures equal release 1.3's: +44.2 ps of setup between flip-flops at
+SS, 0.0 ps through the two borrowing lockup latches, +8.2 ps of hold at
+FF, 19.8 ps of skew, 264.5 ps of insertion, 59.7 mW, and drops of 2.27%
+on the workload and 1.61% under the BIST load. The worst paths through the
+ECO's nets have +153.6 ps of setup and +20.6 ps of hold. ``rtl`` leaves
+1,188 of 38,780 compare points to random cycles, none of them in a changed
+cone, and ``equiv`` proves the layout equal to release 1.3's synthesised
+netlist with ``u_input``, ``u_regs`` and ``u_tap`` rebuilt from the
+synthesis of the patched RTL.
 
 Release 1.3: spare cells and decap
 ----------------------------------

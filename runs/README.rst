@@ -34,6 +34,11 @@ release_1_3              sign-off (PASS,  0.0 ps *    0          +8.2 ps   0    
                          record), new
                          layout with
                          spare cells
+release_1_4              sign-off (PASS,  0.0 ps *    0          +8.2 ps   0            0      10,258.4
+                         record,
+                         release),
+                         metal-only ECO
+                         on release_1_3
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -51,4 +56,10 @@ flip-flops has +7.4 ps by sign-off's endpoint tables, its worst paths are in
 all-layer revision with spare cells and decap, laid out afresh from release
 1.1's RTL in its floorplan: its worst path between flip-flops has +44.2 ps
 by sign-off's endpoint tables, and its worst paths are in
-``release_1_3_paths.txt``.
+``release_1_3_paths.txt``. Run release_1_4 is the
+metal-only revision of release_1_3 with 13 of its spare cells: its worst
+path between flip-flops has +44.2 ps, as in release_1_3, its worst paths
+are in ``release_1_4_paths.txt`` and those through the ECO's nets in
+``release_1_4_eco_paths.txt``, its ECO map is ``release_1_4_eco_map.png``,
+and ``release_1_3_spare_reach.tsv`` gives release 1.3's reach of each kind
+of spare, written by ``make spare-reach REL=1.3``.
