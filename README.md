@@ -10,17 +10,25 @@ coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7, with 13 SRAM macros, full scan, memory BIST and an
 IEEE 1149.1 TAP. It comes in two speed grades of the core clock, 1.0 GHz and
 1.1 GHz, with the same die, pins and macro places, so the SoC's floorplan
-takes either grade unchanged. The 1.0 GHz grade's current release, 1.3,
-holds spare cells and decap, so that a later logic fix can be made in metal
-only.
+takes either grade unchanged. The 1.0 GHz grade's current release, 1.4, is a
+metal-only revision of release 1.3: it adds the read-only register
+`REFUSED` (0x16), whose bit 0 tells software that the input stage has
+refused a configuration word, and new identifiers, `VERSION` 0x5B0104 and
+IDCODE 0x25B01001. It is built with release 1.3's spare cells on 1.3's
+routed database, so every cell, fill cell and pin of 1.3 stays where it is.
 
 ![Routed layout of the block](doc/layout.png)
 
-The picture is the routed layout of release 1.3, run `release_1_3` (macros
+The picture is the routed layout of release 1.4, run `release_1_4` (macros
 in mirrored pairs on the north and south edges, samples entering on the
 west, points leaving on the east, test pins on the south, power grid left
 out), drawn by `scripts/layout_image.tcl`, with the 68 spare clusters
 framed in red and the 2,296 decap cells in white by `scripts/mark_layout.py`.
+The ECO map below, drawn by `scripts/eco_wiring_map.py` from the same run,
+shows the 31 nets that release 1.4 routed again and the 13 spare cells of
+clusters 21, 36 and 37 that it uses.
+
+![Nets and spare cells of the metal-only revision](runs/release_1_4_eco_map.png)
 
 ## Releases
 
@@ -33,33 +41,37 @@ figures and rebuilds of every release, and the run records in
 
 | Grade | Current release | Run | Layout built from commit | DEF sha256 | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1.3, an all-layer revision of release 1.1's RTL with spare cells and decap | `release_1_3` | f3ca973 | 371abde4... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_3_signoff.txt)), after `--record`, 30 checks |
+| 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)), after `--record`, 30 checks |
 | 1.1 GHz | 1.2, an ECO on release 1.1 | `release_1_2` | 87f08c7 | fbd5cec7... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_2_signoff.txt)) |
 
-Release 1.3 lays out release 1.1's RTL, unchanged, afresh in release 1.1's
-die, pins, pin order and macro places, which it reads from a table written
-once from release 1.1's final DEF ([runs/release_1_3.rst](runs/release_1_3.rst)).
-It holds 68 spare clusters of 13 cells (884 cells, 97.2 um2), with every
-standard cell within 17.7 um (x plus y) of a cluster and a cluster in each
-of the 15 macro channels and end strips, and 2,296 locked decap cells (341.2 um2). Its
-hand-off views, the spare map among them, are in `handoff/release_1_3`, and
-its abstract equals release 1.1's but for its header's checksum, so it drops
-into the SoC's floorplan in place of release 1.1. The RTL is release 1.1's,
-so IDCODE and `VERSION` read as in release 1.1. Release 1.1 (run
-`release_1_1`, DEF sha256 100457bd..., commit 7b902c7) stays buildable and
-signed off with its own configuration and views.
+Release 1.4 changes release 1.3's routed database in metal and via layers
+alone, as the committed table `eco/release_1_4/eco_table.tsv` gives it
+([runs/release_1_4.rst](runs/release_1_4.rst)). The flag is the spare flop
+of cluster 37 on the always-on clock branch, and bits 0 and 2 of the read
+answer and bits 28 and 29 of the IDCODE capture are patched with 12 spare
+gates of clusters 21, 36 and 37. Only the 31 nets whose pins changed were
+routed, with every other net held, and all 73,587 other nets, the 493 clock
+nets among them, keep release 1.3's wiring exactly. Sign-off's `frozen`
+finds 1.3's cells, fill, pins, pin order, outline and clock tree unchanged.
+The RTL, bench, cases and model of release 1.4 are patches in
+`eco/release_1_4` that `make r14-design` applies to a copy in
+`build/r14/design`, so `rtl/`, `tb/`, `tests/` and `model/` stay release
+1.3's and `make` still builds 1.3 byte for byte. The hand-off views are in
+`handoff/release_1_4`, and the abstract equals release 1.3's but for its
+header's checksum, so the SoC takes release 1.4 in place of 1.3.
 
-`make signoff` in a clean checkout of commit 6fb862d built and signed off
-all three releases in turn in 179 minutes, with make run without `-j` and
-the sign-off command with `-j 4` (`NUM_CORES=4`) on this 15-core machine.
-It rebuilt the layouts of release 1.0, 1.1, 1.2 and 1.3 byte for byte (DEF
-sha256 108f314c..., 100457bd..., fbd5cec7... and 371abde4...), and the
-hand-off views of each release as committed. The sign-off command gave
-SIGNOFF PASS on each (31 checks, the record compared), and every own layout
-and netlist check passed, each failing on its bad input. The GDS of a
-rebuild differs only in the date stamps of its library and cell records.
-CI passed in a fresh clone with an empty HOME at commit c9b3e26 (15
-passed, 0 failed), its flow through placement now that of release 1.3.
+Releases 1.0 to 1.3 and the 1.1 GHz grade's release 1.2 read `VERSION`
+0x5B0100 and IDCODE 0x15B01001, and address 0x16 reads 0. Release 1.4
+reads `VERSION` 0x5B0104 and IDCODE 0x25B01001, and `REFUSED` at 0x16.
+Releases 1.1 (run `release_1_1`, DEF sha256 100457bd..., commit 7b902c7)
+and 1.3 (run `release_1_3`, DEF sha256 371abde4..., commit f3ca973) stay
+buildable and signed off with their own configurations and views.
+
+`make signoff` in a clean checkout of commit 6fb862d, before release 1.4,
+built and signed off releases 1.1, 1.2 and 1.3 in turn in 179 minutes, with
+make run without `-j` and the sign-off command with `-j 4`, and rebuilt the
+layouts of releases 1.0 to 1.3 byte for byte. CI passed in a fresh clone
+with an empty HOME at commit c9b3e26 (15 passed, 0 failed).
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
@@ -69,40 +81,45 @@ port (commit bfe4097, [runs/release_1_1.rst](runs/release_1_1.rst)).
 
 ## Targets and results
 
-Figures of release 1.3 are from run `release_1_3` and those of release 1.2
-from run `release_1_2`, unless the row names another source. Release 1.1's
-figures are in the [release notes](doc/release_notes.rst). The 1.1 GHz
-grade is timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and
-its BIST-load check takes 3.3 mW a macro. Its other limits are those of the
+Figures of release 1.4 are from run `release_1_4` and those of release 1.2
+from run `release_1_2`, unless the row names another source. Releases 1.1
+and 1.3 are in the [release notes](doc/release_notes.rst); release 1.4's
+timing, clock, drop and power figures equal release 1.3's to the figure
+shown, because no cell and no untouched wire moved. The 1.1 GHz grade is
+timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and its
+BIST-load check takes 3.3 mW a macro. Its other limits are those of the
 1.0 GHz grade. A cell that reads "passes" means that the check passed on
 that layout and its figure was not recorded.
 
-| Target | Specification | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 1.2 | Source |
+| Target | Specification | 1.0 GHz grade, release 1.4 | 1.1 GHz grade, release 1.2 | Source |
 |---|---|---|---|---|
 | Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | 1,024 cycles a chirp | sign-off `bench`, run `workload` |
-| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs (`bench_max_max_ready_low`), the refusal and interleave cases among them | the same RTL, and the twelve runs pass at 0.909 ns | sign-off `bench` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers), +44.2 ps between flip-flops | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py` |
-| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.2 ps | +7.9 ps | sign-off `slack` |
+| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs of the patched bench (`bench_max_max_ready_low`), the refusal and interleave cases among them | the RTL of release 1.1, and its twelve runs pass at 0.909 ns | sign-off `bench` |
+| Identifiers and `REFUSED` | `VERSION` 0x5B0104, IDCODE 0x25B01001, `REFUSED` set by the first refused word, cleared by a core reset | read in the twelve runs of the patched bench; IDCODE shifted out of the final netlist in its BIST and four-state runs; 19 hand-made mutants of the new logic killed | 0x5B0100 and 0x15B01001, no `REFUSED` | sign-off `bench`, `make check-netsim`, [tb/README.rst](tb/README.rst) |
+| Metal only | release 1.3's cells, fill, pins, outline and clock tree kept | 0 cells added, removed, resized or moved; 31 nets routed again, every other net's wiring equal to release 1.3's | not a metal-only release | sign-off `frozen`, own check `check-wiring` |
+| Changed cones proved | no register of a changed cone left to random cycles | none among the 1,188 undecided points; the layout equals the reference netlist and the patched RTL | not applicable | sign-off `equiv`, `rtl`, own check `check-unproved` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers), +44.2 ps between flip-flops, +153.6 ps through the ECO's nets | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py`, `make eco-paths` |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.2 ps, +20.6 ps through the ECO's nets | +7.9 ps | sign-off `slack`, `make eco-paths` |
 | Clock skew, clock-pin slew | sign-off bars | 19.8 ps, 29.2 ps | 18.8 ps, passes | sign-off `clocks` |
 | Clock insertion, latest register at SS | 30% of the core period | 264.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
-| Cells | about 52,000 planned, at most 156,000 | 59,774 in the release's synthesised netlist, the fresh synthesis of release 1.1's RTL | 60,380, the netlist of release 1.1 | sign-off `size` |
+| Cells | about 52,000 planned, at most 156,000 | 59,942 in the release's reference netlist, release 1.3's synthesis with three units rebuilt from the patched RTL | 60,380, the netlist of release 1.1 | sign-off `size` |
 | Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um), release 1.1's die | the same die | sign-off `goals` |
 | Utilization and outline | 56%, 1.3:1 | 56.4%, 1.302:1, core 196.94 x 151.20 um, 10,258 um2 of cells, spare cells included | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final`, sign-off cell area |
 | SLVT share | at most 35% | 6.9% | 8.8% | own check `check-final` |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them, longest stitch 34.1 um (pins included), all shift in the final netlist's simulation | passes | own checks |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them (the flag's too), longest stitch 34.1 um (pins included), all shift in the final netlist's simulation | passes | own checks |
 | Lockup latches | one at every clock and branch crossing of a chain | 493 crossings, each with a latch | passes, 450 latches | own check `check-final` |
 | Macro clock arrival | within 30 ps of its own branch's registers nearby | 8.2 ps | passes | own check `check-clocks` |
-| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), at most 5,340 on the final netlist with its 13 stuck bits found, 5,125 inside the controller, counted from the RTL | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist`, specification (Test architecture) |
+| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), 5,340 on the final netlist with its 13 stuck bits found, 5,125 inside the controller, counted from the RTL | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist`, specification (Test architecture) |
 | Static IR drop, sustained workload | at most 3% a rail | 2.27% | 2.51% | sign-off `ir` |
 | Static IR drop, all macros in BIST | at most 3% a rail | 1.61% VDD, 1.47% VSS | 1.79% | own check `ir-bist` |
 | Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | passes | own check `check-cells` |
-| Spare cells | every standard cell within 20 um (x plus y) of a cluster, a cluster in every macro channel | 68 clusters of 13 cells, 884 cells, 97.2 um2; farthest cell 17.7 um; 15 of 15 channels | none | own check `check-spares` |
+| Spare cells | every standard cell within 20 um (x plus y) of a cluster, a cluster in every macro channel | 68 clusters; 13 cells used in clusters 21, 36 and 37, 871 free; cluster reach 17.7 um; nearest free spare of a kind 18.1 to 32.2 um, of an always-on flop 230.6 um (2 left) | none | own checks `check-spares`, `spare-reach` |
 | Decap | locked, in the final DEF | 2,296 cells, 341.2 um2, all in place | none placed (DECAP cells laid as fill only) | own check `check-spares` |
 | Signal layers | M1 to M7, M8 and M9 power only | met | met | sign-off `routing` |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% lines and branches | 99.25% lines, 99.13% branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.26% lines, 99.13% branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Hand-off views | equal to a rebuild | 14 of 14, the spare map among them | 13 of 13 | sign-off `rebuilt` |
+| Hand-off views | equal to a rebuild | 15 of 15, the spare map and its reach report among them | 13 of 13 | sign-off `rebuilt` |
 | Power |  | 59.7 mW on the sustained workload, estimated | 65.9 mW, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
@@ -111,21 +128,22 @@ on the sustained workload rest on the kit Liberty's energy per macro clock
 edge (1.345 pJ an edge of each clock pin). Sign-off's power report of
 release 1.1 gives 1.86 to 5.22 mW a macro on the workload, a two-clock
 register file counting both clock pins, and 36.4 mW for the 13 of the
-block's 60.0 mW (36.4 of 59.7 mW in release 1.3). Neither figure counts
+block's 60.0 mW (36.4 of 59.7 mW in releases 1.3 and 1.4). Neither figure counts
 the decap, for which the kit states no capacitance. Only the own BIST-load check (`make ir-bist`) takes the
 specification's 3 mW a macro at full access.
 
 ## Closed and open
 
 Release 1.0 closed the review's findings F1 to F5, release 1.1 review S7,
-release 1.2 the grade's findings G1 to G5, and release 1.3 the spare-cell
-findings H1 to H5 ([doc/design_review.rst](doc/design_review.rst)). Release
-1.3 also closed four faults found in reading release 1.2: this README is
-short and the release history is in the release notes, `make signoff`
-builds and signs off every configuration in `signoff/`, the two surviving
-mutants have a better test and a written argument, and the path excerpts
-label the line that they select. The release notes list everything that
-each release closed.
+release 1.2 the grade's findings G1 to G5, release 1.3 the spare-cell
+findings H1 to H5, and release 1.4 the metal-only findings I1 to I5
+([doc/design_review.rst](doc/design_review.rst)). Release 1.4 also closes
+two weaknesses of releases 1.1 to 1.3: software can tell release 1.4 from
+the others by `VERSION` and IDCODE, and a refused word from a malformed one
+by `REFUSED`. The `Input never stopped` row now names the run that made its
+figure, and the spare check and map give the reach of each kind of spare,
+not only of the clusters. The release notes list everything that each
+release closed.
 
 Open, as known weaknesses rather than failed checks (every release unless
 marked):
@@ -136,10 +154,24 @@ marked):
   from the RTL and scratch builds, not by proof
   ([tb/README.rst](tb/README.rst), Surviving mutants). The new case
   `coef_banks` catches two neighbouring bank mutants instead.
-- Release 1.3: the reach of the spare cells is measured to each cluster's
-  centre, so a fix that needs one particular cell may go about 3 um
-  further. No metal-only fix has been tried on the layout. The decap count
-  is checked against the insertion's own list from the same run.
+- Release 1.4: a later fix near clusters 36 and 37 finds its nearest free
+  gate of some kinds about 32 um away, and only two spare flops are left on
+  the always-on branch, the nearest 230.6 um from the farthest cell; no
+  spare flop sits behind the BIST clock gate. The reach is reported, not
+  bounded.
+- Release 1.4: the changed cones were found by comparing the two
+  synthesised netlists over 65,536 random values (`check-changed-cones`),
+  not by proof, and the nets of release 1.3 that the table names were found
+  with scratch scripts that are not kept. The layout's function rests on
+  sign-off's `equiv` and `rtl` and on the bench. The flag sits in a scan
+  flop, so a scan test loads it; the core reset that follows clears it.
+  The patched copy's case guide (`tests/cases/README.rst`) still lists the
+  register reads of release 1.3.
+- Releases 1.1 to 1.3 read the same `VERSION` and IDCODE, and count a
+  refused word in `BAD_WORDS` with reserved and discarded ones, with no
+  flag to tell them apart.
+- Releases 1.3 and 1.4: the decap count is checked against the insertion's
+  own list from release 1.3's run.
 - Releases 1.0 to 1.2 hold `DECAPx*_ASAP7_75t_SL` cells that the platform's
   fill list laid as fill after routing (1,598 cells in release 1.1),
   although the plan says that they hold no decap. They were left as they
@@ -152,8 +184,6 @@ marked):
   requirements' ECO form, so release 1.0's full sign-off, its bench
   included, can no longer be run from this checkout, only its build and its
   timing (release notes, Release 1.1).
-- A refused word is counted in `BAD_WORDS` with reserved and discarded ones,
-  and `VERSION` still reads 0x5B0100, since the scenarios read it.
 - Release 1.1's synthesised netlist is 1.0's with the input stage rebuilt
   from the new synthesis, because sign-off's `equiv` left the window's
   products undecided against a fresh synthesis of the whole RTL. Release
@@ -167,11 +197,13 @@ marked):
 - The list writer holds one redundant compare, whose mutant can only
   survive.
 - The equivalence proof rests on 20,000 random cycles for part of its
-  compare points (sign-off `rtl`): 1,189 of 38,779 in release 1.3, 1,160 of
-  38,658 in release 1.1 and 1,159 in release 1.2.
+  compare points (sign-off `rtl`): 1,188 of 38,780 in release 1.4, 1,189 of
+  38,779 in release 1.3, 1,160 of 38,658 in release 1.1 and 1,159 in
+  release 1.2.
 - Sign-off's `drc` runs its deck on 68 of the die's 336 windows, and does
-  not judge the markers of the rules that stock blocks break too (65,346 in
-  14 rules on release 1.3, 66,288 on release 1.1, 66,731 on release 1.2).
+  not judge the markers of the rules that stock blocks break too (65,353 in
+  14 rules on release 1.4, 65,346 on release 1.3, 66,288 on release 1.1,
+  66,731 on release 1.2).
 
 The integration guide lists the weaknesses that an integrator meets
 ([doc/integration.rst](doc/integration.rst), Known weaknesses).
@@ -184,25 +216,27 @@ in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1`, `REL=1.2` or `REL=1.3` does one |
+| `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3, 1.4), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1`, `REL=1.2`, `REL=1.3` or `REL=1.4` does one |
+| `make r14` | Release 1.4 to GDS in `build/r14`: the patched copy of the sources (`r14-design`), its synthesis (`r14-synth`) and reference netlist (`r14-splice`), the ECO table applied to release 1.3's final database (`r14-apply`), the changed nets routed with every other net held (`r14-route`), and the final report and GDS |
+| `make check-changed-cones`, `make check-unproved`, `make check-wiring`, `make eco-paths`, `make spare-reach` | Release 1.4: the registers whose logic changed, the changed cones among the proof's unproved points, every untouched net's wiring against release 1.3, the paths through the ECO's nets, and the reach of each kind of free spare (`REL=1.3` writes 1.3's into `runs/`) |
 | `make r13` | Release 1.3 to GDS in `build/r13`: floorplan from the table, placement with spare cells and the stitch, clock tree, routing with decap, routed repair, fill and the final views (`r13-floorplan`, `r13-place`, `r13-cts`, `r13-grt`, `r13-route`, `r13-eco` for one stage) |
 | `make final` | Release 1.1 to GDS: release 1.0, then the functional ECO (`eco-synth`, `eco-target`, `eco-route`) and the release's synthesised netlist (`eco-splice`), in `build/eco` |
 | `make grade` | Release 1.2, the 1.1 GHz grade, to GDS: release 1.1, then the grade's ECO (`grade-eco`), in `build/grade_1100` |
 | `make synth`, `make place`, `make base` | Release 1.0: synthesis with cell counts by unit, placement, and the layout to GDS in `build/flow/final` |
-| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against release 1.1 (or 1.0 for 1.1), clock skew and insertion, drop under the BIST load, barred cells, and for release 1.3 the spare cells and decap; `REL` picks the release (1.3 by default) |
+| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against the release it starts from, clock skew and insertion, drop under the BIST load, barred cells, and for releases 1.3 and 1.4 the spare cells and decap (1.4 against its ECO table); `REL` picks the release (1.4 by default) |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
 | `make hold-census` | Hold buffers of the final layout by class |
 | `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
-| `make picture` | Picture of the final layout, with release 1.3's spare clusters and decap marked, or the map of an ECO's cells |
-| `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist ([tb/netlist/README.rst](tb/netlist/README.rst)) |
+| `make picture` | Picture of the final layout, with the spare clusters and decap of releases 1.3 and 1.4 marked, and the map of an ECO's cells or, for release 1.4, of its rerouted nets and used spares |
+| `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist, comparing the IDCODE of the release that `REL` names ([tb/netlist/README.rst](tb/netlist/README.rst)) |
 | `make check-floorplan-table` | Die, core, pins and macros of release 1.3's placed design against the floorplan table |
 | `make check-floorplan`, `make check-place`, `make timing` | Floorplan and scan targets, stage check and timing of release 1.3's placed design |
 | `make equivalence` | Proof that release 1.3's placed netlist, spare cells included, equals the RTL (`equivalence-base` for release 1.0's) |
 | `make equivalence-eco` | Proof that the fresh synthesis of the RTL equals that RTL |
 | `make ir-early` | Static drop of release 1.3's floorplanned grid under a uniform load |
 | `python3 model/test_model.py` | The reference model's own tests |
-| `signoff run signoff/snowbrush_pf_1_3.toml --only lock,design,bench` | Sign-off of the sources and testbench |
+| `signoff run signoff/snowbrush_pf_1_4.toml --only lock,design,bench` | Sign-off of release 1.4's patched sources and testbench (after `make r14-design`); `snowbrush_pf_1_3.toml` for release 1.3's |
 | `bash .ci/run` | What CI runs on every landing |
 
 Every check target ending in `-bad` runs its check on a bad input and fails
