@@ -176,8 +176,10 @@ Results
 -------
 
 Sign-off with ``--record`` gave **SIGNOFF PASS** with 30 checks passed and
-wrote the 16 rows of ``snowbrush_pf_1_4`` in ``signoff.csv``; the run with
-``--release`` then gave the result in ``release_1_4_signoff.txt``.
+wrote the 16 rows of ``snowbrush_pf_1_4`` in ``signoff.csv``. The run with
+``--release`` then gave **SIGNOFF PASS** with 31 checks passed, the record
+and the 15 rebuilt hand-off views among them, and nothing pending
+(``release_1_4_signoff.txt``).
 ``frozen`` kept ``base_layers``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` against release 1.3's final DEF with no
 ``except``, and counted 0 cells added, removed, resized and moved and 31
