@@ -75,9 +75,14 @@ with an empty HOME at commit c9b3e26 (15 passed, 0 failed).
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
-its commit message and in `runs/`. There has been one, the input stage of
-release 1.1, for review S7 and the two failing cases of the coefficient
-port (commit bfe4097, [runs/release_1_1.rst](runs/release_1_1.rst)).
+its commit message and in `runs/`. There have been two. The input stage of
+release 1.1 answered review S7 and the two failing cases of the coefficient
+port (commit bfe4097, [runs/release_1_1.rst](runs/release_1_1.rst)). The
+refused-word flag and identifiers of release 1.4, a patch beside the
+unchanged RTL, answer two weaknesses listed since release 1.1: releases
+that read the same identifiers, and a refusal that software could not tell
+from a malformed word (commit 122a48e,
+[runs/release_1_4.rst](runs/release_1_4.rst)).
 
 ## Targets and results
 
