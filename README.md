@@ -71,7 +71,8 @@ buildable and signed off with their own configurations and views.
 built and signed off releases 1.1, 1.2 and 1.3 in turn in 179 minutes, with
 make run without `-j` and the sign-off command with `-j 4`, and rebuilt the
 layouts of releases 1.0 to 1.3 byte for byte. CI passed in a fresh clone
-with an empty HOME at commit c9b3e26 (15 passed, 0 failed).
+with an empty HOME at commit 1753e60 in 844 s (17 passed, 0 failed), the
+patched copy of release 1.4 and its bench among its steps.
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
