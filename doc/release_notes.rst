@@ -84,6 +84,12 @@ cone, and ``equiv`` proves the layout equal to release 1.3's synthesised
 netlist with ``u_input``, ``u_regs`` and ``u_tap`` rebuilt from the
 synthesis of the patched RTL.
 
+``make signoff`` in a clean checkout of commit 057505d built and signed off
+releases 1.1 to 1.4 in turn in 245 minutes (make without ``-j``, sign-off
+with ``-j 6``). It rebuilt the layouts of releases 1.0 to 1.4 byte for byte
+and every release's hand-off views as committed, gave SIGNOFF PASS on each
+with 31 checks, and every own check passed and failed on its bad input.
+
 Release 1.3: spare cells and decap
 ----------------------------------
 

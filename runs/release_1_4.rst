@@ -274,7 +274,10 @@ them after the signal pins, and release 1.3's abstract rebuilds byte for
 byte. The chain map equals 1.3's but for its header. The stand-alone
 constraints differ from 1.3's by at most 1.6 ps of clock latency, from the
 coupling of the rerouted nets. The GDS (sha256 a1b4e311...) and SPEF
-(sha256 e88ebd0e...) are built by ``make r14``.
+(sha256 e88ebd0e...) are built by ``make r14``. ``make signoff`` in a
+clean checkout of commit 057505d rebuilt the DEF and SPEF byte for byte,
+and a GDS that differs only in the date stamps of its library and cell
+records; it gave SIGNOFF PASS (31 checks) and every own check passed.
 
 Not checked
 -----------
