@@ -164,11 +164,13 @@ r14, scratch       the table applied, routed and spliced by hand    the same rou
 early sign-off     ``--only`` equiv, rtl, frozen, structure,        the first attempt was cut off with every
                    crossings, slack, clocks, routing and the rest   job of the session by a stray SIGTERM;
                                                                     the second passed every check it ran
-equivalence probe  the own proof tool on the patched netlist        undecided (exit 2) after the 900 s
-(scratch, twice)   against the patched RTL, with the hints of the   budget both times: with 1.3's hints, 702
-                   patched and of release 1.3's synthesis           registers found no partner. Not a project
-                                                                    check; sign-off's ``equiv`` and ``rtl``
-                                                                    stand for it
+equivalence probe  the own proof tool on the patched netlist        the first, with the patched synthesis's
+(scratch, twice)   against the patched RTL, with the hints of the   hints, was cut off by the same SIGTERM;
+                   patched and of release 1.3's synthesis           the second, with 1.3's, ended undecided
+                                                                    (exit 2) when its 900 s budget ran out,
+                                                                    702 registers without a partner. Not a
+                                                                    project check; sign-off's ``equiv`` and
+                                                                    ``rtl`` stand for it
 release_1_4        ``--record``, then ``--release``                 signed off (below)
 =================  ===============================================  ==========================================
 
