@@ -967,6 +967,8 @@ VIEW_SIGNOFF := $(RELEASE)/signoff/full/report.json
 include views.mk
 # Timing views of the final layout: stand-alone constraints and Liberty models
 include timing_views.mk
+# Release 1.4's power split, access counts and hold census for release 1.5
+include power.mk
 .PHONY: views handoff paths equivalence-eco equivalence-base eco-splice
 views: views-physical views-timing
 
