@@ -26,3 +26,7 @@ ECO_TOOL_VARS = POST_DENSITY_FILL_TCL=$(CURDIR)/tools/functional_eco.tcl
 # own, whose hook swaps thresholds on the late paths of the routed layout of
 # release 1.1 and repairs what is left with the router's routed repair
 GRADE_TOOL_VARS = POST_DENSITY_FILL_TCL=$(CURDIR)/tools/grade_eco.tcl
+
+# A four-state bench run for the access and load counts of the power
+# measurements: build folder, bench top, seed, file list, then plusargs
+POWER_SIM = bash tools/power_sim.sh
