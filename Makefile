@@ -64,7 +64,7 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r15-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
 	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths check-changed-cones check-changed-cones-bad FORCE
 all: final
 
@@ -475,10 +475,29 @@ $(R14_FINAL)/$(TOP).gds: $(STAMPS)/r14_final
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r14/6_modes.rpt
 $(foreach kind,odb def v spef sdc,$(R14_FINAL)/$(TOP).$(kind)) $(R14_FINAL)/decap.tsv: $(R14_FINAL)/$(TOP).gds ;
 
+# Release 1.5: an all-layer revision of release 1.4 with new identifiers
+# Its RTL, bench, cases and model are the checkout's with the patches of
+# eco/release_1_4 and then those of eco/release_1_5 applied, in a copy of
+# its own.
+R15_DIR := build/r15
+R15_DESIGN := $(R15_DIR)/design
+R15_FINAL := $(R15_DIR)/final
+R15_PATCHES := $(sort $(wildcard eco/release_1_5/*.patch))
+$(eval $(call stamp,r15_design,$(R14_SOURCES) $(R14_PATCHES) $(R15_PATCHES) scripts/patched_design.py,$(R14_PATCHES) $(R15_PATCHES)))
+r15-design: $(R15_DESIGN)/design.json
+$(R15_DESIGN)/design.json: $(STAMPS)/r15_design
+	rm -rf $(R15_DESIGN)
+	mkdir -p $(R15_DESIGN)
+	cp -r rtl tb tests model $(R15_DESIGN)/
+	for patch in $(R14_PATCHES) $(R15_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(R15_DESIGN) < $$patch || exit 1; done
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(R15_DESIGN) --out $@
+
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
 # 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade), REL=1.3 (the
-# 1.0 GHz grade's revision with spare cells) or REL=1.4 (its metal-only
-# revision, the default). GRADE=1100 stays another name for REL=1.2. The drop under the BIST load takes 3 mW a macro
+# 1.0 GHz grade's revision with spare cells), REL=1.4 (its metal-only
+# revision, the default) or REL=1.5 (the all-layer revision of 1.4, which has
+# no layout yet, so its layout targets stop at the missing files).
+# GRADE=1100 stays another name for REL=1.2. The drop under the BIST load takes 3 mW a macro
 # at 1.0 GHz and, with the energy of an access fixed, 3.3 mW at 1.1 GHz.
 ifeq ($(GRADE),1100)
 REL ?= 1.2
@@ -529,8 +548,20 @@ HANDOFF := handoff/release_1_4
 SPARE_TABLE := $(R14_TABLE)
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
+else ifeq ($(REL),1.5)
+RELEASE := $(R15_DIR)
+FINAL := $(R15_FINAL)
+FINAL_CHAIN_MAP := $(R13_CHAIN_MAP)
+RELEASE_SYNTH := $(R14_SYNTH)
+RELEASE_START := $(R13_FINAL)
+SIGNOFF_CONFIG := signoff/$(TOP)_1_5.toml
+CHECK_CONSTRAINTS := constraints
+HANDOFF := handoff/release_1_5
+SPARE_TABLE := $(R14_TABLE)
+IR_MACRO_W := 0.003
+BIST_CLOCK_NS :=
 else
-$(error REL is 1.1, 1.2, 1.3 or 1.4)
+$(error REL is 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 RELEASE_NAME := $(REL)
 
