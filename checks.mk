@@ -8,13 +8,16 @@ NETSIM := build/netsim
 NETSIM_BAD := $(NETSIM)/bad
 PYTHON ?= python3
 
-# IDCODE that the BIST and four-state runs read back: version 2 in release 1.4,
-# version 1 in releases 1.1 to 1.3. EXPECT_IDCODE=value judges another one.
+# IDCODE that the BIST and four-state runs read back: version 3 in release 1.5,
+# version 2 in release 1.4, version 1 in releases 1.1 to 1.3. EXPECT_IDCODE=value
+# judges another one.
 CHECK_RELEASE := $(or $(RELEASE_NAME),1.3)
-EXPECT_IDCODE ?= $(if $(filter 1.4,$(CHECK_RELEASE)),0x25B01001,0x15B01001)
+EXPECT_IDCODE ?= $(if $(filter 1.5,$(CHECK_RELEASE)),0x35B01001,$(if $(filter 1.4,$(CHECK_RELEASE)),0x25B01001,0x15B01001))
 IDCODE_OPTIONS = --release $(CHECK_RELEASE) --idcode $(EXPECT_IDCODE)
 
-# Release 1.4 keeps the flag REFUSED in a spare flop, which must be known after the reset
+# Release 1.4 keeps the flag REFUSED in a spare flop, which must be known after
+# the reset. Release 1.5 is laid out afresh, so spare_37_flop is not watched
+# there. Its own flop for the flag is named once its layout exists.
 FOURSTATE_WATCH := $(if $(filter 1.4,$(CHECK_RELEASE)),--watch spare_37_flop)
 
 .PHONY: check-scan check-bist check-fourstate check-netsim check-scan-bad check-bist-bad check-fourstate-bad check-idcode-bad check-netsim-bad
@@ -69,7 +72,7 @@ check-fourstate-bad:
 	@echo "check-fourstate-bad: the four-state check failed on the closed gate, as it must"
 
 # The other release's IDCODE expected of the netlist: release 1.3's of release
-# 1.4, and 1.4's of the earlier ones
+# 1.4, and 1.4's of every other release
 WRONG_IDCODE := $(if $(filter 0x25B01001,$(EXPECT_IDCODE)),0x15B01001,0x25B01001)
 IDCODE_MISMATCH := IDCODE read 0x[0-9a-f]{8}, 0x[0-9a-f]{8} expected
 check-idcode-bad:
