@@ -22,6 +22,9 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LOCKUP_LATCH = re.compile(r"^(DLL|DHL)x1_")
 FLOP_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 COUNTER_NAME = re.compile(r"^([a-z]+(?:_[a-z]+)*)(\d+)$")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_MUX = re.compile(r"(^|\.)u_\w*clock_mux\.u_mux$")
+TIE_CELL = re.compile(r"^TIE")
 CLASSES = ["stitch", "macro input", "functional", "mixed"]
 
 # Buffer names the flow gives, and the step that gives each
@@ -448,6 +451,140 @@ class Census:
         return origin, destination, self.chains.get(destination)
 
 
+class Cones:
+    """Launch and capture clock branches around the hold buffers."""
+
+    def __init__(self, design):
+        self.design = design
+        self.branches = {}
+        self.backward = {}
+        self.forward = {}
+
+    def sequential(self, name):
+        cell = self.design.cell(name)
+        return cell.block or FLOP_CELL.match(cell.name) is not None or CLOCK_GATE.match(cell.name) is not None
+
+    def clock_network(self, name):
+        return name.rsplit(".", 1)[-1].startswith("clkbuf_") or CLOCK_MUX.search(name) is not None
+
+    def clock_pin(self, name, pin):
+        """The clock pin that a data pin of a register or macro is timed by."""
+        cell = self.design.cell(name)
+        if not cell.block:
+            return "CLK"
+        if "clk" in cell.pins:
+            return "clk"
+        # Two-port files time their read pins on rclk and their write pins on wclk
+        clock = {"r": "rclk", "w": "wclk"}.get(pin[:1])
+        if clock is None or clock not in cell.pins:
+            fail(f"{name}/{pin}: no clock pin of {cell.name} times it")
+        return clock
+
+    def branch(self, name, clock):
+        """The gate, mux or port that starts the branch of a clock pin."""
+        key = (name, clock)
+        if key in self.branches:
+            return self.branches[key]
+        net = self.design.instances[name][1].get(clock)
+        if net is None:
+            fail(f"clock pin {name}/{clock} is not connected, its branch can't be traced")
+        inverted = False
+        root = None
+        for _ in range(1000):
+            driver = self.design.drivers.get(net)
+            if driver is None:
+                fail(f"clock pin {name}/{clock} traces back to net {net}, which has no driver, "
+                     "so its branch can't be traced")
+            source, pin = driver
+            if source is None:
+                root = f"{pin} port"
+                break
+            cell = self.design.cell(source).name
+            if CLOCK_GATE.match(cell):
+                root = re.sub(r"\.u_icg$", "", source)
+                break
+            if CLOCK_MUX.search(source):
+                root = source.rsplit(".", 1)[0]
+                break
+            if INVERTER_CELL.match(cell):
+                inverted = not inverted
+            elif not (BUFFER_CELL.match(cell) and source.rsplit(".", 1)[-1].startswith("clkbuf_")):
+                fail(f"clock pin {name}/{clock} traces back to {source} ({cell}), which is no clock buffer, "
+                     "inverter, clock gate, clock mux or port, so its branch can't be traced")
+            net = self.design.input(source)
+        if root is None:
+            fail(f"clock pin {name}/{clock}: no branch root within 1000 cells")
+        self.branches[key] = f"{root} inverted" if inverted else root
+        return self.branches[key]
+
+    def launch(self, net):
+        """Labels at a net's driver and the nets to follow further back."""
+        driver = self.design.drivers.get(net)
+        if driver is None:
+            fail(f"net {net} in a launch cone has no driver")
+        name, pin = driver
+        if name is None:
+            return {"port " + pin.split("[")[0]}, []
+        cell, pins = self.design.instances[name]
+        if self.clock_network(name) or CLOCK_GATE.match(cell.name):
+            return {"clock network"}, []
+        if self.sequential(name):
+            return {self.branch(name, self.clock_pin(name, pin))}, []
+        if TIE_CELL.match(cell.name):
+            return set(), []
+        return set(), [net for pin, net in pins.items() if cell.direction(pin) == "INPUT"]
+
+    def capture(self, net):
+        """Labels at a net's loads and the nets to follow further on."""
+        labels = set()
+        nexts = []
+        for name, pin in self.design.loads.get(net, []):
+            if name is None:
+                labels.add("port " + pin.split("[")[0])
+                continue
+            cell, pins = self.design.instances[name]
+            if self.clock_network(name):
+                labels.add("clock network")
+            elif self.sequential(name):
+                clock = self.clock_pin(name, pin)
+                labels.add("clock network" if pin == clock else self.branch(name, clock))
+            else:
+                nexts.extend(net for pin, net in pins.items() if cell.direction(pin) == "OUTPUT")
+        return labels, nexts
+
+    def reach(self, start, memo, step):
+        """Every label in the cone of a net, kept for each net on the way."""
+        state = {}
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            if net not in state:
+                state[net] = step(net)
+                for following in state[net][1]:
+                    if following not in memo:
+                        if following in state:
+                            fail(f"combinational loop through net {following}")
+                        stack.append(following)
+                continue
+            labels, following = state.pop(net)
+            memo[net] = frozenset(labels.union(*(memo[other] for other in following)))
+            stack.pop()
+        return memo[start]
+
+    def around(self, buffer):
+        """Launch labels behind a buffer and capture labels beyond it."""
+        launches = self.reach(self.design.input(buffer), self.backward, self.launch)
+        captures = set()
+        cell, pins = self.design.instances[buffer]
+        for pin, net in pins.items():
+            if cell.direction(pin) == "OUTPUT":
+                captures |= self.reach(net, self.forward, self.capture)
+        return launches, frozenset(captures)
+
+
 def read_chain_map(path):
     path = Path(path)
     if not path.is_file():
@@ -474,6 +611,28 @@ def read_chain_map(path):
     return chains
 
 
+CLOCK_LINE = re.compile(r"^CLOCK (\S+) (\S+) (\S+) registers (\d+) insertion ([-\d.]+) to ([-\d.]+) "
+                        r"mean ([-\d.]+) skew ([-\d.]+) ps$")
+
+
+def read_clock_log(path, branches):
+    """Insertion figures of a clock check log, and its lines that name a branch."""
+    path = Path(path)
+    clocks = []
+    named = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        if line.startswith("CLOCK"):
+            match = CLOCK_LINE.match(line)
+            if not match:
+                fail(f"{path} line {number}: not a clock insertion line: {line}")
+            clocks.append(match.groups())
+        elif "insertion" in line and any(re.search(rf"\b{re.escape(branch)}\b", line) for branch in branches):
+            named.append((number, line))
+    if not clocks:
+        fail(f"{path}: no CLOCK line")
+    return clocks, named
+
+
 def table(title, header, rows):
     print()
     print(title)
@@ -498,7 +657,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="flat Verilog of the final layout")
     parser.add_argument("--map", required=True, help="scan chain map (scan_chains.tsv)")
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files or folders of them")
+    parser.add_argument("--clocks", help="clock check log of the functional mode at the fast corner")
     arguments = parser.parse_args()
+    if arguments.clocks is not None and not Path(arguments.clocks).is_file():
+        fail(f"clock log {arguments.clocks} does not exist")
 
     # Read the cells, the netlist and the chain map
     files, cells = read_lefs(arguments.lef)
@@ -694,6 +856,93 @@ def main():
     print()
     print(f"Hold buffers: {len(results)} cells, {hold_area:.3f} um2 of {total:.3f} um2 of standard cells "
           f"({100.0 * hold_area / total:.2f}%)")
+
+    # Trace the launch and capture branches of the functional buffers
+    cones = Cones(design)
+    traced = {}
+    for klass in ("functional", "mixed"):
+        for name in by_class[klass]:
+            traced[name] = cones.around(name)
+    log(f"traced the launch and capture branches of {len(traced)} functional and mixed hold buffers, "
+        f"{len(set(cones.branches.values()))} branches at {len(cones.branches)} clock pins")
+
+    def clocked(label):
+        return not label.startswith("port ") and label != "clock network"
+
+    def side(label, direction):
+        return f"{direction} ports" if label.startswith("port ") else label
+
+    rows = []
+    shares = []
+    for klass in ("functional", "mixed"):
+        pairs = defaultdict(set)
+        same = Counter()
+        verdicts = defaultdict(list)
+        for name in by_class[klass]:
+            launches, captures = traced[name]
+            if not launches or not captures:
+                fail(f"{name}: no {'launching' if not launches else 'capturing'} element in its cone")
+            for launch in {side(label, "input") for label in launches}:
+                for capture in {side(label, "output") for label in captures}:
+                    if launch == capture and clocked(launch):
+                        pairs[("same branch", "")].add(name)
+                        same[launch] += 1
+                    else:
+                        pairs[(launch, capture)].add(name)
+            registers = [(launch, capture) for launch in launches for capture in captures
+                         if clocked(launch) and clocked(capture)]
+            across = any(launch != capture for launch, capture in registers)
+            within = any(launch == capture for launch, capture in registers)
+            verdicts["across only" if across and not within else "both" if across else
+                     "same only" if within else "ports only"].append(name)
+        order = sorted(pairs, key=lambda pair: (pair[0] != "same branch", -len(pairs[pair]), pair))
+        rows.extend([klass, launch, capture, len(pairs[pair]), f"{area(list(pairs[pair])):.3f}"]
+                    for pair in order for launch, capture in [pair])
+        shares.append((klass, verdicts, same))
+    table("Functional and mixed hold buffers by the clock branches they join (a buffer counts once "
+          "under every pair of launch and capture branch that its cones reach)",
+          ["class", "launch branch", "capture branch", "buffers", "area um2"], rows)
+    for klass, verdicts, same in shares:
+        count = sum(len(names) for names in verdicts.values())
+        across = verdicts["across only"] + verdicts["both"]
+        print(f"{klass.capitalize()}, share across branches: {len(across)} of {count} buffers "
+              f"({100.0 * len(across) / max(count, 1):.1f}%, {area(across):.3f} um2) join registers of "
+              f"different branches, {len(verdicts['across only'])} of them ({area(verdicts['across only']):.3f} um2) "
+              f"join no two registers of one branch; {len(verdicts['same only'])} ({area(verdicts['same only']):.3f} um2) "
+              f"join registers of one branch only, {len(verdicts['ports only'])} "
+              f"({area(verdicts['ports only']):.3f} um2) a port and registers only")
+        if same:
+            print(f"{klass.capitalize()}, same branch by branch: "
+                  + ", ".join(f"{branch} {number}" for branch, number in same.most_common()))
+    ports = Counter()
+    for launches, captures in traced.values():
+        for label in launches | captures:
+            if label.startswith("port "):
+                ports[label[5:]] += 1
+    if ports:
+        print("Ports in the cones (buffers): " + ", ".join(f"{port} {count}" for port, count in ports.most_common()))
+    print("Branches of the registers and macros reached: "
+          + ", ".join(f"{branch} {count}" for branch, count in Counter(cones.branches.values()).most_common()))
+
+    # Report the insertion delays that the clock check gives
+    if arguments.clocks is None:
+        print("Insertion delay per branch: no clock check log given (--clocks), so none is printed")
+    else:
+        branches = {re.sub(r" inverted$", "", branch) for branch in cones.branches.values()}
+        clocks, named = read_clock_log(arguments.clocks, branches)
+        for mode, corner, clock, registers, low, high, mean, skew in clocks:
+            if corner != "fast":
+                fail(f"{arguments.clocks}: clock {clock} is reported at the {corner} corner, not the fast one")
+            print(f"Insertion delay of clock {clock} ({mode}, fast corner, {arguments.clocks}): {low} to {high} ps, "
+                  f"mean {mean} ps, skew {skew} ps over {registers} registers")
+        if named:
+            # Show lines that give insertion by branch and stop, because the census has no format for them
+            for number, line in named:
+                print(f"{arguments.clocks} line {number}: {line}")
+            fail(f"{arguments.clocks}: insertion by branch in a format the census can't read, "
+                 f"first on line {named[0][0]}")
+        print(f"Insertion delay per branch: not given by {arguments.clocks}, which reports each clock as a whole "
+              "over all its branches, so no figure per branch is printed")
     log("hold census done")
 
 
