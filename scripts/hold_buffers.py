@@ -1,7 +1,15 @@
 #!/usr/bin/env python3
-"""Hold buffer census of a final netlist.
+r"""Hold buffer census of a final netlist.
 
 Seen to fail (exit 1, no hold buffer) on the third route's netlist with every hold<N> renamed and every HB cell made a BUFx2.
+
+Seen to fail (exit 1, a register clock pin whose branch can't be traced) on release 1.4's final netlist with the
+output of u_gate_fft's clock gate renamed, so that nothing drives the branch:
+
+    sed '/\\u_gate_fft\.u_icg /,/;/ s/\.GCLK(\([^ )]*\)/.GCLK(\1_cut/' build/r14/final/snowbrush_pf.v > cut_gate_fft.v
+    python3 scripts/hold_buffers.py --netlist cut_gate_fft.v \
+        --map build/flow/orfs/results/asap7/snowbrush_pf/r13/scan_chains.tsv --lef CELL_LEFS \
+        --clocks build/r14/checks/clocks_func_fast.log
 """
 
 import argparse
