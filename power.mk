@@ -89,3 +89,68 @@ access-count-bad: access-release $(ACCESS_OUT)/access_rtl.tsv
 		--out $(ACCESS_BAD)/sim_failed.tsv > $(ACCESS_BAD)/sim_failed_count.log 2>&1; \
 		$(call access_expect_failure,$(ACCESS_BAD)/sim_failed_count.log,FAIL simulation: exit code 1)
 	@echo "access-count-bad: the count failed on each of the five bad inputs, as it must"
+
+# Energy of the clock gates and a held flip-flop at sign-off's typical corner
+ENERGY_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
+$(eval $(call stamp,cell_energy,scripts/cell_energy.tcl $(ENERGY_LIBS),))
+$(POWER_DIR)/cell_energy.txt: $(STAMPS)/cell_energy
+	@mkdir -p $(POWER_DIR)/energy
+	ENERGY_LIBS='$(ENERGY_LIBS)' ENERGY_WORK=$(POWER_DIR)/energy sta -no_init -exit scripts/cell_energy.tcl \
+		> $(POWER_DIR)/energy/cell_energy.log 2>&1 || { tail -5 $(POWER_DIR)/energy/cell_energy.log; exit 1; }
+	grep -E '^(ENERGY|PIN_CAP)' $(POWER_DIR)/energy/cell_energy.log > $@.new
+	mv $@.new $@
+
+# Power split of the release's sign-off run, and the saving of each gate
+# against the target. The sign-off run must have been made (make signoff-release).
+POWER_REPORT := $(RELEASE)/signoff/full
+POWER_RUN := release_$(subst .,_,$(REL))
+POWER_SPLIT_OPTIONS = --report $(POWER_REPORT)/report.json --instances $(POWER_REPORT)/power/instances.tsv \
+	--netlist $(FINAL)/$(TOP).v --energies $(POWER_DIR)/cell_energy.txt --banks power/banks.tsv --run $(POWER_RUN)
+.PHONY: power-split power-split-bad cell-energy hold-census-bad
+cell-energy: $(POWER_DIR)/cell_energy.txt
+	@cat $<
+
+power-split: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt
+	@mkdir -p $(ACCESS_OUT)
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --access $(ACCESS_OUT)/access_rtl.tsv \
+		--out $(ACCESS_OUT) > $(ACCESS_OUT)/power_split.txt 2>&1; status=$$?; cat $(ACCESS_OUT)/power_split.txt; exit $$status
+
+# Bad inputs of the split: an instance table without one macro's row, an
+# access table without one macro pin, and a report whose power check has no
+# total item
+POWER_BAD := $(ACCESS_OUT)/bad_split
+define power_expect_failure
+status=$$?; grep -E '^POWER SPLIT FAIL' $(1); \
+	[ $$status -ne 0 ] || { echo "power-split-bad: the split passed a bad input ($(1))"; exit 1; }; \
+	grep -qF -- "$(2)" $(1) || { echo "power-split-bad: the bad input was not reported: $(2)"; exit 1; }
+endef
+power-split-bad: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt
+	@mkdir -p $(POWER_BAD)
+	@grep -v '^u_dl64\.u_macro	' $(POWER_REPORT)/power/instances.tsv > $(POWER_BAD)/instances.tsv
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --instances $(POWER_BAD)/instances.tsv \
+		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_macro.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_macro.log,instance table sums to)
+	@grep -vP '^macro\tu_cand_neg\.u_macro\twclk\t' $(ACCESS_OUT)/access_rtl.tsv > $(POWER_BAD)/access.tsv
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --access $(POWER_BAD)/access.tsv \
+		--out $(POWER_BAD) > $(POWER_BAD)/no_pin.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_pin.log,u_cand_neg.u_macro has 1 clock pins in the access table)
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["checks"]["power"]["items"] = [item for item in report["checks"]["power"]["items"] if item["name"] != "total"]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(POWER_REPORT)/report.json $(POWER_BAD)/report.json
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --report $(POWER_BAD)/report.json \
+		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_total.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_total.log,power check has no total item)
+	@echo "power-split-bad: the split failed on each of the three bad inputs, as it must"
+
+# The hold census must fail where a clock pin's branch can't be traced: the
+# final netlist with the output of the FFT branch's clock gate renamed
+hold-census-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@sed '/\\u_gate_fft\.u_icg /,/;/ s/\.GCLK(\([^ )]*\)/.GCLK(\1_cut/' $(FINAL)/$(TOP).v > $(CHECKS)/cut_gate_fft.v
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(CHECKS)/cut_gate_fft.v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+		--clocks $(CHECKS)/clocks_func_fast.log > $(CHECKS)/hold_census_bad.log 2>&1; status=$$?; \
+		grep '^HOLD CENSUS FAIL' $(CHECKS)/hold_census_bad.log; \
+		[ $$status -ne 0 ] || { echo "hold-census-bad: the census passed a netlist with a cut clock branch"; exit 1; }; \
+		grep -q "branch can't be traced" $(CHECKS)/hold_census_bad.log \
+			|| { echo "hold-census-bad: the cut branch was not reported"; exit 1; }; \
+		echo "hold-census-bad: the census failed on the cut FFT branch, as it must"
