@@ -343,6 +343,7 @@ def main():
     split = defaultdict(float)
     macros = {}
     members = defaultdict(int)
+    network_parts = defaultdict(lambda: [0, 0.0])
     for name, (cell, internal, switching, leakage, total) in rows.items():
         dynamic = (internal + switching) * 1e3
         if MACRO_CELL.match(cell):
@@ -353,6 +354,10 @@ def main():
         split["cell leakage"] += leakage * 1e3
         if name in network:
             kind = "clock network"
+            part = ("branch gates" if cell.startswith("ICG") else "clock mux" if cell.startswith("AO22")
+                    else "macro pin buffers" if MACRO_BUFFER.match(name) else "tree buffers and inverters")
+            network_parts[part][0] += 1
+            network_parts[part][1] += dynamic
         elif REGISTER_CELL.match(cell):
             kind = "registers"
         elif HOLD_NAME.match(name):
@@ -388,7 +393,8 @@ def main():
             entry = pins[key]
             pin_rows.append([key, cell, entry["clock_edges"], entry["access_edges"],
                              f"{entry['access_edges'] / max(entry['clock_edges'], 1) * 100:.1f}",
-                             f"{macro_pin_mw[key]:.3f}", f"{total:.3f}", f"{model:.3f}", f"{error * 100:+.2f}"])
+                             f"{macro_pin_mw[key]:.3f}", f"{macro_pin_mw[key] / report['power_mw'] * 100:.2f}",
+                             f"{total:.3f}", f"{model:.3f}", f"{error * 100:+.2f}"])
         if abs(error) > args.calibration:
             fail(f"{name}: model {model:.3f} mW against the report's {total:.3f} mW ({error * 100:+.2f}%)")
     members["macro clock pins"] = len(macro_pin_mw)
@@ -396,7 +402,7 @@ def main():
     if len(macro_pin_mw) != 18:
         fail(f"{len(macro_pin_mw)} macro clock pins, 18 expected")
     table(f"Macro clock pins, run {args.run} (edges from the access count, {run_ns} ns)",
-          ["pin", "macro", "clock edges", "access edges", "access %", "pin mW", "macro mW (report)",
+          ["pin", "macro", "clock edges", "access edges", "access %", "pin mW", "share %", "macro mW (report)",
            "macro mW (model)", "model error %"], pin_rows)
 
     # Power split
@@ -406,6 +412,9 @@ def main():
     split_rows = [[kind, members[kind] if kind != "cell leakage" else len(rows) - len(macros),
                    f"{split[kind]:.3f}", f"{split[kind] / summed * 100:.1f}"] for kind in CLASSES]
     split_rows.append(["total", len(rows), f"{summed:.3f}", "100.0"])
+    for part in ["tree buffers and inverters", "macro pin buffers", "branch gates", "clock mux"]:
+        count, power = network_parts[part]
+        split_rows.append([f"clock network: {part}", count, f"{power:.3f}", f"{power / summed * 100:.1f}"])
     table(f"Power split, run {args.run}, {report['workload']} at {report['corner']}",
           ["class", "instances", "mW", "share %"], split_rows)
 
