@@ -491,3 +491,121 @@ work began. Each I row is answered on the release's layout, run
      - That check on release 1.4's sign-off run (``make check-unproved``),
        with its bad-input run on a list that names a changed-cone
        register, and sign-off ``equiv``
+
+Review of the power-recovery revision
+-------------------------------------
+
+The plan of release 1.5, an all-layer revision of the 1.0 GHz grade that
+gates the macros' idle clock edges and, where the measured split requires,
+register banks, and needs fewer hold buffers, was read against the
+requirements, the project's RTL, clock-tree scripts, macro models and
+Liberty, the hold-buffer census, the bench's lock and the sign-off rules
+before the work began. The work has two steps. The first measured release
+1.4 and wrote release 1.5's identifier patches
+(`runs/release_1_5_measure.rst <../runs/release_1_5_measure.rst>`_); J3,
+J4 and J5 name what it ran. J1 and J2 concern the gates themselves and
+stay open for the second step, which makes the power change and the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The clock-tree scripts move every ICG to the middle of its sinks and
+       take every macro clock pin off its net before the tree is built,
+       then hang each pin on a leaf found from its original net. With a
+       gate in front of a macro, that net is the gate's output, which has
+       no sink left, so the tree stage stops at the first gated pin. The
+       own macro-clock check stops its branch walk at the gate and finds no
+       register of the branch within 25 um of the pin.
+     - high
+     - The macro gate takes the place of the pin's own clock buffer. It
+       stays at the pin, its clock input is what is hung on the nearest
+       leaf, and the macro-clock check follows the branch through a gate
+       whose only load is a macro pin.
+     - Open for the second step: the tree stage's log on release 1.5's
+       layout, and the own macro-clock check on it with its bad-input run
+   * - J2
+     - ICGx1, the only ICG the flow permits, drives a 25 fF macro pin with
+       about 200 ps of slew at TT and 314 ps at SS (bar 60 ps, macro limit
+       227 ps) and about 150 ps of delay. The pin then arrives far behind
+       its registers, and the macro inputs need more hold buffers at FF.
+     - high
+     - The macro pins get a gate wrapper of their own on a strong ICG cell
+       (ICGx8DC, or the smallest that meets the slew at SS), permitted by
+       name and kept dont_touch. The macro-input hold-buffer count is
+       recorded before and after.
+     - Open for the second step: sign-off ``clocks`` and ``slack`` on
+       release 1.5, the own macro-clock check and the census. The
+       first step took ICGx8DC's energy at TT into the prediction (0.58 fJ
+       an idle cycle, 16.36 fJ an enabled one into 25 fF) and counted 389
+       macro-input hold buffers in release 1.4 as the figure before
+   * - J3
+     - The plan's levers cannot reach 50.0 mW by its own figures. The
+       eight FFT delay-line pins are accessed on every step and keep about
+       21.5 mW, and gating the ten others saves about 7.5 mW of the 9.7 mW
+       needed. The Vt swap is worth about 0.1 mW at sign-off's typical
+       corner, and as worded it also took clock-tree buffers, whose RVT
+       delay would push insertion past its bound.
+     - high
+     - Measure first. The power split and access table of release 1.4
+       predict each saving, and the power change starts only when the
+       prediction reaches 50.0 mW, adding register banks with low enable
+       shares from the table until it does. Clock-network cells are never
+       swapped.
+     - The first step's split, access table and prediction (``make
+       access-count``, ``make power-split``, with ``access-count-bad`` and
+       ``power-split-bad``). The delay lines keep 20.3 mW. The ten other
+       pins are clocked only while the back-end and pairing branches run,
+       and gating them saves 9.26 mW. With four banks that load under an
+       RTL enable, the prediction is 49.92 mW, and 48.68 mW with every
+       such bank. Sign-off ``power`` on release 1.5 beside the prediction
+       is for the second step
+   * - J4
+     - None of the plan's hold remedies can be carried out as written.
+       Chains are stitched at global placement, before any clock leaf
+       exists. A single larger delay needs the HB cells, which the
+       don't-use list bars. The quoted split (1,337, 496, 1,818) is
+       release 1.1's census, which sums to 3,651, not 1.4's 3,542.
+     - medium
+     - Release 1.4's own census is the baseline. After the tree is built,
+       each chain is reordered by leaf within its strip, keeping balance,
+       the 40 um rule and the lockups, and the chain map and checks are
+       redone. The hold pass alone may use HB1xp67 to HB4xp67, permitted
+       by name. Setup repair keeps the list, and the barred-cell check
+       admits an HB cell only where the hold pass put it.
+     - The census of release 1.4 (``make hold-census REL=1.4``, with
+       ``hold-census-bad``): 1,289 stitch, 389 macro-input, 1,846
+       functional and 18 mixed buffers, with the functional ones by launch
+       and capture branch (316 join different branches). Release 1.1's own
+       census gives 1,337, 496, 1,818 and 14, 3,665 in all. The reorder,
+       the HB cells and the census of release 1.5 are for the second step
+   * - J5
+     - The lock holds release 1.4's bench, but release 1.5's identifiers
+       sit in the bench, the model and 21 expected answers of the cases.
+       Patches written after the lock would let the job write the bench
+       that signs it off. A survivor's test in a new file cannot count,
+       because the bench's twelve runs are its limit.
+     - high
+     - Two steps. The first writes release 1.5's bench, model and case
+       patches with the identifier values only, and they are locked
+       before the power change starts. A gate whose enable is stuck high
+       changes only power, so the gating has its own check, a workload
+       simulation that counts each gated pin's edges against its accesses
+       and kills any mutant of the gating that sign-off's draw leaves
+       alive.
+     - The patches in ``eco/release_1_5`` change the two identifier values
+       and nothing else. ``signoff run signoff/snowbrush_pf_1_5.toml
+       --only lock,design,bench`` passes the twelve runs, and the same
+       bench fails eight runs on release 1.4's RTL, each error an
+       identifier read. CI builds the copy and runs its bench. The access
+       count, which the gating check will compare gated edges with, runs
+       on the RTL and on the final netlist. ``signoff lock`` with the
+       patches locked, and the gating check with its two bad inputs, are
+       for the second step
