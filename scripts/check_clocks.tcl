@@ -114,6 +114,18 @@ foreach clock [all_clocks] {
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
     puts [format "CLOCK %s %s %s registers %d insertion %.1f to %.1f mean %.1f skew %.1f ps" \
         $mode $corner $name [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+
+    # Report the insertion of each branch, which the census of hold buffers weighs
+    set by_branch [dict create]
+    foreach place $places {
+        dict lappend by_branch [lindex $place 3] [lindex $place 0]
+    }
+    foreach branch [lsort [dict keys $by_branch]] {
+        set values [dict get $by_branch $branch]
+        puts [format "BRANCH %s %s %s %s registers %d insertion %.1f to %.1f mean %.1f ps" $mode $corner $name \
+            $branch [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]]
+    }
     judge [expr {$high - $low <= $skew_limit}] "$mode/$corner/$name/skew" \
         [format "%.1f ps over %d registers, at most %.0f" [expr {$high - $low}] [llength $arrivals] $skew_limit]
     judge [expr {$high <= $insertion_limit}] "$mode/$corner/$name/insertion" \
