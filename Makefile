@@ -1015,8 +1015,10 @@ paths: $(VIEW_SIGNOFF)
 	   $(PYTHON) scripts/path_excerpt.py $(RELEASE)/signoff/full; } > $(RELEASE)/signoff/paths.txt
 	@echo "paths: $(RELEASE)/signoff/paths.txt"
 
-# Hold buffers of the final layout by class
+# Hold buffers of the final layout by class, with the fast corner's clock
+# insertion from make check-clocks, which must have run
 hold-census: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
-		| tee $(CHECKS)/hold_census.txt
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+		--clocks $(CHECKS)/clocks_func_fast.log > $(CHECKS)/hold_census.txt 2>&1; status=$$?; \
+		cat $(CHECKS)/hold_census.txt; exit $$status

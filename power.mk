@@ -142,8 +142,9 @@ power-split-bad: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_e
 		$(call power_expect_failure,$(POWER_BAD)/no_total.log,power check has no total item)
 	@echo "power-split-bad: the split failed on each of the three bad inputs, as it must"
 
-# The hold census must fail where a clock pin's branch can't be traced: the
-# final netlist with the output of the FFT branch's clock gate renamed
+# The hold census must fail where a clock pin's branch can't be traced (the
+# final netlist with the output of the FFT branch's clock gate renamed) and
+# on a branch line of the clock log that it can't read
 hold-census-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@sed '/\\u_gate_fft\.u_icg /,/;/ s/\.GCLK(\([^ )]*\)/.GCLK(\1_cut/' $(FINAL)/$(TOP).v > $(CHECKS)/cut_gate_fft.v
@@ -154,3 +155,12 @@ hold-census-bad: $(FINAL)/$(TOP).gds
 		grep -q "branch can't be traced" $(CHECKS)/hold_census_bad.log \
 			|| { echo "hold-census-bad: the cut branch was not reported"; exit 1; }; \
 		echo "hold-census-bad: the census failed on the cut FFT branch, as it must"
+	@sed '0,/^BRANCH func fast/s/\(^BRANCH func fast .*\) mean [0-9.]* ps$$/\1/' $(CHECKS)/clocks_func_fast.log \
+		> $(CHECKS)/clocks_func_fast_cut.log
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+		--clocks $(CHECKS)/clocks_func_fast_cut.log > $(CHECKS)/hold_census_bad_clocks.log 2>&1; status=$$?; \
+		grep '^HOLD CENSUS FAIL' $(CHECKS)/hold_census_bad_clocks.log; \
+		[ $$status -ne 0 ] || { echo "hold-census-bad: the census passed a cut branch line"; exit 1; }; \
+		grep -q "not a branch insertion line" $(CHECKS)/hold_census_bad_clocks.log \
+			|| { echo "hold-census-bad: the cut branch line was not reported"; exit 1; }; \
+		echo "hold-census-bad: the census failed on a cut branch line of the clock log, as it must"

@@ -621,6 +621,8 @@ def read_chain_map(path):
 
 CLOCK_LINE = re.compile(r"^CLOCK (\S+) (\S+) (\S+) registers (\d+) insertion ([-\d.]+) to ([-\d.]+) "
                         r"mean ([-\d.]+) skew ([-\d.]+) ps$")
+BRANCH_LINE = re.compile(r"^BRANCH (\S+) (\S+) (\S+) (\S+) registers (\d+) insertion ([-\d.]+) to ([-\d.]+) "
+                         r"mean ([-\d.]+) ps$")
 
 
 def read_clock_log(path, branches):
@@ -628,17 +630,24 @@ def read_clock_log(path, branches):
     path = Path(path)
     clocks = []
     named = []
+    by_branch = {}
     for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
         if line.startswith("CLOCK"):
             match = CLOCK_LINE.match(line)
             if not match:
                 fail(f"{path} line {number}: not a clock insertion line: {line}")
             clocks.append(match.groups())
+        elif line.startswith("BRANCH"):
+            match = BRANCH_LINE.match(line)
+            if not match:
+                fail(f"{path} line {number}: not a branch insertion line: {line}")
+            branch = re.sub(r"\.u_(icg|mux)$", "", match.group(4))
+            by_branch[branch] = (match.group(3), int(match.group(5)), *(float(value) for value in match.groups()[5:]))
         elif "insertion" in line and any(re.search(rf"\b{re.escape(branch)}\b", line) for branch in branches):
             named.append((number, line))
     if not clocks:
         fail(f"{path}: no CLOCK line")
-    return clocks, named
+    return clocks, named, by_branch
 
 
 def table(title, header, rows):
@@ -906,6 +915,9 @@ def main():
         order = sorted(pairs, key=lambda pair: (pair[0] != "same branch", -len(pairs[pair]), pair))
         rows.extend([klass, launch, capture, len(pairs[pair]), f"{area(list(pairs[pair])):.3f}"]
                     for pair in order for launch, capture in [pair])
+        if klass == "functional":
+            cross_pairs = [(launch, capture, len(pairs[(launch, capture)])) for launch, capture in order
+                           if launch != "same branch"]
         shares.append((klass, verdicts, same))
     table("Functional and mixed hold buffers by the clock branches they join (a buffer counts once "
           "under every pair of launch and capture branch that its cones reach)",
@@ -937,12 +949,28 @@ def main():
         print("Insertion delay per branch: no clock check log given (--clocks), so none is printed")
     else:
         branches = {re.sub(r" inverted$", "", branch) for branch in cones.branches.values()}
-        clocks, named = read_clock_log(arguments.clocks, branches)
+        clocks, named, by_branch = read_clock_log(arguments.clocks, branches)
         for mode, corner, clock, registers, low, high, mean, skew in clocks:
             if corner != "fast":
                 fail(f"{arguments.clocks}: clock {clock} is reported at the {corner} corner, not the fast one")
             print(f"Insertion delay of clock {clock} ({mode}, fast corner, {arguments.clocks}): {low} to {high} ps, "
                   f"mean {mean} ps, skew {skew} ps over {registers} registers")
+        if by_branch:
+            table(f"Insertion delay by branch ({arguments.clocks})",
+                  ["branch", "clock", "registers", "earliest ps", "latest ps", "mean ps"],
+                  [[branch, clock, registers, f"{low:.1f}", f"{high:.1f}", f"{mean:.1f}"]
+                   for branch, (clock, registers, low, high, mean) in sorted(by_branch.items())])
+            rows = []
+            for launch, capture, count in cross_pairs:
+                ends = [re.sub(r" inverted$", "", side) for side in (launch, capture)]
+                if all(end in by_branch for end in ends):
+                    later = by_branch[ends[1]][4] - by_branch[ends[0]][4]
+                    rows.append([launch, capture, count, f"{later:+.1f}"])
+            table("Functional hold buffers across branches, with the capture branch's mean insertion less the "
+                  "launch branch's (a positive figure takes hold margin)",
+                  ["launch branch", "capture branch", "buffers", "capture - launch ps"], rows)
+            log("hold census done")
+            return
         if named:
             # Show lines that give insertion by branch and stop, because the census has no format for them
             for number, line in named:
