@@ -583,8 +583,10 @@ layout.
      - The census of release 1.4 (``make hold-census REL=1.4``, with
        ``hold-census-bad``): 1,289 stitch, 389 macro-input, 1,846
        functional and 18 mixed buffers, with the functional ones by launch
-       and capture branch (316 join different branches). Release 1.1's own
-       census gives 1,337, 496, 1,818 and 14, 3,665 in all. The reorder,
+       and capture branch (316 join different branches), set beside each
+       branch's mean insertion at FF from ``make check-clocks``, which
+       differ by at most 6.9 ps. Release 1.1's own census gives 1,337, 496,
+       1,818 and 14, 3,665 in all. The reorder,
        the HB cells and the census of release 1.5 are for the second step
    * - J5
      - The lock holds release 1.4's bench, but release 1.5's identifiers

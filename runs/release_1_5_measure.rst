@@ -222,18 +222,36 @@ TAP clock and other pairs           1 to 6 each  under 0.5 each
 
 316 of the 1,846 functional buffers (17.1%) join registers of different
 branches, and only 38 of them join no two registers of one branch. Within
-one branch, ``u_gate_back`` has 1,050 and ``u_gate_fft`` 633. At the fast
-corner, the clock check gives ``clk`` an insertion of 138.4 to 156.9 ps
-over all 12,909 registers (18.5 ps skew), so no two branches are further
-apart than that. Skew between branches can therefore explain few of the
-buffers, and even every cross-branch buffer (316) is far short of the
-1,042 that release 1.5 must remove. The stitch class (1,289) and the
-same-branch functional class are the causes to work. The check reports no
-insertion per branch, so branch-to-branch skew is bounded here, not
-measured. The census counts connections, not the path that made the
-repair add each buffer, and ignores case analysis and false paths.
-``make hold-census-bad`` sees the census fail on a netlist in which the FFT
-branch gate's output is cut.
+one branch, ``u_gate_back`` has 1,050 and ``u_gate_fft`` 633. The clock
+check (``make check-clocks REL=1.4``, which now prints each branch) gives
+the insertion of each branch at the fast corner in the functional mode:
+
+===============  =========  ========  ======  =====
+Branch           Registers  Earliest  Latest  Mean
+===============  =========  ========  ======  =====
+``u_gate_aon``   1,026      138.4     148.0   144.5
+``u_gate_back``  5,147      142.2     156.9   150.4
+``u_gate_bist``  60         140.9     147.6   143.5
+``u_gate_fft``   4,265      141.2     156.0   148.0
+``u_gate_pair``  2,411      139.5     153.7   144.3
+TAP clock        90         67.6      75.7    71.0
+===============  =========  ========  ======  =====
+
+Figures are in ps. The back-end branch runs latest, so the pairs that
+capture in it lose hold margin: always-on to back end by 5.9 ps on average
+(199 buffers), FFT to back end by 2.4 ps (197) and always-on to FFT by
+3.5 ps (83). The spread inside the back-end and FFT branches (14.7 and
+14.8 ps) is larger than any difference of branch means (6.9 ps), and the
+same-branch buffers outnumber the cross-branch ones by more than five to
+one. Skew between branches can therefore explain few of the buffers, and
+even every cross-branch buffer (316) is far short of the 1,042 that
+release 1.5 must remove. The stitch class (1,289) and the same-branch
+functional class are the causes to work, and balancing the branch means
+is worth doing only beside them. The census counts connections, not the
+path that made the repair add each buffer, and ignores case analysis and
+false paths. ``make hold-census-bad`` sees the census fail on a netlist in
+which the FFT branch gate's output is cut, and on a clock log with a cut
+branch line.
 
 Release 1.5's identifier patches
 --------------------------------
@@ -260,5 +278,5 @@ No RTL function, gate or layout was changed, so the prediction is not yet
 a sign-off figure. The ``use`` conditions of the bank table were read from
 the RTL and are not proven. The power of the gates was taken from the
 kit's Liberty with a 20 ps clock slew and nominal loads, not from a
-layout. Branch-to-branch skew at the fast corner was bounded by the whole
-clock's skew, not measured by branch.
+layout. The insertion by branch is each branch's mean and spread, not
+the skew of each path that made the repair add a buffer.

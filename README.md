@@ -80,6 +80,23 @@ library and cell records. CI passed in a fresh clone
 with an empty HOME at commit 1753e60 in 844 s (17 passed, 0 failed), the
 patched copy of release 1.4 and its bench among its steps.
 
+Release 1.5 is under way: an all-layer revision of the 1.0 GHz grade that
+is to save power by gating the macros' idle clock edges and the clocks of
+register banks that seldom load, with fewer hold buffers (targets at most
+50.0 mW on the sustained workload and at most 2,500 hold buffers). Its
+first step measured release 1.4 and changed no function or layout
+([runs/release_1_5_measure.rst](runs/release_1_5_measure.rst)). Of run
+`release_1_4`'s 59.72 mW, the 18 macro clock pins take 34.61 mW, the eight
+FFT delay-line pins 20.34 mW of them, accessed on 99.9% of their edges.
+The other ten pins are accessed on 1.7% to 59.6% of their edges in the
+workload, and gates on them and on four register banks that load under an
+enable predict 49.92 mW. Release 1.4 has 3,542 hold buffers: 1,289 on scan
+stitches, 389 at macro inputs, 1,846 functional and 18 mixed. Release 1.5's
+identifiers, `VERSION` 0x5B0105 and IDCODE 0x35B01001, are patches in
+`eco/release_1_5` that `make r15-design` applies after release 1.4's, and
+the bench passes its twelve runs on that copy. Nothing of release 1.5 is
+signed off.
+
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
 its commit message and in `runs/`. There have been two. The input stage of
@@ -179,6 +196,14 @@ marked):
   flop, so a scan test loads it; the core reset that follows clears it.
   The patched copy's case guide (`tests/cases/README.rst`) still lists the
   register reads of release 1.3.
+- Release 1.5, first step: the prediction of 49.92 mW is 0.09 mW under the
+  target, less than a new placement and clock tree can change, and it rests
+  on a model of the gates at TT from the kit's Liberty, not on a layout.
+  The load conditions of banks without an enable (kind `use`) were read
+  from the RTL by hand and are not proven, so none of them was chosen. The
+  bank counts run on the RTL alone. The census weighs skew by each
+  branch's mean insertion at the fast corner, and counts connections, not
+  the paths that made the repair add each buffer.
 - Releases 1.1 to 1.3 read the same `VERSION` and IDCODE, and count a
   refused word in `BAD_WORDS` with reserved and discarded ones, with no
   flag to tell them apart.
@@ -238,7 +263,9 @@ in [tools/README.rst](tools/README.rst).
 | `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against the release it starts from, clock skew and insertion, drop under the BIST load, barred cells, and for releases 1.3 and 1.4 the spare cells and decap (1.4 against its ECO table); `REL` picks the release (1.4 by default) |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
-| `make hold-census` | Hold buffers of the final layout by class |
+| `make hold-census` | Hold buffers of the final layout by class, and the functional ones by the clock branches they join |
+| `make r15-design` | Release 1.5's patched copy of the sources in `build/r15/design`: release 1.4's patches, then 1.5's identifier patches |
+| `make access-count`, `make access-count-netlist`, `make power-split` | Release 1.4's macro accesses and bank loads in the workload run, on the patched RTL and on the final netlist, and the power split of its sign-off run with the saving of each possible clock gate ([power/README.rst](power/README.rst)) |
 | `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
 | `make picture` | Picture of the final layout, with the spare clusters and decap of releases 1.3 and 1.4 marked, and the map of an ECO's cells or, for release 1.4, of its rerouted nets and used spares |
 | `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist, comparing the IDCODE of the release that `REL` names ([tb/netlist/README.rst](tb/netlist/README.rst)) |
@@ -248,7 +275,7 @@ in [tools/README.rst](tools/README.rst).
 | `make equivalence-eco` | Proof that the fresh synthesis of the RTL equals that RTL |
 | `make ir-early` | Static drop of release 1.3's floorplanned grid under a uniform load |
 | `python3 model/test_model.py` | The reference model's own tests |
-| `signoff run signoff/snowbrush_pf_1_4.toml --only lock,design,bench` | Sign-off of release 1.4's patched sources and testbench (after `make r14-design`); `snowbrush_pf_1_3.toml` for release 1.3's |
+| `signoff run signoff/snowbrush_pf_1_4.toml --only lock,design,bench` | Sign-off of release 1.4's patched sources and testbench (after `make r14-design`); `snowbrush_pf_1_3.toml` for release 1.3's, `snowbrush_pf_1_5.toml` for release 1.5's (after `make r15-design`) |
 | `bash .ci/run` | What CI runs on every landing |
 
 Every check target ending in `-bad` runs its check on a bad input and fails
@@ -267,4 +294,5 @@ to be a link to a scratch folder and is never committed.
 - [tb/README.rst](tb/README.rst): the testbench and its runs
 - [tests/cases/README.rst](tests/cases/README.rst): the generated test cases
 - [model/README.rst](model/README.rst): the reference model
+- [power/README.rst](power/README.rst): the macro access and bank load counts, the power split and the hold census
 - [runs/](runs/): the record of each run that decided something
