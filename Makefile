@@ -549,15 +549,17 @@ SPARE_TABLE := $(R14_TABLE)
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
 else ifeq ($(REL),1.5)
+# Release 1.5 is laid out afresh from release 1.4's floorplan, with every
+# spare free again, so its chain map and synthesis are its own
 RELEASE := $(R15_DIR)
 FINAL := $(R15_FINAL)
-FINAL_CHAIN_MAP := $(R13_CHAIN_MAP)
-RELEASE_SYNTH := $(R14_SYNTH)
-RELEASE_START := $(R13_FINAL)
+FINAL_CHAIN_MAP := $(WORK)/results/asap7/$(TOP)/r15/scan_chains.tsv
+RELEASE_SYNTH := $(R15_DIR)/synth/$(TOP).v
+RELEASE_START := $(R14_FINAL)
 SIGNOFF_CONFIG := signoff/$(TOP)_1_5.toml
 CHECK_CONSTRAINTS := constraints
 HANDOFF := handoff/release_1_5
-SPARE_TABLE := $(R14_TABLE)
+SPARE_TABLE :=
 IR_MACRO_W := 0.003
 BIST_CLOCK_NS :=
 else
