@@ -77,8 +77,8 @@ sign-off command gave SIGNOFF PASS on each (31 checks, the record
 compared), and every own layout and netlist check passed, each failing on
 its bad input. The GDS of a rebuild differs only in the date stamps of its
 library and cell records. CI passed in a fresh clone
-with an empty HOME at commit 1753e60 in 844 s (17 passed, 0 failed), the
-patched copy of release 1.4 and its bench among its steps.
+with an empty HOME at commit 181482e in 792 s (19 passed, 0 failed), the
+patched copies of releases 1.4 and 1.5 and their benches among its steps.
 
 Release 1.5 is under way: an all-layer revision of the 1.0 GHz grade that
 is to save power by gating the macros' idle clock edges and the clocks of
