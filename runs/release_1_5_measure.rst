@@ -90,7 +90,7 @@ branches ran as follows: ``clk_aon`` 8,677 edges, ``clk_fft`` 8,202,
 none.
 
 On the final netlist (``make access-count-netlist REL=1.4``, the same run
-and seed) every pin has the same clock edges, and the ten FFT pins see
+and seed) every pin has the same clock edges, and the eight FFT pins see
 8,191 accesses against 8,192. The extra access of the RTL comes before the
 reset reaches the FFT: with the reset still unknown, the RTL's ``if
 (rst)`` takes the else branch and sets the chip enable, while the netlist
