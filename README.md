@@ -67,16 +67,17 @@ Releases 1.1 (run `release_1_1`, DEF sha256 100457bd..., commit 7b902c7)
 and 1.3 (run `release_1_3`, DEF sha256 371abde4..., commit f3ca973) stay
 buildable and signed off with their own configurations and views.
 
-`make signoff` in a clean checkout of commit 057505d built and signed off
-all four releases, 1.1, 1.2, 1.3 and 1.4, in turn in 245 minutes, with make
+`make signoff` in a clean checkout of commit 84b9ea0 built and signed off
+all four releases, 1.1, 1.2, 1.3 and 1.4, in turn in 216 minutes, with make
 run without `-j` and the sign-off command with `-j 6` (`NUM_CORES=6`) on
 this 15-core machine. It rebuilt the layouts of releases 1.0 to 1.4 byte
 for byte (DEF sha256 108f314c..., 100457bd..., fbd5cec7..., 371abde4...
 and e8c5a3e2...), and the hand-off views of each release as committed. The
 sign-off command gave SIGNOFF PASS on each (31 checks, the record
 compared), and every own layout and netlist check passed, each failing on
-its bad input. The GDS of a rebuild differs only in the date stamps of its
-library and cell records. CI passed in a fresh clone
+its bad input. The commits after it change only release 1.5's lines of the
+Makefile and documents. The GDS of a rebuild differs only in the date
+stamps of its library and cell records. CI passed in a fresh clone
 with an empty HOME at commit 181482e in 792 s (19 passed, 0 failed), the
 patched copies of releases 1.4 and 1.5 and their benches among its steps.
 
