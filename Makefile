@@ -64,7 +64,7 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r15-design r14-synth r14-splice r14-apply r14-route r14 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r15-design r14-synth r14-splice r14-apply r14-route r14 r15-synth r15-floorplan r15-place r15-cts r15-grt r15-route r15-eco r15 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
 	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths check-changed-cones check-changed-cones-bad FORCE
 all: final
 
@@ -491,6 +491,78 @@ $(R15_DESIGN)/design.json: $(STAMPS)/r15_design
 	cp -r rtl tb tests model $(R15_DESIGN)/
 	for patch in $(R14_PATCHES) $(R15_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(R15_DESIGN) < $$patch || exit 1; done
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(R15_DESIGN) --out $@
+R15_RTL := $(addprefix $(R15_DESIGN)/,$(RTL))
+$(R15_RTL): $(R15_DESIGN)/design.json ;
+
+# Synthesis of the patched RTL, which is the layout's netlist
+R15_SYNTH := $(R15_DIR)/synth/$(TOP).v
+$(eval $(call stamp,r15_synth,$(RTL) $(R14_PATCHES) $(R15_PATCHES) $(SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SYNTH_CORES)))
+r15-synth: $(R15_SYNTH)
+$(R15_SYNTH): $(STAMPS)/r15_synth $(R15_DESIGN)/design.json
+	$(call synthesize,$(R15_RTL),$(R15_DIR)/synth)
+
+# A fresh layout in release 1.4's die, pins, macro places and grid, with
+# release 1.3's spare clusters and decap
+R15_RESULTS := $(WORK)/results/asap7/$(TOP)/r15
+R15_FLOORPLAN := $(R15_RESULTS)/2_floorplan.odb
+R15_PLACED := $(R15_RESULTS)/3_place.odb
+R15_PLACED_DEF := $(R15_DIR)/place/$(TOP).def
+R15_CTS := $(R15_RESULTS)/4_cts.odb
+R15_GRT := $(R15_RESULTS)/5_1_grt.odb
+R15_ROUTED := $(R15_RESULTS)/5_route.odb
+R15_ECO := $(R15_RESULTS)/6_1_fill.odb
+R15_CHAIN_MAP := $(R15_RESULTS)/scan_chains.tsv
+include flow/release_1_5.mk
+R15_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r15 SYNTH_NETLIST_FILES=$(CURDIR)/$(R15_SYNTH) $(R15_FLOW_VARS) $(FLOW_TOOL_VARS)
+R15_FLOW_SCRIPTS := flow/config.mk flow/release_1_5.mk $(wildcard flow/release_1_3/*) $(wildcard flow/release_1_5/*)
+r15_settings = $(subst ',,$(subst $(CURDIR)/,,$(1))) $(DONT_USE)
+
+$(eval $(call stamp,r15_floorplan,$(R15_SYNTH) $(SDC) flow/floorplan.mk $(R15_FLOW_SCRIPTS) $(R13_FLOORPLAN_SCRIPTS),$(call r15_settings,$(R15_FLOORPLAN_VARS))))
+r15-floorplan: $(R15_FLOORPLAN)
+$(R15_FLOORPLAN): $(STAMPS)/r15_floorplan
+	@mkdir -p $(R15_RESULTS)
+	cp $(R15_SYNTH) $(R15_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(R15_RESULTS)/1_2_yosys.sdc
+	$(R15_FLOW) do-1_synth do-floorplan
+
+$(eval $(call stamp,r15_place,$(R15_FLOORPLAN) flow/place.mk $(R15_FLOW_SCRIPTS) $(R13_PLACE_SCRIPTS),$(call r15_settings,$(R15_PLACE_VARS))))
+r15-place: $(R15_PLACED_DEF)
+$(R15_PLACED): $(STAMPS)/r15_place
+	$(R15_FLOW) do-place
+$(R15_PLACED_DEF): $(R15_PLACED)
+	@mkdir -p $(@D)
+	DESIGN_DB=$(R15_PLACED) DEF_OUT=$@ VERILOG_OUT=$(@D)/$(TOP).v $(ROUTER_RUN) flow/scripts/export.tcl \
+		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
+
+$(eval $(call stamp,r15_cts,$(R15_PLACED) $(SDC) flow/cts.mk tools/tools.mk $(R15_FLOW_SCRIPTS) $(CTS_SCRIPTS),$(call r15_settings,$(R15_CTS_VARS))))
+r15-cts: $(R15_CTS)
+$(R15_CTS): $(STAMPS)/r15_cts
+	$(R15_FLOW) do-cts
+$(eval $(call stamp,r15_grt,$(R15_CTS) $(SDC) flow/route.mk $(R15_FLOW_SCRIPTS) flow/scripts/grt_repair.tcl flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(call r15_settings,$(R15_CTS_VARS))))
+r15-grt: $(R15_GRT)
+$(R15_GRT): $(STAMPS)/r15_grt
+	$(R15_FLOW) do-5_1_grt
+	@grep -E 'Total|overflow' $(WORK)/logs/asap7/$(TOP)/r15/5_1_grt.log | tail -4
+
+$(eval $(call stamp,r15_route,$(R15_GRT) flow/route.mk $(R15_FLOW_SCRIPTS) flow/scripts/decap.tcl,$(call r15_settings,$(R15_ROUTE_VARS))))
+r15-route: $(R15_ROUTED)
+$(R15_ROUTED): $(STAMPS)/r15_route
+	$(R15_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(eval $(call stamp,r15_eco,$(R15_ROUTED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(ECO_SCRIPTS),$(call r15_settings,$(R15_ECO_VARS))))
+r15-eco: $(R15_ECO)
+$(R15_ECO): $(STAMPS)/r15_eco
+	$(R15_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+$(R15_CHAIN_MAP): $(R15_PLACED) ;
+$(eval $(call stamp,r15_final,$(R15_ECO) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(DONT_USE)))
+r15: $(R15_FINAL)/$(TOP).gds $(R15_SYNTH)
+$(R15_FINAL)/$(TOP).gds: $(STAMPS)/r15_final
+	$(R15_FLOW) do-6_report do-gds
+	@mkdir -p $(R15_FINAL)
+	for kind in def v spef sdc gds odb; do cp $(R15_RESULTS)/6_final.$$kind $(R15_FINAL)/$(TOP).$$kind; done
+	cp $(R15_RESULTS)/decap.tsv $(R15_FINAL)/decap.tsv
+	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r15/6_modes.rpt
+$(foreach kind,odb def v spef sdc,$(R15_FINAL)/$(TOP).$(kind)) $(R15_FINAL)/decap.tsv: $(R15_FINAL)/$(TOP).gds ;
 
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
 # 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade), REL=1.3 (the
@@ -553,8 +625,8 @@ else ifeq ($(REL),1.5)
 # spare free again, so its chain map and synthesis are its own
 RELEASE := $(R15_DIR)
 FINAL := $(R15_FINAL)
-FINAL_CHAIN_MAP := $(WORK)/results/asap7/$(TOP)/r15/scan_chains.tsv
-RELEASE_SYNTH := $(R15_DIR)/synth/$(TOP).v
+FINAL_CHAIN_MAP := $(R15_CHAIN_MAP)
+RELEASE_SYNTH := $(R15_SYNTH)
 RELEASE_START := $(R14_FINAL)
 SIGNOFF_CONFIG := signoff/$(TOP)_1_5.toml
 CHECK_CONSTRAINTS := constraints
