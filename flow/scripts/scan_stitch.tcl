@@ -12,12 +12,19 @@ proc center {inst} {
 }
 
 # Follow a clock pin back through buffers and inverters to the gate, mux or
-# port that starts its top-level branch.
+# port that starts its top-level branch. The trace goes on through clock
+# gates up to the last one below the port, so that a bank gate's cells share
+# the branch of the gate above it and a chain step into or out of a gated
+# bank needs no lockup latch.
 proc clock_branch {iterm} {
     set net [$iterm getNet]
     set inversions 0
+    set gate ""
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
+            if {$gate ne ""} {
+                return $gate
+            }
             return [branch_key [[lindex [$net getBTerms] 0] getName] $inversions]
         }
         set driver ""
@@ -27,9 +34,14 @@ proc clock_branch {iterm} {
             }
         }
         if {$driver eq ""} {
-            return ""
+            return $gate
         }
         set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set gate [branch_key [$driver getName] $inversions]
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
         if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
             return [branch_key [$driver getName] $inversions]
         }
@@ -44,7 +56,7 @@ proc clock_branch {iterm} {
             }
         }
     }
-    return ""
+    return $gate
 }
 
 # Cells behind an odd number of inverters shift on the other edge of their

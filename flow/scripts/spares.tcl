@@ -591,10 +591,50 @@ foreach cluster [lsort -command {apply {{a b} {
     lappend points [list [expr {$spare::x0 + $i}] [expr {$spare::y0 + $j}] $kind]
 }
 
-# Find the registers that can lend a clock
+# Tell whether a clock net lies behind a macro gate or a bank gate, which is a
+# gate below another gate or below the TAP's clock mux; the top-level branch
+# gates hang on the clock port. A spare flop there would be clocked only in
+# the cycles in which its bank loads.
+proc spare::gated {net} {
+    set gates 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$gates > 1}]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [expr {$gates > 1}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICGx8DC} $master]} {
+            return 1
+        }
+        if {[regexp {^ICG} $master]} {
+            incr gates
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [expr {$gates > 0}]
+        }
+    }
+    return [expr {$gates > 1}]
+}
+
+# Find the registers that can lend a clock, none behind a bank or macro gate
 set registers {}
+set behind_gates 0
 foreach inst [$block getInsts] {
     if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
+        if {[spare::gated [[$inst findITerm CLK] getNet]]} {
+            incr behind_gates
+            continue
+        }
         set box [$inst getBBox]
         lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [[$inst findITerm CLK] getNet]]
@@ -602,6 +642,9 @@ foreach inst [$block getInsts] {
 }
 if {![llength $registers]} {
     utl::error FLW 64 "No register to clock the spare flops from."
+}
+if {$behind_gates} {
+    puts "Spares: $behind_gates registers behind bank or macro gates lend no clock"
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
