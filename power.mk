@@ -15,24 +15,36 @@ ACCESS_TAG := r14
 ACCESS_DESIGN := $(R14_DESIGN)
 ACCESS_RTL := $(R14_RTL)
 ACCESS_NETLIST := $(R14_FINAL)/$(TOP).v
+ACCESS_KIND :=
+endif
+
+# Release 1.5's RTL has its bank registers behind clock gates, so the bank
+# table of release 1.4 no longer names their loads: its macro pins are
+# counted alone, and the gating check counts the banks' gates
+ifeq ($(REL),1.5)
+ACCESS_TAG := r15
+ACCESS_DESIGN := $(R15_DESIGN)
+ACCESS_RTL := $(R15_RTL)
+ACCESS_NETLIST := $(R15_FINAL)/$(TOP).v
+ACCESS_KIND := --macros-only --cells power/icg_cells.sv
 endif
 
 ACCESS_OUT := $(POWER_DIR)/$(ACCESS_TAG)
 ACCESS_BENCH := $(addprefix $(ACCESS_DESIGN)/,tb/snowbrush_pf_tb.sv tb/cells/asap7_cells.sv \
 	$(addprefix tb/macros/,$(addsuffix .v,$(SRAMS))) $(addprefix tests/cases/workload/,stim.hex expect.hex meta.hex regs.hex))
 ACCESS_OPTIONS = --design $(ACCESS_DESIGN)/design.json --release $(REL) --run $(ACCESS_RUN) --seed $(ACCESS_SEED) \
-	--simulator '$(POWER_SIM)'
+	--simulator '$(POWER_SIM)' $(ACCESS_KIND)
 
 .PHONY: access-count access-count-netlist access-count-bad access-release
 
 access-release:
-	@[ -n "$(ACCESS_TAG)" ] || { echo "FAIL access counts are set up for REL=1.4 only, not $(REL)"; exit 1; }
+	@[ -n "$(ACCESS_TAG)" ] || { echo "FAIL access counts are set up for REL=1.4 and 1.5 only, not $(REL)"; exit 1; }
 
 ifneq ($(ACCESS_TAG),)
 $(ACCESS_BENCH): $(ACCESS_DESIGN)/design.json ;
 
 # Counts on the RTL
-$(eval $(call stamp,access_rtl_$(ACCESS_TAG),$(ACCESS_RTL) $(ACCESS_BENCH) power/access_probe.sv power/bank_probe.sv power/macro_pins.tsv power/banks.tsv $(ACCESS_TOOLS),$(REL) $(ACCESS_RUN) $(ACCESS_SEED)))
+$(eval $(call stamp,access_rtl_$(ACCESS_TAG),$(ACCESS_RTL) $(ACCESS_BENCH) power/access_probe.sv power/bank_probe.sv power/macro_pins.tsv power/banks.tsv $(ACCESS_TOOLS) $(filter %.sv,$(ACCESS_KIND)),$(strip $(REL) $(ACCESS_RUN) $(ACCESS_SEED) $(ACCESS_KIND))))
 $(ACCESS_OUT)/access_rtl.tsv: $(STAMPS)/access_rtl_$(ACCESS_TAG)
 	@mkdir -p $(ACCESS_OUT)/rtl
 	@$(PYTHON) scripts/access_count.py $(ACCESS_OPTIONS) --build $(ACCESS_OUT)/rtl --out $@.new \
@@ -68,6 +80,7 @@ status=$$?; grep -E '^(FAIL|ACCESS COUNT)' $(1); \
 endef
 
 access-count-bad: access-release $(ACCESS_OUT)/access_rtl.tsv
+	@[ -z "$(ACCESS_KIND)" ] || { echo "FAIL access-count-bad needs the bank table, so it runs for REL=1.4 only"; exit 1; }
 	@mkdir -p $(ACCESS_BAD)
 	@sed 's/^\(u_fft\.u_stage6\.line\t[^\t]*\t\)line\t/\1lines\t/' power/banks.tsv > $(ACCESS_BAD)/banks_no_register.tsv
 	@$(PYTHON) scripts/access_count.py $(ACCESS_OPTIONS) --banks $(ACCESS_BAD)/banks_no_register.tsv --parse $(ACCESS_LOG) \

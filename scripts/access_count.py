@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--banks", default="power/banks.tsv")
     parser.add_argument("--probe", default="power/access_probe.sv")
     parser.add_argument("--bank-probe", default="power/bank_probe.sv")
+    parser.add_argument("--cells", nargs="*", default=[], help="cell models that the bench's cell file lacks (RTL run)")
+    parser.add_argument("--macros-only", action="store_true", help="count the macro pins alone (RTL run)")
     parser.add_argument("--simulator", default=os.environ.get("POWER_SIM", ""),
                         help="command that takes: build folder, top, seed, file list, plusargs")
     parser.add_argument("--build", required=True)
@@ -280,18 +282,19 @@ def main():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     kind = "netlist" if args.netlist else "rtl"
+    counts_banks = kind == "rtl" and not args.macros_only
     source = args.netlist if args.netlist else str(Path(args.design).parent)
     origin = f"release {args.release}, {kind} {source}, run {args.run}, seed {args.seed}"
     log(f"access count of {origin}")
 
     design, bench, bench_dir = design_files(args.design)
     pins = read_table(args.pins, PIN_COLUMNS)
-    banks = read_table(args.banks, BANK_COLUMNS) if kind == "rtl" else []
+    banks = read_table(args.banks, BANK_COLUMNS) if counts_banks else []
     log(f"{len(pins)} macro pins from {args.pins}" + (f", {len(banks)} banks from {args.banks}" if banks else ""))
 
     # Check the bank table against the RTL and write its probes
     binds = {}
-    if kind == "rtl":
+    if counts_banks:
         check_banks(banks, module_texts(design["files"]))
         binds = write_binds(banks, build / "bank_binds.sv")
         log(f"bank table checked against {len(design['files'])} RTL files, {len(binds)} probes in {build / 'bank_binds.sv'}")
@@ -306,8 +309,10 @@ def main():
             problem("no simulator command (--simulator or POWER_SIM)")
             stop()
         if kind == "rtl":
-            files = [*design["files"], bench_dir / "cells" / "asap7_cells.sv", *sorted((bench_dir / "macros").glob("*.v")),
-                     *bench["files"], args.probe, args.bank_probe, build / "bank_binds.sv"]
+            files = [*design["files"], bench_dir / "cells" / "asap7_cells.sv", *args.cells,
+                     *sorted((bench_dir / "macros").glob("*.v")), *bench["files"], args.probe]
+            if counts_banks:
+                files += [args.bank_probe, build / "bank_binds.sv"]
         else:
             sys.path.insert(0, str(ROOT / "scripts"))
             import netsim
@@ -337,9 +342,9 @@ def main():
     if len(cycles) != 1:
         problem(f"probe output: {len(cycles)} counts of the bench clock, not one")
     pin_rows = match_access(pins, access)
-    bank_rows = match_banks(banks, binds, bank_counts) if kind == "rtl" else []
-    if kind == "netlist" and bank_counts:
-        problem(f"probe output: {len(bank_counts)} bank lines in a netlist run")
+    bank_rows = match_banks(banks, binds, bank_counts) if counts_banks else []
+    if not counts_banks and bank_counts:
+        problem(f"probe output: {len(bank_counts)} bank lines in a run without bank probes")
     if problems:
         stop()
     run_cycles = cycles[0]
