@@ -103,6 +103,150 @@ access-count-bad: access-release $(ACCESS_OUT)/access_rtl.tsv
 		$(call access_expect_failure,$(ACCESS_BAD)/sim_failed_count.log,FAIL simulation: exit code 1)
 	@echo "access-count-bad: the count failed on each of the five bad inputs, as it must"
 
+# Clock gating check of release 1.5
+# The workload run on the patched RTL counts, for every gate of the gate
+# table, the input edges, the passed edges and the edges with the load
+# condition set, and fails on an idle edge that passes, a load edge that is
+# gated, an unknown condition after reset, and a clock gate of the design
+# that the table lacks or the other way round. The netlist run counts the
+# same at every gate cell and sets them beside the RTL run's loads.
+ifeq ($(REL),1.5)
+GATING_OUT := $(POWER_DIR)/r15
+GATING_INPUTS := power/gates.tsv power/banks.tsv power/macro_pins.tsv power/gate_probe.sv power/access_probe.sv \
+	power/icg_cells.sv scripts/gating_check.py tools/power_sim.sh tools/tools.mk
+GATING_BENCH := $(ACCESS_BENCH)
+GATING_OPTIONS = --design $(R15_DESIGN)/design.json --release 1.5 --run $(ACCESS_RUN) --seed $(ACCESS_SEED) \
+	--simulator '$(POWER_SIM)' --cells power/icg_cells.sv
+
+# The netlist is the final layout's, or the synthesized one until a layout
+# exists. Neither is rebuilt here: the stamp reads the file as it is.
+GATING_NETLIST := $(firstword $(wildcard $(R15_FINAL)/$(TOP).v) $(R15_SYNTH))
+
+$(eval $(call stamp,gating_rtl,$(R15_RTL) $(GATING_BENCH) $(GATING_INPUTS),$(ACCESS_RUN) $(ACCESS_SEED)))
+$(GATING_OUT)/gating_rtl.tsv: $(STAMPS)/gating_rtl
+	@mkdir -p $(GATING_OUT)/gating_rtl
+	@$(PYTHON) scripts/gating_check.py $(GATING_OPTIONS) --build $(GATING_OUT)/gating_rtl --out $@.new \
+		> $(GATING_OUT)/gating_rtl.log 2>&1; status=$$?; cat $(GATING_OUT)/gating_rtl.log; \
+		[ $$status -eq 0 ] && mv $@.new $@
+
+$(STAMPS)/gating_netlist: FORCE
+	@mkdir -p $(@D)
+	@[ -f $(GATING_NETLIST) ] || { echo "FAIL gating check: no netlist $(GATING_NETLIST)"; exit 1; }
+	@{ sha256sum $(GATING_NETLIST) $(R15_RTL) $(GATING_BENCH) $(GATING_INPUTS) scripts/netsim.py | cut -c1-64; \
+		echo '$(GATING_NETLIST) $(ACCESS_RUN) $(ACCESS_SEED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "gating_netlist: inputs changed"; fi
+$(GATING_OUT)/gating_netlist.tsv: $(STAMPS)/gating_netlist $(GATING_OUT)/gating_rtl.tsv
+	@mkdir -p $(GATING_OUT)/gating_netlist
+	@$(PYTHON) scripts/gating_check.py $(GATING_OPTIONS) --netlist $(GATING_NETLIST) \
+		--reference $(GATING_OUT)/gating_rtl.tsv --build $(GATING_OUT)/gating_netlist --out $@.new \
+		> $(GATING_OUT)/gating_netlist.log 2>&1; status=$$?; cat $(GATING_OUT)/gating_netlist.log; \
+		[ $$status -eq 0 ] && mv $@.new $@
+
+# Repeat the verdict of the last run, also when nothing has changed since
+gating-check: $(GATING_OUT)/gating_rtl.tsv
+	@grep '^GATING CHECK' $(GATING_OUT)/gating_rtl.log
+
+gating-check-netlist: $(GATING_OUT)/gating_netlist.tsv
+	@grep -E '^(note|GATING CHECK)' $(GATING_OUT)/gating_netlist.log
+
+# The same check on every run of the bench, seed 1. The workload leaves
+# three gates without a load edge (the answer queue, the skid word and the
+# pairing queue), which the other runs load.
+GATING_RUNS = $(shell $(PYTHON) -c 'import json, sys; \
+	print(" ".join(entry.split()[0].lstrip("+") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	$(R15_DESIGN)/design.json)
+gating-check-runs: $(R15_DESIGN)/design.json
+	@mkdir -p $(GATING_OUT)/gating_runs
+	@failed=0; for run in $(GATING_RUNS); do \
+		name=$${run#test=}; \
+		$(PYTHON) scripts/gating_check.py $(subst $(ACCESS_RUN),$$run,$(GATING_OPTIONS)) \
+			--build $(GATING_OUT)/gating_runs/$$name --out $(GATING_OUT)/gating_runs/$$name.tsv \
+			> $(GATING_OUT)/gating_runs/$$name.log 2>&1 || failed=$$((failed + 1)); \
+		grep '^GATING CHECK' $(GATING_OUT)/gating_runs/$$name.log || echo "FAIL $$run: no verdict"; \
+	done; [ $$failed -eq 0 ] || { echo "gating-check-runs: $$failed runs failed"; exit 1; }
+
+# Bad inputs, each of which the check must fail on with its own FAIL line:
+# copies of the patched RTL with the answer queue's gate enabled on every
+# edge, the candidate lists' write-port gates closed on writes to the second
+# half of the list, the settings gate without its reset term, and without
+# the power patch, which has no gate of the table; and a gate table that
+# lacks the pairing queue's gate
+GATING_BAD := $(GATING_OUT)/gating_bad
+answer_open_expect := ^FAIL gate u_regs\.u_gate_answer: [0-9]+ idle edges passed
+cand_write_blocked_expect := ^FAIL gate u_cand_pos\.g_gate\.u_wclk_gate: [0-9]+ load edges gated
+settings_no_reset_expect := ^FAIL gate u_regs\.u_gate_settings: [0-9]+ load edges gated
+ungated_expect := ^FAIL gate u_regs\.u_gate_settings: missing from the design
+table_short_expect := ^FAIL gate u_pairing\.u_queue\.u_gate_entry: a clock gate of the design missing from the gate table
+
+# Copy the patched RTL, bench and cases, and patch the copy: folder, then
+# the patch command
+define gating_bad_copy
+	@rm -rf $(GATING_BAD)/$(1)
+	@mkdir -p $(GATING_BAD)/$(1)/design
+	@cp -r $(addprefix $(R15_DESIGN)/,rtl tb tests model) $(GATING_BAD)/$(1)/design/
+	@$(2) -d $(GATING_BAD)/$(1)/design
+	@$(PYTHON) scripts/patched_design.py design.json --prefix $(GATING_BAD)/$(1)/design \
+		--out $(GATING_BAD)/$(1)/design/design.json > /dev/null
+endef
+
+# Run the check on a copy and expect its failure: folder, expected line
+define gating_bad_run
+	@$(PYTHON) scripts/gating_check.py $(subst $(R15_DESIGN)/,$(GATING_BAD)/$(1)/design/,$(GATING_OPTIONS)) \
+		--build $(GATING_BAD)/$(1)/run --out $(GATING_BAD)/$(1)/gating.tsv > $(GATING_BAD)/$(1)/gating.log 2>&1; \
+		status=$$?; grep '^FAIL' $(GATING_BAD)/$(1)/gating.log | head -4; grep '^GATING CHECK' $(GATING_BAD)/$(1)/gating.log; \
+		[ $$status -ne 0 ] || { echo "gating-check-bad: the check passed a bad input ($(1))"; exit 1; }; \
+		grep -qE -- '$(2)' $(GATING_BAD)/$(1)/gating.log \
+			|| { echo "gating-check-bad: the bad input was not reported: $(2)"; exit 1; }; \
+		echo "gating-check-bad: $(1) failed, as it must"
+endef
+
+gating-check-bad: $(GATING_OUT)/gating_rtl.tsv
+	$(call gating_bad_copy,answer_open,patch -p1 -s --no-backup-if-mismatch < power/gating_bad_answer_open.patch)
+	$(call gating_bad_run,answer_open,$(answer_open_expect))
+	$(call gating_bad_copy,cand_write_blocked,patch -p1 -s --no-backup-if-mismatch < power/gating_bad_cand_write_blocked.patch)
+	$(call gating_bad_run,cand_write_blocked,$(cand_write_blocked_expect))
+	$(call gating_bad_copy,settings_no_reset,patch -p1 -s --no-backup-if-mismatch < power/gating_bad_settings_no_reset.patch)
+	$(call gating_bad_run,settings_no_reset,$(settings_no_reset_expect))
+	$(call gating_bad_copy,ungated,patch -R -p1 -s --no-backup-if-mismatch < eco/release_1_5/rtl_power.patch)
+	$(call gating_bad_run,ungated,$(ungated_expect))
+	@grep -cE '^FAIL gate .*: missing from the design' $(GATING_BAD)/ungated/gating.log \
+		| sed 's/^/gating-check-bad: rows of the gate table missing from the copy without the power patch: /'
+	@mkdir -p $(GATING_BAD)/table_short
+	@grep -v '	u_gate_entry	' power/gates.tsv > $(GATING_BAD)/table_short/gates.tsv
+	@$(PYTHON) scripts/gating_check.py $(GATING_OPTIONS) --gates $(GATING_BAD)/table_short/gates.tsv \
+		--build $(GATING_BAD)/table_short/run --out $(GATING_BAD)/table_short/gating.tsv \
+		> $(GATING_BAD)/table_short/gating.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|GATING CHECK)' $(GATING_BAD)/table_short/gating.log; \
+		[ $$status -ne 0 ] || { echo "gating-check-bad: the check passed a table without a gate of the design"; exit 1; }; \
+		grep -qE -- '$(table_short_expect)' $(GATING_BAD)/table_short/gating.log \
+			|| { echo "gating-check-bad: the bad input was not reported: $(table_short_expect)"; exit 1; }; \
+		echo "gating-check-bad: table_short failed, as it must"
+	@echo "gating-check-bad: the check failed on each of the five bad inputs, as it must"
+
+# The netlist check must fail on the same netlist with the answer queue's
+# gate cell enabled on every edge
+gating-check-netlist-bad: $(GATING_OUT)/gating_rtl.tsv
+	@mkdir -p $(GATING_BAD)/netlist_answer_open
+	@sed '/\\u_regs\.u_gate_answer\.u_icg /,/;/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(GATING_NETLIST) \
+		> $(GATING_BAD)/netlist_answer_open/$(TOP).v
+	@cmp -s $(GATING_NETLIST) $(GATING_BAD)/netlist_answer_open/$(TOP).v \
+		&& { echo "FAIL gating-check-netlist-bad: no gate cell u_regs.u_gate_answer.u_icg in $(GATING_NETLIST)"; exit 1; } || true
+	@$(PYTHON) scripts/gating_check.py $(GATING_OPTIONS) --netlist $(GATING_BAD)/netlist_answer_open/$(TOP).v \
+		--reference $(GATING_OUT)/gating_rtl.tsv --build $(GATING_BAD)/netlist_answer_open/run \
+		--out $(GATING_BAD)/netlist_answer_open/gating.tsv > $(GATING_BAD)/netlist_answer_open/gating.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|GATING CHECK)' $(GATING_BAD)/netlist_answer_open/gating.log; \
+		[ $$status -ne 0 ] || { echo "gating-check-netlist-bad: the check passed a bad netlist"; exit 1; }; \
+		grep -qE '^FAIL gate u_regs\.u_gate_answer: [0-9]+ passed edges after reset, 0 load edges in the RTL run' \
+			$(GATING_BAD)/netlist_answer_open/gating.log \
+			|| { echo "gating-check-netlist-bad: the open answer gate was not reported"; exit 1; }; \
+		echo "gating-check-netlist-bad: the check failed on $(GATING_NETLIST) with the answer gate open, as it must"
+else
+gating-check gating-check-netlist gating-check-runs gating-check-bad gating-check-netlist-bad:
+	@echo "FAIL the gating check is set up for REL=1.5 only, not $(REL)"; exit 1
+endif
+
+.PHONY: gating-check gating-check-netlist gating-check-runs gating-check-bad gating-check-netlist-bad
+
 # Energy of the clock gates and a held flip-flop at sign-off's typical corner
 ENERGY_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 $(eval $(call stamp,cell_energy,scripts/cell_energy.tcl $(ENERGY_LIBS),))
