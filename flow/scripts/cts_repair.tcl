@@ -129,7 +129,13 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_modes tree
 source $::env(FLOW_SCRIPTS)/dont_use.tcl
-repair_timing_helper
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    set hold_stage cts
+    set hold_from ""
+    source $::env(HOLD_REPAIR_TCL)
+} else {
+    repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_modes repaired

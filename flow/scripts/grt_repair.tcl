@@ -12,7 +12,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    set hold_stage grt
+    set hold_from cts
+    source $::env(HOLD_REPAIR_TCL)
+} else {
+    repair_timing_helper
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
