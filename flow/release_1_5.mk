@@ -5,10 +5,14 @@ R15_FLOORPLAN_VARS = $(R13_FLOORPLAN_VARS)
 R15_PLACE_VARS = $(R13_PLACE_VARS)
 
 # Clock tree and the repairs after it
-# The hold passes of the tree's and the global routes' repairs may use the
-# kit's hold buffers, permitted by name for those passes alone, and list the
-# ones they put in (hold_cells_cts.tsv and hold_cells_grt.tsv in the results).
-R15_CTS_VARS = HOLD_REPAIR_TCL=$(CURDIR)/flow/release_1_5/hold_repair.tcl \
+# Once the tree stands, each chain is stitched again in its own cells, in
+# order of clock leaf, ahead of the repair, and the chain map is written
+# again. The hold passes of the tree's and the global routes' repairs may use
+# the kit's hold buffers, permitted by name for those passes alone, and list
+# the ones they put in (hold_cells_cts.tsv and hold_cells_grt.tsv in the
+# results).
+R15_CTS_VARS = LEAF_ORDER_TCL=$(CURDIR)/flow/release_1_5/leaf_order.tcl \
+	HOLD_REPAIR_TCL=$(CURDIR)/flow/release_1_5/hold_repair.tcl \
 	HOLD_CELLS='HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L'
 
 # Detailed routing and fill

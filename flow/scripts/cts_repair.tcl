@@ -118,6 +118,11 @@ foreach entry $::macro_clock_pins {
         [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {double($distance) / $dbu}] \
         [expr {$mixed ? ", a leaf that also feeds a clock gate" : ""}]]
 }
+
+# Order each chain by clock leaf, now that the leaves stand
+if {[info exists ::env(LEAF_ORDER_TCL)]} {
+    source $::env(LEAF_ORDER_TCL)
+}
 global_connect
 detailed_placement
 
