@@ -553,7 +553,8 @@ $(eval $(call stamp,r15_eco,$(R15_ROUTED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIP
 r15-eco: $(R15_ECO)
 $(R15_ECO): $(STAMPS)/r15_eco
 	$(R15_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-$(R15_CHAIN_MAP): $(R15_PLACED) ;
+# The tree stage stitches each chain again by clock leaf and writes the map
+$(R15_CHAIN_MAP): $(R15_CTS) ;
 $(eval $(call stamp,r15_final,$(R15_ECO) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(DONT_USE)))
 r15: $(R15_FINAL)/$(TOP).gds $(R15_SYNTH)
 $(R15_FINAL)/$(TOP).gds: $(STAMPS)/r15_final
@@ -561,8 +562,9 @@ $(R15_FINAL)/$(TOP).gds: $(STAMPS)/r15_final
 	@mkdir -p $(R15_FINAL)
 	for kind in def v spef sdc gds odb; do cp $(R15_RESULTS)/6_final.$$kind $(R15_FINAL)/$(TOP).$$kind; done
 	cp $(R15_RESULTS)/decap.tsv $(R15_FINAL)/decap.tsv
+	cp $(R15_RESULTS)/hold_cells_grt.tsv $(R15_FINAL)/hold_cells.tsv
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r15/6_modes.rpt
-$(foreach kind,odb def v spef sdc,$(R15_FINAL)/$(TOP).$(kind)) $(R15_FINAL)/decap.tsv: $(R15_FINAL)/$(TOP).gds ;
+$(foreach kind,odb def v spef sdc,$(R15_FINAL)/$(TOP).$(kind)) $(R15_FINAL)/decap.tsv $(R15_FINAL)/hold_cells.tsv: $(R15_FINAL)/$(TOP).gds ;
 
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
 # 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade), REL=1.3 (the
