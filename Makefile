@@ -1038,12 +1038,16 @@ signoff-release: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH) views
 
 # Picture of the final layout, without the power grid, and a map of the
 # cells that the ECO added and removed; for release 1.3 the picture with
-# its spare clusters framed in red and its decap in white, and for release
-# 1.4 that picture and the map of its rerouted nets and used spares
+# its spare clusters framed in red and its decap in white, for release
+# 1.4 that picture and the map of its rerouted nets and used spares, and for
+# release 1.5 the picture with its 10 macro gates framed in white and its 44
+# bank gates in black
 ifeq ($(REL),1.3)
 picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png
 else ifeq ($(REL),1.4)
 picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_spares.png $(FINAL)/eco_map.png
+else ifeq ($(REL),1.5)
+picture: $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_gates.png
 else
 picture: $(FINAL)/$(TOP).png $(FINAL)/eco_map.png
 endif
@@ -1053,6 +1057,8 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
 $(FINAL)/$(TOP)_spares.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
 	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
+$(FINAL)/$(TOP)_gates.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
+	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --gates --expect-gates 10 44 --out $@
 ifeq ($(REL),1.4)
 $(FINAL)/eco_map.png: $(FINAL)/$(TOP).png $(R14_TABLE) scripts/eco_wiring_map.py scripts/compare_wiring.py scripts/mark_layout.py
 	$(PYTHON) scripts/eco_wiring_map.py $< $(FINAL_DEF) --table $(R14_TABLE) --lefs $(CELL_LEFS) --resolution 0.25 --out $@

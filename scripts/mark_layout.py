@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mark the spare clusters and the decap on a picture of a layout.
+"""Mark the spare clusters and the decap, or the clock gates, on a picture of a layout.
 
 The picture is the router's image of the whole die, as scripts/layout_image.tcl
 writes it: the die is drawn at the resolution given, with an equal margin on every side.
@@ -15,6 +15,11 @@ import numpy
 
 SPARE = (255, 40, 40, 255)
 DECAP = (255, 255, 255, 255)
+MACRO_GATE = (255, 255, 255, 255)
+BANK_GATE = (0, 0, 0, 255)
+
+# Top-level branch gates, which are neither macro nor bank gates
+BRANCH_GATES = {f"u_gate_{branch}.u_icg" for branch in ("aon", "fft", "back", "pair", "bist")}
 
 
 def read_png(path):
@@ -83,7 +88,15 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def read_def(path, lef_sizes):
+def is_spare_or_decap(name, master):
+    return name.startswith("spare_") or name.startswith("decap_")
+
+
+def is_clock_gate(name, master):
+    return master.startswith("ICG")
+
+
+def read_def(path, lef_sizes, wanted=is_spare_or_decap):
     units = 1000.0
     die = None
     cells = []
@@ -101,7 +114,7 @@ def read_def(path, lef_sizes):
                 break
             elif inside:
                 found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if found and (found.group(1).startswith("spare_") or found.group(1).startswith("decap_")):
+                if found and wanted(found.group(1), found.group(2)):
                     name, master, x, y = found.groups()
                     width, height = lef_sizes.get(master, (0.0, 0.0))
                     cells.append((name, master, int(x) / units, int(y) / units, width, height))
@@ -130,11 +143,17 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--resolution", type=float, required=True, help="um a pixel, as the picture was saved")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gates", action="store_true",
+                        help="frame the macro clock gates (ICGx8DC) and the bank gates (every other ICG but the five"
+                             " branch gates) in place of the spares and decap")
+    parser.add_argument("--expect-gates", type=int, nargs=2, metavar=("MACRO", "BANK"),
+                        help="number of macro and bank gates that the layout must hold")
     args = parser.parse_args()
 
     image = read_png(args.picture)
     height, width, _ = image.shape
-    die, cells = read_def(args.layout_def, read_lef_sizes(args.lefs))
+    wanted = is_clock_gate if args.gates else is_spare_or_decap
+    die, cells = read_def(args.layout_def, read_lef_sizes(args.lefs), wanted)
     scale = 1.0 / args.resolution
     margin = (width - die[0] * scale) / 2
     margin_y = (height - die[1] * scale) / 2
@@ -145,6 +164,19 @@ def main():
 
     def pixel(x, y):
         return int(round(margin + x * scale)), int(round(height - margin_y - y * scale))
+
+    def frame(box, gap, colour, width):
+        left, top = pixel(box[0] - gap, box[3] + gap)
+        right, bottom = pixel(box[2] + gap, box[1] - gap)
+        for thickness in range(width):
+            image[top + thickness, left:right + 1] = colour
+            image[bottom - thickness, left:right + 1] = colour
+            image[top:bottom + 1, left + thickness] = colour
+            image[top:bottom + 1, right - thickness] = colour
+
+    if args.gates:
+        mark_gates(args, cells, image, frame)
+        return
 
     # Fill each decap cell
     decaps = [cell for cell in cells if cell[0].startswith("decap_")]
@@ -161,16 +193,36 @@ def main():
             box = clusters.setdefault(found.group(1), [x, y, x + cell_width, y + cell_height])
             box[0], box[1] = min(box[0], x), min(box[1], y)
             box[2], box[3] = max(box[2], x + cell_width), max(box[3], y + cell_height)
-    for low_x, low_y, high_x, high_y in clusters.values():
-        left, top = pixel(low_x - 0.75, high_y + 0.75)
-        right, bottom = pixel(high_x + 0.75, low_y - 0.75)
-        for thickness in range(2):
-            image[top + thickness, left:right + 1] = SPARE
-            image[bottom - thickness, left:right + 1] = SPARE
-            image[top:bottom + 1, left + thickness] = SPARE
-            image[top:bottom + 1, right - thickness] = SPARE
+    for box in clusters.values():
+        frame(box, 0.75, SPARE, 2)
     write_png(args.out, image)
     print(f"mark_layout: {len(clusters)} spare clusters framed, {len(decaps)} decap cells filled, {args.out}")
+
+
+def mark_gates(args, cells, image, frame):
+    macro_gates = []
+    bank_gates = []
+    for name, master, x, y, cell_width, cell_height in cells:
+        plain = name.replace("\\", "")
+        if cell_width <= 0:
+            sys.exit(f"mark_layout: no LEF size for {master} of {plain}")
+        box = (x, y, x + cell_width, y + cell_height)
+        if master.startswith("ICGx8DC"):
+            macro_gates.append(box)
+        elif plain not in BRANCH_GATES:
+            bank_gates.append(box)
+    if args.expect_gates and [len(macro_gates), len(bank_gates)] != args.expect_gates:
+        sys.exit(f"mark_layout: {len(macro_gates)} macro gates and {len(bank_gates)} bank gates in the layout, "
+                 f"{args.expect_gates[0]} and {args.expect_gates[1]} expected")
+
+    # Frame the bank gates first, so that a macro gate stays on top
+    for box in bank_gates:
+        frame(box, 1.5, BANK_GATE, 3)
+    for box in macro_gates:
+        frame(box, 1.5, MACRO_GATE, 3)
+    write_png(args.out, image)
+    print(f"mark_layout: {len(macro_gates)} macro gates framed in white, {len(bank_gates)} bank gates in black, "
+          f"{args.out}")
 
 
 if __name__ == "__main__":
