@@ -10,7 +10,7 @@ VIEW_LIBERTY ?= $(firstword $(SLOW_LIBS))
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_NAMES := $(TOP).lef $(TOP).spef $(TOP).v $(TOP)_chains.tsv $(TOP).gds
 HANDOFF_NAMES := $(TOP).lef $(TOP).v $(TOP)_chains.tsv
-ifeq ($(REL),1.3)
+ifneq ($(filter 1.3 1.5,$(REL)),)
 VIEW_NAMES += $(TOP)_spares.tsv
 HANDOFF_NAMES += $(TOP)_spares.tsv
 endif
