@@ -489,7 +489,8 @@ class Cones:
         return clock
 
     def branch(self, name, clock):
-        """The gate, mux or port that starts the branch of a clock pin."""
+        """The gate, mux or port that starts the top-level branch of a clock pin. Bank and macro
+        gates are passed on to the gate above them: the topmost gate starts the branch."""
         key = (name, clock)
         if key in self.branches:
             return self.branches[key]
@@ -498,22 +499,33 @@ class Cones:
             fail(f"clock pin {name}/{clock} is not connected, its branch can't be traced")
         inverted = False
         root = None
+        gate = None
         for _ in range(1000):
             driver = self.design.drivers.get(net)
             if driver is None:
                 fail(f"clock pin {name}/{clock} traces back to net {net}, which has no driver, "
                      "so its branch can't be traced")
             source, pin = driver
+            cell = None if source is None else self.design.cell(source).name
+            if gate is not None and not (CLOCK_GATE.match(cell or "") or REPEATER_CELL.match(cell or "")):
+                root = gate
+                break
             if source is None:
                 root = f"{pin} port"
                 break
-            cell = self.design.cell(source).name
             if CLOCK_GATE.match(cell):
-                root = re.sub(r"\.u_icg$", "", source)
-                break
+                gate = (re.sub(r"\.u_icg$", "", source), inverted)
+                net = self.design.instances[source][1].get("CLK")
+                if net is None:
+                    fail(f"clock pin {name}/{clock} passes the clock gate {source}, whose clock input is not "
+                         "connected, so its branch can't be traced")
+                continue
             if CLOCK_MUX.search(source):
                 root = source.rsplit(".", 1)[0]
                 break
+            if gate is not None:
+                net = self.design.input(source)
+                continue
             if INVERTER_CELL.match(cell):
                 inverted = not inverted
             elif not (BUFFER_CELL.match(cell) and source.rsplit(".", 1)[-1].startswith("clkbuf_")):
@@ -522,6 +534,8 @@ class Cones:
             net = self.design.input(source)
         if root is None:
             fail(f"clock pin {name}/{clock}: no branch root within 1000 cells")
+        if gate is not None:
+            root, inverted = gate
         self.branches[key] = f"{root} inverted" if inverted else root
         return self.branches[key]
 
@@ -811,6 +825,37 @@ def main():
     table("Hold buffers by unit (of the buffer's name, else of its sinks)",
           ["unit", "count"] + CLASSES + ["area um2"], rows)
 
+    # Count the macro input buffers by macro, and by whether a macro gate
+    # clocks the pins they reach
+    cones = Cones(design)
+    macros = {name: cell for name, (cell, _) in design.instances.items() if cell.block}
+    gates = {}
+    for macro, cell in macros.items():
+        for pin in ("clk", "wclk", "rclk"):
+            net = design.instances[macro][1].get(pin) if pin in cell.pins else None
+            driver = design.drivers.get(net) if net is not None else None
+            if driver is not None and driver[0] is not None and CLOCK_GATE.match(design.cell(driver[0]).name):
+                gates[(macro, pin)] = driver[0]
+    reached = defaultdict(set)
+    gated_buffers = defaultdict(set)
+    for name in by_class["macro input"]:
+        for sink, pin in results[name]["sinks"]:
+            if sink in macros:
+                reached[sink].add(name)
+                if (sink, cones.clock_pin(sink, pin)) in gates:
+                    gated_buffers[sink].add(name)
+    rows = []
+    for macro in sorted(macros):
+        pins = [pin for pin in ("clk", "wclk", "rclk") if pin in macros[macro].pins]
+        clocks = ", ".join(f"{pin} {'gated' if (macro, pin) in gates else 'ungated'}" for pin in pins)
+        rows.append([macro, short(macros[macro].name), clocks, len(reached[macro]), len(gated_buffers[macro]),
+                     f"{area(list(reached[macro])):.3f}"])
+    table("Macro input hold buffers by macro, with the gating of its clock pins (a buffer counts once for "
+          "each macro it reaches)", ["macro", "cell", "clock pins", "buffers", "at gated pins", "area um2"], rows)
+    behind = set().union(*gated_buffers.values()) if gated_buffers else set()
+    print(f"Macro input hold buffers: {len(behind)} of {len(by_class['macro input'])} reach pins whose clock "
+          f"passes a macro gate; {len(gates)} macro clock pins are gated")
+
     # Measure the runs of hold buffers, one feeding the next
     fed_by_hold = {name for name in results if design.drivers.get(design.input(name), (None,))[0] in results}
     runs = Counter()
@@ -875,7 +920,6 @@ def main():
           f"({100.0 * hold_area / total:.2f}%)")
 
     # Trace the launch and capture branches of the functional buffers
-    cones = Cones(design)
     traced = {}
     for klass in ("functional", "mixed"):
         for name in by_class[klass]:
