@@ -8,7 +8,8 @@ import argparse
 import re
 import sys
 
-from spare_reach import TIES, SpareError, buffer_root, layout_name, reach, reach_line, read_table, used_spares
+from spare_reach import (TIES, SpareError, buffer_root, layout_name, net_driver, reach, reach_line, read_table,
+                         used_spares)
 
 CLUSTER = {
     "inv0": "INVx1_ASAP7_75t_L",
@@ -559,12 +560,38 @@ def registers(layout, masters):
     return found
 
 
+def gates_above(layout, masters, net):
+    """The clock gates between a clock net and its port, nearest first, through buffers and inverters."""
+    gates = []
+    for _ in range(256):
+        driver = net_driver(layout, masters, net)
+        if driver is None or driver[0] == "PIN":
+            break
+        master = layout.components[driver[0]][0]
+        if master.startswith("ICG"):
+            gates.append(driver[0])
+            net = layout.pin_net.get((driver[0], "CLK"))
+        elif re.match(r"^(BUF|HB|INV)", master):
+            inputs = [name for name, data in masters[master]["pins"].items() if data["direction"] == "INPUT"]
+            net = layout.pin_net.get((driver[0], inputs[0])) if len(inputs) == 1 else None
+        else:
+            break
+    return gates
+
+
 def check_flops(layout, masters, report, clusters, eco):
     failures = 0
     if not clusters:
         report.fail("flops", "no complete cluster to check")
         failures += 1
     flops = registers(layout, masters)
+
+    # A bank gate hangs below another gate, and a macro gate is known by its
+    # master. A spare flop clocked behind either would stop with its bank or
+    # macro, so it must hang on a net of a top-level branch.
+    gated = any(master.startswith("ICG") and (master.startswith("ICGx8DC") or
+                                              len(gates_above(layout, masters, layout.pin_net.get((name, "CLK")))))
+                for name, (master, *rest) in layout.components.items())
     for index in clusters:
         name = f"spare_{index}_flop"
         listed = {pin for cell, pin in eco.listed if cell == name} if eco else set()
@@ -576,6 +603,10 @@ def check_flops(layout, masters, report, clusters, eco):
                  and masters[layout.components[a][0]]["pins"].get(b, {}).get("use") == "CLOCK"]
         if "CLK" not in listed and not sinks:
             problems.append(f"CLK on {clock or 'no net'}, which reaches no other register's clock")
+        gates = gates_above(layout, masters, clock) if clock else []
+        if "CLK" not in listed and gates and (len(gates) > 1 or layout.components[gates[0]][0].startswith("ICGx8DC")):
+            kind = "macro" if layout.components[gates[0]][0].startswith("ICGx8DC") else "bank"
+            problems.append(f"CLK on {clock}, behind the {kind} gate {gates[0]}")
         scan_in = layout.pin_net.get((name, "SI"))
         scan_out = layout.pin_net.get((name, "QN"))
         loads = [f"{a} {b}" for a, b in layout.nets.get(scan_out, []) if (a, b) not in ((name, "QN"), (name, "SI"))
@@ -592,8 +623,9 @@ def check_flops(layout, masters, report, clusters, eco):
             report.fail("flops", f"{name}: " + ", ".join(problems) + (eco.note(name) if eco else ""))
             failures += 1
     report.verdict("flops", failures, f"{len(clusters)} spare flops with D low, CLK on a register clock"
-                   " net, SE buffered from scan_en and SI and QN in a chain" + (" where the ECO table leaves them"
-                                                                                 if eco else ""))
+                   " net" + (" of a top-level branch, behind no bank or macro gate" if gated else "") +
+                   ", SE buffered from scan_en and SI and QN in a chain" + (" where the ECO table leaves them"
+                                                                             if eco else ""))
 
 
 def expected_source(name, pin, masters):
