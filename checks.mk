@@ -85,3 +85,122 @@ check-idcode-bad:
 	@echo "check-idcode-bad: the BIST and four-state checks failed on IDCODE $(WRONG_IDCODE), as they must"
 
 check-netsim-bad: check-scan-bad check-bist-bad check-fourstate-bad check-idcode-bad
+
+# Layout checks of the clock gates, chains, spares and cells of release 1.5,
+# whose macro and bank gates the older releases do not have
+CLOCK_FAULTS := $(CHECKS)/clock_faults
+MEMORY_LIBS := $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
+HOLD_CELL_LISTS ?= $(sort $(wildcard $(R15_RESULTS)/hold_cells_*.tsv))
+VT_SWAP_LIST ?= $(R15_RESULTS)/vt_swap.tsv
+
+# Options of the barred-cell check: release 1.5 admits its macro gates by their
+# load, its hold buffers where a hold pass listed them and its RVT cells where
+# the Vt swap did
+cell_check_options = --liberty $(MEMORY_LIBS) --hold-cells $(1) $(if $(wildcard $(VT_SWAP_LIST)),--swapped $(VT_SWAP_LIST))
+ifeq ($(REL),1.5)
+CELL_CHECK_OPTIONS = $(call cell_check_options,$(HOLD_CELL_LISTS))
+endif
+
+.PHONY: check-chain-rules check-chain-rules-bad check-clock-gates-bad check-spares-gates-bad check-cells-gates-bad hold-census-gates-bad
+
+# expect_fault LOG, PATTERN, TARGET, FAULT: the check before it must have failed
+# and printed PATTERN
+define expect_fault
+status=$$?; grep -E '^(\[ *[0-9.]+ s\] )?(FAIL|SCAN FAIL|HOLD CENSUS FAIL|Cells|Clock check|Spare and decap check)' $(1) | head -8; \
+	[ $$status -ne 0 ] || { echo "$(3): the check passed $(4)"; exit 1; }; \
+	grep -qE '$(2)' $(1) || { echo "$(3): $(4) was not reported as $(2)"; exit 1; }
+endef
+
+# Chains of the final layout: a lockup latch at every change of top-level
+# branch or clock polarity and nowhere else, traced through the bank and macro
+# gates, the map's lockup flags, balance within one cell and no stitch over 40 um
+check-chain-rules: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+		> $(CHECKS)/chain_rules.log 2>&1; status=$$?; grep -E 'chain rules|FAIL|SCAN' $(CHECKS)/chain_rules.log; exit $$status
+
+# The same check must fail on the final layout with the first lockup latch of
+# the map bypassed, with the flop behind it clocked from its predecessor's
+# net, and on the map with that latch's flag cleared
+CHAIN_LOCKUP = $$(awk -F'\t' '$$6 == 1 && $$4 == "SI" { print $$3; exit }' $(FINAL_CHAIN_MAP))
+CHAIN_BEFORE_LOCKUP = $$(awk -F'\t' '{ name[$$1 "/" $$2] = $$3 } !key && $$6 == 1 && $$4 == "SI" { key = $$1 "/" ($$2 - 1) } END { print name[key] }' $(FINAL_CHAIN_MAP))
+check-chain-rules-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CLOCK_FAULTS)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/lockup_bypassed.def --bypass "lockup-before:$(CHAIN_LOCKUP)"
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_bypassed.def --lef $(CELL_LEFS) \
+		> $(CLOCK_FAULTS)/lockup_bypassed.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/lockup_bypassed.log,FAIL 1 changes of branch or polarity without a lockup latch,$@,a bypassed lockup latch)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/lockup_within.def --move "$(CHAIN_LOCKUP):CLK=$(CHAIN_BEFORE_LOCKUP):CLK"
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_within.def --lef $(CELL_LEFS) \
+		> $(CLOCK_FAULTS)/lockup_within.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/lockup_within.log,FAIL [0-9]+ lockup latches within one branch,$@,a lockup latch within one branch)
+	@awk -F'\t' -v OFS='\t' '!done && $$6 == 1 && $$4 == "SI" { $$6 = 0; done = 1 } { print }' $(FINAL_CHAIN_MAP) > $(CLOCK_FAULTS)/lockup_flag.tsv
+	@$(PYTHON) scripts/check_scan.py --chain-map $(CLOCK_FAULTS)/lockup_flag.tsv --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+		> $(CLOCK_FAULTS)/lockup_flag.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/lockup_flag.log,FAIL 1 links whose lockup latch differs from the map,$@,a map without one lockup flag)
+	@echo "check-chain-rules-bad: the chain check failed on a bypassed latch, a latch within a branch and a cleared flag, as it must"
+
+# The clock check must fail on the final layout with a macro gate hung on
+# the always-on branch's gate output, with a flop added to a macro gate's load,
+# and with a bank gate's clock input cut. The planted nets have no parasitics,
+# so the layout is timed from its placement.
+CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_LIBS='$(SLOW_LIBS)' CHECK_SPEF= CHECK_SYNTH=$(RELEASE_SYNTH) $(CHECK_ENV) \
+	$(ROUTER_RUN) scripts/check_clocks.tcl
+check-clock-gates-bad: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH)
+	@mkdir -p $(CLOCK_FAULTS)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/gate_other_branch.def --move macro-gate:CLK=u_gate_aon.u_icg:GCLK
+	@CHECK_DEF=$(CLOCK_FAULTS)/gate_other_branch.def $(CLOCK_FAULT_RUN) > $(CLOCK_FAULTS)/gate_other_branch.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/gate_other_branch.log,^FAIL func/slow/macro_gates +.* starts from u_gate_aon.u_icg. and synthesis gave it,$@,a macro gate on another branch)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/gate_second_load.def --move flop-near:macro-gate:CLK=macro-gate:GCLK
+	@CHECK_DEF=$(CLOCK_FAULTS)/gate_second_load.def $(CLOCK_FAULT_RUN) > $(CLOCK_FAULTS)/gate_second_load.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/gate_second_load.log,^FAIL func/slow/macro_gates +.* drives 2 loads,$@,a macro gate with a second load)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/bank_unclocked.def --cut bank-gate:CLK
+	@CHECK_DEF=$(CLOCK_FAULTS)/bank_unclocked.def $(CLOCK_FAULT_RUN) > $(CLOCK_FAULTS)/bank_unclocked.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/bank_unclocked.log,^FAIL func/slow/traced +[0-9]+ clock pins trace to no gate,$@,a bank gate with its clock input cut)
+	@echo "check-clock-gates-bad: the clock check failed on a macro gate on another branch, one with a second load and a cut bank gate, as it must"
+
+# The spare check must fail on the final layout with one spare flop clocked
+# below a bank gate and another from a macro gate's output
+check-spares-gates-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
+	@mkdir -p $(CLOCK_FAULTS)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/spares_gated.def \
+		--move spare_0_flop:CLK=below:bank-gate --move spare_1_flop:CLK=macro-gate:GCLK
+	@$(SPARE_CHECK) $(CLOCK_FAULTS)/spares_gated.def $(SPARE_ECO) > $(CLOCK_FAULTS)/spares_gated.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/spares_gated.log,^FAIL flops: spare_0_flop: .*behind the bank gate,$@,a spare flop behind a bank gate); \
+		grep -qE '^FAIL flops: spare_1_flop: .*behind the macro gate' $(CLOCK_FAULTS)/spares_gated.log \
+			|| { echo "$@: the spare flop behind a macro gate was not reported"; exit 1; }
+	@echo "check-spares-gates-bad: the spare check failed on spare flops behind a bank and a macro gate, as it must"
+
+# The barred-cell check must fail on the hold passes' lists without the first
+# hold buffer of the final netlist, and on that netlist with a flop added to a
+# macro gate's load
+FIRST_HOLD_CELL = $$(awk '$$1 ~ /^HB[1-4]xp67_ASAP7_75t_/ { sub(/^\\/, "", $$2); print $$2; exit }' $(FINAL)/$(TOP).v)
+check-cells-gates-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CLOCK_FAULTS)
+	@[ -n "$(HOLD_CELL_LISTS)" ] || { echo "$@: no hold pass list in $(R15_RESULTS)"; exit 1; }
+	@held=$(FIRST_HOLD_CELL); [ -n "$$held" ] || { echo "$@: the final netlist holds no HB cell"; exit 1; }; \
+		awk -F'\t' -v held="$$held" 'NR == 1 || (FNR > 1 && $$1 != held)' $(HOLD_CELL_LISTS) > $(CLOCK_FAULTS)/hold_cells_short.tsv
+	@$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk \
+		$(call cell_check_options,$(CLOCK_FAULTS)/hold_cells_short.tsv) > $(CLOCK_FAULTS)/cells_hold.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/cells_hold.log,^FAIL HB[1-4]xp67_ASAP7_75t_. +[0-9]+ barred by .*1 not put in by a hold pass,$@,an HB cell that no hold pass listed)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL)/$(TOP).v --out $(CLOCK_FAULTS)/gate_second_load.v --move flop-near:macro-gate:CLK=macro-gate:GCLK
+	@$(PYTHON) scripts/check_cells.py $(CLOCK_FAULTS)/gate_second_load.v --barred '$(DONT_USE)' --config flow/config.mk \
+		$(CELL_CHECK_OPTIONS) > $(CLOCK_FAULTS)/cells_gate.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/cells_gate.log,^FAIL ICGx8DC_ASAP7_75t_L +[0-9]+ barred by .*1 not a macro gate,$@,a macro gate with a register load)
+	@if [ -f $(VT_SWAP_LIST) ]; then \
+		awk -F'\t' 'NR != 2' $(VT_SWAP_LIST) > $(CLOCK_FAULTS)/vt_swap_short.tsv; \
+		$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk --liberty $(MEMORY_LIBS) \
+			--hold-cells $(HOLD_CELL_LISTS) --swapped $(CLOCK_FAULTS)/vt_swap_short.tsv > $(CLOCK_FAULTS)/cells_rvt.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/cells_rvt.log,^FAIL .*_ASAP7_75t_R +[0-9]+ RVT. 1 not swapped by the Vt swap,$@,an RVT cell that the Vt swap did not list); \
+	else echo "$@: no Vt swap list at $(VT_SWAP_LIST), so the unlisted RVT cell was not tried"; fi
+	@echo "check-cells-gates-bad: the barred-cell check failed on an unlisted hold buffer and a macro gate with a register load, as it must"
+
+# The hold census must fail on the final netlist with a bank gate's clock
+# input cut, where the branch of its registers can't be traced
+hold-census-gates-bad: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CLOCK_FAULTS)
+	$(PYTHON) scripts/plant_clock_faults.py $(FINAL)/$(TOP).v --out $(CLOCK_FAULTS)/bank_unclocked.v --cut bank-gate:CLK
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(CLOCK_FAULTS)/bank_unclocked.v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+		> $(CLOCK_FAULTS)/census_bank.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/census_bank.log,^HOLD CENSUS FAIL: clock pin .* branch can.t be traced,$@,a bank gate with its clock input cut)
+	@echo "hold-census-gates-bad: the census failed on a bank gate with its clock input cut, as it must"
