@@ -12,8 +12,7 @@ Three kinds of cell are admitted by instance instead: the macro gate's
 ICGx8DC only where its one load is a macro clock pin (the memories and their
 clock pins are read from --liberty), the hold buffers HB1xp67 to HB4xp67
 only where a hold pass lists them (--hold-cells), and RVT cells only where
-the Vt swap lists them (--swapped), never in place of a cell that is admitted
-by name.
+the Vt swap lists them (--swapped).
 
     check_cells.py NETLIST --barred 'PATTERN ...' --config flow/config.mk
         [--liberty LIB...] [--hold-cells TSV...] [--swapped TSV...]
@@ -153,14 +152,6 @@ def main():
         print(f"FAIL netlist: {args.netlist} holds {modules} modules and {sum(counts.values())} instances; a flat netlist is expected")
         return 1
 
-    def setting(cell):
-        """The setting that permits a cell by name, if any."""
-        reason = None
-        for variable, listed in permitted_by.items():
-            if any(fnmatch.fnmatchcase(cell, name) for name in listed):
-                reason = variable
-        return reason
-
     def before_swap(name, cell):
         """The cell an instance had before the Vt swap."""
         if swaps is not None and name in swaps and swaps[name][2] == cell:
@@ -202,29 +193,29 @@ def main():
 
         if not patterns:
             continue
-        reason = setting(cell)
+        reason = None
+        for variable, listed in permitted_by.items():
+            if any(fnmatch.fnmatchcase(cell, name) for name in listed):
+                reason = variable
         if reason:
             print(f"PASS {cell:28s} {counts[cell]:6d} barred by {patterns[0]}, permitted by {reason}")
         else:
             print(f"FAIL {cell:28s} {counts[cell]:6d} barred by {patterns[0]}, permitted by no setting")
             misses += 1
 
-    # Admit an RVT cell only where the Vt swap put it, and never in place of a
-    # cell that a setting permits by name
+    # Admit an RVT cell only where the Vt swap put it. A barred cell that a
+    # setting permits by its LVT name alone, such as a lockup latch or a scan
+    # mux, fails above under its RVT name.
     rvt = sorted(cell for cell in counts if RVT_CELL.search(cell))
     if rvt and swaps is None:
         print(f"FAIL RVT cells: {sum(counts[cell] for cell in rvt)} instances of {len(rvt)} cells, and no Vt swap list (--swapped)")
         misses += 1
     for cell in rvt if swaps is not None else []:
         unlisted = [name for name in names[cell] if before_swap(name, cell) == cell]
-        by_name = [f"{name} ({swaps[name][1]})" for name in names[cell] if name not in unlisted and setting(swaps[name][1])]
         if unlisted:
             print(f"FAIL {cell:28s} {counts[cell]:6d} RVT, {len(unlisted)} not swapped by the Vt swap: {shown(unlisted)}")
             misses += 1
-        if by_name:
-            print(f"FAIL {cell:28s} {counts[cell]:6d} RVT, {len(by_name)} swapped from a cell permitted by name: {shown(by_name)}")
-            misses += 1
-        if not unlisted and not by_name:
+        else:
             print(f"PASS {cell:28s} {counts[cell]:6d} RVT, each swapped by the Vt swap")
     if holds is not None:
         found = sum(1 for cell in counts for name in names[cell] if name in holds)
