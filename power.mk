@@ -267,21 +267,42 @@ POWER_SPLIT_OPTIONS = --report $(POWER_REPORT)/report.json --instances $(POWER_R
 cell-energy: $(POWER_DIR)/cell_energy.txt
 	@cat $<
 
-power-split: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt
+# Release 1.5 is measured against release 1.4: each gate's saving between
+# the two sign-off runs beside the prediction, with the clock edges that each
+# gate passed in the gating check's workload run. Release 1.4's split must
+# have been made (make power-split REL=1.4).
+POWER_EXTRA :=
+ifeq ($(REL),1.5)
+POWER_BASELINE := $(R14_DIR)/signoff/full
+POWER_BASELINE_SPLIT := $(POWER_DIR)/r14
+POWER_EXTRA := $(GATING_OUT)/gating_rtl.tsv
+POWER_SPLIT_OPTIONS += --gate-cells $(GATING_OUT)/gating_rtl/$(subst =,_,$(ACCESS_RUN)).log \
+	--gating $(GATING_OUT)/gating_rtl.tsv --prediction $(POWER_BASELINE_SPLIT)/power_prediction.tsv \
+	--baseline-report $(POWER_BASELINE)/report.json --baseline-instances $(POWER_BASELINE)/power/instances.tsv \
+	--baseline-access $(POWER_BASELINE_SPLIT)/access_rtl.tsv --baseline-split $(POWER_BASELINE_SPLIT)/power_split.tsv \
+	--baseline-run release_1_4
+endif
+
+power-split: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt $(POWER_EXTRA)
+	@for file in $(POWER_REPORT)/report.json $(POWER_REPORT)/power/instances.tsv $(FINAL)/$(TOP).v \
+		$(if $(POWER_EXTRA),$(POWER_BASELINE)/report.json $(POWER_BASELINE_SPLIT)/power_split.tsv); do \
+		[ -f $$file ] || { echo "POWER SPLIT FAIL: no $$file"; exit 1; }; done
 	@mkdir -p $(ACCESS_OUT)
 	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --access $(ACCESS_OUT)/access_rtl.tsv \
 		--out $(ACCESS_OUT) > $(ACCESS_OUT)/power_split.txt 2>&1; status=$$?; cat $(ACCESS_OUT)/power_split.txt; exit $$status
 
 # Bad inputs of the split: an instance table without one macro's row, an
 # access table without one macro pin, and a report whose power check has no
-# total item
+# total item; for release 1.5 also a gate table without the answer gate,
+# a baseline instance table without a renamed register of the spectrum
+# writer, and a gating log without the FFT branch gate's cell
 POWER_BAD := $(ACCESS_OUT)/bad_split
 define power_expect_failure
 status=$$?; grep -E '^POWER SPLIT FAIL' $(1); \
 	[ $$status -ne 0 ] || { echo "power-split-bad: the split passed a bad input ($(1))"; exit 1; }; \
 	grep -qF -- "$(2)" $(1) || { echo "power-split-bad: the bad input was not reported: $(2)"; exit 1; }
 endef
-power-split-bad: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt
+power-split-bad: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_energy.txt $(POWER_EXTRA)
 	@mkdir -p $(POWER_BAD)
 	@grep -v '^u_dl64\.u_macro	' $(POWER_REPORT)/power/instances.tsv > $(POWER_BAD)/instances.tsv
 	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --instances $(POWER_BAD)/instances.tsv \
@@ -297,7 +318,23 @@ power-split-bad: access-release $(ACCESS_OUT)/access_rtl.tsv $(POWER_DIR)/cell_e
 	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --report $(POWER_BAD)/report.json \
 		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_total.log 2>&1; \
 		$(call power_expect_failure,$(POWER_BAD)/no_total.log,power check has no total item)
+ifeq ($(REL),1.5)
+	@grep -v '^u_regs\.u_gate_answer	' $(GATING_OUT)/gating_rtl.tsv > $(POWER_BAD)/gating.tsv
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --gating $(POWER_BAD)/gating.tsv \
+		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_gate.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_gate.log,bank or macro gates of the netlist are not in)
+	@grep -v '^u_spec_writer\.spec_wr_neg_word\[40\]\$$' $(POWER_BASELINE)/power/instances.tsv > $(POWER_BAD)/baseline.tsv
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --baseline-instances $(POWER_BAD)/baseline.tsv \
+		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_register.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_register.log,has no register u_spec_writer.spec_wr_neg_word[40] in)
+	@grep -v '^GATECELL [^ ]*\.u_gate_fft\.u_icg\.' $(GATING_OUT)/gating_rtl/$(subst =,_,$(ACCESS_RUN)).log > $(POWER_BAD)/cells.log
+	@$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OPTIONS) --gate-cells $(POWER_BAD)/cells.log \
+		--access $(ACCESS_OUT)/access_rtl.tsv --out $(POWER_BAD) > $(POWER_BAD)/no_cell.log 2>&1; \
+		$(call power_expect_failure,$(POWER_BAD)/no_cell.log,the clock gates of the netlist and of)
+	@echo "power-split-bad: the split failed on each of the six bad inputs, as it must"
+else
 	@echo "power-split-bad: the split failed on each of the three bad inputs, as it must"
+endif
 
 # The hold census must fail where a clock pin's branch can't be traced (the
 # final netlist with the output of the FFT branch's clock gate renamed) and
