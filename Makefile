@@ -1016,14 +1016,22 @@ ir-bist-bad: $(FINAL)/$(TOP).gds
 # command line picks one.
 LAYOUT_CHECKS := check-final check-macros check-clocks ir-bist check-cells check-lef check-slvt-bad check-macros-bad check-clocks-bad ir-bist-bad check-floorplan-bad \
 	check-lib check-sdc check-cells-bad check-lockups-bad check-lef-bad check-chains-bad check-lib-bad check-sdc-bad
-ifneq ($(filter 1.3 1.4,$(REL)),)
+ifneq ($(filter 1.3 1.4 1.5,$(REL)),)
 LAYOUT_CHECKS += check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad
 endif
 ifeq ($(REL),1.4)
 LAYOUT_CHECKS += check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad check-changed-cones check-changed-cones-bad
 endif
 NETLIST_CHECKS := check-netsim check-netsim-bad
-SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4)
+# Release 1.5 adds the checks of its macro and bank gates and the hold census,
+# which reads the fast corner's log of check-clocks, and the gating check on
+# its final netlist
+ifeq ($(REL),1.5)
+LAYOUT_CHECKS += check-chain-rules check-chain-rules-bad check-clock-gates-bad check-spares-gates-bad check-cells-gates-bad \
+	hold-census hold-census-gates-bad
+NETLIST_CHECKS += gating-check-netlist gating-check-netlist-bad
+endif
+SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4 1.5)
 signoff:
 	@status=0; for rel in $(SIGNOFF_RELEASES); do echo "==== release $$rel"; \
 		$(MAKE) --no-print-directory signoff-release REL=$$rel || status=1; done; exit $$status
