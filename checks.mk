@@ -90,7 +90,7 @@ check-netsim-bad: check-scan-bad check-bist-bad check-fourstate-bad check-idcode
 # whose macro and bank gates the older releases do not have
 CLOCK_FAULTS := $(CHECKS)/clock_faults
 MEMORY_LIBS := $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
-HOLD_CELL_LISTS ?= $(sort $(wildcard $(R15_RESULTS)/hold_cells_*.tsv))
+HOLD_CELL_LISTS ?= $(wildcard $(FINAL)/hold_cells.tsv)
 VT_SWAP_LIST ?= $(R15_RESULTS)/vt_swap.tsv
 
 # Options of the barred-cell check: release 1.5 admits its macro gates by their
@@ -177,7 +177,7 @@ check-spares-gates-bad: $(FINAL)/$(TOP).gds $(FINAL)/decap.tsv $(SPARE_MAP)
 FIRST_HOLD_CELL = $$(awk '$$1 ~ /^HB[1-4]xp67_ASAP7_75t_/ { sub(/^\\/, "", $$2); print $$2; exit }' $(FINAL)/$(TOP).v)
 check-cells-gates-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CLOCK_FAULTS)
-	@[ -n "$(HOLD_CELL_LISTS)" ] || { echo "$@: no hold pass list in $(R15_RESULTS)"; exit 1; }
+	@[ -n "$(HOLD_CELL_LISTS)" ] || { echo "$@: no hold pass list in $(FINAL)"; exit 1; }
 	@held=$(FIRST_HOLD_CELL); [ -n "$$held" ] || { echo "$@: the final netlist holds no HB cell"; exit 1; }; \
 		awk -F'\t' -v held="$$held" 'NR == 1 || (FNR > 1 && $$1 != held)' $(HOLD_CELL_LISTS) > $(CLOCK_FAULTS)/hold_cells_short.tsv
 	@$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk \

@@ -786,12 +786,17 @@ def main():
     def area(names):
         return sum(design.cell(name).width * design.cell(name).height for name in names)
 
+    # Give HB3xp67 and HB4xp67 columns of their own only where the hold pass used them
+    delays = ["HB1xp67", "HB2xp67"]
+    delays += [cell for cell in ("HB3xp67", "HB4xp67")
+               if any(design.cell(name).name.startswith(cell + "_") for name in holds)]
+
     def row(label, names):
         cells_used = Counter(design.cell(name).name.split("_")[0] for name in names)
-        return [label, len(names), cells_used["HB1xp67"], cells_used["HB2xp67"],
-                len(names) - cells_used["HB1xp67"] - cells_used["HB2xp67"], f"{area(names):.3f}"]
+        return ([label, len(names)] + [cells_used[cell] for cell in delays]
+                + [len(names) - sum(cells_used[cell] for cell in delays), f"{area(names):.3f}"])
 
-    header = ["class", "count", "HB1xp67", "HB2xp67", "other cells", "area um2"]
+    header = ["class", "count"] + delays + ["other cells", "area um2"]
     by_class = defaultdict(list)
     for name, result in results.items():
         by_class[result["class"]].append(name)
