@@ -599,6 +599,57 @@ longer free. For a later fix, take cells from release 1.3's spare map that
 ``eco/release_1_4/eco_table.tsv`` does not name, and follow the steps above
 with release 1.4's final DEF in place of release 1.3's.
 
+Release 1.5, power revision
+---------------------------
+
+Release 1.5 is an all-layer revision of release 1.4 that lowers the
+block's power by gating the clocks of idle macro pins and idle register
+banks. Its function, register map, pins and modes are release 1.4's, and
+only the identifiers change:
+
+=============  ===========  ===========
+Identifier     Release 1.4  Release 1.5
+=============  ===========  ===========
+``VERSION``    0x5B0104     0x5B0105
+IDCODE         0x25B01001   0x35B01001
+=============  ===========  ===========
+
+The die, pins, pin order, macro places and power grid are release 1.4's,
+so the block drops into the SoC's floorplan in place of 1.4. Its abstract
+equals release 1.4's but for the checksum of the layout in its header. The
+timing models and constraints have the same ports, clocks, modes and
+budgets, and are built from release 1.5's own layout. The placement, clock
+tree and scan chains are new, and the timing, power and drop figures are
+in its run record. The hand-off views are in ``handoff/release_1_5``, with
+the names of the hand-off table and the spare map, and the GDS and
+parasitics are built in ``build/r15/views`` (``make views REL=1.5``).
+
+The clock gates are inside the block and need nothing from the SoC. Ten
+macro clock pins have a gate each, placed at the pin: the four spectrum
+macros, the two coefficient macros and both ports of the two candidate
+lists. A macro gate opens on the macro's chip enable after the BIST
+collar's mux, so BIST clocks every macro as before, and the BIST sequence,
+fail bits and run length are unchanged. The eight clock pins of the FFT
+delay lines are not gated. Another 44 gates, of the branch gates' kind,
+clock one register bank each. Their test enable is ``scan_en``, so every
+flip-flop shifts in scan shift. Keep ``clk`` running as for release 1.4. There is no enable
+pin, mode or constraint to add, and the hand-off constraints and models
+already time the paths through the gates.
+
+For test, release 1.5 is a new part. Its 20 chains hold 625 to 626 cells
+each, spare flops included, with 77 lockup latches, in an order that
+differs from release 1.4's, so the scan patterns must be generated again
+from the scan netlist and chain map in ``handoff/release_1_5``. The netlist
+holds the clock gates as cells. In capture each bank gate follows its own
+enable, so the pattern generator must model the gate cells.
+
+The spare clusters and decap are laid as in release 1.3, and every spare
+is free again. The spare map ``handoff/release_1_5/snowbrush_pf_spares.tsv``
+has release 1.3's columns and lists 68 clusters. A spare flop is clocked
+from a branch net that drives registers directly, never from behind a bank
+or macro gate. For a fix in metal only, follow the steps above with release
+1.5's spare map and final DEF in place of release 1.3's.
+
 Programming rules
 -----------------
 
@@ -618,8 +669,8 @@ named with each, unless the specification is named.
   ``BAD_WORDS``. Between chirps any number of accesses is taken, but one
   that waits for a chirp still in the FFT drains it first, so the input
   pauses (Coefficient port). After a table load, read ``REFUSED`` in
-  release 1.4, or ``BAD_WORDS`` in the earlier releases, to see that
-  nothing was refused. Read it between chirps, because a read that is
+  releases 1.4 and 1.5, or ``BAD_WORDS`` in the earlier releases, to see
+  that nothing was refused. Read it between chirps, because a read that is
   itself refused gets no answer (Refused-word flag).
 * Read ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` only while the
   block is idle (Registers).
