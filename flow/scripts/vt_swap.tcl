@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
         set reason lockup
     } elseif {[string match *u_scan_mux $name]} {
         set reason scan_mux
-    } elseif {[string match u_tap_clock_mux.* $name] || [dict exists $clock_cells $name]} {
+    } elseif {[regexp {^(clkbuf|u_tap_clock_mux\.)} $name] || [dict exists $clock_cells $name]} {
         set reason clock
     } elseif {[vt_class $base] eq "flops"} {
         set reason flop
@@ -201,8 +201,8 @@ proc cell_slack {name} {
 }
 
 # Leave out the cells without a timed path
-# Their nets are constant in every mode (the scan enable's tree) or unused,
-# so no slack can show that the swap keeps them in time.
+# Nearly all of them buffer the scan enable or the scan mode, which every
+# mode holds constant, so no slack can show that the swap keeps them in time.
 set untimed 0
 foreach name [dict keys $candidates] {
     if {[cell_slack $name] >= 1e29} {
