@@ -93,6 +93,10 @@ MEMORY_LIBS := $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
 HOLD_CELL_LISTS ?= $(wildcard $(FINAL)/hold_cells.tsv)
 VT_SWAP_LIST ?= $(R15_RESULTS)/vt_swap.tsv
 
+# The clock check takes each macro gate's branch from the release's synthesized
+# netlist, which make check-clocks passes in its environment
+export CHECK_SYNTH = $(RELEASE_SYNTH)
+
 # Options of the barred-cell check: release 1.5 admits its macro gates by their
 # load, its hold buffers where a hold pass listed them and its RVT cells where
 # the Vt swap did
