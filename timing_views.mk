@@ -16,7 +16,13 @@ TIMING_CORNERS := slow fast
 TIMING_MODEL_MODES := func capture shift
 timing_model_of = $(if $(filter $(1),$(TIMING_MODEL_MODES)),$(1),func)
 timing_served = $(foreach mode,$(TIMING_MODES),$(if $(filter $(1),$(call timing_model_of,$(mode))),$(mode)))
-timing_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+# Liberty of each corner. Release 1.5's threshold swap leaves RVT cells in
+# the layout, so its views read the RVT libraries of the same groups too.
+TIMING_RVT_LIBS := $(subst _LVT_,_RVT_,$(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib))))
+TIMING_SLOW_LIBS := $(strip $(SLOW_LIBS) $(if $(filter 1.5,$(REL)),$(filter-out $(SLOW_LIBS),$(TIMING_RVT_LIBS))))
+TIMING_FAST_LIBS := $(subst _SS_,_FF_,$(TIMING_SLOW_LIBS))
+timing_libs = $(if $(filter slow,$(1)),$(TIMING_SLOW_LIBS),$(TIMING_FAST_LIBS))
 
 # Bounds of the checks, in ps. A model's port slack may differ from the flat
 # layout's by the lumped input net under the port's driver (2.9 ps on the
@@ -119,7 +125,7 @@ check-lib: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(T
 check-lib-bad: $(VIEWS)/$(TOP)_func_slow.lib $(TIMING_WORK)/flat_func_slow.ports.tsv $(TIMING_WORK)/wrapper.v $(TIMING_WORK)/wrapper_func.sdc \
 		$(TIMING_WORK)/insertion_func_slow.tsv
 	@$(PYTHON) scripts/timing_check.py plant-lib $(VIEWS)/$(TOP)_func_slow.lib $(TIMING_WORK)/bad_func_slow.lib
-	@VIEW_MODE=func VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS) $(TIMING_WORK)/bad_func_slow.lib' VIEW_DESIGN=$(TIMING_WORK)/wrapper.v \
+	@VIEW_MODE=func VIEW_CORNER=slow VIEW_LIBS='$(TIMING_SLOW_LIBS) $(TIMING_WORK)/bad_func_slow.lib' VIEW_DESIGN=$(TIMING_WORK)/wrapper.v \
 		VIEW_TOP=$(TOP)_wrapper VIEW_SDC=$(TIMING_WORK)/wrapper_func.sdc VIEW_SPEF= VIEW_OUT=$(TIMING_WORK)/bad_func_slow \
 		$(TIMING_RUN) scripts/timing_ports.tcl > $(TIMING_WORK)/bad_func_slow_ports.log 2>&1 \
 		|| { tail -5 $(TIMING_WORK)/bad_func_slow_ports.log; exit 1; }
@@ -148,7 +154,7 @@ check-sdc-bad: $(VIEWS)/$(TOP)_func.sdc $(TIMING_LAYOUT).v $(TIMING_LAYOUT).spef
 		$(VIEWS)/$(TOP)_func.sdc > $(TIMING_WORK)/bad_func.sdc
 	@[ $$(diff $(VIEWS)/$(TOP)_func.sdc $(TIMING_WORK)/bad_func.sdc | grep -c '^>') -eq 3 ] || { echo "check-sdc-bad: the faults were not planted"; exit 1; }
 	@for corner in $(TIMING_CORNERS); do \
-		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		libs='$(TIMING_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(TIMING_FAST_LIBS)'; \
 		VIEW_MODE=func VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DESIGN=$(TIMING_LAYOUT).v VIEW_TOP=$(TOP) \
 			VIEW_SDC=$(TIMING_WORK)/bad_func.sdc VIEW_SPEF=$(TIMING_LAYOUT).spef VIEW_OUT=$(TIMING_WORK)/bad_func_$$corner \
 			$(TIMING_RUN) scripts/timing_ports.tcl > $(TIMING_WORK)/bad_func_$$corner.log 2>&1 \

@@ -8,6 +8,11 @@ VIEWS ?= $(BUILD)/views
 VIEW_LAYOUT := $(VIEW_FINAL)/$(TOP)
 VIEW_LIBERTY ?= $(firstword $(SLOW_LIBS))
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Cell LEFs of the layout. Release 1.5's threshold swap leaves RVT cells in
+# it, which the flow's list lacks.
+VIEW_RVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+VIEW_LEFS := $(strip $(CELL_LEFS) $(if $(filter 1.5,$(REL)),$(filter-out $(CELL_LEFS),$(VIEW_RVT_LEF))))
 VIEW_NAMES := $(TOP).lef $(TOP).spef $(TOP).v $(TOP)_chains.tsv $(TOP).gds
 HANDOFF_NAMES := $(TOP).lef $(TOP).v $(TOP)_chains.tsv
 ifneq ($(filter 1.3 1.5,$(REL)),)
@@ -43,7 +48,7 @@ $(VIEWS)/$(TOP).lef: $(VIEW_LAYOUT).odb $(VIEW_LAYOUT).def scripts/views_physica
 # every corner
 $(VIEWS)/$(TOP).spef: $(VIEW_LAYOUT).def scripts/views_spef.tcl
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEFS='$(CELL_LEFS)' VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_DEF=$(VIEW_LAYOUT).def VIEW_SPEF=$@.new \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEFS='$(VIEW_LEFS)' VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_DEF=$(VIEW_LAYOUT).def VIEW_SPEF=$@.new \
 		openroad -no_init -no_splash -threads 1 -exit scripts/views_spef.tcl > $(VIEWS)/spef.log 2>&1 \
 		|| { tail -5 $(VIEWS)/spef.log; exit 1; }
 	@grep -E '^(Views|FAIL)' $(VIEWS)/spef.log
@@ -54,7 +59,7 @@ $(VIEWS)/$(TOP).spef: $(VIEW_LAYOUT).def scripts/views_spef.tcl
 $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_chains.tsv &: $(VIEW_LAYOUT).v $(VIEW_LAYOUT).def $(VIEW_CHAIN_MAP) scripts/views_scan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_scan.py --netlist $(VIEW_LAYOUT).v --def $(VIEW_LAYOUT).def --chain-map $(VIEW_CHAIN_MAP) \
-		--lefs $(CELL_LEFS) --netlist-out $(VIEWS)/$(TOP).v.new --chains-out $(VIEWS)/$(TOP)_chains.tsv.new \
+		--lefs $(VIEW_LEFS) --netlist-out $(VIEWS)/$(TOP).v.new --chains-out $(VIEWS)/$(TOP)_chains.tsv.new \
 		> $(VIEWS)/scan.log 2>&1; status=$$?; grep -E '^(Views|FAIL)' $(VIEWS)/scan.log | grep -v '^Views: *[0-9]'; \
 		[ $$status -eq 0 ] || { tail -3 $(VIEWS)/scan.log; exit 1; }
 	mv $(VIEWS)/$(TOP).v.new $(VIEWS)/$(TOP).v
@@ -84,7 +89,7 @@ $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT).gds
 
 # The abstract against the layout's ports, die, supply straps and core
 check-lef: $(VIEWS)/$(TOP).lef $(VIEW_LAYOUT).def
-	@$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/$(TOP).lef --def $(VIEW_LAYOUT).def --lefs $(VIEW_TECH_LEF) $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/$(TOP).lef --def $(VIEW_LAYOUT).def --lefs $(VIEW_TECH_LEF) $(VIEW_LEFS) \
 		> $(VIEWS)/check_lef.log 2>&1; status=$$?; cat $(VIEWS)/check_lef.log; exit $$status
 
 # The same check must fail on a copy of the abstract with clk moved to the
@@ -95,7 +100,7 @@ check-lef-bad: $(VIEWS)/$(TOP).lef $(VIEW_LAYOUT).def
 		{ print }' $(VIEWS)/$(TOP).lef | sed -e 's/^  PIN rst_n$$/  PIN rst_n_renamed/' -e 's/^  END rst_n$$/  END rst_n_renamed/' \
 		> $(VIEWS)/bad.lef
 	@[ $$(diff $(VIEWS)/$(TOP).lef $(VIEWS)/bad.lef | grep -c '^>') -ge 3 ] || { echo "check-lef-bad: the faults were not planted"; exit 1; }
-	@$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/bad.lef --def $(VIEW_LAYOUT).def --lefs $(VIEW_TECH_LEF) $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/bad.lef --def $(VIEW_LAYOUT).def --lefs $(VIEW_TECH_LEF) $(VIEW_LEFS) \
 		> $(VIEWS)/check_lef_bad.log 2>&1; status=$$?; grep -E '^(FAIL|LEF check)' $(VIEWS)/check_lef_bad.log; \
 		[ $$status -ne 0 ] || { echo "check-lef-bad: the check passed a bad abstract"; exit 1; }; \
 		for item in 'pin clk' 'pin rst_n' 'pin rst_n_renamed'; do \
@@ -112,7 +117,7 @@ check-chains-bad: $(VIEW_LAYOUT).v $(VIEW_LAYOUT).def $(VIEW_CHAIN_MAP)
 		{ print }' $(VIEW_CHAIN_MAP) > $(VIEWS)/bad_chains.tsv
 	@! cmp -s $(VIEW_CHAIN_MAP) $(VIEWS)/bad_chains.tsv || { echo "check-chains-bad: the fault was not planted"; exit 1; }
 	@$(PYTHON) scripts/views_scan.py --netlist $(VIEW_LAYOUT).v --def $(VIEW_LAYOUT).def --chain-map $(VIEWS)/bad_chains.tsv \
-		--lefs $(CELL_LEFS) --netlist-out $(VIEWS)/bad_chains.v --chains-out $(VIEWS)/bad_chains_traced.tsv \
+		--lefs $(VIEW_LEFS) --netlist-out $(VIEWS)/bad_chains.v --chains-out $(VIEWS)/bad_chains_traced.tsv \
 		> $(VIEWS)/check_chains_bad.log 2>&1; status=$$?; grep -E '^FAIL' $(VIEWS)/check_chains_bad.log; \
 		[ $$status -ne 0 ] && grep -q '^FAIL chain 0: position 10: ' $(VIEWS)/check_chains_bad.log \
 			|| { echo "check-chains-bad: the trace passed a map with two cells exchanged"; exit 1; }; \
