@@ -1,0 +1,346 @@
+Run release_1_5: clock gating and a fresh layout of the 1.0 GHz grade
+======================================================================
+
+Release 1.5 is an all-layer revision of release 1.4 in the 1.0 GHz grade,
+with the same function, register map and pins, and the identifiers
+``VERSION`` 0x5B0105 and IDCODE 0x35B01001. It gates the clocks of ten
+macro pins and 44 register banks, and is laid out afresh in release 1.4's
+die, pins, macro places and grid, with release 1.3's spare clusters and
+decap and every spare free. Its RTL, bench, cases and model are release
+1.4's with the patches of ``eco/release_1_4`` and ``eco/release_1_5``
+applied, in the copy that ``make r15-design`` writes to
+``build/r15/design``. ``make r15`` builds the layout in ``build/r15`` with
+the settings of ``flow/release_1_5.mk``, and ``signoff/snowbrush_pf_1_5.toml``
+judges it against the 1.0 GHz grade's locked limits. The targets of this
+step are at most 50.0 mW at sign-off on the sustained workload (release
+1.4: 59.72 mW) and at most 2,500 hold buffers (3,542). The layout of this
+run has DEF sha256 b129ccaf...
+
+The gating
+----------
+
+The power patch (``eco/release_1_5/rtl_power.patch``, commit b913d8b)
+takes its gate set from the first step's prediction (run record "Release
+1.5, first step", section Prediction): every macro pin accessed in less
+than 90% of its edges, and every bank with an RTL enable and a positive
+predicted saving.
+
+===========  ====================  =========================================  =====
+Gates        Cell                  Enable                                     Count
+===========  ====================  =========================================  =====
+Macro gates  ICGx8DC, SE tied low  chip enable at the macro pin, after the    10
+                                   collar's multiplexer
+Bank gates   ICGx1, SE on          every condition under which the bank       44
+             ``scan_en``           takes a new value, its reset included
+===========  ====================  =========================================  =====
+
+The macro gates sit on the four spectrum macros, the two coefficient
+macros and both ports of the two candidate lists. The eight FFT
+delay-line pins stay ungated, since they are accessed on 99.9% of their
+edges. The bank gates replace each bank's hold path, so a wrong enable is
+a functional fault. The settings gate opens on the core reset as well as
+on a write (design review K1). The bench passes its twelve runs on the
+patched copy.
+
+The gating check (Power measurements, section "Clock gating check")
+passes all 54 gates on the patched RTL's workload run, on each of the
+bench's twelve runs and on the final netlist of run g1 below, and fails on
+each of its five bad inputs. The answer gate enabled on every edge passes
+8,674 idle edges while the bench still passes, which is the fault that
+only this check sees. On the final netlist of run release_1_5 (sha256
+ee4b941d...), with the same workload and seed, the check passes all 54
+gates too, each gate cell passing exactly the RTL run's load edges.
+
+Layout flow
+-----------
+
+Four changes to the flow scripts, each for release 1.5 alone, make the
+fresh layout (commits 057ff8a, de06b11, 4f2a0ed and 6fe63f0). Release 1.3's
+placement, tree and global-route databases rebuild byte for byte with
+them.
+
+* A macro gate stays at the clock pin it drives, and its clock input, not
+  the pin, is hung on the nearest leaf after the tree is built, in place
+  of the pin's ``clkbuf_macro`` buffer (design review J1). In the flow
+  scripts' runs all ten gates stood 1.2 to 6.8 um from their pins, hung on
+  leaf buffers 1.2 to 27.9 um away.
+* The scan stitch, the spare flops' clock and the leaf search trace a
+  clock through bank and macro gates to the branch gate above them (design
+  review K2). A leaf is a net that drives register or macro clock pins
+  directly, so no macro gate and no spare flop hangs behind a bank gate.
+* Once the tree stands, each chain is stitched again in its own cells in
+  order of clock leaf, within the 40 um rule and with a lockup latch at
+  every change of top-level branch or polarity (design review J4).
+* The hold pass of the tree's and the global routes' repair may use
+  HB1xp67 to HB4xp67, and lists the ones it put in for the barred-cell
+  check. Setup repair keeps the don't-use list. The routed repair cannot
+  use HB cells without a change in ``tools/``, so it still buffers with
+  BUFx2 and BUFx4.
+
+The reorder on the gated netlist, before and after:
+
+=====================  ==========  =========
+Chains                 Before      After
+=====================  ==========  =========
+Leaf changes           5,527       1,406
+Lockup latches         455         77
+Longest stitch         32.0 um     39.1 um
+Total stitch length    39,037 um   21,980 um
+=====================  ==========  =========
+
+Runs
+----
+
+The runs of this step, with the hold buffers that each stage's repair put
+in, from the repair logs. The trial runs stopped at global route and ran
+in a folder of their own.
+
+==================  ===========================  ======  ======  ======  ===================================
+Run                 Netlist and scripts          Tree    Global  Routed  Outcome
+                                                 stage   route   repair
+==================  ===========================  ======  ======  ======  ===================================
+first layout        identifier patches only,     2,243   0       1,370   3,613 hold buffers, the census
+                    release 1.4's tree and                               baseline before any gate
+                    repair
+trial               identifier patches only,     1,120   0       not     the two levers work without gates
+                    reorder and HB                               run
+g1                  gated, release 1.4's tree    3,281   0       1,346   4,627 hold buffers, 48.17 mW, every
+                    and repair                                           design check of sign-off passed
+trial               gated, reorder alone         2,743   0       not     the reorder is worth 538 buffers
+                                                                 run     at the tree stage
+trial               gated, HB alone              2,021   0       not     the HB cells are worth 1,260
+                                                                 run
+release_1_5         gated, reorder and HB        1,453   0       903     2,356 hold buffers, and 16 input
+                                                                         buffers sized to HB cells; the
+                                                                         released layout
+==================  ===========================  ======  ======  ======  ===================================
+
+Run g1 was the first layout of the gated RTL, with the macro gates at
+their pins but before the reorder and the HB cells. Its power already met the target, but
+it held 4,627 hold buffers, more than release 1.4. A whole sign-off run
+of it passed 29 checks, ``slack``, ``clocks``, ``equiv``, ``rtl``,
+``gatesim`` and ``mutants`` among them, with 48.172 mW and +7.9 ps of
+hold, and failed only ``rebuilt`` and ``record``, because release 1.5's
+abstract and its row of ``signoff.csv`` did not exist yet. Its layout is
+not released.
+
+In release_1_5 the tree stage's setup pass put in 68 buffers and its hold
+pass 1,385, all of the latter HB cells. The global routes needed none, and
+the routed repair added 903 BUFx2 and BUFx4. By the flow's own final
+timing no mode had a setup violation (worst slack 0.0 ps, total 0), and
+hold had +7.6 ps at the fast corner.
+
+Power
+-----
+
+The figures are from the power check's instance table of each sign-off
+run, split by ``make power-split`` (``scripts/power_split.py``), on
+``test=workload`` at TT over 8,677.5 ns. The table of run release_1_5 is
+``release_1_5_power_split.tsv`` and each gate's saving
+``release_1_5_power_gates.tsv``, both written by that script.
+
+.. PENDING: the split of run release_1_5 goes beside g1's once its sign-off
+   run exists (make power-split REL=1.5).
+
+======================================  ===============  ===============  ==============
+Class                                   release_1_4 mW   g1 mW            release_1_5 mW
+======================================  ===============  ===============  ==============
+Macro clock pins (18)                   34.611           25.410           pending
+Macro input pins and outputs            0.065            0.063            pending
+Macro leakage                           1.676            1.676            pending
+Clock network                           4.896 (481)      4.291 (877)      pending
+(tree buffers and inverters)            4.665 (457)      4.113 (809)      pending
+(macro pin buffers)                     0.225 (18)       0.118 (8)        pending
+(macro gates)                           none             0.037 (10)       pending
+(bank gates)                            none             0.019 (44)       pending
+(branch gates)                          0.006 (5)        0.006 (5)        pending
+(TAP clock mux)                         0.000 (1)        0.000 (1)        pending
+Registers (flip-flops, lockup latches)  12.883 (12,999)  11.263 (12,962)  pending
+Hold buffers                            0.331 (3,542)    0.374 (4,627)    pending
+Other logic                             5.139            4.979            pending
+Cell leakage                            0.123            0.116            pending
+Total, equal to the report              59.724           48.172           pending
+======================================  ===============  ===============  ==============
+
+Figures in brackets are instances.
+
+Each gate's saving is measured between release 1.4's run and this step's,
+in dynamic power: for a macro pin, the pin and its clock buffer in 1.4
+less the pin and its gate now; for a bank, its flip-flops in 1.4 less the
+same flip-flops and the gate now (Power measurements, section "Power
+split of release 1.5"). For run g1, in mW:
+
+==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+Gates                                       Flops  Before  After  Gate   Tree   Saving  Predicted  Difference
+                                                                         below
+==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+spectrum macros (4)                                6.972   2.857  0.021         4.095   4.097      -0.002
+coefficient macros (2)                             3.486   2.063  0.014         1.409   1.409      0.000
+candidate write ports (2)                          3.486   0.060  0.001         3.425   3.425      0.000
+candidate read ports (2)                           0.422   0.089  0.001         0.332   0.332      0.000
+``u_regs`` settings and answer              226    0.285   0.000  0.001  0.000  0.284   0.306      -0.022
+``u_input`` buffer                          66     0.096   0.074  0.002  0.034  0.021   0.028      -0.007
+``u_input`` tag                             82     0.103   0.000  0.000  0.000  0.102   0.112      -0.010
+``u_output`` data and skid                  129    0.162   0.002  0.001  0.001  0.159   0.193      -0.034
+``u_spec_writer`` tag head and next         168    0.198   0.000  0.001  0.000  0.196   0.240      -0.044
+``u_spec_writer`` quarter words (4)         136    0.164   0.048  0.004  0.027  0.112   0.136      -0.024
+FFT stages 1 and 2, odd and even (4)        192    0.277   0.186  0.006  0.048  0.084   0.132      -0.048
+``u_backend`` pend, cur, spec_wdata         299    0.244   0.032  0.002  0.014  0.210   0.254      -0.044
+``u_backend`` coefficient write words (2)   128    0.104   0.005  0.001  0.002  0.099   0.118      -0.019
+candidate writer kept and write (4)         246    0.189   0.007  0.001  0.003  0.181   0.201      -0.020
+``u_pairing`` bcast, point, queue           242    0.027   0.006  0.000  0.002  0.021   0.024      -0.003
+``u_pairing`` comparators (16)              336    0.032   0.003  0.000  0.000  0.028   0.038      -0.010
+Macro gates (10)                                   14.365  5.069  0.037         9.259   9.263      -0.004
+Bank gates (44)                             2,250  1.880   0.364  0.018  0.130  1.497   1.782      -0.285
+==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+
+The macro gates save what the first step predicted, 9.26 mW. This follows
+from the method, since a pin's power is its counted edges at sign-off's
+charge in both runs. The check that does not rest on the model is the
+macros' own rows of the instance table, which fell from 36.351 to
+27.149 mW, 9.20 mW, and which the model meets within 0.6% in both runs.
+A gate draws 0.3 to 0.7 uW at the candidate ports and 5.1 to 6.8 uW at
+the spectrum and coefficient macros, against the 1.3 to 12.0 uW of the
+clock buffer that it replaces.
+
+The bank gates save 1.50 mW against 1.78 mW predicted. The prediction
+charged each idle edge of a flip-flop with its own clock energy (1.278 fJ)
+and its clock pin's 0.49 fF at 0.7 V (0.24 fJ). The instance table charges
+the pin's capacitance to the tree buffer that drives it, not to the
+flip-flop, so the flip-flops' rows show only the first part, about 84% of
+the predicted saving, and that is what the banks show (the settings bank,
+for one, saves 0.093 of 0.112 mW). The rest appears in the clock tree: the
+tree buffers and inverters draw 0.55 mW less in g1 than in release 1.4,
+although the tree now has 809 of them against 457, because 2,250
+flip-flops hang behind closed gates on most edges. The tree buffers
+below the bank gates draw 0.130 mW, which no prediction counted, most of
+it below the busy gates of the input buffer (0.034 mW), the FFT stages'
+write words (0.048 mW) and the spectrum writer's quarter words
+(0.027 mW); those three banks also load on 25% to 71% of their edges, so
+they save least.
+
+Other logic, which held the banks' hold paths (release 1.4's
+``u_regs.settings`` takes its D from an AO32 that holds the value), fell
+by 0.16 mW, and the units without a gate changed by a few uW. Hold buffers
+rose by 0.04 mW with 1,085 more of them. In all, release 1.4's 59.724 mW
+became 48.172 mW in run g1, 11.55 mW less, of which the gates' own
+accounts give 10.76 mW, and the tree and other logic most of the rest.
+
+.. PENDING: the gates' table and the class split of run release_1_5, with
+   any difference from g1's explained.
+
+Hold buffers
+------------
+
+``make hold-census`` (``scripts/hold_buffers.py``) classes the hold buffers
+of each final netlist by the pins that they reach. The census of the
+released layout is ``release_1_5_hold_census.txt``, written by that
+script. Release 1.5's first layout, made from the identifier patches alone
+before any gate, is the baseline for the macro-input class.
+
+===========  ===========  ============  ======  ===========
+Class        release_1_4  first layout  g1      release_1_5
+===========  ===========  ============  ======  ===========
+Stitch       1,289        1,313         1,667   553
+Macro input  389          431           516     714
+Functional   1,846        1,862         2,407   1,098
+Mixed        18           7             37      7
+All          3,542        3,613         4,627   2,372
+===========  ===========  ============  ======  ===========
+
+The census counts 2,372 in release_1_5, 16 more than the repair logs,
+because the tree stage's hold pass also sized 16 input port buffers
+(``input<N>``) to HB cells, which reach the same pins as a hold buffer.
+By cell, the hold buffers of release_1_5 are:
+
+==============  ===========  ===========  ======
+Cell            Tree stage   Routed       Census
+                             repair
+==============  ===========  ===========  ======
+HB1xp67         536                       550
+HB2xp67         231                       232
+HB3xp67         349                       350
+HB4xp67         269                       269
+BUFx2           37           896          933
+BUFx4           31           7            38
+All             1,453        903          2,372
+==============  ===========  ===========  ======
+
+The census column includes the 16 input port buffers. The macro inputs
+hold 665 of the HB cells and only 49 BUF cells, while the 971 BUF cells,
+903 of them from the routed repair, sit mostly on functional paths (578)
+and stitches (341).
+
+The stitch class fell from 1,313 to 553: the reorder left no stitch buffer
+on a link within one leaf or across a branch change, and 512 on the 1,329
+links that still change leaf. The functional class fell from 1,862 to
+1,098, largely from the HB cells, as the trial with HB cells alone showed
+(2,021 against 3,281 at the tree stage). An HB cell gives in one cell the
+delay for which the repair used to chain buffers (1,792 runs of one buffer
+and 20 of three, against 1,609 and 174 in the first layout).
+
+The macro-input class rose, before and after the macro gates, from 431 in
+the first layout to 714 (release 1.4: 389). It rose at the gated and the
+ungated pins alike:
+
+==================================  ============  ======  ===========
+Macro input hold buffers            first layout  g1      release_1_5
+==================================  ============  ======  ===========
+At the ten gated pins' macros       246           258     417
+At the eight ungated FFT pins'      185           258     297
+macros
+==================================  ============  ======  ===========
+
+The first layout's figures are by the unit of each buffer, the others by
+the macro that it reaches. In release_1_5 the buffers moved from the
+address pins to the write data: 526 of 714 reach ``wdata_in`` or
+``wd_in``, against 4 in the first layout. A scratch timing of the final
+layout at the fast corner in the functional mode (scripts not kept) puts
+most macro clock pins 2 to 8 ps after the mean clock of the registers that
+launch into them, at gated and ungated pins alike, and the read port of
+``u_cand_pos`` 12 ps after. The write-data registers behind bank gates
+launch up to 10 ps ahead of the gated spectrum and candidate pins that
+they write. The first layout was not timed this way, so how much of the
+rise the gates cause is not known. No corner, uncertainty or derate
+changed.
+
+Against release 1.4, the functional buffers that join registers of
+different branches rose from 316 to 470, while those within one branch
+fell from 1,747 to 724. The mean insertion of every branch at the fast
+corner rose by 7 to 14 ps (release_1_5: always-on 158.3 ps, back end
+157.4, FFT 159.5, pairing 157.5, BIST 154.2), and the means of the four
+large branches lie within 2.1 ps of one another, from the project's clock
+check run on the final layout.
+
+Sign-off
+--------
+
+.. PENDING: the sign-off excerpt of run release_1_5 (--record, then
+   --release), its figures beside release 1.4's (setup between flip-flops,
+   hold, skew and insertion by branch, clock-pin slew, both drops, cells,
+   utilization, SLVT share, chains and longest stitch, lockup count,
+   spares by kind and reach, decap, leakage before and after the swap),
+   the own checks with their bad inputs, equivalence and the netlist
+   benches, the hand-off views and the GDS and SPEF checksums.
+
+**Pending.** The sign-off excerpt and the figures that only the final run
+gives go here.
+
+Open items
+----------
+
+* The power split of the released layout waits for its sign-off run. Run
+  g1's figures above are from the same RTL but another layout.
+* The routed repair cannot use HB cells without a change in ``tools/``,
+  so its 903 buffers are BUFx2 and BUFx4.
+* The macro-input class rose to 714 and is not worked. Most macro pins
+  arrive a few ps after their launching registers, and the write data
+  behind bank gates launch earlier still.
+* The bank prediction counted each flip-flop's clock pin, which the
+  instance table charges to the tree, and no tree buffer below a gate.
+  The split measures the gates' own accounts and the tree apart, not the
+  share of each leaf buffer that each bank used to take.
+* The first layout's netlist was not kept, so its macro-input buffers are
+  given by unit, not by the macro that each reaches.
+* The 16 input port buffers that the hold pass sized to HB cells are
+  listed by the flow, and the census counts them as hold buffers.
