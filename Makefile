@@ -957,7 +957,7 @@ eco-paths: $(R14_FINAL)/$(TOP).gds
 # Barred cells in the final netlist: none but those the flow settings permit
 check-cells: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk > $(CHECKS)/cells.log; status=$$?; \
+	@$(PYTHON) scripts/check_cells.py $(FINAL)/$(TOP).v --barred '$(DONT_USE)' --config flow/config.mk $(CELL_CHECK_OPTIONS) > $(CHECKS)/cells.log; status=$$?; \
 		cat $(CHECKS)/cells.log; exit $$status
 
 # The same check must fail on the final netlist with one inverter made a
@@ -966,7 +966,7 @@ check-cells-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@sed -E '0,/^( *)INVx1_ASAP7_75t_L /s//\1INVxp33_ASAP7_75t_L /' $(FINAL)/$(TOP).v > $(CHECKS)/barred_cell.v
 	@! cmp -s $(FINAL)/$(TOP).v $(CHECKS)/barred_cell.v || { echo "check-cells-bad: no inverter to change"; exit 1; }
-	@$(PYTHON) scripts/check_cells.py $(CHECKS)/barred_cell.v --barred '$(DONT_USE)' --config flow/config.mk > $(CHECKS)/cells_bad.log; \
+	@$(PYTHON) scripts/check_cells.py $(CHECKS)/barred_cell.v --barred '$(DONT_USE)' --config flow/config.mk $(CELL_CHECK_OPTIONS) > $(CHECKS)/cells_bad.log; \
 		grep -q '^FAIL INVxp33_ASAP7_75t_L ' $(CHECKS)/cells_bad.log || { echo "check-cells-bad: the check passed a barred inverter"; exit 1; }; \
 		echo "check-cells-bad: the check failed on a barred inverter, as it must"
 

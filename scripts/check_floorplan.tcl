@@ -337,13 +337,16 @@ proc scan_inputs {net} {
     return $found
 }
 # Trace a scan cell's clock back through buffers and inverters to the gate,
-# mux or port that starts its branch, with the polarity on the way
+# mux or port that starts its top-level branch, with the polarity on the way.
+# Bank and macro gates are passed on to the gate above them, so that a chain
+# step into or out of a gated bank keeps its branch.
 proc clock_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
     set inverted 0
+    set gate ""
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return "[[lindex [$net getBTerms] 0] getName]/$inverted"
+            return [expr {$gate ne "" ? $gate : "[[lindex [$net getBTerms] 0] getName]/$inverted"}]
         }
         set driver ""
         foreach pin [$net getITerms] {
@@ -360,6 +363,9 @@ proc clock_branch {inst} {
         } elseif {[regexp {^(INV|CKINV)} $master]} {
             set net [[$driver findITerm A] getNet]
             set inverted [expr {!$inverted}]
+        } elseif {[regexp {^ICG} $master]} {
+            set gate "[$driver getName]/$inverted"
+            set net [[$driver findITerm CLK] getNet]
         } else {
             return "[$driver getName]/$inverted"
         }
