@@ -33,6 +33,10 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,\
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
 
+# The threshold swap of release 1.5 leaves RVT cells in its layout
+RVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+RVT_SLOW_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_,$(lib)),$(subst _LVT_,_RVT_,$(lib))))
+
 # Cells that neither synthesis nor repair may pick: the platform's own list,
 # the flops without a scan twin, and the cells that are placed only by hand.
 # The platform overwrites this variable, so the stock flow gets it on its
@@ -510,7 +514,9 @@ R15_PLACED_DEF := $(R15_DIR)/place/$(TOP).def
 R15_CTS := $(R15_RESULTS)/4_cts.odb
 R15_GRT := $(R15_RESULTS)/5_1_grt.odb
 R15_ROUTED := $(R15_RESULTS)/5_route.odb
-R15_ECO := $(R15_RESULTS)/6_1_fill.odb
+R15_ECO := $(R15_RESULTS)/6_1_eco.odb
+R15_SWAPPED := $(R15_RESULTS)/6_1_fill.odb
+R15_SWAP_TABLE := $(R15_RESULTS)/vt_swap.tsv
 R15_CHAIN_MAP := $(R15_RESULTS)/scan_chains.tsv
 include flow/release_1_5.mk
 R15_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r15 SYNTH_NETLIST_FILES=$(CURDIR)/$(R15_SYNTH) $(R15_FLOW_VARS) $(FLOW_TOOL_VARS)
@@ -553,18 +559,38 @@ $(eval $(call stamp,r15_eco,$(R15_ROUTED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIP
 r15-eco: $(R15_ECO)
 $(R15_ECO): $(STAMPS)/r15_eco
 	$(R15_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	mv $(R15_RESULTS)/6_1_fill.odb $@
+
+# Threshold swap after the routed repair: data-path cells move from LVT and
+# SLVT to RVT where every path through them keeps the swap's setup margin.
+# The RVT cells keep the footprint and pins, so no wire changes. Its LEF and
+# Liberty are read by the swap and the stages after it only, so that no
+# repair before it can pick an RVT cell.
+$(eval $(call stamp,r15_swap,$(R15_ECO) $(SDC) flow/scripts/vt_swap.tcl flow/scripts/modes.tcl,$(call r15_settings,$(R15_SWAP_VARS))))
+r15-swap: $(R15_SWAPPED)
+$(R15_SWAPPED): $(STAMPS)/r15_swap
+	SLOW_LIB_FILES='$(SLOW_LIBS) $(RVT_SLOW_LIBS)' FAST_LIB_FILES='$(subst _SS_,_FF_,$(SLOW_LIBS) $(RVT_SLOW_LIBS))' \
+	DONT_USE_CELLS='$(DONT_USE)' CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VT_SWAP_LEF=$(RVT_LEF) \
+	VT_SWAP_IN=$(R15_ECO) VT_SWAP_OUT=$@.new VT_SWAP_TABLE=$(R15_SWAP_TABLE) $(R15_SWAP_VARS) \
+	$(ROUTER_RUN) flow/scripts/vt_swap.tcl > $(WORK)/logs/asap7/$(TOP)/r15/6_1_swap.log 2>&1 \
+		|| { tail -5 $(WORK)/logs/asap7/$(TOP)/r15/6_1_swap.log; exit 1; }
+	@grep -E '^VT_SWAP (timing|leakage|swapped)' $(WORK)/logs/asap7/$(TOP)/r15/6_1_swap.log
+	mv $@.new $@
+$(R15_SWAP_TABLE): $(R15_SWAPPED) ;
 # The tree stage stitches each chain again by clock leaf and writes the map
 $(R15_CHAIN_MAP): $(R15_CTS) ;
-$(eval $(call stamp,r15_final,$(R15_ECO) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(DONT_USE)))
+$(eval $(call stamp,r15_final,$(R15_SWAPPED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(call r15_settings,$(R15_FINAL_VARS))))
 r15: $(R15_FINAL)/$(TOP).gds $(R15_SYNTH)
 $(R15_FINAL)/$(TOP).gds: $(STAMPS)/r15_final
-	$(R15_FLOW) do-6_report do-gds
+	$(R15_FLOW) $(R15_FINAL_VARS) do-6_report do-gds
 	@mkdir -p $(R15_FINAL)
 	for kind in def v spef sdc gds odb; do cp $(R15_RESULTS)/6_final.$$kind $(R15_FINAL)/$(TOP).$$kind; done
 	cp $(R15_RESULTS)/decap.tsv $(R15_FINAL)/decap.tsv
 	cp $(R15_RESULTS)/hold_cells_grt.tsv $(R15_FINAL)/hold_cells.tsv
+	cp $(R15_SWAP_TABLE) $(R15_FINAL)/vt_swap.tsv
 	@grep '^TIMING' $(WORK)/reports/asap7/$(TOP)/r15/6_modes.rpt
-$(foreach kind,odb def v spef sdc,$(R15_FINAL)/$(TOP).$(kind)) $(R15_FINAL)/decap.tsv $(R15_FINAL)/hold_cells.tsv: $(R15_FINAL)/$(TOP).gds ;
+$(foreach kind,odb def v spef sdc,$(R15_FINAL)/$(TOP).$(kind)) $(R15_FINAL)/decap.tsv $(R15_FINAL)/hold_cells.tsv $(R15_FINAL)/vt_swap.tsv: $(R15_FINAL)/$(TOP).gds ;
 
 # The release that the checks, the views and sign-off judge: REL=1.1 (the
 # 1.0 GHz grade's release 1.1), REL=1.2 (the 1.1 GHz grade), REL=1.3 (the
@@ -641,13 +667,25 @@ $(error REL is 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 RELEASE_NAME := $(REL)
 
+# Cells of the release's layout, which the checks read: release 1.5 holds
+# RVT cells from its threshold swap besides the flow's LVT and SLVT
+ifeq ($(REL),1.5)
+LAYOUT_LEFS := $(CELL_LEFS) $(RVT_LEF)
+LAYOUT_SLOW_LIBS := $(SLOW_LIBS) $(RVT_SLOW_LIBS)
+else
+LAYOUT_LEFS := $(CELL_LEFS)
+LAYOUT_SLOW_LIBS := $(SLOW_LIBS)
+endif
+LAYOUT_FAST_LIBS := $(subst _SS_,_FF_,$(LAYOUT_SLOW_LIBS))
+LAYOUT_TYPICAL_LIBS := $(subst _SS_,_TT_,$(LAYOUT_SLOW_LIBS))
+
 # The placed design that CI checks: release 1.3's, the current RTL with spare
 # cells
 CHECK_PLACED := $(R13_PLACED)
 CHECK_PLACED_DEF := $(R13_PLACED_DEF)
 
 # Floorplan and scan check of the placed design and the flow's settings
-CHECK_LEFS := $(CELL_LEFS)
+CHECK_LEFS := $(LAYOUT_LEFS)
 check-floorplan: $(CHECK_PLACED_DEF)
 	CHECK_STAGE=placed CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_CONFIG='flow/config.mk flow/floorplan.mk flow/place.mk' CHECK_LEFS='$(CHECK_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER_RUN) scripts/check_floorplan.tcl
@@ -802,7 +840,7 @@ check-macros-bad: $(FINAL)/$(TOP).gds $(RELEASE_START)/$(TOP).def
 # only the final database holds.
 SPARE_MAP := $(HANDOFF)/$(TOP)_spares.tsv
 SPARE_CLUSTERS = $$(awk -F'\t' 'NR > 2 { print $$6 }' $(SPARE_MAP) | sort -u | wc -l)
-SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(CELL_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS)
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --decap $(FINAL)/decap.tsv --clusters $(SPARE_CLUSTERS)
 ifneq ($(SPARE_TABLE),)
 SPARE_DONT_TOUCH := $(CHECKS)/spares_dont_touch.txt
 SPARE_ECO = --eco $(SPARE_TABLE) --dont-touch $(SPARE_DONT_TOUCH)
@@ -867,7 +905,7 @@ SPARE_REACH ?= runs/release_$(subst .,_,$(REL))_spare_reach.tsv
 spare-reach: $(FINAL)/$(TOP).gds $(SPARE_TABLE)
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/spare_map.py $(FINAL_DEF) -o $(CHECKS)/spare_reach_map.tsv $(if $(SPARE_TABLE),--eco $(SPARE_TABLE)) \
-		--lef $(CELL_LEFS) --reach $(SPARE_REACH) > $(CHECKS)/spare_reach.log 2>&1 || { tail -3 $(CHECKS)/spare_reach.log; exit 1; }
+		--lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) > $(CHECKS)/spare_reach.log 2>&1 || { tail -3 $(CHECKS)/spare_reach.log; exit 1; }
 	@cat $(SPARE_REACH)
 
 # Registers of release 1.4's changed cones: the read answer's bits 0 and 2,
@@ -974,7 +1012,7 @@ check-cells-bad: $(FINAL)/$(TOP).gds
 check-clocks: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in $(MODES); do for corner in slow fast; do \
-		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		libs='$(LAYOUT_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(LAYOUT_FAST_LIBS)'; \
 		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
 			$(ROUTER_RUN) scripts/check_clocks.tcl > $(CHECKS)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep -E '^(CLOCK|FAIL)' $(CHECKS)/clocks_$${mode}_$$corner.log; \
@@ -993,7 +1031,7 @@ check-clocks-bad: $(PLACED_DEF)
 
 # Static IR drop under the BIST load: all 13 macros at 3 mW each, or 3.3 mW
 # in the 1.1 GHz grade
-IR_BIST_ENV = TYPICAL_LIBS='$(TYPICAL_LIBS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
+IR_BIST_ENV = TYPICAL_LIBS='$(LAYOUT_TYPICAL_LIBS)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_ENV) \
 	IR_MACRO_W=$(IR_MACRO_W) IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0
 ir-bist: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)/ir_bist
@@ -1064,9 +1102,9 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).gds scripts/layout_image.tcl
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -5 $(FINAL)/picture.log; exit 1; }
 $(FINAL)/$(TOP)_spares.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
-	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
+	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(LAYOUT_LEFS) --resolution 0.25 --out $@
 $(FINAL)/$(TOP)_gates.png: $(FINAL)/$(TOP).png scripts/mark_layout.py
-	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(CELL_LEFS) --resolution 0.25 --gates --expect-gates 10 44 --out $@
+	$(PYTHON) scripts/mark_layout.py $< $(FINAL_DEF) --lefs $(LAYOUT_LEFS) --resolution 0.25 --gates --expect-gates 10 44 --out $@
 ifeq ($(REL),1.4)
 $(FINAL)/eco_map.png: $(FINAL)/$(TOP).png $(R14_TABLE) scripts/eco_wiring_map.py scripts/compare_wiring.py scripts/mark_layout.py
 	$(PYTHON) scripts/eco_wiring_map.py $< $(FINAL_DEF) --table $(R14_TABLE) --lefs $(CELL_LEFS) --resolution 0.25 --out $@
@@ -1109,6 +1147,6 @@ paths: $(VIEW_SIGNOFF)
 # insertion from make check-clocks, which must have run
 hold-census: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(LAYOUT_LEFS) \
 		--clocks $(CHECKS)/clocks_func_fast.log > $(CHECKS)/hold_census.txt 2>&1; status=$$?; \
 		cat $(CHECKS)/hold_census.txt; exit $$status

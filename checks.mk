@@ -91,7 +91,7 @@ check-netsim-bad: check-scan-bad check-bist-bad check-fourstate-bad check-idcode
 CLOCK_FAULTS := $(CHECKS)/clock_faults
 MEMORY_LIBS := $(foreach name,$(SRAMS),$(LIB_DIR)/$(name).lib)
 HOLD_CELL_LISTS ?= $(wildcard $(FINAL)/hold_cells.tsv)
-VT_SWAP_LIST ?= $(R15_RESULTS)/vt_swap.tsv
+VT_SWAP_LIST ?= $(R15_FINAL)/vt_swap.tsv
 
 # The clock check takes each macro gate's branch from the release's synthesized
 # netlist, which make check-clocks passes in its environment
@@ -120,7 +120,7 @@ endef
 # gates, the map's lockup flags, balance within one cell and no stitch over 40 um
 check-chain-rules: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
 		> $(CHECKS)/chain_rules.log 2>&1; status=$$?; grep -E 'chain rules|FAIL|SCAN' $(CHECKS)/chain_rules.log; exit $$status
 
 # The same check must fail on the final layout with the first lockup latch of
@@ -131,15 +131,15 @@ CHAIN_BEFORE_LOCKUP = $$(awk -F'\t' '{ name[$$1 "/" $$2] = $$3 } !key && $$6 == 
 check-chain-rules-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CLOCK_FAULTS)
 	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/lockup_bypassed.def --bypass "lockup-before:$(CHAIN_LOCKUP)"
-	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_bypassed.def --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_bypassed.def --lef $(LAYOUT_LEFS) \
 		> $(CLOCK_FAULTS)/lockup_bypassed.log 2>&1; \
 		$(call expect_fault,$(CLOCK_FAULTS)/lockup_bypassed.log,FAIL 1 changes of branch or polarity without a lockup latch,$@,a bypassed lockup latch)
 	$(PYTHON) scripts/plant_clock_faults.py $(FINAL_DEF) --out $(CLOCK_FAULTS)/lockup_within.def --move "$(CHAIN_LOCKUP):CLK=$(CHAIN_BEFORE_LOCKUP):CLK"
-	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_within.def --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_scan.py --chain-map $(FINAL_CHAIN_MAP) --def $(CLOCK_FAULTS)/lockup_within.def --lef $(LAYOUT_LEFS) \
 		> $(CLOCK_FAULTS)/lockup_within.log 2>&1; \
 		$(call expect_fault,$(CLOCK_FAULTS)/lockup_within.log,FAIL [0-9]+ lockup latches within one branch,$@,a lockup latch within one branch)
 	@awk -F'\t' -v OFS='\t' '!done && $$6 == 1 && $$4 == "SI" { $$6 = 0; done = 1 } { print }' $(FINAL_CHAIN_MAP) > $(CLOCK_FAULTS)/lockup_flag.tsv
-	@$(PYTHON) scripts/check_scan.py --chain-map $(CLOCK_FAULTS)/lockup_flag.tsv --def $(FINAL_DEF) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/check_scan.py --chain-map $(CLOCK_FAULTS)/lockup_flag.tsv --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
 		> $(CLOCK_FAULTS)/lockup_flag.log 2>&1; \
 		$(call expect_fault,$(CLOCK_FAULTS)/lockup_flag.log,FAIL 1 links whose lockup latch differs from the map,$@,a map without one lockup flag)
 	@echo "check-chain-rules-bad: the chain check failed on a bypassed latch, a latch within a branch and a cleared flag, as it must"
@@ -148,7 +148,7 @@ check-chain-rules-bad: $(FINAL)/$(TOP).gds
 # the always-on branch's gate output, with a flop added to a macro gate's load,
 # and with a bank gate's clock input cut. The planted nets have no parasitics,
 # so the layout is timed from its placement.
-CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_LIBS='$(SLOW_LIBS)' CHECK_SPEF= CHECK_SYNTH=$(RELEASE_SYNTH) $(CHECK_ENV) \
+CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_LIBS='$(LAYOUT_SLOW_LIBS)' CHECK_SPEF= CHECK_SYNTH=$(RELEASE_SYNTH) $(CHECK_ENV) \
 	$(ROUTER_RUN) scripts/check_clocks.tcl
 check-clock-gates-bad: $(FINAL)/$(TOP).gds $(RELEASE_SYNTH)
 	@mkdir -p $(CLOCK_FAULTS)
@@ -204,7 +204,7 @@ check-cells-gates-bad: $(FINAL)/$(TOP).gds
 hold-census-gates-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CLOCK_FAULTS)
 	$(PYTHON) scripts/plant_clock_faults.py $(FINAL)/$(TOP).v --out $(CLOCK_FAULTS)/bank_unclocked.v --cut bank-gate:CLK
-	@$(PYTHON) scripts/hold_buffers.py --netlist $(CLOCK_FAULTS)/bank_unclocked.v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(CLOCK_FAULTS)/bank_unclocked.v --map $(FINAL_CHAIN_MAP) --lef $(LAYOUT_LEFS) \
 		> $(CLOCK_FAULTS)/census_bank.log 2>&1; \
 		$(call expect_fault,$(CLOCK_FAULTS)/census_bank.log,^HOLD CENSUS FAIL: clock pin .* branch can.t be traced,$@,a bank gate with its clock input cut)
 	@echo "hold-census-gates-bad: the census failed on a bank gate with its clock input cut, as it must"
