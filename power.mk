@@ -342,7 +342,7 @@ endif
 hold-census-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
 	@sed '/\\u_gate_fft\.u_icg /,/;/ s/\.GCLK(\([^ )]*\)/.GCLK(\1_cut/' $(FINAL)/$(TOP).v > $(CHECKS)/cut_gate_fft.v
-	@$(PYTHON) scripts/hold_buffers.py --netlist $(CHECKS)/cut_gate_fft.v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(CHECKS)/cut_gate_fft.v --map $(FINAL_CHAIN_MAP) --lef $(LAYOUT_LEFS) \
 		--clocks $(CHECKS)/clocks_func_fast.log > $(CHECKS)/hold_census_bad.log 2>&1; status=$$?; \
 		grep '^HOLD CENSUS FAIL' $(CHECKS)/hold_census_bad.log; \
 		[ $$status -ne 0 ] || { echo "hold-census-bad: the census passed a netlist with a cut clock branch"; exit 1; }; \
@@ -351,7 +351,7 @@ hold-census-bad: $(FINAL)/$(TOP).gds
 		echo "hold-census-bad: the census failed on the cut FFT branch, as it must"
 	@sed '0,/^BRANCH func fast/s/\(^BRANCH func fast .*\) mean [0-9.]* ps$$/\1/' $(CHECKS)/clocks_func_fast.log \
 		> $(CHECKS)/clocks_func_fast_cut.log
-	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(CELL_LEFS) \
+	@$(PYTHON) scripts/hold_buffers.py --netlist $(FINAL)/$(TOP).v --map $(FINAL_CHAIN_MAP) --lef $(LAYOUT_LEFS) \
 		--clocks $(CHECKS)/clocks_func_fast_cut.log > $(CHECKS)/hold_census_bad_clocks.log 2>&1; status=$$?; \
 		grep '^HOLD CENSUS FAIL' $(CHECKS)/hold_census_bad_clocks.log; \
 		[ $$status -ne 0 ] || { echo "hold-census-bad: the census passed a cut branch line"; exit 1; }; \

@@ -55,7 +55,7 @@ def main():
     if len(sources) != 5:
         netsim.fail(f"{len(sources)} kit cell models found in {platform}, 5 expected")
     text = "".join(path.read_text() for path in sources)
-    models = "".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text) for threshold in ("L", "SL"))
+    models = "".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text) for threshold in ("L", "SL", "R"))
     (build / "kit_cells.v").write_text(models)
     defined = set(re.findall(r"^module\s+(\w+)", models, re.M))
     for path in netsim.MACRO_MODELS:

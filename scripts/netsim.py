@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 MACRO_MODELS = sorted((ROOT / "tb" / "macros").glob("*.v"))
 SIMULATOR = os.environ.get("VERILATOR", "verilator")
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-THRESHOLDS = ["LVT", "SLVT"]
+THRESHOLDS = ["LVT", "SLVT", "RVT"]
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
