@@ -14,7 +14,9 @@ the settings of ``flow/release_1_5.mk``, and ``signoff/snowbrush_pf_1_5.toml``
 judges it against the 1.0 GHz grade's locked limits. The targets of this
 step are at most 50.0 mW at sign-off on the sustained workload (release
 1.4: 59.72 mW) and at most 2,500 hold buffers (3,542). The layout of this
-run has DEF sha256 b129ccaf...
+run has DEF sha256 97e9d0a0... It is the layout of run g2 below (DEF
+sha256 b129ccaf...) after the threshold swap, which moved 35,491
+data-path cells to RVT.
 
 The gating
 ----------
@@ -47,8 +49,9 @@ passes all 54 gates on the patched RTL's workload run, on each of the
 bench's twelve runs and on the final netlist of run g1 below, and fails on
 each of its five bad inputs. The answer gate enabled on every edge passes
 8,674 idle edges while the bench still passes, which is the fault that
-only this check sees. On the final netlist of run release_1_5 (sha256
-ee4b941d...), with the same workload and seed, the check passes all 54
+only this check sees. On the final netlists of run g2 (sha256
+ee4b941d...) and of run release_1_5 after the threshold swap (sha256
+532ff154...), with the same workload and seed, the check passes all 54
 gates too, each gate cell passing exactly the RTL run's load edges.
 
 Layout flow
@@ -110,9 +113,10 @@ trial               gated, reorder alone         2,743   0       not     the reo
                                                                  run     at the tree stage
 trial               gated, HB alone              2,021   0       not     the HB cells are worth 1,260
                                                                  run
-release_1_5         gated, reorder and HB        1,453   0       903     2,356 hold buffers, and 16 input
-                                                                         buffers sized to HB cells; the
-                                                                         released layout
+g2                  gated, reorder and HB        1,453   0       903     2,356 hold buffers, and 16 input
+                                                                         buffers sized to HB cells
+release_1_5         g2 with the threshold swap   1,453   0       903     the released layout, hold buffers
+                                                                         as in g2
 ==================  ===========================  ======  ======  ======  ===================================
 
 Run g1 was the first layout of the gated RTL, with the macro gates at
@@ -124,7 +128,7 @@ hold, and failed only ``rebuilt`` and ``record``, because release 1.5's
 abstract and its row of ``signoff.csv`` did not exist yet. Its layout is
 not released.
 
-In release_1_5 the tree stage's setup pass put in 68 buffers and its hold
+In run g2 the tree stage's setup pass put in 68 buffers and its hold
 pass 1,385, all of the latter HB cells. The global routes needed none, and
 the routed repair added 903 BUFx2 and BUFx4. By the flow's own final
 timing no mode had a setup violation (worst slack 0.0 ps, total 0), and
@@ -134,73 +138,83 @@ Power
 -----
 
 The figures are from the power check's instance table of each sign-off
-run, split by ``make power-split`` (``scripts/power_split.py``), on
-``test=workload`` at TT over 8,677.5 ns. The table of run release_1_5 is
-``release_1_5_power_split.tsv`` and each gate's saving
-``release_1_5_power_gates.tsv``, both written by that script.
+run, on ``test=workload`` at TT over 8,677.5 ns, split by ``make
+power-split`` (``scripts/power_split.py``). Run g2's figures come from a
+whole sign-off run of its layout, which release_1_5 is after the
+threshold swap. Its split is ``release_1_5_power_split.tsv`` and each
+gate's saving ``release_1_5_power_gates.tsv``, both written by that
+script.
 
-.. PENDING: the split of run release_1_5 goes beside g1's once its sign-off
-   run exists (make power-split REL=1.5).
+.. PENDING: release_1_5's column from its sign-off run (make power-split
+   REL=1.5), and the tables above written again from it.
 
-======================================  ===============  ===============  ==============
-Class                                   release_1_4 mW   g1 mW            release_1_5 mW
-======================================  ===============  ===============  ==============
-Macro clock pins (18)                   34.611           25.410           pending
-Macro input pins and outputs            0.065            0.063            pending
-Macro leakage                           1.676            1.676            pending
-Clock network                           4.896 (481)      4.291 (877)      pending
-(tree buffers and inverters)            4.665 (457)      4.113 (809)      pending
-(macro pin buffers)                     0.225 (18)       0.118 (8)        pending
-(macro gates)                           none             0.037 (10)       pending
-(bank gates)                            none             0.019 (44)       pending
-(branch gates)                          0.006 (5)        0.006 (5)        pending
-(TAP clock mux)                         0.000 (1)        0.000 (1)        pending
-Registers (flip-flops, lockup latches)  12.883 (12,999)  11.263 (12,962)  pending
-Hold buffers                            0.331 (3,542)    0.374 (4,627)    pending
-Other logic                             5.139            4.979            pending
-Cell leakage                            0.123            0.116            pending
-Total, equal to the report              59.724           48.172           pending
-======================================  ===============  ===============  ==============
+======================================  ===============  ===============  ===============  ==============
+Class                                   release_1_4 mW   g1 mW            g2 mW            release_1_5 mW
+======================================  ===============  ===============  ===============  ==============
+Macro clock pins (18)                   34.611           25.410           25.410           pending
+Macro input pins and outputs            0.065            0.063            0.063            pending
+Macro leakage                           1.676            1.676            1.676            pending
+Clock network                           4.896 (481)      4.291 (877)      4.090 (795)      pending
+(tree buffers and inverters)            4.665 (457)      4.113 (809)      3.912 (727)      pending
+(macro pin buffers)                     0.225 (18)       0.118 (8)        0.117 (8)        pending
+(macro gates)                           none             0.037 (10)       0.037 (10)       pending
+(bank gates)                            none             0.019 (44)       0.019 (44)       pending
+(branch gates)                          0.006 (5)        0.006 (5)        0.006 (5)        pending
+(TAP clock mux)                         0.000 (1)        0.000 (1)        0.000 (1)        pending
+Registers (flip-flops, lockup latches)  12.883 (12,999)  11.263 (12,962)  11.065 (12,584)  pending
+Hold buffers                            0.331 (3,542)    0.374 (4,627)    0.187 (2,356)    pending
+Other logic                             5.139            4.979            4.911            pending
+Cell leakage                            0.123            0.116            0.115            pending
+Total, equal to the report              59.724           48.172           47.517           pending
+======================================  ===============  ===============  ===============  ==============
 
 Figures in brackets are instances.
 
-Each gate's saving is measured between release 1.4's run and this step's,
-in dynamic power: for a macro pin, the pin and its clock buffer in 1.4
-less the pin and its gate now; for a bank, its flip-flops in 1.4 less the
-same flip-flops and the gate now (Power measurements, section "Power
-split of release 1.5"). For run g1, in mW:
+Run g2 draws 47.52 mW, 12.21 mW less than release 1.4 and 2.48 mW under
+the target. The first step predicted 48.68 mW for this gate set. The
+threshold swap of release_1_5 changes leakage and the swapped cells'
+internal power only.
 
-==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
-Gates                                       Flops  Before  After  Gate   Tree   Saving  Predicted  Difference
-                                                                         below
-==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
-spectrum macros (4)                                6.972   2.857  0.021         4.095   4.097      -0.002
-coefficient macros (2)                             3.486   2.063  0.014         1.409   1.409      0.000
-candidate write ports (2)                          3.486   0.060  0.001         3.425   3.425      0.000
-candidate read ports (2)                           0.422   0.089  0.001         0.332   0.332      0.000
-``u_regs`` settings and answer              226    0.285   0.000  0.001  0.000  0.284   0.306      -0.022
-``u_input`` buffer                          66     0.096   0.074  0.002  0.034  0.021   0.028      -0.007
-``u_input`` tag                             82     0.103   0.000  0.000  0.000  0.102   0.112      -0.010
-``u_output`` data and skid                  129    0.162   0.002  0.001  0.001  0.159   0.193      -0.034
-``u_spec_writer`` tag head and next         168    0.198   0.000  0.001  0.000  0.196   0.240      -0.044
-``u_spec_writer`` quarter words (4)         136    0.164   0.048  0.004  0.027  0.112   0.136      -0.024
-FFT stages 1 and 2, odd and even (4)        192    0.277   0.186  0.006  0.048  0.084   0.132      -0.048
-``u_backend`` pend, cur, spec_wdata         299    0.244   0.032  0.002  0.014  0.210   0.254      -0.044
-``u_backend`` coefficient write words (2)   128    0.104   0.005  0.001  0.002  0.099   0.118      -0.019
-candidate writer kept and write (4)         246    0.189   0.007  0.001  0.003  0.181   0.201      -0.020
-``u_pairing`` bcast, point, queue           242    0.027   0.006  0.000  0.002  0.021   0.024      -0.003
-``u_pairing`` comparators (16)              336    0.032   0.003  0.000  0.000  0.028   0.038      -0.010
-Macro gates (10)                                   14.365  5.069  0.037         9.259   9.263      -0.004
-Bank gates (44)                             2,250  1.880   0.364  0.018  0.130  1.497   1.782      -0.285
-==========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+Each gate's saving is measured between release 1.4's run and release
+1.5's layout, in dynamic power: for a macro pin, the pin and its clock buffer in
+1.4 less the pin and its gate now; for a bank, its flip-flops in 1.4 less
+the same flip-flops and the gate now (Power measurements, section "Power
+split of release 1.5"). For run g2, in mW:
+
+=========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+Gates                                      Flops  Before  After  Gate   Tree   Saving  Predicted  Difference
+                                                                        below
+=========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+spectrum macros (4)                               6.972   2.857  0.021         4.095   4.097      -0.002
+coefficient macros (2)                            3.486   2.063  0.014         1.409   1.409      0.000
+candidate write ports (2)                         3.486   0.060  0.001         3.425   3.425      0.000
+candidate read ports (2)                          0.422   0.089  0.001         0.332   0.332      0.000
+``u_regs`` settings and answer             226    0.285   0.000  0.001  0.000  0.284   0.306      -0.022
+``u_input`` buffer                         66     0.096   0.074  0.002  0.029  0.020   0.028      -0.008
+``u_input`` tag                            82     0.103   0.000  0.000  0.000  0.102   0.112      -0.010
+``u_output`` data and skid                 129    0.162   0.002  0.001  0.001  0.160   0.193      -0.033
+``u_spec_writer`` tag head and next        168    0.198   0.000  0.001  0.000  0.196   0.240      -0.044
+``u_spec_writer`` quarter words (4)        136    0.164   0.048  0.004  0.022  0.112   0.136      -0.024
+FFT stages 1 and 2, odd and even (4)       192    0.277   0.185  0.006  0.048  0.085   0.132      -0.047
+``u_backend`` pend, cur, spec_wdata        299    0.244   0.033  0.001  0.013  0.210   0.254      -0.044
+``u_backend`` coefficient write words (2)  128    0.104   0.005  0.001  0.002  0.099   0.118      -0.019
+candidate writer kept and write (4)        246    0.189   0.007  0.001  0.002  0.181   0.201      -0.020
+``u_pairing`` bcast, point, queue          242    0.026   0.005  0.000  0.002  0.021   0.024      -0.003
+``u_pairing`` comparators (16)             336    0.032   0.003  0.000  0.000  0.028   0.038      -0.010
+Macro gates (10)                                  14.365  5.069  0.037         9.259   9.263      -0.004
+Bank gates (44)                            2,250  1.880   0.363  0.018  0.118  1.498   1.782      -0.284
+=========================================  =====  ======  =====  =====  =====  ======  =========  ==========
+
+Run g1 gives the same savings within 0.001 mW in every row but the tree
+below the bank gates (0.130 mW).
 
 The macro gates save what the first step predicted, 9.26 mW. This follows
 from the method, since a pin's power is its counted edges at sign-off's
 charge in both runs. The check that does not rest on the model is the
 macros' own rows of the instance table, which fell from 36.351 to
-27.149 mW, 9.20 mW, and which the model meets within 0.6% in both runs.
-A gate draws 0.3 to 0.7 uW at the candidate ports and 5.1 to 6.8 uW at
-the spectrum and coefficient macros, against the 1.3 to 12.0 uW of the
+27.149 mW, by 9.20 mW, and which the model meets within 0.6% in both
+runs. A gate draws 0.3 to 0.7 uW at the candidate ports and 5.1 to 6.8 uW
+at the spectrum and coefficient macros, against the 1.3 to 12.0 uW of the
 clock buffer that it replaces.
 
 The bank gates save 1.50 mW against 1.78 mW predicted. The prediction
@@ -209,25 +223,36 @@ and its clock pin's 0.49 fF at 0.7 V (0.24 fJ). The instance table charges
 the pin's capacitance to the tree buffer that drives it, not to the
 flip-flop, so the flip-flops' rows show only the first part, about 84% of
 the predicted saving, and that is what the banks show (the settings bank,
-for one, saves 0.093 of 0.112 mW). The rest appears in the clock tree: the
-tree buffers and inverters draw 0.55 mW less in g1 than in release 1.4,
-although the tree now has 809 of them against 457, because 2,250
-flip-flops hang behind closed gates on most edges. The tree buffers
-below the bank gates draw 0.130 mW, which no prediction counted, most of
-it below the busy gates of the input buffer (0.034 mW), the FFT stages'
-write words (0.048 mW) and the spectrum writer's quarter words
-(0.027 mW); those three banks also load on 25% to 71% of their edges, so
-they save least.
+for one, saves 0.093 of 0.112 mW). The rest appears in the clock tree,
+whose buffers and inverters draw 0.75 mW less than in release 1.4
+although there are 727 of them against 457, because 2,250 flip-flops hang
+behind closed gates on most edges. The tree buffers below the bank gates
+draw 0.118 mW, which no prediction counted, most of it below the busy
+gates of the FFT stages' write words (0.048 mW), the input buffer
+(0.029 mW) and the spectrum writer's quarter words (0.022 mW). Those
+banks also load on 25% to 71% of their edges, so they save least.
 
-Other logic, which held the banks' hold paths (release 1.4's
-``u_regs.settings`` takes its D from an AO32 that holds the value), fell
-by 0.16 mW, and the units without a gate changed by a few uW. Hold buffers
-rose by 0.04 mW with 1,085 more of them. In all, release 1.4's 59.724 mW
-became 48.172 mW in run g1, 11.55 mW less, of which the gates' own
-accounts give 10.76 mW, and the tree and other logic most of the rest.
+The rest of the difference from release 1.4 comes from the layout:
 
-.. PENDING: the gates' table and the class split of run release_1_5, with
-   any difference from g1's explained.
+==================================  ===========  ===========  ===========
+Part                                release_1_4  g1           g2
+==================================  ===========  ===========  ===========
+Lockup latches                      0.274 (493)  0.160 (455)  0.028 (77)
+Hold buffers                        0.331        0.374        0.187
+                                    (3,542)      (4,627)      (2,356)
+Other logic                         5.139        4.979        4.911
+==================================  ===========  ===========  ===========
+
+Figures are in mW, instances in brackets. The reorder removed 378 lockup
+latches, and the hold buffers' power halved with their count. Other logic,
+which held the banks' hold paths (release 1.4's ``u_regs.settings`` takes
+its D from an AO32 that holds the value), fell by 0.23 mW, 0.05 mW of it
+in the FFT delay-line units, which have no gate. In all, of the
+12.21 mW, the gates' own accounts give 10.76 mW, the tree's buffers and
+inverters 0.75 mW, the lockup latches 0.25 mW, other logic 0.23 mW, the
+hold buffers 0.14 mW, and the other registers and leakage the last
+0.08 mW. From run g1 to run g2, with the same gates, the layout
+alone saved 0.65 mW.
 
 Hold buffers
 ------------
@@ -235,7 +260,9 @@ Hold buffers
 ``make hold-census`` (``scripts/hold_buffers.py``) classes the hold buffers
 of each final netlist by the pins that they reach. The census of the
 released layout is ``release_1_5_hold_census.txt``, written by that
-script. Release 1.5's first layout, made from the identifier patches alone
+script. The threshold swap changed no hold buffer but the cells of the
+BUFx2 and BUFx4 ones, which are RVT in release_1_5, so g2's census is the
+same. Release 1.5's first layout, made from the identifier patches alone
 before any gate, is the baseline for the macro-input class.
 
 ===========  ===========  ============  ======  ===========
@@ -261,8 +288,8 @@ HB1xp67         536                       550
 HB2xp67         231                       232
 HB3xp67         349                       350
 HB4xp67         269                       269
-BUFx2           37           896          933
-BUFx4           31           7            38
+BUFx2 (RVT)     37           896          933
+BUFx4 (RVT)     31           7            38
 All             1,453        903          2,372
 ==============  ===========  ===========  ======
 
@@ -294,7 +321,7 @@ macros
 The first layout's figures are by the unit of each buffer, the others by
 the macro that it reaches. In release_1_5 the buffers moved from the
 address pins to the write data: 526 of 714 reach ``wdata_in`` or
-``wd_in``, against 4 in the first layout. A scratch timing of the final
+``wd_in``, against 4 in the first layout. A scratch timing of g2's final
 layout at the fast corner in the functional mode (scripts not kept) puts
 most macro clock pins 2 to 8 ps after the mean clock of the registers that
 launch into them, at gated and ungated pins alike, and the read port of
@@ -309,8 +336,8 @@ different branches rose from 316 to 470, while those within one branch
 fell from 1,747 to 724. The mean insertion of every branch at the fast
 corner rose by 7 to 14 ps (release_1_5: always-on 158.3 ps, back end
 157.4, FFT 159.5, pairing 157.5, BIST 154.2), and the means of the four
-large branches lie within 2.1 ps of one another, from the project's clock
-check run on the final layout.
+large branches lie within 2.1 ps of one another (the project's clock check
+on the final layout).
 
 Sign-off
 --------
@@ -329,8 +356,8 @@ gives go here.
 Open items
 ----------
 
-* The power split of the released layout waits for its sign-off run. Run
-  g1's figures above are from the same RTL but another layout.
+* The power split of the released layout waits for its sign-off run. The
+  split above is run g2's, the same layout before the threshold swap.
 * The routed repair cannot use HB cells without a change in ``tools/``,
   so its 903 buffers are BUFx2 and BUFx4.
 * The macro-input class rose to 714 and is not worked. Most macro pins
@@ -344,3 +371,7 @@ Open items
   given by unit, not by the macro that each reaches.
 * The 16 input port buffers that the hold pass sized to HB cells are
   listed by the flow, and the census counts them as hold buffers.
+* In g2 and release_1_5, 17 lockup latches take their clock from behind a
+  bank gate, which scan enable opens in shift (the power split's trace of the
+  final netlist). Whether the chain check accepts this was not looked at
+  here.
