@@ -17,11 +17,9 @@ TIMING_MODEL_MODES := func capture shift
 timing_model_of = $(if $(filter $(1),$(TIMING_MODEL_MODES)),$(1),func)
 timing_served = $(foreach mode,$(TIMING_MODES),$(if $(filter $(1),$(call timing_model_of,$(mode))),$(mode)))
 
-# Liberty of each corner. Release 1.5's threshold swap leaves RVT cells in
-# the layout, so its views read the RVT libraries of the same groups too.
-TIMING_RVT_LIBS := $(subst _LVT_,_RVT_,$(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib))))
-TIMING_SLOW_LIBS := $(strip $(SLOW_LIBS) $(if $(filter 1.5,$(REL)),$(filter-out $(SLOW_LIBS),$(TIMING_RVT_LIBS))))
-TIMING_FAST_LIBS := $(subst _SS_,_FF_,$(TIMING_SLOW_LIBS))
+# Liberty of each corner, with release 1.5's RVT cells
+TIMING_SLOW_LIBS = $(LAYOUT_SLOW_LIBS)
+TIMING_FAST_LIBS = $(LAYOUT_FAST_LIBS)
 timing_libs = $(if $(filter slow,$(1)),$(TIMING_SLOW_LIBS),$(TIMING_FAST_LIBS))
 
 # Bounds of the checks, in ps. A model's port slack may differ from the flat

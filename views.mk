@@ -9,10 +9,8 @@ VIEW_LAYOUT := $(VIEW_FINAL)/$(TOP)
 VIEW_LIBERTY ?= $(firstword $(SLOW_LIBS))
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Cell LEFs of the layout. Release 1.5's threshold swap leaves RVT cells in
-# it, which the flow's list lacks.
-VIEW_RVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-VIEW_LEFS := $(strip $(CELL_LEFS) $(if $(filter 1.5,$(REL)),$(filter-out $(CELL_LEFS),$(VIEW_RVT_LEF))))
+# Cell LEFs of the layout, with release 1.5's RVT cells
+VIEW_LEFS = $(LAYOUT_LEFS)
 VIEW_NAMES := $(TOP).lef $(TOP).spef $(TOP).v $(TOP)_chains.tsv $(TOP).gds
 HANDOFF_NAMES := $(TOP).lef $(TOP).v $(TOP)_chains.tsv
 ifneq ($(filter 1.3 1.5,$(REL)),)
