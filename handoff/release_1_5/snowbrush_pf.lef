@@ -1,5 +1,5 @@
 # Abstract of snowbrush_pf
-# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 b129ccaf88f9c990f9f8ff6a1b0b3cef46413347cb713122b356b88d501bfe0b).
+# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 97e9d0a04b1cce922a782738f34e14633415f1412e1b96fa9cd925f1ff576c07).
 # VDD and VSS are the M9 straps, where the bumps land. M1 to M8 are blocked over the whole block.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
@@ -1568,6 +1568,10 @@ MACRO snowbrush_pf
     LAYER LVTN ;
      RECT  0 0 201.258 155.52 ;
     LAYER LVTP ;
+     RECT  0 0 201.258 155.52 ;
+    LAYER RVTN ;
+     RECT  0 0 201.258 155.52 ;
+    LAYER RVTP ;
      RECT  0 0 201.258 155.52 ;
     LAYER SLVTN ;
      RECT  0 0 201.258 155.52 ;
