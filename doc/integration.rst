@@ -616,7 +616,10 @@ IDCODE         0x25B01001   0x35B01001
 
 The die, pins, pin order, macro places and power grid are release 1.4's,
 so the block drops into the SoC's floorplan in place of 1.4. Its abstract
-equals release 1.4's but for the checksum of the layout in its header. The
+has release 1.4's size, pins and obstructions on M1 to M8, and differs from
+it only in the checksum of the layout in its header and in two more
+obstructions over the whole block, on the RVT implant layers (RVTN, RVTP),
+because the block now holds RVT cells beside LVT and SLVT ones. The
 timing models and constraints have the same ports, clocks, modes and
 budgets, and are built from release 1.5's own layout. The placement, clock
 tree and scan chains are new, and the timing, power and drop figures are
