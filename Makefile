@@ -1066,7 +1066,7 @@ NETLIST_CHECKS := check-netsim check-netsim-bad
 # its final netlist
 ifeq ($(REL),1.5)
 LAYOUT_CHECKS += check-chain-rules check-chain-rules-bad check-clock-gates-bad check-spares-gates-bad check-cells-gates-bad \
-	hold-census hold-census-gates-bad
+	hold-census hold-census-gates-bad check-shift-gates check-shift-gates-bad
 NETLIST_CHECKS += gating-check-netlist gating-check-netlist-bad
 endif
 SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4 1.5)
