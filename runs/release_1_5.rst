@@ -120,13 +120,13 @@ release_1_5         g2 with the threshold swap   1,453   0       903     the rel
 ==================  ===========================  ======  ======  ======  ===================================
 
 Run g1 was the first layout of the gated RTL, with the macro gates at
-their pins but before the reorder and the HB cells. Its power already met the target, but
-it held 4,627 hold buffers, more than release 1.4. A whole sign-off run
-of it passed 29 checks, ``slack``, ``clocks``, ``equiv``, ``rtl``,
-``gatesim`` and ``mutants`` among them, with 48.172 mW and +7.9 ps of
-hold, and failed only ``rebuilt`` and ``record``, because release 1.5's
-abstract and its row of ``signoff.csv`` did not exist yet. Its layout is
-not released.
+their pins but before the reorder and the HB cells. Its power already met
+the target, but it held 4,627 hold buffers, more than release 1.4. A
+whole sign-off run of it passed 29 checks, ``slack``, ``clocks``,
+``equiv``, ``rtl``, ``gatesim`` and ``mutants`` among them, with
+48.172 mW and +7.9 ps of hold, and failed only ``rebuilt`` and ``record``,
+because release 1.5's abstract and its row of ``signoff.csv`` did not
+exist yet. Its layout is not released.
 
 In run g2 the tree stage's setup pass put in 68 buffers and its hold
 pass 1,385, all of the latter HB cells. The global routes needed none, and
@@ -134,52 +134,58 @@ the routed repair added 903 BUFx2 and BUFx4. By the flow's own final
 timing no mode had a setup violation (worst slack 0.0 ps, total 0), and
 hold had +7.6 ps at the fast corner.
 
+A whole sign-off run of g2 passed 28 checks, with 47.517 mW and +7.5 ps
+of hold, and failed ``rebuilt`` and ``record`` as g1 did, and
+``constrained``, which found one endpoint timed in no mode in shift, the
+D pin of the core reset synchronizer's first stage
+(``u_core_reset_sync.u_first.u_flop``). Run g1, without the reorder and
+the HB cells, had passed it. The cause was not looked into here.
+
 Power
 -----
 
 The figures are from the power check's instance table of each sign-off
 run, on ``test=workload`` at TT over 8,677.5 ns, split by ``make
-power-split`` (``scripts/power_split.py``). Run g2's figures come from a
-whole sign-off run of its layout, which release_1_5 is after the
-threshold swap. Its split is ``release_1_5_power_split.tsv`` and each
+power-split`` (``scripts/power_split.py``). Run release_1_5's figures come
+from a whole sign-off run of the released layout (DEF sha256
+97e9d0a0...), and g2's from one of the same layout before the threshold
+swap. The split of release_1_5 is ``release_1_5_power_split.tsv`` and each
 gate's saving ``release_1_5_power_gates.tsv``, both written by that
 script.
 
-.. PENDING: release_1_5's column from its sign-off run (make power-split
-   REL=1.5), and the tables above written again from it.
-
-======================================  ===============  ===============  ===============  ==============
+======================================  ===============  ===============  ===============  ===============
 Class                                   release_1_4 mW   g1 mW            g2 mW            release_1_5 mW
-======================================  ===============  ===============  ===============  ==============
-Macro clock pins (18)                   34.611           25.410           25.410           pending
-Macro input pins and outputs            0.065            0.063            0.063            pending
-Macro leakage                           1.676            1.676            1.676            pending
-Clock network                           4.896 (481)      4.291 (877)      4.090 (795)      pending
-(tree buffers and inverters)            4.665 (457)      4.113 (809)      3.912 (727)      pending
-(macro pin buffers)                     0.225 (18)       0.118 (8)        0.117 (8)        pending
-(macro gates)                           none             0.037 (10)       0.037 (10)       pending
-(bank gates)                            none             0.019 (44)       0.019 (44)       pending
-(branch gates)                          0.006 (5)        0.006 (5)        0.006 (5)        pending
-(TAP clock mux)                         0.000 (1)        0.000 (1)        0.000 (1)        pending
-Registers (flip-flops, lockup latches)  12.883 (12,999)  11.263 (12,962)  11.065 (12,584)  pending
-Hold buffers                            0.331 (3,542)    0.374 (4,627)    0.187 (2,356)    pending
-Other logic                             5.139            4.979            4.911            pending
-Cell leakage                            0.123            0.116            0.115            pending
-Total, equal to the report              59.724           48.172           47.517           pending
-======================================  ===============  ===============  ===============  ==============
+======================================  ===============  ===============  ===============  ===============
+Macro clock pins (18)                   34.611           25.410           25.410           25.410
+Macro input pins and outputs            0.065            0.063            0.063            0.063
+Macro leakage                           1.676            1.676            1.676            1.676
+Clock network                           4.896 (481)      4.291 (877)      4.090 (795)      4.090 (795)
+(tree buffers and inverters)            4.665 (457)      4.113 (809)      3.912 (727)      3.912 (727)
+(macro pin buffers)                     0.225 (18)       0.118 (8)        0.117 (8)        0.117 (8)
+(macro gates)                           none             0.037 (10)       0.037 (10)       0.037 (10)
+(bank gates)                            none             0.019 (44)       0.019 (44)       0.019 (44)
+(branch gates)                          0.006 (5)        0.006 (5)        0.006 (5)        0.006 (5)
+(TAP clock mux)                         0.000 (1)        0.000 (1)        0.000 (1)        0.000 (1)
+Registers (flip-flops, lockup latches)  12.883 (12,999)  11.263 (12,962)  11.065 (12,584)  11.051 (12,584)
+Hold buffers                            0.331 (3,542)    0.374 (4,627)    0.187 (2,356)    0.183 (2,356)
+Other logic                             5.139            4.979            4.911            4.668
+Cell leakage                            0.123            0.116            0.115            0.074
+Total, equal to the report              59.724           48.172           47.517           47.215
+======================================  ===============  ===============  ===============  ===============
 
 Figures in brackets are instances.
 
-Run g2 draws 47.52 mW, 12.21 mW less than release 1.4 and 2.48 mW under
-the target. The first step predicted 48.68 mW for this gate set. The
-threshold swap of release_1_5 changes leakage and the swapped cells'
-internal power only.
+Release 1.5 draws 47.21 mW, 12.51 mW less than release 1.4 and 2.79 mW
+under the target. The first step predicted 48.68 mW for this gate set.
+The threshold swap took 0.30 mW off run g2's 47.52 mW: 0.24 mW of other
+logic, whose RVT cells draw less internal power at TT, and 0.04 mW of
+leakage.
 
 Each gate's saving is measured between release 1.4's run and release
-1.5's layout, in dynamic power: for a macro pin, the pin and its clock buffer in
+1.5's, in dynamic power: for a macro pin, the pin and its clock buffer in
 1.4 less the pin and its gate now; for a bank, its flip-flops in 1.4 less
 the same flip-flops and the gate now (Power measurements, section "Power
-split of release 1.5"). For run g2, in mW:
+split of release 1.5"). For run release_1_5, in mW:
 
 =========================================  =====  ======  =====  =====  =====  ======  =========  ==========
 Gates                                      Flops  Before  After  Gate   Tree   Saving  Predicted  Difference
@@ -194,7 +200,7 @@ candidate read ports (2)                          0.422   0.089  0.001         0
 ``u_input`` tag                            82     0.103   0.000  0.000  0.000  0.102   0.112      -0.010
 ``u_output`` data and skid                 129    0.162   0.002  0.001  0.001  0.160   0.193      -0.033
 ``u_spec_writer`` tag head and next        168    0.198   0.000  0.001  0.000  0.196   0.240      -0.044
-``u_spec_writer`` quarter words (4)        136    0.164   0.048  0.004  0.022  0.112   0.136      -0.024
+``u_spec_writer`` quarter words (4)        136    0.164   0.048  0.004  0.022  0.111   0.136      -0.025
 FFT stages 1 and 2, odd and even (4)       192    0.277   0.185  0.006  0.048  0.085   0.132      -0.047
 ``u_backend`` pend, cur, spec_wdata        299    0.244   0.033  0.001  0.013  0.210   0.254      -0.044
 ``u_backend`` coefficient write words (2)  128    0.104   0.005  0.001  0.002  0.099   0.118      -0.019
@@ -205,8 +211,8 @@ Macro gates (10)                                  14.365  5.069  0.037         9
 Bank gates (44)                            2,250  1.880   0.363  0.018  0.118  1.498   1.782      -0.284
 =========================================  =====  ======  =====  =====  =====  ======  =========  ==========
 
-Run g1 gives the same savings within 0.001 mW in every row but the tree
-below the bank gates (0.130 mW).
+Runs g2 and g1 give the same savings within 0.001 mW in every row, but
+for the tree below the bank gates in g1 (0.130 mW).
 
 The macro gates save what the first step predicted, 9.26 mW. This follows
 from the method, since a pin's power is its counted edges at sign-off's
@@ -234,25 +240,26 @@ banks also load on 25% to 71% of their edges, so they save least.
 
 The rest of the difference from release 1.4 comes from the layout:
 
-==================================  ===========  ===========  ===========
-Part                                release_1_4  g1           g2
-==================================  ===========  ===========  ===========
-Lockup latches                      0.274 (493)  0.160 (455)  0.028 (77)
-Hold buffers                        0.331        0.374        0.187
-                                    (3,542)      (4,627)      (2,356)
-Other logic                         5.139        4.979        4.911
-==================================  ===========  ===========  ===========
+==============  ===========  ===========  ===========  ===========
+Part            release_1_4  g1           g2           release_1_5
+==============  ===========  ===========  ===========  ===========
+Lockup latches  0.274 (493)  0.160 (455)  0.028 (77)   0.028 (77)
+Hold buffers    0.331        0.374        0.187        0.183
+                (3,542)      (4,627)      (2,356)      (2,356)
+Other logic     5.139        4.979        4.911        4.668
+Cell leakage    0.123        0.116        0.115        0.074
+==============  ===========  ===========  ===========  ===========
 
 Figures are in mW, instances in brackets. The reorder removed 378 lockup
 latches, and the hold buffers' power halved with their count. Other logic,
 which held the banks' hold paths (release 1.4's ``u_regs.settings`` takes
-its D from an AO32 that holds the value), fell by 0.23 mW, 0.05 mW of it
-in the FFT delay-line units, which have no gate. In all, of the
-12.21 mW, the gates' own accounts give 10.76 mW, the tree's buffers and
-inverters 0.75 mW, the lockup latches 0.25 mW, other logic 0.23 mW, the
-hold buffers 0.14 mW, and the other registers and leakage the last
-0.08 mW. From run g1 to run g2, with the same gates, the layout
-alone saved 0.65 mW.
+its D from an AO32 that holds the value), fell by 0.23 mW before the swap,
+0.05 mW of it in the FFT delay-line units, which have no gate, and by
+0.47 mW after it. In all, of the 12.51 mW, the gates' own accounts give
+10.76 mW, the tree's buffers and inverters 0.75 mW, other logic 0.47 mW,
+the lockup latches 0.25 mW, the hold buffers 0.15 mW, cell leakage
+0.05 mW, and the other registers the last 0.08 mW. From run g1 to run g2,
+with the same gates, the layout alone saved 0.65 mW.
 
 Hold buffers
 ------------
@@ -356,8 +363,12 @@ gives go here.
 Open items
 ----------
 
-* The power split of the released layout waits for its sign-off run. The
-  split above is run g2's, the same layout before the threshold swap.
+* The power split of the released layout is taken from a whole sign-off
+  run of it outside ``build/r15/signoff/full``. ``make power-split
+  REL=1.5`` and ``make power-split-bad REL=1.5`` read the ``--record`` run
+  there, which was not made yet, so neither target has run as such.
+* Sign-off's ``constrained`` failed on g2 with the core reset
+  synchronizer's first stage unconstrained in shift.
 * The routed repair cannot use HB cells without a change in ``tools/``,
   so its 903 buffers are BUFx2 and BUFx4.
 * The macro-input class rose to 714 and is not worked. Most macro pins
