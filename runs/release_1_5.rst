@@ -139,7 +139,9 @@ of hold, and failed ``rebuilt`` and ``record`` as g1 did, and
 ``constrained``, which found one endpoint timed in no mode in shift, the
 D pin of the core reset synchronizer's first stage
 (``u_core_reset_sync.u_first.u_flop``). Run g1, without the reorder and
-the HB cells, had passed it. The cause was not looked into here.
+the HB cells, had passed it. A whole sign-off run of the released layout
+gave the same 28 passes and the same three failures, with 47.215 mW. The
+cause of the ``constrained`` failure was not looked into here.
 
 Power
 -----
@@ -367,8 +369,8 @@ Open items
   run of it outside ``build/r15/signoff/full``. ``make power-split
   REL=1.5`` and ``make power-split-bad REL=1.5`` read the ``--record`` run
   there, which was not made yet, so neither target has run as such.
-* Sign-off's ``constrained`` failed on g2 with the core reset
-  synchronizer's first stage unconstrained in shift.
+* Sign-off's ``constrained`` failed on g2 and on the released layout with
+  the core reset synchronizer's first stage unconstrained in shift.
 * The routed repair cannot use HB cells without a change in ``tools/``,
   so its 903 buffers are BUFx2 and BUFx4.
 * The macro-input class rose to 714 and is not worked. Most macro pins
