@@ -16,9 +16,10 @@ EXPECT_IDCODE ?= $(if $(filter 1.5,$(CHECK_RELEASE)),0x35B01001,$(if $(filter 1.
 IDCODE_OPTIONS = --release $(CHECK_RELEASE) --idcode $(EXPECT_IDCODE)
 
 # Release 1.4 keeps the flag REFUSED in a spare flop, which must be known after
-# the reset. Release 1.5 is laid out afresh, so spare_37_flop is not watched
-# there. Its own flop for the flag is named once its layout exists.
+# the reset. Release 1.5 keeps it in a register of its own, and the enable of
+# each of its clock gates must be known after the reset as well.
 FOURSTATE_WATCH := $(if $(filter 1.4,$(CHECK_RELEASE)),--watch spare_37_flop)
+FOURSTATE_WATCH += $(if $(filter 1.5,$(CHECK_RELEASE)),--watch u_regs.refused --gate-enables)
 
 .PHONY: check-scan check-bist check-fourstate check-netsim check-scan-bad check-bist-bad check-fourstate-bad check-idcode-bad check-netsim-bad
 
@@ -70,6 +71,13 @@ check-fourstate-bad:
 	@bash tools/fourstate.sh $(NETSIM_BAD)/gate_closed.v $(NETSIM_BAD)/fourstate $(IDCODE_OPTIONS) > $(NETSIM_BAD)/gate_closed.log 2>&1; \
 		$(call expect_failure,$(NETSIM_BAD)/gate_closed.log,u_backend.coef_clear_busy.* unknown)
 	@echo "check-fourstate-bad: the four-state check failed on the closed gate, as it must"
+ifeq ($(CHECK_RELEASE),1.5)
+	$(PYTHON) scripts/netsim_mutate.py --netlist $(CHECK_NETLIST) --tie 'u_regs.u_gate_settings.u_icg:ENA:x' --out $(NETSIM_BAD)/enable_unknown.v
+	@bash tools/fourstate.sh $(NETSIM_BAD)/enable_unknown.v $(NETSIM_BAD)/fourstate_enable $(IDCODE_OPTIONS) $(FOURSTATE_WATCH) \
+		> $(NETSIM_BAD)/enable_unknown.log 2>&1; \
+		$(call expect_failure,$(NETSIM_BAD)/enable_unknown.log,u_regs.u_gate_settings.u_icg/ENA unknown)
+	@echo "check-fourstate-bad: the four-state check failed on the settings gate's unknown enable, as it must"
+endif
 
 # The other release's IDCODE expected of the netlist: release 1.3's of release
 # 1.4, and 1.4's of every other release

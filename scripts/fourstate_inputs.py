@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--idcode", default=RELEASE_1_3_IDCODE,
                         help="IDCODE that the netlist must shift out (default release 1.3's)")
     parser.add_argument("--release", default="1.3", help="release of the netlist, for the messages")
+    parser.add_argument("--gate-enables", action="store_true",
+                        help="watch the enable of every clock gate as well")
     parser.add_argument("--watch", action="append", default=[],
                         help="another register that must be known after the reset, by its instance name")
     arguments = parser.parse_args()
@@ -76,14 +78,20 @@ def main():
         found = [name for name in registers if re.fullmatch(re.escape(port) + r"(\[\d+\])?(\$\w+)?", name)]
         if not found:
             netsim.fail(f"no register {port} in the netlist")
-        probes += [(port, name) for name in found]
+        probes += [(name, "QN") for name in found]
+    registers_watched = len(probes)
+
+    # Enables of the clock gates, which must be known once the reset has acted
+    if arguments.gate_enables:
+        probes += [(name, "ENA") for master, name in instances if master.startswith("ICG")]
     lines = [f"localparam int PROBES = {len(probes)};\n", "wire [PROBES-1:0] probe_bits;\n",
              "string probe_names [PROBES];\n"]
-    for index, (port, name) in enumerate(probes):
-        lines.append(f"assign probe_bits[{index}] = dut.\\{name} .QN;\n")
+    for index, (name, pin) in enumerate(probes):
+        lines.append(f"assign probe_bits[{index}] = dut.\\{name} .{pin};\n")
     lines.append("initial begin\n")
-    for index, (port, name) in enumerate(probes):
-        lines.append(f'  probe_names[{index}] = "{name}";\n')
+    for index, (name, pin) in enumerate(probes):
+        label = name if pin == "QN" else f"{name}/{pin}"
+        lines.append(f'  probe_names[{index}] = "{label}";\n')
     lines.append("end\n")
 
     # Clock gate outputs, to see their start state
@@ -93,8 +101,9 @@ def main():
     for index, name in enumerate(gate_instances):
         lines.append(f"assign gate_clocks[{index}] = dut.\\{name} .GCLK;\n")
     (build / "fourstate_probes.svh").write_text("".join(lines))
-    log(f"{len(probes)} registers of {len(PORT_REGISTERS)} unit ports and reset registers watched"
-        + "".join(f", and {name}" for name in arguments.watch))
+    log(f"{registers_watched} registers of {len(PORT_REGISTERS)} unit ports and reset registers watched"
+        + "".join(f", and {name}" for name in arguments.watch)
+        + (f", and the enables of {len(probes) - registers_watched} clock gates" if arguments.gate_enables else ""))
 
     # What the run judges, for its verdict line
     judged = f"release {arguments.release}, IDCODE 0x{idcode:08X}"
