@@ -502,10 +502,11 @@ requirements, the project's RTL, clock-tree scripts, macro models and
 Liberty, the hold-buffer census, the bench's lock and the sign-off rules
 before the work began. The work has two steps. The first measured release
 1.4 and wrote release 1.5's identifier patches
-(`runs/release_1_5_measure.rst <../runs/release_1_5_measure.rst>`_); J3,
-J4 and J5 name what it ran. J1 and J2 concern the gates themselves and
-stay open for the second step, which makes the power change and the
-layout.
+(`runs/release_1_5_measure.rst <../runs/release_1_5_measure.rst>`_). The
+second step made the power change and the layout
+(`runs/release_1_5.rst <../runs/release_1_5.rst>`_), and each finding
+below names what that step ran. Findings K1 to K3 come from a second
+reading of the plan before the second step.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +530,14 @@ layout.
        stays at the pin, its clock input is what is hung on the nearest
        leaf, and the macro-clock check follows the branch through a gate
        whose only load is a macro pin.
-     - Open for the second step: the tree stage's log on release 1.5's
-       layout, and the own macro-clock check on it with its bad-input run
+     - The tree stage's log of run ``release_1_5``: 18 macro clock pins
+       taken off the tree, 10 of them by their gates, each gate placed at
+       its pin and hung on the input of a leaf buffer 1.2 to 27.9 um away.
+       The own clock check (``make check-clocks REL=1.5``) follows each
+       gate to the branch that synthesis gave it, and passes in every mode
+       and corner. Its bad inputs (``make check-clock-gates-bad``: a macro
+       gate on the always-on branch, a macro gate with a flop added to its
+       load) fail
    * - J2
      - ICGx1, the only ICG the flow permits, drives a 25 fF macro pin with
        about 200 ps of slew at TT and 314 ps at SS (bar 60 ps, macro limit
@@ -541,11 +548,16 @@ layout.
        (ICGx8DC, or the smallest that meets the slew at SS), permitted by
        name and kept dont_touch. The macro-input hold-buffer count is
        recorded before and after.
-     - Open for the second step: sign-off ``clocks`` and ``slack`` on
-       release 1.5, the own macro-clock check and the census. The
-       first step took ICGx8DC's energy at TT into the prediction (0.58 fJ
-       an idle cycle, 16.36 fJ an enabled one into 25 fF) and counted 389
-       macro-input hold buffers in release 1.4 as the figure before
+     - Sign-off ``clocks`` and ``slack`` on run ``release_1_5`` pass. The
+       own clock check gives the macro gates' worst output slew at SS as
+       46.4 ps (bar 60 ps), and the barred-cell check admits ICGx8DC only
+       as a gate whose one load is a macro clock pin, failing on one with a
+       register load (``make check-cells-gates-bad``). The macro-input
+       class of the census is 389 in release 1.4 (185 of them at the ten
+       pins that 1.5 gates), 431 in release 1.5's first layout without
+       gates and 714 in run ``release_1_5`` (417 at gated pins). The gate
+       adds its own delay to the pin's clock, and the hold pass pads the
+       macro inputs for it. The total stays under its target
    * - J3
      - The plan's levers cannot reach 50.0 mW by its own figures. The
        eight FFT delay-line pins are accessed on every step and keep about
@@ -586,8 +598,15 @@ layout.
        and capture branch (316 join different branches), set beside each
        branch's mean insertion at FF from ``make check-clocks``, which
        differ by at most 6.9 ps. Release 1.1's own census gives 1,337, 496,
-       1,818 and 14, 3,665 in all. The reorder,
-       the HB cells and the census of release 1.5 are for the second step
+       1,818 and 14, 3,665 in all. In release 1.5 the chains are stitched
+       again by clock leaf after the tree (leaf changes 5,527 to 1,406,
+       lockup latches 455 to 77), and the hold passes of the tree and
+       global-route repairs use HB cells, listed by each pass. Run
+       ``release_1_5`` has 2,372 hold buffers (553 stitch, 714 macro input,
+       1,098 functional, 7 mixed; 1,401 HB cells). The chain check
+       (``make check-chain-rules``) and the barred-cell check pass, and
+       each fails on its bad inputs (``check-chain-rules-bad``,
+       ``check-cells-gates-bad``)
    * - J5
      - The lock holds release 1.4's bench, but release 1.5's identifiers
        sit in the bench, the model and 21 expected answers of the cases.
@@ -608,6 +627,69 @@ layout.
        bench fails eight runs on release 1.4's RTL, each error an
        identifier read. CI builds the copy and runs its bench. The access
        count, which the gating check will compare gated edges with, runs
-       on the RTL and on the final netlist. ``signoff lock`` with the
-       patches locked, and the gating check with its two bad inputs, are
-       for the second step
+       on the RTL and on the final netlist. ``signoff lock`` passes with the
+       patches locked. The gating check (``make gating-check REL=1.5``, in
+       CI) passes all 54 gates on the patched RTL's workload run, on each
+       of the bench's twelve runs and on the final netlist, and fails on
+       each of its bad inputs: a gate enabled on every edge (8,674 idle
+       edges passed while the bench passes), gates that block an access,
+       and the settings gate without its reset term
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A bank gate enabled by the table's load condition alone loses a
+       synchronous reset. ``u_regs.settings`` loads ``RESET_SETTINGS`` on
+       the core reset, while the reset holds ``write_accept`` at 0, so a
+       core reset in mid-traffic would leave CTRL and CFAR_SCALE as last
+       written. A gating check written from the same column would pass
+       the faulty gate.
+     - high
+     - A bank gate's enable is every condition under which its register
+       takes a new value, the synchronous reset included, and the gate
+       table and the gating check count reset edges as loads. The
+       register's hold path is removed, so a wrong enable is a functional
+       fault.
+     - The settings gate opens on ``rst`` or a write to one of its
+       addresses. With the reset term removed, the bench's ``core_reset``
+       run fails with 5 errors and the gating check gates all 10 load
+       edges of the settings (``make gating-check-bad REL=1.5``). The
+       patched RTL and the final netlist pass both
+   * - K2
+     - The scan stitch, the spare placement and the macro pins' leaf
+       search stop their clock trace at the first cell that is not a
+       buffer or inverter. Behind the bank gates the stitch would put a
+       lockup latch at every chain step into or out of a bank, a spare
+       flop could be clocked behind a bank gate, and a macro gate could
+       be hung on a net that feeds a bank gate.
+     - medium
+     - Every clock trace passes through bank and macro gates to the
+       top-level branch gate. Spare clocks and macro leaves come only from
+       nets that drive registers directly.
+     - The chain checks (``make check-final`` and ``check-chain-rules``,
+       REL=1.5): 77 branch changes, all latched, and 329 steps into gated
+       banks that need none, with ``check-lockups-bad`` and
+       ``check-chain-rules-bad`` failing. The spare check passes with the
+       68 spare flops on top-level branch nets and fails on spare flops
+       behind a bank and a macro gate (``check-spares-gates-bad``). The
+       clock check traces 2,267 registers behind the 44 bank gates
+   * - K3
+     - A threshold swap of every data-path cell with slack would rename
+       cells that the checks admit only by their LVT names: lockup
+       latches, the scan muxes of the asynchronous-reset flops, and the
+       free spare gates, which have no timed path.
+     - low
+     - The swap leaves out clock-network, lockup, spare, tie and decap
+       cells and the cells admitted by name, and the barred-cell and spare
+       checks run after it.
+     - The swap stage's log of run ``release_1_5`` (cells swapped by
+       class, leakage before and after) and the barred-cell and spare
+       checks on the final layout, which admit an RVT cell only where the
+       swap's list names it and fail on one it does not

@@ -10,93 +10,115 @@ coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7, with 13 SRAM macros, full scan, memory BIST and an
 IEEE 1149.1 TAP. It comes in two speed grades of the core clock, 1.0 GHz and
 1.1 GHz, with the same die, pins and macro places, so the SoC's floorplan
-takes either grade unchanged. The 1.0 GHz grade's current release, 1.4, is a
-metal-only revision of release 1.3: it adds the read-only register
-`REFUSED` (0x16), whose bit 0 tells software that the input stage has
-refused a configuration word, and new identifiers, `VERSION` 0x5B0104 and
-IDCODE 0x25B01001. It is built with release 1.3's spare cells on 1.3's
-routed database, so every cell, fill cell and pin of 1.3 stays where it is.
+takes either grade unchanged. The 1.0 GHz grade's newest release, 1.5, is
+an all-layer revision of release 1.4 that gates the clocks of idle macro
+pins and idle register banks and is laid out afresh in the same die, with
+new identifiers, `VERSION` 0x5B0105 and IDCODE 0x35B01001.
 
-![Routed layout of the block](doc/layout.png)
+**Release 1.5 is not signed off.** Its sign-off gives SIGNOFF OPEN with one
+pending row, a fault of the sign-off command's timer (the `constrained`
+check on one endpoint in scan shift, described below and in
+`signoff/pending`). Every other check of sign-off and every own check
+passes on it. Release 1.4 stays the 1.0 GHz grade's last signed-off
+release.
 
-The picture is the routed layout of release 1.4, run `release_1_4` (macros
+![Routed layout of release 1.5 with its clock gates](doc/layout.png)
+
+The picture is the routed layout of release 1.5, run `release_1_5` (macros
 in mirrored pairs on the north and south edges, samples entering on the
 west, points leaving on the east, test pins on the south, power grid left
-out), drawn by `scripts/layout_image.tcl`, with the 68 spare clusters
-framed in red and the 2,296 decap cells in white by `scripts/mark_layout.py`.
-The ECO map below, drawn by `scripts/eco_wiring_map.py` from the same run,
-shows the 31 nets that release 1.4 routed again and the 13 spare cells of
-clusters 21, 36 and 37 that it uses.
-
-![Nets and spare cells of the metal-only revision](runs/release_1_4_eco_map.png)
+out), drawn by `scripts/layout_image.tcl`, with the 10 macro clock gates
+framed in white at the clock pins of the spectrum, coefficient and
+candidate-list macros and the 44 register-bank gates framed in black by
+`scripts/mark_layout.py`. The picture without the frames is
+[runs/release_1_5_layout.png](runs/release_1_5_layout.png), and release
+1.4's is [runs/release_1_4_layout.png](runs/release_1_4_layout.png).
 
 ## Releases
 
-The current release of each grade is signed off, and every figure in this
-README comes from its sign-off runs and own checks unless the table names
-another source. Each layout is built from the flow inputs of the commit
-given below. The [release notes](doc/release_notes.rst) give the method,
-figures and rebuilds of every release, and the run records in
-[runs/](runs/) give the detail.
+Every figure in this README comes from the sign-off runs and own checks of
+the release it names, unless the table names another source. Each layout
+is built from the flow inputs of the commit given below. The [release
+notes](doc/release_notes.rst) give the method, figures and rebuilds of
+every release, and the run records in [runs/](runs/) give the detail.
 
-| Grade | Current release | Run | Layout built from commit | DEF sha256 | Sign-off |
+| Grade | Release | Run | Layout built from commit | DEF sha256 | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)), after `--record`, 30 checks |
+| 1.0 GHz | 1.5, all-layer revision with clock gating (newest) | `release_1_5` | 1cee4d9 | 97e9d0a0... | SIGNOFF OPEN, one pending row of the sign-off timer ([excerpt](runs/release_1_5_signoff.txt)) |
+| 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells (last signed off) | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)) |
 | 1.1 GHz | 1.2, an ECO on release 1.1 | `release_1_2` | 87f08c7 | fbd5cec7... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_2_signoff.txt)) |
 
-Release 1.4 changes release 1.3's routed database in metal and via layers
-alone, as the committed table `eco/release_1_4/eco_table.tsv` gives it
-([runs/release_1_4.rst](runs/release_1_4.rst)). The flag is the spare flop
-of cluster 37 on the always-on clock branch, and bits 0 and 2 of the read
-answer and bits 28 and 29 of the IDCODE capture are patched with 12 spare
-gates of clusters 21, 36 and 37. Only the 31 nets whose pins changed were
-routed, with every other net held, and all 73,587 other nets, the 493 clock
-nets among them, keep release 1.3's wiring exactly. Sign-off's `frozen`
-finds 1.3's cells, fill, pins, pin order, outline and clock tree unchanged.
-The RTL, bench, cases and model of release 1.4 are patches in
-`eco/release_1_4` that `make r14-design` applies to a copy in
-`build/r14/design`, so `rtl/`, `tb/`, `tests/` and `model/` stay release
-1.3's and `make` still builds 1.3 byte for byte. The hand-off views are in
-`handoff/release_1_4`, and the abstract equals release 1.3's but for its
-header's checksum, so the SoC takes release 1.4 in place of 1.3.
+Release 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst)) has release
+1.4's function, register map, die, pins, pin order, macro places and power
+grid, and its abstract differs from 1.4's only in the layout checksum and in
+obstructions over the whole block on the RVT implant layers, which its
+threshold swap brings. Its RTL is release 1.4's with two patches in
+`eco/release_1_5`: the identifiers, and the power change
+(`rtl_power.patch`). The power change puts an ICGx8DC gate at each of the
+ten macro clock pins that the workload accesses on less than 90% of their
+edges (four spectrum, two coefficient, both ports of the two candidate
+lists), enabled by the chip enable at the pin after the BIST collar, and an
+ICGx1 gate on each of 44 register banks that load under an RTL enable,
+enabled by every condition under which the bank takes a new value (the
+settings' core reset included), with the bank's own hold path removed. The
+eight FFT delay-line pins, accessed on 99.9% of their edges, stay ungated.
+The layout flow stitches the chains again by clock leaf once the tree is
+built, lets the hold passes use the kit's HB cells, listed by each pass,
+and swaps data-path cells from LVT and SLVT to RVT after the routed repair
+where every path through them keeps +15 ps of setup at SS.
+
+| Target of release 1.5 | Release 1.4 (run `release_1_4`) | Release 1.5 (run `release_1_5`) |
+|---|---|---|
+| Sign-off power, sustained workload, TT: at most 50.0 mW | 59.72 mW | 47.21 mW |
+| Hold buffers, own census: at most 2,500 | 3,542 | 2,372 (1,401 of them HB cells) |
+| Every limit of the 1.0 GHz grade | met | met, but for the one endpoint that the sign-off timer leaves unconstrained in shift (pending row) |
+
+The macro gates save 9.26 mW and the bank gates 1.50 mW (1.78 mW
+predicted; the tree's buffers draw 0.75 mW less, since the flip-flops'
+clock-pin load is charged to them), and the chains' 77 lockup latches in
+place of 455, the hold buffers, other logic (0.24 mW of it from the swap) and leakage save 0.92 mW more
+([power/README.rst](power/README.rst), Power split of release 1.5). The
+gating check, the project's own, runs the workload on the patched RTL and
+on the final netlist and passes all 54 gates, each passing exactly its
+load edges; it fails on a gate enabled on every edge, on gates that block
+an access and on the settings gate without its reset term (`make
+gating-check REL=1.5`, in CI).
+
+The pending row: in scan shift the tester holds the stream inputs at 0, so
+the enable of the input buffer's bank gate is constant low and only its
+test enable, high in shift, passes the clock, as the kit's Liberty
+statetable gives it. The sign-off timer takes that gate as closed, so the
+68 registers behind it have no clock in shift, and the core reset
+synchronizer's first stage, whose D only its chain predecessor (one of
+those registers) drives in shift, is left unconstrained. The router clocks
+those registers and times that endpoint at +66.5 ps of hold at SS and
++27.1 ps at FF; the own check `make check-shift-gates REL=1.5` stands in,
+and fails when that gate's test enable is held low. Release 1.5's first
+gated layout, before the chains were stitched by leaf, passed `constrained`
+because a lockup latch preceded that stage.
 
 Releases 1.0 to 1.3 and the 1.1 GHz grade's release 1.2 read `VERSION`
 0x5B0100 and IDCODE 0x15B01001, and address 0x16 reads 0. Release 1.4
-reads `VERSION` 0x5B0104 and IDCODE 0x25B01001, and `REFUSED` at 0x16.
-Releases 1.1 (run `release_1_1`, DEF sha256 100457bd..., commit 7b902c7)
-and 1.3 (run `release_1_3`, DEF sha256 371abde4..., commit f3ca973) stay
+reads `VERSION` 0x5B0104 and IDCODE 0x25B01001, and release 1.5
+0x5B0105 and 0x35B01001, both with `REFUSED` at 0x16. Releases 1.1 (run
+`release_1_1`, DEF sha256 100457bd..., commit 7b902c7), 1.3 (run
+`release_1_3`, DEF sha256 371abde4..., commit f3ca973) and 1.4 stay
 buildable and signed off with their own configurations and views.
 
-`make signoff` in a clean checkout of commit 84b9ea0 built and signed off
-all four releases, 1.1, 1.2, 1.3 and 1.4, in turn in 216 minutes, with make
-run without `-j` and the sign-off command with `-j 6` (`NUM_CORES=6`) on
-this 15-core machine. It rebuilt the layouts of releases 1.0 to 1.4 byte
-for byte (DEF sha256 108f314c..., 100457bd..., fbd5cec7..., 371abde4...
-and e8c5a3e2...), and the hand-off views of each release as committed. The
-sign-off command gave SIGNOFF PASS on each (31 checks, the record
-compared), and every own layout and netlist check passed, each failing on
-its bad input. The commits after it change only release 1.5's lines of the
-Makefile and documents. The GDS of a rebuild differs only in the date
-stamps of its library and cell records. CI passed in a fresh clone
-with an empty HOME at commit 181482e in 792 s (19 passed, 0 failed), the
-patched copies of releases 1.4 and 1.5 and their benches among its steps.
-
-Release 1.5 is under way: an all-layer revision of the 1.0 GHz grade that
-is to save power by gating the macros' idle clock edges and the clocks of
-register banks that seldom load, with fewer hold buffers (targets at most
-50.0 mW on the sustained workload and at most 2,500 hold buffers). Its
-first step measured release 1.4 and changed no function or layout
-([runs/release_1_5_measure.rst](runs/release_1_5_measure.rst)). Of run
-`release_1_4`'s 59.72 mW, the 18 macro clock pins take 34.61 mW, the eight
-FFT delay-line pins 20.34 mW of them, accessed on 99.9% of their edges.
-The other ten pins are accessed on 1.7% to 59.6% of their edges in the
-workload, and gates on them and on four register banks that load under an
-enable predict 49.92 mW. Release 1.4 has 3,542 hold buffers: 1,289 on scan
-stitches, 389 at macro inputs, 1,846 functional and 18 mixed. Release 1.5's
-identifiers, `VERSION` 0x5B0105 and IDCODE 0x35B01001, are patches in
-`eco/release_1_5` that `make r15-design` applies after release 1.4's, and
-the bench passes its twelve runs on that copy. Nothing of release 1.5 is
-signed off.
+`make signoff` now builds and signs off releases 1.1 to 1.5 in turn. It has
+not yet been run from a clean checkout with release 1.5 in it. The last
+clean run, of commit 84b9ea0, built and signed off releases 1.1 to 1.4 in
+216 minutes, with make run without `-j` and the sign-off command with `-j
+6` (`NUM_CORES=6`) on this 15-core machine: it rebuilt the layouts of
+releases 1.0 to 1.4 byte for byte (DEF sha256 108f314c..., 100457bd...,
+fbd5cec7..., 371abde4... and e8c5a3e2...) and the hand-off views of each
+release as committed, sign-off gave SIGNOFF PASS on each (31 checks, the
+record compared), and every own layout and netlist check passed, each
+failing on its bad input. The flow scripts changed for release 1.5 leave
+release 1.3's placement, tree and global-route databases byte for byte as
+they were, and the own checks give releases 1.1 to 1.4 the same logs. The
+GDS of a rebuild differs only in the date stamps of its library and cell
+records.
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
@@ -111,46 +133,46 @@ from a malformed word (commit 122a48e,
 
 ## Targets and results
 
-Figures of release 1.4 are from run `release_1_4` and those of release 1.2
-from run `release_1_2`, unless the row names another source. Releases 1.1
-and 1.3 are in the [release notes](doc/release_notes.rst); release 1.4's
-timing, clock, drop and power figures equal release 1.3's to the figure
-shown, because no cell and no untouched wire moved. The 1.1 GHz grade is
-timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and its
-BIST-load check takes 3.3 mW a macro. Its other limits are those of the
+Figures of release 1.5 are from run `release_1_5` and those of release 1.2
+from run `release_1_2`, unless the row names another source. Releases 1.1,
+1.3 and 1.4 are in the [release notes](doc/release_notes.rst). The 1.1 GHz
+grade is timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and
+its BIST-load check takes 3.3 mW a macro. Its other limits are those of the
 1.0 GHz grade. A cell that reads "passes" means that the check passed on
 that layout and its figure was not recorded.
 
-| Target | Specification | 1.0 GHz grade, release 1.4 | 1.1 GHz grade, release 1.2 | Source |
+| Target | Specification | 1.0 GHz grade, release 1.5 | 1.1 GHz grade, release 1.2 | Source |
 |---|---|---|---|---|
 | Throughput | one chirp per 1,024 cycles | 1,024 cycles a chirp (`bench_chirp_cycles`) | 1,024 cycles a chirp | sign-off `bench`, run `workload` |
-| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs of the patched bench (`bench_max_max_ready_low`), the refusal and interleave cases among them | the RTL of release 1.1, and its twelve runs pass at 0.909 ns | sign-off `bench` |
-| Identifiers and `REFUSED` | `VERSION` 0x5B0104, IDCODE 0x25B01001, `REFUSED` set by the first refused word, cleared by a core reset | read in the twelve runs of the patched bench; IDCODE shifted out of the final netlist in its BIST and four-state runs; 19 hand-made mutants of the new logic killed | 0x5B0100 and 0x15B01001, no `REFUSED` | sign-off `bench`, `make check-netsim`, [tb/README.rst](tb/README.rst) |
-| Metal only | release 1.3's cells, fill, pins, outline and clock tree kept | 0 cells added, removed, resized or moved; 31 nets routed again, every other net's wiring equal to release 1.3's | not a metal-only release | sign-off `frozen`, own check `check-wiring` |
-| Changed cones proved | no register of a changed cone left to random cycles | none among the 1,188 undecided points; the layout equals the reference netlist and the patched RTL | not applicable | sign-off `equiv`, `rtl`, own check `check-unproved` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by two lockup latches behind falling-edge TAP registers), +44.2 ps between flip-flops, +153.6 ps through the ECO's nets | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py`, `make eco-paths` |
-| Hold at FF, 10 ps, all four modes | slack >= 0 | +8.2 ps, +20.6 ps through the ECO's nets | +7.9 ps | sign-off `slack`, `make eco-paths` |
-| Clock skew, clock-pin slew | sign-off bars | 19.8 ps, 29.2 ps | 18.8 ps, passes | sign-off `clocks` |
-| Clock insertion, latest register at SS | 30% of the core period | 264.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
-| Cells | about 52,000 planned, at most 156,000 | 59,942 in the release's reference netlist, release 1.3's synthesis with three units rebuilt from the patched RTL | 60,380, the netlist of release 1.1 | sign-off `size` |
+| Input never stopped | `s_axis_tready` low at most 6,144 cycles with `m_axis_tready` high, any word sequence | at most 3,071 cycles over the twelve runs of the patched bench (`bench_max_max_ready_low`) | the RTL of release 1.1, and its twelve runs pass at 0.909 ns | sign-off `bench` |
+| Identifiers and `REFUSED` | `VERSION` 0x5B0105, IDCODE 0x35B01001, `REFUSED` as in release 1.4 | read in the twelve runs of the patched bench; IDCODE shifted out of the final netlist in its BIST and four-state runs | 0x5B0100 and 0x15B01001, no `REFUSED` | sign-off `bench`, `make check-netsim` |
+| Clock gating | idle macro edges and idle bank loads gated, every access and load passed | 10 macro gates and 44 bank gates; in the workload every idle edge gated and every load edge passed, on the patched RTL and the final netlist | none | own check `make gating-check`, `gating-check-netlist` |
+| Equivalence | the layout equals the patched synthesis and the patched RTL | proved | proved | sign-off `equiv`, `rtl` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by lockup latches behind falling-edge TAP registers, as in release 1.4); the threshold swap keeps +15 ps on every path through a swapped cell | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, swap stage log |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +7.5 ps | +7.9 ps | sign-off `slack` |
+| Constrained endpoints | every register input timed in some mode | one endpoint left unconstrained in shift by a fault of the sign-off timer; the router times it (+66.5 ps hold at SS, +27.1 ps at FF) | met | sign-off `constrained` (pending row), own check `check-shift-gates` |
+| Clock skew, clock-pin slew | sign-off bars | 29.9 ps, 27.2 ps; macro gate outputs at most 46.4 ps at SS | 18.8 ps, passes | sign-off `clocks`, own check `check-clocks` |
+| Clock insertion, latest register at SS | 30% of the core period | 284.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
+| Cells | about 52,000 planned, at most 156,000 | 58,146 in the synthesized netlist | 60,380, the netlist of release 1.1 | sign-off `size` |
 | Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um), release 1.1's die | the same die | sign-off `goals` |
-| Utilization and outline | 56%, 1.3:1 | 56.4%, 1.302:1, core 196.94 x 151.20 um, 10,258 um2 of cells, spare cells included | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final`, sign-off cell area |
-| SLVT share | at most 35% | 6.9% | 8.8% | own check `check-final` |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them (the flag's too), longest stitch 34.1 um (pins included), all shift in the final netlist's simulation | passes | own checks |
-| Lockup latches | one at every clock and branch crossing of a chain | 493 crossings, each with a latch | passes, 450 latches | own check `check-final` |
-| Macro clock arrival | within 30 ps of its own branch's registers nearby | 8.2 ps | passes | own check `check-clocks` |
-| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), 5,340 on the final netlist with its 13 stuck bits found, 5,125 inside the controller, counted from the RTL | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist`, specification (Test architecture) |
-| Static IR drop, sustained workload | at most 3% a rail | 2.27% | 2.51% | sign-off `ir` |
-| Static IR drop, all macros in BIST | at most 3% a rail | 1.61% VDD, 1.47% VSS | 1.79% | own check `ir-bist` |
-| Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings | passes | own check `check-cells` |
-| Spare cells | every standard cell within 20 um (x plus y) of a cluster, a cluster in every macro channel | 68 clusters; 13 cells used in clusters 21, 36 and 37, 871 free; cluster reach 17.7 um; nearest free spare of a kind 18.1 to 32.2 um, of an always-on flop 230.6 um (2 left) | none | own checks `check-spares`, `spare-reach` |
-| Decap | locked, in the final DEF | 2,296 cells, 341.2 um2, all in place | none placed (DECAP cells laid as fill only) | own check `check-spares` |
+| Utilization and outline | 56%, 1.3:1 | 55.1%, 1.302:1, core 196.9 x 151.2 um, 10,045 um2 of cells | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final` |
+| SLVT share | at most 35% | 3.6% (35,491 cells swapped to RVT) | 8.8% | own check `check-final` |
+| Hold buffers | at most 2,500 (release 1.5's target) | 2,372: 553 stitch, 714 macro input, 1,098 functional, 7 mixed | not counted | own check `make hold-census` |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them, stitched again by clock leaf, longest stitch 39.6 um, all shift in the final netlist's simulation | passes | own checks `check-final`, `check-chain-rules`, `check-scan` |
+| Lockup latches | one at every clock and branch crossing of a chain | 77 crossings, each with a latch, and none at the 329 steps into gated banks of the same branch | passes, 450 latches | own checks `check-final`, `check-chain-rules` |
+| Macro clock arrival | within 30 ps of its own branch's registers nearby | 9.4 ps, the gated pins through their gates | passes | own check `check-clocks` |
+| BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), 5,340 on the final netlist with its 13 stuck bits found | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist` |
+| Static IR drop, sustained workload | at most 3% a rail | 2.19% | 2.51% | sign-off `ir` |
+| Static IR drop, all macros in BIST | at most 3% a rail, every macro gate open | 1.60% VDD, 1.36% VSS | 1.79% | own check `ir-bist` |
+| Barred cells | the platform's don't-use list | none but hand-placed cells named in the flow settings, the macro gates, the HB cells that the hold passes list and the RVT cells that the swap lists | passes | own check `check-cells` |
+| Spare cells | every standard cell within 20 um (x plus y) of a cluster, a cluster in every macro channel | 68 clusters, every spare free, no spare flop behind a gate | none | own check `check-spares` |
+| Decap | locked, in the final DEF | 2,420 cells, 383.6 um2, all in place | none placed (DECAP cells laid as fill only) | own check `check-spares` |
 | Signal layers | M1 to M7, M8 and M9 power only | met | met | sign-off `routing` |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% lines and branches | 99.26% lines, 99.13% branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
+| Coverage | 90% lines and branches | 99.35% lines, 99.12% branches | 99.25% lines, 99.13% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Hand-off views | equal to a rebuild | 15 of 15, the spare map and its reach report among them | 13 of 13 | sign-off `rebuilt` |
-| Power |  | 59.7 mW on the sustained workload, estimated | 65.9 mW, estimated | sign-off `power` |
+| Hand-off views | equal to a rebuild | 14 of 14 | 13 of 13 | sign-off `rebuilt` |
+| Power |  | 47.2 mW on the sustained workload, estimated | 65.9 mW, estimated | sign-off `power` |
 
 The macros have only a typical timing view, so every figure that rests on
 them is an estimate and carries a 10% derate. The power figure and the drop
@@ -158,7 +180,7 @@ on the sustained workload rest on the kit Liberty's energy per macro clock
 edge (1.345 pJ an edge of each clock pin). Sign-off's power report of
 release 1.1 gives 1.86 to 5.22 mW a macro on the workload, a two-clock
 register file counting both clock pins, and 36.4 mW for the 13 of the
-block's 60.0 mW (36.4 of 59.7 mW in releases 1.3 and 1.4). Neither figure counts
+block's 60.0 mW (36.4 of 59.7 mW in releases 1.3 and 1.4, and 27.1 of 47.2 mW in release 1.5, whose gated pins are charged only on their accesses). Neither figure counts
 the decap, for which the kit states no capacitance. Only the own BIST-load check (`make ir-bist`) takes the
 specification's 3 mW a macro at full access.
 
@@ -166,7 +188,8 @@ specification's 3 mW a macro at full access.
 
 Release 1.0 closed the review's findings F1 to F5, release 1.1 review S7,
 release 1.2 the grade's findings G1 to G5, release 1.3 the spare-cell
-findings H1 to H5, and release 1.4 the metal-only findings I1 to I5
+findings H1 to H5, release 1.4 the metal-only findings I1 to I5, and
+release 1.5 the power-recovery findings J1 to J5 and K1 to K3
 ([doc/design_review.rst](doc/design_review.rst)). Release 1.4 also closes
 two weaknesses of releases 1.1 to 1.3: software can tell release 1.4 from
 the others by `VERSION` and IDCODE, and a refused word from a malformed one
@@ -178,6 +201,27 @@ release closed.
 Open, as known weaknesses rather than failed checks (every release unless
 marked):
 
+- Release 1.5 is not signed off: sign-off's `constrained` check fails on
+  one endpoint in shift, a fault of the sign-off timer (pending row; the
+  router's `check-shift-gates` stands in). `make signoff` has not been run
+  from a clean checkout with release 1.5 in it.
+- Release 1.5: the macro-input hold class rose from 431 buffers in its
+  first layout without gates (389 in release 1.4) to 714, at gated and
+  ungated macros alike; the cause was not worked out. The routed repair
+  uses plain buffers, not HB cells (903 of the 2,372). The latest register
+  arrives at 284.5 ps of the 300 ps insertion bound at SS.
+- Release 1.5: the gating check counts gated edges against load conditions
+  read by hand from release 1.4's RTL, on the workload and the bench's
+  twelve runs. The LMS term of the coefficient write-word gates is never
+  exercised, since no run starts the LMS, and three gates never load in
+  the workload. Which registers a gate clocks is left to the bench, since
+  the hold paths are removed. Banks of kind `use` (CFAR windows and
+  values, comparator scores, collar read words) stay ungated, with no
+  proof that their held values are unused.
+- Release 1.5: the abstract differs from release 1.4's in whole-block
+  obstructions on the RVT implant layers as well as its checksum. The
+  four-state bench's log counts the 59 gate enables that it watches among
+  its "registers named after unit ports".
 - The two mutants that sign-off's draw leaves alive, #25 (the always-on
   clock gate's `SE` at 1) and #101 (`coef_req_bin[9]` at 0 in the
   coefficient port's bank compare), can change no output, by an argument
@@ -254,18 +298,21 @@ in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3, 1.4), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1`, `REL=1.2`, `REL=1.3` or `REL=1.4` does one |
+| `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3, 1.4, 1.5), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1` to `REL=1.5` does one |
+| `make r15` | Release 1.5 to GDS in `build/r15`: the patched copy (`r15-design`), its synthesis (`r15-synth`), floorplan from the table, placement with spare cells, clock tree with the chains stitched again by leaf, routing with decap, routed repair, threshold swap and the final views (`r15-floorplan`, `r15-place`, `r15-cts`, `r15-grt`, `r15-route`, `r15-eco`, `r15-swap` for one stage) |
+| `make gating-check`, `make gating-check-netlist` | Release 1.5's gated edges against each gate's load condition in the workload, on the patched RTL and on the final netlist ([power/README.rst](power/README.rst)) |
+| `make check-chain-rules`, `make check-shift-gates` | Release 1.5: lockup latches at every change of top-level branch and nowhere else, traced through the gates, and shift timing behind the bank gates in the router |
 | `make r14` | Release 1.4 to GDS in `build/r14`: the patched copy of the sources (`r14-design`), its synthesis (`r14-synth`) and reference netlist (`r14-splice`), the ECO table applied to release 1.3's final database (`r14-apply`), the changed nets routed with every other net held (`r14-route`), and the final report and GDS |
 | `make check-changed-cones`, `make check-unproved`, `make check-wiring`, `make eco-paths`, `make spare-reach` | Release 1.4: the registers whose logic changed, the changed cones among the proof's unproved points, every untouched net's wiring against release 1.3, the paths through the ECO's nets, and the reach of each kind of free spare (`REL=1.3` writes 1.3's into `runs/`) |
 | `make r13` | Release 1.3 to GDS in `build/r13`: floorplan from the table, placement with spare cells and the stitch, clock tree, routing with decap, routed repair, fill and the final views (`r13-floorplan`, `r13-place`, `r13-cts`, `r13-grt`, `r13-route`, `r13-eco` for one stage) |
 | `make final` | Release 1.1 to GDS: release 1.0, then the functional ECO (`eco-synth`, `eco-target`, `eco-route`) and the release's synthesised netlist (`eco-splice`), in `build/eco` |
 | `make grade` | Release 1.2, the 1.1 GHz grade, to GDS: release 1.1, then the grade's ECO (`grade-eco`), in `build/grade_1100` |
 | `make synth`, `make place`, `make base` | Release 1.0: synthesis with cell counts by unit, placement, and the layout to GDS in `build/flow/final` |
-| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against the release it starts from, clock skew and insertion, drop under the BIST load, barred cells, and for releases 1.3 and 1.4 the spare cells and decap (1.4 against its ECO table); `REL` picks the release (1.4 by default) |
+| `make check-final`, `make check-macros`, `make check-clocks`, `make ir-bist`, `make check-cells`, `make check-spares` | Own checks of the final layout: outline, chains, SLVT share, macro places against the release it starts from, clock skew and insertion, drop under the BIST load, barred cells, and for releases 1.3 to 1.5 the spare cells and decap (1.4 against its ECO table); `REL` picks the release (1.4 by default) |
 | `make views`, `make handoff` | Hand-off views of the final layout, and the copy of the committed ones into `handoff/` |
 | `make check-lef check-lib check-sdc` | The abstract, the Liberty models and the stand-alone constraints checked against the layout |
 | `make hold-census` | Hold buffers of the final layout by class, and the functional ones by the clock branches they join |
-| `make r15-design` | Release 1.5's patched copy of the sources in `build/r15/design`: release 1.4's patches, then 1.5's identifier patches |
+| `make r15-design` | Release 1.5's patched copy of the sources in `build/r15/design`: release 1.4's patches, then 1.5's identifier and power patches |
 | `make access-count`, `make access-count-netlist`, `make power-split` | Release 1.4's macro accesses and bank loads in the workload run, on the patched RTL and on the final netlist, and the power split of its sign-off run with the saving of each possible clock gate ([power/README.rst](power/README.rst)) |
 | `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
 | `make picture` | Picture of the final layout, with the spare clusters and decap of releases 1.3 and 1.4 marked, and the map of an ECO's cells or, for release 1.4, of its rerouted nets and used spares |
