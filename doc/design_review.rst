@@ -577,8 +577,11 @@ reading of the plan before the second step.
        pins are clocked only while the back-end and pairing branches run,
        and gating them saves 9.26 mW. With four banks that load under an
        RTL enable, the prediction is 49.92 mW, and 48.68 mW with every
-       such bank. Sign-off ``power`` on release 1.5 beside the prediction
-       is for the second step
+       such bank. Release 1.5 gates the ten pins and all 44 such banks, and
+       sign-off ``power`` on run ``release_1_5`` gives 47.21 mW (make
+       power-split REL=1.5: the macro gates save 9.26 mW, the bank gates
+       1.50 mW against 1.78 mW predicted, the tree's buffers 0.75 mW more).
+       The threshold swap leaves out every clock-network cell
    * - J4
      - None of the plan's hold remedies can be carried out as written.
        Chains are stitched at global placement, before any clock leaf
