@@ -1,15 +1,18 @@
 Snowbrush-PF release notes
 ==========================
 
-Snowbrush-PF is released as signed-off layouts of one flat block in two
-speed grades of the core clock, 1.0 GHz and 1.1 GHz, which share the die,
-pins and macro places. Each release below names the run that its figures
+Snowbrush-PF is released as layouts of one flat block in two speed grades
+of the core clock, 1.0 GHz and 1.1 GHz, which share the die, pins and macro
+places. Releases 1.0 to 1.4 are signed off, and release 1.5 goes out with
+one sign-off check open. Each release below names the run that its figures
 come from, and that run's record in ``runs/`` holds the detail. The newest
 release comes first.
 
 =======  =======  ================================================  =================  ============
 Release  Grade    Form                                              Run                DEF sha256
 =======  =======  ================================================  =================  ============
+1.5      1.0 GHz  All-layer revision of 1.4 with macro and bank     ``release_1_5``    97e9d0a0...
+                  clock gates
 1.4      1.0 GHz  Metal-only revision of 1.3 with its spare cells   ``release_1_4``    e8c5a3e2...
 1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  ``release_1_3``    371abde4...
                   and decap
@@ -17,6 +20,223 @@ Release  Grade    Form                                              Run         
 1.1      1.0 GHz  Functional ECO on the final database of 1.0       ``release_1_1``    100457bd...
 1.0      1.0 GHz  First implementation                              ``final_outline``  108f314c...
 =======  =======  ================================================  =================  ============
+
+Release 1.5: clock gating
+-------------------------
+
+Release 1.5 is an all-layer revision of release 1.4 and the current release
+of the 1.0 GHz grade. It keeps release 1.4's function, register map and
+pins, gates the clocks of idle macro pins and idle register banks, and
+draws 47.2 mW on sign-off's sustained workload where release 1.4 draws
+59.7 mW. It is not signed off. Sign-off's ``constrained`` check fails on
+one endpoint in shift through a fault of the sign-off timer, which
+``signoff/pending`` lists as one ``tool:`` row under release 1.5's name, so
+the sign-off command gives SIGNOFF OPEN on it, not SIGNOFF PASS (see Open
+in this release, below).
+
+For users only the identifiers change:
+
+==================  ======================  ======================
+Item                Release 1.4             Release 1.5
+==================  ======================  ======================
+``VERSION`` (0x00)  0x5B0104                0x5B0105
+IDCODE              0x25B01001 (version 2)  0x35B01001 (version 3)
+``REFUSED`` (0x16)  Refused-word flag       Unchanged
+==================  ======================  ======================
+
+Releases 1.0 to 1.3 read ``VERSION`` 0x5B0100 and IDCODE 0x15B01001,
+release 1.4 reads 0x5B0104 and 0x25B01001, and release 1.5 reads 0x5B0105
+and 0x35B01001. ``REFUSED`` is at address 0x16 in releases 1.4 and 1.5,
+and that address is unused before. The 1.1 GHz grade stays at release 1.2
+with the identifiers of releases 1.0 to 1.3 (Interface, Identifiers by
+release). The cases of release 1.5 differ from release 1.4's only in the
+answers to reads of ``VERSION``.
+
+The release takes the ECO form of the requirements. ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` stay as release 1.3 has them, and ``make
+r15-design`` applies the patches of ``eco/release_1_4`` and then those of
+``eco/release_1_5`` to a copy in ``build/r15/design``. Release 1.5's
+identifier patches for the bench, model and cases were locked with the
+bench before the power change was made (design review J5). The power
+change is ``eco/release_1_5/rtl_power.patch``, and its gate set comes from
+the measurement of release 1.4 (``runs/release_1_5_measure.rst``).
+
+The clock gating
+~~~~~~~~~~~~~~~~
+
+Ten macro clock pins are gated: those of the four spectrum macros and the
+two coefficient macros, and both ports of the two candidate lists. Each has
+a gate of its own on an ICGx8DC cell, whose enable is the chip enable at
+the pin after the BIST collar's multiplexer, so a BIST run clocks the macro
+as before. The worst output slew of these gates is 46.4 ps at SS and
+22.5 ps at FF. The eight pins of the FFT delay lines are accessed on nearly
+every edge and stay ungated.
+
+Forty-four register banks, 2,267 registers in all, are gated through ICGx1
+cells with their test enable on ``scan_en``, so every bank shifts in scan
+shift. A bank gate opens under every condition in which the bank takes a
+new value, its synchronous reset included (design review K1). The banks'
+hold paths are removed, so a wrong enable is a functional fault that the
+bench can see. The five branch gates and the TAP clock multiplexer are as
+in release 1.4.
+
+Layout flow and threshold swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is laid out afresh in release 1.4's die (201.26 by 155.52 um),
+pins, pin order, macro places and power grid, with release 1.3's spare
+clusters and decap and every spare free. It is built by ``make r15`` in
+``build/r15`` with the settings of ``flow/release_1_5.mk``, from the flow
+of commit 1cee4d9 (DEF sha256 97e9d0a0...), and judged by
+``signoff/snowbrush_pf_1_5.toml`` against the 1.0 GHz grade's locked
+limits. Its frozen check holds ports, pins, pin order and outline to
+release 1.4's final DEF. Four changes of the flow scripts take effect for
+release 1.5 alone:
+
+* Each macro gate stays at its pin in place of the pin's clock buffer, and
+  its clock input is hung on the nearest clock leaf after the tree is built
+  (design review J1).
+* Every clock trace of the flow and of the checks passes through bank and
+  macro gates to the branch gate above them, and no spare flop or macro
+  gate hangs behind a bank gate (design review K2).
+* Once the tree is built, each chain is stitched again in order of clock
+  leaf. Leaf changes fell from 5,527 to 1,406 and lockup latches from 455
+  to 77, with 20 chains of 625 to 626 cells and a longest stitch of
+  39.6 um (design review J4).
+* The hold passes of the tree and global-route repairs may use HB1xp67 to
+  HB4xp67, and the barred-cell check admits an HB cell only where a hold
+  pass listed it. Setup repair keeps the don't-use list.
+
+After the routed repair, a stage of its own (``r15-swap``) moves data-path
+cells from LVT and SLVT to RVT where every path through them keeps at least
++15 ps of setup at SS. It moved 35,491 cells: 1,399 buffers, 13,238
+inverters and 20,854 logic cells, and no flip-flop. Clock-network cells,
+lockup latches, the scan muxes of the asynchronous-reset flops and spare,
+tie and decap cells are never swapped (design review K3). Leakage fell from
+2.488 to 2.233 mW at SS and from 1.730 to 1.713 mW at FF, of which the
+macros draw 1.676 mW at each corner. By the router's own timing after the
+swap, the worst setup slack at SS is +15.0 ps in func, capture and mbist.
+
+Figures
+~~~~~~~
+
+The figures of release 1.5 are from sign-off's whole run of the released
+layout (run ``release_1_5``) and from the project's own checks on it, and
+those of release 1.4 from run ``release_1_4``:
+
+=====================================  ===========================  ===========================
+Figure                                 Release 1.4                  Release 1.5
+=====================================  ===========================  ===========================
+Power, sustained workload, TT          59.724 mW                    47.215 mW (target at most
+                                                                    50.0 mW)
+Hold buffers (own census)              3,542                        2,372 (target at most
+                                                                    2,500)
+Setup at SS, every path                0.0 ps (lockup latches       0.0 ps (the same)
+                                       borrowing)
+Hold at FF                             +8.2 ps                      +7.5 ps
+Clock skew                             19.8 ps                      29.9 ps
+Clock-pin slew                         29.2 ps                      27.2 ps
+Insertion, latest register, SS (own    264.5 ps                     284.5 ps
+check, bound 300 ps)
+Static drop, sustained workload        2.27%                        2.19%
+Synthesized cells                      59,942                       58,146
+Cell area                              10,258.4 um2                 9,882.5 um2
+Utilization                            56.4% (own outline check)    55.1% (sign-off)
+SLVT share (own check)                 6.9%                         3.6%
+Wire length                            355.7 mm                     320.0 mm
+Lockup latches                         493                          77
+Longest stitch                         34.1 um                      39.6 um
+Coverage, lines and branches           99.26%, 99.13%               99.35%, 99.12%
+Mutants caught, all and control        29 of 30, 19 of 20           29 of 30, 19 of 20
+=====================================  ===========================  ===========================
+
+The layout holds 63,729 placed cells, with no router violation and no DRC
+error. Of the 12.51 mW saved, the macro gates save 9.26 mW, as the
+measurement of release 1.4 predicted, and the bank gates 1.50 mW against
+1.78 mW predicted. Most of the rest comes from the layout: 0.75 mW in the
+tree's buffers and inverters, 0.47 mW in other logic (0.24 mW of it from
+the threshold swap), 0.25 mW in the lockup latches, 0.15 mW in the hold
+buffers and 0.05 mW of leakage. The run record gives every class and gate
+(``runs/release_1_5.rst``, Power).
+
+The hold census (``make hold-census REL=1.5``) counts 553 buffers on scan
+stitches, 714 at macro inputs, 1,098 functional and 7 mixed, against
+1,289, 389, 1,846 and 18 in release 1.4. Of the 2,372, 1,401 are HB cells.
+The tree stage put in 1,453 (68 in its setup pass, 1,385 in its hold pass),
+the global routes none and the routed repair 903, and the hold pass sized
+16 input port buffers to HB cells, which the census counts as well.
+
+Checks
+~~~~~~
+
+Sign-off's whole run of the released layout was made before its hand-off
+views and its row of ``signoff.csv`` were committed. ``rebuilt`` and
+``record`` failed there for want of them, ``constrained`` failed on the
+endpoint below, and every other check passed. The ``--record`` run into
+``build/r15/signoff/full`` and the ``--release`` run followed. For their
+verdicts, see ``runs/release_1_5_signoff.txt``.
+
+The project's own checks ran on the released layout as follows:
+
+* The gating check (``make gating-check REL=1.5``) passes all 54 gates on
+  the patched RTL's workload run, on each of the bench's twelve runs and
+  on the final netlist: every gate passes its load edges and no idle edge.
+  It fails on each of its bad inputs (Power measurements, Clock gating
+  check).
+* ``make check-shift-gates REL=1.5`` times shift in the router at both
+  corners. Every register behind a bank gate has a clock in shift, and the
+  endpoint that sign-off leaves unconstrained has +66.5 ps of hold at SS
+  and +27.1 ps at FF. ``check-shift-gates-bad`` fails with the gate's test
+  enable held low.
+* The netlist simulations run on the final netlist with IDCODE 0x35B01001:
+  a scan shift through the 20 chains with their 77 lockup latches, a clean
+  BIST run in 5,340 cycles and one for each of the 13 stuck bits, and the
+  four-state reset from closed and from unknown gates, with the enables of
+  the 59 clock gates and ``u_regs.refused`` watched. Each fails on its bad
+  netlist (Netlist simulations, Results of release 1.5).
+* The hand-off views are in ``handoff/release_1_5`` (14 files). The
+  abstract equals release 1.4's in size, pins and M1 to M8 obstructions.
+
+The design review's findings J1 to J5 and K1 to K3 name the check or run
+that covers each (Design review, Review of the power-recovery revision).
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's ``constrained`` check fails on one endpoint in shift, the D
+  pin of ``u_core_reset_sync.u_first.u_flop``, through a fault of the
+  sign-off timer. In shift the stream inputs are held at 0 by case
+  analysis, which holds the enable of ``u_input.u_gate_buffer`` low. The
+  timer then takes the gate as closed, although its test enable is high in
+  shift, and leaves the 68 registers behind it without a clock in shift.
+  The endpoint's chain predecessor is among them. The router clocks them
+  and times the endpoint (``make check-shift-gates REL=1.5`` above), and
+  the row in ``signoff/pending`` that begins ``tool:`` records the fault.
+  While that row stands, release 1.5 gets SIGNOFF OPEN. Run g1, laid out
+  before the chains were stitched again, passed ``constrained``.
+* The macro-input hold class rose from 389 buffers in release 1.4, and
+  431 in release 1.5's first layout without gates, to 714. The cause was
+  not worked out (``runs/release_1_5.rst``, Hold buffers).
+* ``make signoff`` has not been run from a clean checkout with release 1.5
+  in it. The last clean run, of commit 84b9ea0, built and signed off
+  releases 1.1 to 1.4 in 216 minutes with ``-j 6``.
+* The abstract differs from release 1.4's in whole-block obstructions on
+  the RVT implant layers (RVTN and RVTP), which the threshold swap brings,
+  as well as in its checksum. An SoC flow that compares the abstract with
+  release 1.4's must accept these two layers (Integration guide,
+  Release 1.5, power revision).
+* The routed repair buffers with BUFx2 and BUFx4 and cannot take HB cells
+  without a change to the tool scripts in ``tools/``. Its 903 buffers are
+  of those two cells.
+* The gating check's workload run, its only run on the final netlist,
+  never starts the LMS, so the LMS term of the two coefficient write-word
+  gates is judged only in the bench's other runs (``make gating-check-runs
+  REL=1.5``), where it loads, and a copy of the RTL without the term fails
+  the bench's ``adapt`` run. No run of the bench puts an LMS write in the
+  same cycle as a walk read, so the part of the term that stops the load
+  behind a walk read is never exercised. Both were found by a probe that
+  ran the gating check on the twelve runs with these conditions alone in
+  its gate table, in a scratch folder.
 
 Release 1.4: the refused-word flag
 ----------------------------------
