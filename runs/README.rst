@@ -39,6 +39,20 @@ release_1_4              sign-off (PASS,  0.0 ps *    0          +8.2 ps   0    
                          release),
                          metal-only ECO
                          on release_1_3
+first layout (1.5)       final layout,
+                         identifier
+                         patches only,
+                         no gates
+g1                       sign-off, first
+                         gated layout
+g2                       sign-off, g1
+                         with chains
+                         stitched again
+                         and HB cells
+release_1_5              sign-off (see    0.0 ps *    0          +7.5 ps   not          0      9,882.5
+                         its excerpt),    recorded
+                         g2 with the
+                         threshold swap
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -63,3 +77,19 @@ are in ``release_1_4_paths.txt`` and those through the ECO's nets in
 ``release_1_4_eco_paths.txt``, its ECO map is ``release_1_4_eco_map.png``,
 and ``release_1_3_spare_reach.tsv`` gives release 1.3's reach of each kind
 of spare, written by ``make spare-reach REL=1.3``.
+
+Runs g1, g2 and release_1_5 lay release 1.5 out afresh from release 1.4's
+RTL with the power patch, which gates ten macro clock pins and 44 register
+banks. The first layout of 1.5, made from the identifier patches alone, is
+the baseline of the hold census. Run g1 is the first gated layout, g2
+stitches the chains again by clock leaf and uses HB cells in the hold
+passes, and release_1_5 is g2 after the threshold swap, the released layout
+(DEF sha256 97e9d0a0...). All four are in ``release_1_5.rst``, which gives
+the figures of the first three, so the table gives figures for
+release_1_5 alone. The measurement of release 1.4 that chose the gates is
+in ``release_1_5_measure.rst``. Sign-off's ``constrained`` check fails on
+release_1_5 on one endpoint in shift, through a fault of the sign-off timer
+that ``signoff/pending`` lists, and g1 passed it. For the verdicts of
+release_1_5's ``--record`` and ``--release`` runs, see
+``release_1_5_signoff.txt``. The global-route overflow of release_1_5 was
+not taken into this table.
