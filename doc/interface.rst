@@ -7,7 +7,8 @@ shares the input stream, and register reads come back in the output stream.
 Every port is synchronous to ``clk`` except the TAP, which runs on
 ``tap_tck``. This page gives what you need to drive and check the block from
 its ports. Release 1.4 adds the register ``REFUSED`` and new identifiers to
-releases 1.1 to 1.3, and the page names the release wherever they differ.
+releases 1.1 to 1.3, release 1.5 keeps release 1.4's interface with new
+identifiers again, and the page names the release wherever they differ.
 
 Ports
 -----
@@ -179,8 +180,9 @@ read-only or unused address is ignored.
 ====  ================  ====  ========  ============================================
 Addr  Name              R/W   Reset     Fields
 ====  ================  ====  ========  ============================================
-0x00  ``VERSION``       R     0x5B0104  Design identifier. Releases 1.0 to 1.3 read
-                                        0x5B0100 (Identifiers by release)
+0x00  ``VERSION``       R     0x5B0105  Design identifier. Releases 1.0 to 1.3 read
+                                        0x5B0100, release 1.4 0x5B0104
+                                        (Identifiers by release)
 0x01  ``CTRL``          RW    0x3       [0] cancel_en, [1] lms_en
 0x02  ``CFAR_SCALE``    RW    40        [7:0] threshold factor T
 0x03  ``CFAR_MIN``      RW    64        [23:0] least peak power
@@ -202,7 +204,7 @@ Addr  Name              R/W   Reset     Fields
 0x14  ``LMS_UPDATES``   R     0         [23:0] coefficient updates written
 0x15  ``DROPPED``       R     0         [11:0] up peaks dropped, [23:12] down peaks
 0x16  ``REFUSED``       R     0         [0] a configuration word was refused
-                                        (release 1.4, unused before it)
+                                        (releases 1.4 and 1.5, unused before)
 ====  ================  ====  ========  ============================================
 
 Counters saturate at their largest value and clear only on a core reset.
@@ -267,11 +269,11 @@ sample and its last, including the discarded tail of an over-long chirp.
 A refused word is not carried out. Nothing is written, ``COEF_INDEX`` does
 not step and a refused read gets no answer. It adds one to ``BAD_WORDS``, in
 stream order like a discarded word, so a read of ``BAD_WORDS`` after it
-counts it, and in release 1.4 it also sets ``REFUSED`` (see Refused-word
-flag). Words between chirps are never refused. With ``m_axis_tready``
-high, ``s_axis_tready`` is never low for more than 6,144 cycles at a time,
-apart from a core reset, a BIST run and the coefficient clear, and samples
-are then taken at one a cycle again.
+counts it, and from release 1.4 on it also sets ``REFUSED`` (see
+Refused-word flag). Words between chirps are never refused. With
+``m_axis_tready`` high, ``s_axis_tready`` is never low for more than 6,144
+cycles at a time, apart from a core reset, a BIST run and the coefficient
+clear, and samples are then taken at one a cycle again.
 
 To keep the input at full rate, send coefficient accesses inside chirps, one
 at a time, each after the second chirp after the previous one has taken its
@@ -288,14 +290,14 @@ run. ``s_axis_tready`` stays low until the clear is done (256 cycles).
 Refused-word flag
 ~~~~~~~~~~~~~~~~~
 
-In release 1.4, bit 0 of ``REFUSED`` is set by the first configuration word
-that the block refuses under the rules above, and stays set until a core
-reset. Bits 31 to 1 read 0. A refused word still adds one to ``BAD_WORDS``
-as well. Reserved-type words and the discarded samples of an over-long chirp
-are counted in ``BAD_WORDS`` but never set the flag, and neither do the
-words discarded when a BIST run starts. You can therefore tell a refusal
-from malformed traffic: when ``BAD_WORDS`` has grown and ``REFUSED`` reads
-0, every counted word was malformed or discarded.
+In releases 1.4 and 1.5, bit 0 of ``REFUSED`` is set by the first
+configuration word that the block refuses under the rules above, and stays
+set until a core reset. Bits 31 to 1 read 0. A refused word still adds one
+to ``BAD_WORDS`` as well. Reserved-type words and the discarded samples of
+an over-long chirp are counted in ``BAD_WORDS`` but never set the flag, and
+neither do the words discarded when a BIST run starts. You can therefore
+tell a refusal from malformed traffic: when ``BAD_WORDS`` has grown and
+``REFUSED`` reads 0, every counted word was malformed or discarded.
 
 A BIST run and the coefficient clear leave the flag as it is. A scan test
 loads it like any other register, and the core reset that must follow the
@@ -378,8 +380,9 @@ loads 0001. Unlisted codes select BYPASS.
 =====  ================  ======  ===========================================
 Code   Instruction       Length  Data register
 =====  ================  ======  ===========================================
-0001   IDCODE            32      0x25B01001 in release 1.4, 0x15B01001
-                                 before it (Identifiers by release)
+0001   IDCODE            32      0x35B01001 in release 1.5, 0x25B01001 in
+                                 release 1.4, 0x15B01001 before it
+                                 (Identifiers by release)
 1000   MBIST_CTRL        14      [0] start, [13:1] macro mask; 1 tests the
                                  macro
 1001   MBIST_STATUS      16      [0] busy, [1] done, [2] aborted,
@@ -410,11 +413,15 @@ Release  Grade    ``VERSION``  IDCODE       Address 0x16
 1.2      1.1 GHz  0x5B0100     0x15B01001   Unused, reads 0
 1.3      1.0 GHz  0x5B0100     0x15B01001   Unused, reads 0
 1.4      1.0 GHz  0x5B0104     0x25B01001   ``REFUSED``
+1.5      1.0 GHz  0x5B0105     0x35B01001   ``REFUSED``
 =======  =======  ===========  ===========  ===============
 
-To tell release 1.4 from the earlier ones, read ``VERSION`` and test the
-minor release (0x04), or scan IDCODE and test the version (2). A read of
-address 0x16 cannot tell them apart, because ``REFUSED`` reads 0 until a
-word is refused. Releases 1.0 to 1.3 give the same identifiers, so
-software cannot tell them apart by reading them. The 1.1 GHz grade stays
-at release 1.2 with the older identifiers.
+To tell the releases apart, read ``VERSION`` and test the minor release
+(0x05 for release 1.5, 0x04 for 1.4), or scan IDCODE and test the version
+(3 for release 1.5, 2 for 1.4). A read of address 0x16 cannot tell release
+1.4 or 1.5 from an earlier one, because ``REFUSED`` reads 0 until a word is
+refused. Releases 1.0 to 1.3 give the same identifiers, so software cannot
+tell them apart by reading them. Release 1.5's clock gates are inside
+the block and change nothing at its ports, so only the identifiers tell it
+from release 1.4. The 1.1 GHz grade stays at release 1.2 with the older
+identifiers.
