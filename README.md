@@ -212,9 +212,10 @@ marked):
   arrives at 284.5 ps of the 300 ps insertion bound at SS.
 - Release 1.5: the gating check counts gated edges against load conditions
   read by hand from release 1.4's RTL, on the workload and the bench's
-  twelve runs. The LMS term of the coefficient write-word gates is never
-  exercised, since no run starts the LMS, and three gates never load in
-  the workload. Which registers a gate clocks is left to the bench, since
+  twelve runs. No run has an LMS write in the same cycle as a walk read,
+  so the term of the coefficient write-word gates that keeps such a write
+  from loading is never exercised, and three gates never load in the
+  workload run. Which registers a gate clocks is left to the bench, since
   the hold paths are removed. Banks of kind `use` (CFAR windows and
   values, comparator scores, collar read words) stay ungated, with no
   proof that their held values are unused.
