@@ -80,7 +80,9 @@ them.
   use HB cells without a change in ``tools/``, so it still buffers with
   BUFx2 and BUFx4.
 
-The reorder on the gated netlist, before and after:
+The reorder on the gated netlist, before and after, as the tree stage's
+log gives it (the chain check of the final layout, which counts the
+stitches to the scan pins, gives 39.6 um as the longest):
 
 =====================  ==========  =========
 Chains                 Before      After
@@ -140,8 +142,21 @@ of hold, and failed ``rebuilt`` and ``record`` as g1 did, and
 D pin of the core reset synchronizer's first stage
 (``u_core_reset_sync.u_first.u_flop``). Run g1, without the reorder and
 the HB cells, had passed it. A whole sign-off run of the released layout
-gave the same 28 passes and the same three failures, with 47.215 mW. The
-cause of the ``constrained`` failure was not looked into here.
+gave the same 28 passes and the same three failures, with 47.215 mW.
+
+The ``constrained`` failure is a fault of the sign-off timer. In shift the
+stream inputs are held at 0, so the enable of ``u_input.u_gate_buffer`` is
+a constant 0, and only its test enable, at 1 in shift, passes the clock,
+as the kit's Liberty statetable gives it. The timer's logic values give
+the gate's output as 0 (ENA 0, SE 1, GCLK 0, read with the timer on the
+final netlist), so the 68 registers behind it have no clock in shift, and
+the synchronizer's first stage, whose D the chain alone drives in shift
+and whose chain predecessor is ``u_input.buffer[0][31]``, is timed in no
+mode. In g1 a lockup latch preceded it. The router clocks all 2,267
+registers behind the bank gates in shift and times the endpoint at
++66.5 ps of hold at SS and +27.1 ps at FF (``make check-shift-gates
+REL=1.5``, which fails with that gate's test enable held low). The row
+stands in ``signoff/pending`` with a reason that starts with ``tool:``.
 
 Power
 -----
