@@ -148,7 +148,7 @@ that layout and its figure was not recorded.
 | Identifiers and `REFUSED` | `VERSION` 0x5B0105, IDCODE 0x35B01001, `REFUSED` as in release 1.4 | read in the twelve runs of the patched bench; IDCODE shifted out of the final netlist in its BIST and four-state runs | 0x5B0100 and 0x15B01001, no `REFUSED` | sign-off `bench`, `make check-netsim` |
 | Clock gating | idle macro edges and idle bank loads gated, every access and load passed | 10 macro gates and 44 bank gates; in the workload every idle edge gated and every load edge passed, on the patched RTL and the final netlist | none | own check `make gating-check`, `gating-check-netlist` |
 | Equivalence | the layout equals the patched synthesis and the patched RTL | proved | proved | sign-off `equiv`, `rtl` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by lockup latches behind falling-edge TAP registers, as in release 1.4); the threshold swap keeps +15 ps on every path through a swapped cell | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, swap stage log |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by a lockup latch behind a falling-edge TAP register, as in release 1.4), +19.1 ps between flip-flops (release 1.4: +44.2 ps; the threshold swap keeps +15 ps on every path through a swapped cell) | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py`, swap stage log |
 | Hold at FF, 10 ps, all four modes | slack >= 0 | +7.5 ps | +7.9 ps | sign-off `slack` |
 | Constrained endpoints | every register input timed in some mode | one endpoint left unconstrained in shift by a fault of the sign-off timer; the router times it (+66.5 ps hold at SS, +27.1 ps at FF) | met | sign-off `constrained` (pending row), own check `check-shift-gates` |
 | Clock skew, clock-pin slew | sign-off bars | 29.9 ps, 27.2 ps; macro gate outputs at most 46.4 ps at SS | 18.8 ps, passes | sign-off `clocks`, own check `check-clocks` |
