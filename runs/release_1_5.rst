@@ -366,26 +366,66 @@ on the final layout).
 Sign-off
 --------
 
-.. PENDING: the sign-off excerpt of run release_1_5 (--record, then
-   --release), its figures beside release 1.4's (setup between flip-flops,
-   hold, skew and insertion by branch, clock-pin slew, both drops, cells,
-   utilization, SLVT share, chains and longest stitch, lockup count,
-   spares by kind and reach, decap, leakage before and after the swap),
-   the own checks with their bad inputs, equivalence and the netlist
-   benches, the hand-off views and the GDS and SPEF checksums.
+``signoff run signoff/snowbrush_pf_1_5.toml --record`` on run
+release_1_5 (``build/r15/signoff/full``) wrote release 1.5's rows in
+``runs/signoff.csv`` and gave 28 passes, ``constrained`` open on its
+pending row, and ``rebuilt`` failed, because the views had not been built
+into ``build/r15/views`` yet. ``make views REL=1.5`` then built them, and
+all 14 equal the committed ones in ``handoff/release_1_5``. ``--release``
+(``build/r15/signoff/release``) gave 30 passes and failed ``constrained``
+alone, since the release bars allow nothing open: SIGNOFF FAIL, and
+without ``--release`` the configuration gives SIGNOFF OPEN. Release 1.5 is
+therefore not signed off. The excerpt is ``release_1_5_signoff.txt`` and
+the worst paths ``release_1_5_paths.txt``.
 
-**Pending.** The sign-off excerpt and the figures that only the final run
-gives go here.
+===========================================  ==================  ==================
+Figure                                       Release 1.4         release_1_5
+===========================================  ==================  ==================
+Sign-off power, workload, TT                 59.72 mW            47.21 mW
+Hold buffers (own census)                    3,542               2,372
+Setup at SS between flip-flops               +44.2 ps            +19.1 ps
+Hold at FF                                   +8.2 ps             +7.5 ps
+Clock skew, clock-pin slew (sign-off)        19.8 ps, 29.2 ps    29.9 ps, 27.2 ps
+Latest register at SS (bound 300 ps)         264.5 ps            284.5 ps
+Static drop, workload                        2.27%               2.19%
+Static drop, BIST load (own check)           1.61%, 1.47%        1.60%, 1.36%
+Synthesized cells                            59,942              58,146
+Utilization (own check)                      56.4%               55.1%
+SLVT share                                   6.9%                3.6%
+Chains, longest stitch                       20, 34.1 um         20, 39.6 um
+Lockup latches                               493                 77
+Spares                                       68 clusters         68 clusters, all free
+Decap                                        2,296 cells         2,420 cells, 383.6 um2
+Leakage at SS before and after the swap      not swapped         2.488, 2.233 mW
+===========================================  ==================  ==================
+
+Every own check of ``make signoff-release REL=1.5`` passed on run
+release_1_5, and each of their bad inputs failed as it must: the
+floorplan, macro-place, clock, drop under the BIST load, barred-cell,
+abstract, Liberty and constraint checks, the floorplan table, spares and
+decap, the chain rules, clock gates, spare gates, cell gates, census and
+shift-gate checks, and the netlist simulations on the final netlist
+(scan shift through all 20 chains, MBIST clean and with each of its 13
+stuck bits, four-state reset with the 59 gate enables watched, and the
+IDCODE 0x35B01001 read back), with the gating check on the final netlist.
+Sign-off ``equiv`` and ``rtl`` prove the layout against the patched
+synthesis and the patched RTL. The GDS built by make has sha256
+0d165d86..., and the SPEF of ``make views`` 823304e5....
 
 Open items
 ----------
 
-* The power split of the released layout is taken from a whole sign-off
-  run of it outside ``build/r15/signoff/full``. ``make power-split
-  REL=1.5`` and ``make power-split-bad REL=1.5`` read the ``--record`` run
-  there, which was not made yet, so neither target has run as such.
-* Sign-off's ``constrained`` failed on g2 and on the released layout with
-  the core reset synchronizer's first stage unconstrained in shift.
+* The power split of the released layout was first taken from a whole
+  sign-off run of the same layout outside ``build/r15/signoff/full``.
+  ``make power-split REL=1.5`` on the ``--record`` run gives the same
+  47.215 mW and 12.509 mW under release 1.4, and ``power-split-bad
+  REL=1.5`` fails on each of its six bad inputs.
+* Sign-off's ``constrained`` fails on g2 and on the released layout with
+  the core reset synchronizer's first stage unconstrained in shift, a
+  fault of the sign-off timer (pending row); the router's shift check
+  stands in.
+* ``make signoff`` has not been run from a clean checkout with release 1.5
+  in it.
 * The routed repair cannot use HB cells without a change in ``tools/``,
   so its 903 buffers are BUFx2 and BUFx4.
 * The macro-input class rose to 714 and is not worked. Most macro pins
