@@ -373,8 +373,9 @@ pending row, and ``rebuilt`` failed, because the views had not been built
 into ``build/r15/views`` yet. ``make views REL=1.5`` then built them, and
 all 14 equal the committed ones in ``handoff/release_1_5``. ``--release``
 (``build/r15/signoff/release``) gave 30 passes and failed ``constrained``
-alone, since the release bars allow nothing open: SIGNOFF FAIL, and
-without ``--release`` the configuration gives SIGNOFF OPEN. Release 1.5 is
+alone, since the release bars allow nothing open: SIGNOFF FAIL. A plain
+run afterwards (``build/r15/signoff/full``) gave SIGNOFF OPEN: 30 passed,
+``constrained`` open on its pending row, the record compared. Release 1.5 is
 therefore not signed off. The excerpt is ``release_1_5_signoff.txt`` and
 the worst paths ``release_1_5_paths.txt``.
 

@@ -44,7 +44,7 @@ every release, and the run records in [runs/](runs/) give the detail.
 
 | Grade | Release | Run | Layout built from commit | DEF sha256 | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1.5, all-layer revision with clock gating (newest) | `release_1_5` | 1cee4d9 | 97e9d0a0... | SIGNOFF OPEN, one pending row of the sign-off timer ([excerpt](runs/release_1_5_signoff.txt)) |
+| 1.0 GHz | 1.5, all-layer revision with clock gating (newest) | `release_1_5` | 1cee4d9 | 97e9d0a0... | SIGNOFF OPEN, 30 checks passed and `constrained` open on its pending row of the sign-off timer; with `--release` SIGNOFF FAIL on that check ([excerpt](runs/release_1_5_signoff.txt)) |
 | 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells (last signed off) | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)) |
 | 1.1 GHz | 1.2, an ECO on release 1.1 | `release_1_2` | 87f08c7 | fbd5cec7... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_2_signoff.txt)) |
 
