@@ -200,6 +200,14 @@ The project's own checks ran on the released layout as follows:
 The design review's findings J1 to J5 and K1 to K3 name the check or run
 that covers each (Design review, Review of the power-recovery revision).
 
+``make signoff`` ran from clean checkouts of commit 51cf235 in two parts
+side by side, releases 1.1 to 1.3 in one clone and 1.4 and 1.5 in
+another, with ``NUM_CORES=6`` (193 and 144 minutes, from 20:01 UTC). Every
+layout of releases 1.0 to 1.5 rebuilt byte for byte and every hand-off view
+as committed; sign-off gave SIGNOFF PASS on releases 1.1 to 1.4 and SIGNOFF
+OPEN on release 1.5 with ``constrained`` on its pending row, and every own
+check passed with each bad input failing (``runs/clean_signoff.txt``).
+
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -217,9 +225,9 @@ Open in this release
 * The macro-input hold class rose from 389 buffers in release 1.4, and
   431 in release 1.5's first layout without gates, to 714. The cause was
   not worked out (``runs/release_1_5.rst``, Hold buffers).
-* ``make signoff`` has not been run from a clean checkout with release 1.5
-  in it. The last clean run, of commit 84b9ea0, built and signed off
-  releases 1.1 to 1.4 in 216 minutes with ``-j 6``.
+* The pending row was tried again with the same sign-off command (1.6d)
+  at the start of the session of 2026-12-26 (``--only constrained`` on the
+  released layout): the same endpoint failed, and the row stands.
 * The abstract differs from release 1.4's in whole-block obstructions on
   the RVT implant layers (RVTN and RVTP), which the threshold swap brings,
   as well as in its checksum. An SoC flow that compares the abstract with

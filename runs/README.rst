@@ -93,3 +93,10 @@ that ``signoff/pending`` lists, and g1 passed it. For the verdicts of
 release_1_5's ``--record`` and ``--release`` runs, see
 ``release_1_5_signoff.txt``. The global-route overflow of release_1_5 was
 not taken into this table.
+
+``clean_signoff.txt`` is an excerpt of ``make signoff`` from clean
+checkouts of commit 51cf235, run on 2026-12-26 in two parts side by side
+(releases 1.1 to 1.3, then 1.4 and 1.5): the start and end of each
+release, its sign-off verdict and the count of own checks that ran after
+it. Both parts exited 0, and every layout rebuilt with the DEF checksum of
+its release record.

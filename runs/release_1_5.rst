@@ -425,8 +425,11 @@ Open items
   the core reset synchronizer's first stage unconstrained in shift, a
   fault of the sign-off timer (pending row); the router's shift check
   stands in.
-* ``make signoff`` has not been run from a clean checkout with release 1.5
-  in it.
+* The pending row was tried again at the start of the session of
+  2026-12-26 with the same sign-off command (``signoff run
+  signoff/snowbrush_pf_1_5.toml --only constrained`` on release_1_5,
+  1,165 s): ``u_core_reset_sync.u_first.u_flop/D`` is still unconstrained
+  in shift.
 * The routed repair cannot use HB cells without a change in ``tools/``,
   so its 903 buffers are BUFx2 and BUFx4.
 * The macro-input class rose to 714 and is not worked. Most macro pins

@@ -105,20 +105,29 @@ reads `VERSION` 0x5B0104 and IDCODE 0x25B01001, and release 1.5
 `release_1_3`, DEF sha256 371abde4..., commit f3ca973) and 1.4 stay
 buildable and signed off with their own configurations and views.
 
-`make signoff` now builds and signs off releases 1.1 to 1.5 in turn. It has
-not yet been run from a clean checkout with release 1.5 in it. The last
-clean run, of commit 84b9ea0, built and signed off releases 1.1 to 1.4 in
-216 minutes, with make run without `-j` and the sign-off command with `-j
-6` (`NUM_CORES=6`) on this 15-core machine: it rebuilt the layouts of
-releases 1.0 to 1.4 byte for byte (DEF sha256 108f314c..., 100457bd...,
-fbd5cec7..., 371abde4... and e8c5a3e2...) and the hand-off views of each
-release as committed, sign-off gave SIGNOFF PASS on each (31 checks, the
-record compared), and every own layout and netlist check passed, each
-failing on its bad input. The flow scripts changed for release 1.5 leave
-release 1.3's placement, tree and global-route databases byte for byte as
-they were, and the own checks give releases 1.1 to 1.4 the same logs. The
-GDS of a rebuild differs only in the date stamps of its library and cell
-records.
+`make signoff` builds and signs off releases 1.1 to 1.5 in turn. It was run
+from clean checkouts of commit 51cf235 at the start of the session of
+2026-12-26, in two parts side by side, each in a clone of its own with an
+empty build folder: `make signoff REL=1.1`, then `REL=1.2` and `REL=1.3` in
+one (193 minutes, 20:01 to 23:14 UTC), and `make signoff REL=1.4`, then
+`REL=1.5` in the other (144 minutes, 20:01 to 22:25 UTC), with make run
+without `-j` and the sign-off command with `-j 6` (`NUM_CORES=6`) on this
+15-core machine. Each part rebuilds what its releases need, so the second
+also ran release 1.0's synthesis, floorplan and placement and release 1.1's
+synthesis, and built release 1.3's layout, on the way to 1.4 and 1.5. Both
+parts exited 0. They rebuilt the layouts of releases 1.0 to 1.5 byte for
+byte (DEF sha256 108f314c..., 100457bd..., fbd5cec7..., 371abde4...,
+e8c5a3e2... and 97e9d0a0...) and the hand-off views of each release as
+committed (release 1.5's SPEF 823304e5... as recorded). Sign-off gave
+SIGNOFF PASS on releases 1.1 to 1.4 (31 checks, the record compared) and
+SIGNOFF OPEN on release 1.5 (30 passed, the record compared, `constrained`
+open on its pending row), and every own layout and netlist check passed,
+each failing on its bad input ([excerpt](runs/clean_signoff.txt)). The GDS
+of a rebuild differs only in the date stamps of its library and cell
+records. The run was not timed in one checkout; the previous clean run, of
+commit 84b9ea0, built and signed off releases 1.1 to 1.4 in 216 minutes in
+one part. The flow scripts changed for release 1.5 leave release 1.3's
+placement, tree and global-route databases byte for byte as they were.
 
 RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
@@ -203,8 +212,11 @@ marked):
 
 - Release 1.5 is not signed off: sign-off's `constrained` check fails on
   one endpoint in shift, a fault of the sign-off timer (pending row; the
-  router's `check-shift-gates` stands in). `make signoff` has not been run
-  from a clean checkout with release 1.5 in it.
+  router's `check-shift-gates` stands in). The row was tried again with the
+  same sign-off command (1.6d) at the start of the session of 2026-12-26
+  (`signoff run signoff/snowbrush_pf_1_5.toml --only constrained` on run
+  `release_1_5`, 1,165 s): it failed on the same endpoint, and the row
+  stands.
 - Release 1.5: the macro-input hold class rose from 431 buffers in its
   first layout without gates (389 in release 1.4) to 714, at gated and
   ungated macros alike; the cause was not worked out. The routed repair
