@@ -676,7 +676,8 @@ named with each, unless the specification is named.
   that nothing was refused. Read it between chirps, because a read that is
   itself refused gets no answer (Refused-word flag).
 * Read ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` only while the
-  block is idle (Registers).
+  block is idle, which includes a wait after the last end-of-chirp word for
+  its coefficient updates (Registers).
 * Start BIST with the input stream idle (specification, Tags), and write
   ``start`` as 0 before each new run (TAP).
 

@@ -216,8 +216,11 @@ chirp is counted when its frame closes, at its ``s_axis_tlast`` or its
 1,024th sample.
 ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` follow the back end, so a
 read of them is exact only while the block is idle: no chirp open, the last
-chirp drained and its end-of-chirp word sent. A ``COEF_Q`` read follows the
-order of the coefficient port.
+chirp drained and its end-of-chirp word sent, and 77 cycles passed since, so
+that its last coefficient updates are written. That is, ``m_axis`` took the
+end-of-chirp word at least 77 cycles before ``s_axis`` takes the read
+request (specification, Hazard rule and latency). A ``COEF_Q`` read follows
+the order of the coefficient port.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -994,6 +994,22 @@ The unit reads a request every cycle while the banks alternate, half the
 cycles on average while they do not, and every ninth cycle when each request
 hits the word of the one before.
 
+The end-of-chirp word can leave before the chirp's last coefficient
+write-back, which bounds how soon a read of ``LMS_UPDATES`` is exact
+(interface page, Registers). Let ``e`` be the cycle in which the pairing
+unit moves a chirp's end-of-chirp word into ``pt_data``. The screening pass has ended by then, so
+every request of the chirp has been read by cycle ``e`` or is among the at
+most eight in the queue. Each queued request is read at most 9 cycles after
+the one before it, because in that cycle no earlier request holds its word
+or writes to its bank. The eighth is therefore read by cycle ``e + 72``, its
+write-back is offered by ``e + 80``, and ``LMS_UPDATES`` counts it from
+``e + 81``. ``m_axis`` takes the end-of-chirp word in cycle ``e + 2`` at the
+earliest, and a read request that ``s_axis`` takes in cycle ``a`` is
+answered with the value in cycle ``a + 2`` at the earliest. A read whose
+request ``s_axis`` takes at least 77 cycles after ``m_axis`` took the
+end-of-chirp word is thus answered in cycle ``e + 81`` or later and counts
+every update of the chirp.
+
 Back end
 --------
 
