@@ -311,7 +311,12 @@ after the falling ``tap_tck`` edge of that Update-DR, and sets ``done``
 ``tap_tck`` cycles at 50 MHz). Poll ``done``, not ``busy``, because the two
 cross separately. Once ``done`` reads 1 the fail bits and ``aborted`` belong
 to the run just ended and stay until the next start. A core reset or a TAP
-reset stops a run, which then reports ``done`` and ``aborted``.
+reset stops a run, which then reports ``done`` and ``aborted``. A reset that
+reaches the controller after the last march operation has been issued, in
+the last four cycles before ``done``, lets the run complete instead, with
+``done`` set and ``aborted`` clear, after a TAP reset once it ends. The
+interface page (Resets) gives that window in cycles of ``rst_n`` and
+``tap_trst_n``.
 
 The sequence below runs every macro and polls the status. TMS and TDI are
 changed after the falling edge of ``tap_tck`` and taken at the rising edge,
@@ -320,7 +325,7 @@ and TDO is read before the rising edge. Bits are listed in shift order.
 ====  ====================  ====================  =========================  ==================================
 Step  TMS                   TDI                   State after the step       Effect
 ====  ====================  ====================  =========================  ==================================
-1     1 1 1 1 1 0           0                     Run-Test/Idle              TAP reset by TMS
+1     1 1 1 1 1 0           0                     Run-Test/Idle              Test-Logic-Reset by TMS
 2     1 1 0 0               0                     Shift-IR
 3     0 0 0 1               0 0 0 1               Exit1-IR                   Instruction 1000, TDO gives
                                                                              1 0 0 0 (Capture-IR)

@@ -325,14 +325,30 @@ Reset           Effect                                           Least length
                 flight and its points lost (no end-of-chirp      cycles
                 word), output word withdrawn, coefficients
                 cleared afterwards, sequence number to 0. A
-                running BIST is stopped and reported aborted.
+                running BIST is stopped and reported aborted,
+                unless it is in its last cycles (below).
                 The TAP is not affected.
 ``tap_trst_n``  TAP to Test-Logic-Reset with IDCODE selected     4 ``clk``
                 at once, with or without ``tap_tck`` edges.      cycles
                 MBIST_CTRL cleared. A running BIST is stopped
-                and reported aborted; the datapath restarts as
+                and reported aborted, unless it is in its last
+                cycles (below); the datapath restarts as
                 after BIST. Not otherwise seen by the datapath.
 ==============  ===============================================  =============
+
+A reset that reaches the BIST controller after the last march operation
+has been issued, in the last four cycles before ``done`` is set, lets the
+run complete, with ``done`` set and ``aborted`` clear, after a TAP reset
+once it ends. ``rst_n`` reaches the controller in the ``clk`` cycle after
+the one in which it falls, and ``tap_trst_n`` two cycles after, through its
+synchronizer. Counted back from the cycle in which ``done`` is set, a run
+therefore completes when ``rst_n`` falls 2 to 5 cycles before it, or
+``tap_trst_n`` 3 to 6 cycles before it. A fall of ``rst_n`` 1 cycle before
+``done`` reaches the controller after the run has ended and keeps its
+status, so it also leaves ``done`` 1 and ``aborted`` 0. A fall of
+``tap_trst_n`` 1 or 2 cycles before ``done`` clears the status, as a TAP
+reset with no run going does. A fall close to a ``clk`` edge can be taken
+one cycle later, so each bound can move by one cycle.
 
 Both are asserted asynchronously. ``rst_n`` is released synchronously to
 ``clk`` by the core reset synchronizer. While ``rst_n`` is low,
@@ -370,8 +386,10 @@ BIST start against traffic                The chirp in flight and the chirps in 
 Core reset against a transfer             The transfer does not take place; both
                                           ready and valid are low from the cycle
                                           the reset is asserted
-Core reset during BIST                    BIST stops, MBIST_STATUS shows aborted;
-                                          BIST does not start again by itself
+Core reset during BIST                    BIST stops, MBIST_STATUS shows aborted,
+                                          unless the run was in its last cycles
+                                          (Resets); BIST does not start again by
+                                          itself
 ========================================  ==========================================
 
 TAP

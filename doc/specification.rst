@@ -1285,16 +1285,28 @@ When a run starts, the controller
 restarts as after a core reset, and the coefficients are cleared. A masked
 macro stays on its functional inputs, and its fail bit stays 0.
 
-A core reset stops a running march in its first cycle. The run ends at
-once, with ``done`` and ``aborted`` set, and ``bist_hold`` falls, because the
-core reset itself now holds the datapath. The collars drain in the first
+A core reset stops a march that is still issuing operations in its first
+cycle. The run ends at once, with ``done`` and ``aborted`` set, and
+``bist_hold`` falls, because the core reset itself now holds the datapath. The collars drain in the first
 four cycles of the reset, while every branch gate is held open, so the
 datapath restarts exactly as after any core reset.
 
-A TAP reset also stops a running march at once, and no further operation is
-issued. The collars drain with ``bist_hold`` still high, and the run ends,
-with ``done`` and ``aborted`` set, in the cycle after the synchronized TAP
-reset ends. The datapath is held until then.
+A TAP reset also stops a march that is still issuing operations, at once,
+and no further operation is issued. The collars drain with ``bist_hold``
+still high, and the run ends, with ``done`` and ``aborted`` set, in the
+cycle after the synchronized TAP reset ends. The datapath is held until
+then. Of the TAP's inputs, only ``tap_trst_n`` stops a running march.
+Test-Logic-Reset reached by TMS clears MBIST_CTRL and leaves the run going.
+
+Once the last march operation has been issued, the controller only waits
+the four cycles in which the collars drain, and the collars keep their
+clocks through either reset and complete every compare. A reset that
+reaches the controller (``core_rst``, or the synchronized TAP reset) in
+those last four cycles before ``done`` therefore lets the run complete,
+with ``done`` set, ``aborted`` clear and whole fail bits. A core reset sets
+``done`` at once, and a TAP reset lets the drain finish and sets ``done``
+in the cycle after the synchronized reset ends. The interface page
+(Resets) gives this window in cycles of ``rst_n`` and ``tap_trst_n``.
 
 The status of a run that has ended is kept through a core reset. A TAP reset
 with no run going clears ``done``, ``aborted`` and the fail bits as
@@ -1307,9 +1319,10 @@ TAP registers
 The TAP's state, instruction and MBIST_CTRL registers and ``tap_tdo`` are
 cleared directly by ``tap_trst_n``, so a TAP reset takes effect with ``tap_tck``
 stopped. Test-Logic-Reset, however it is reached, also selects IDCODE and
-clears MBIST_CTRL. Capture-IR loads 0001. The instruction and MBIST_CTRL
-change on the falling edge of ``tap_tck`` in Update-IR and Update-DR, and
-``tap_tdo`` on every falling edge.
+clears MBIST_CTRL. Only ``tap_trst_n`` stops a running march. Capture-IR
+loads 0001. The instruction and MBIST_CTRL change on the falling edge of
+``tap_tck`` in Update-IR and Update-DR, and ``tap_tdo`` on every falling
+edge.
 
 ======  ================  ======  =================================  ===================
 Code    Instruction       Length  Capture-DR loads                   Update-DR
