@@ -7,10 +7,14 @@ samples on a 32-bit AXI4-Stream from the west, sends points on a 64-bit
 AXI4-Stream to the east, and has its clock, resets, TAP and scan ports on
 the south edge. It runs on one 1.0 GHz clock, holds 13 SRAM macros, and is
 tested by full scan in 20 chains and by memory BIST started through its
-own IEEE 1149.1 TAP. This guide gives what you need to place the block,
-close timing around it, feed its power, and test it in the chip. The word
-formats and registers are in the Snowbrush-PF interface page, and the
-layout is derived in the specification (Physical plan).
+own TAP. That is an embedded TAP, whose controller, instruction register,
+BYPASS and IDCODE follow IEEE 1149.1. It has no boundary-scan register,
+EXTEST or SAMPLE/PRELOAD, drives ``tap_tdo`` low outside the shift states,
+and has a manufacturer field of zero in IDCODE. This guide gives what you
+need to place the block, close timing around it, feed its power, and test
+it in the chip. The word formats and registers are in the Snowbrush-PF
+interface page, and the layout is derived in the specification (Physical
+plan).
 
 Figures marked with a run were measured on the layout of that run. The
 layout of release 1.1 (run ``release_1_1``) is a functional ECO on that of

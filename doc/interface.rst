@@ -395,7 +395,10 @@ Core reset during BIST                    BIST stops, MBIST_STATUS shows aborted
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+The block's TAP is an embedded one. Its controller, its 4-bit instruction
+register, BYPASS and IDCODE follow IEEE 1149.1, but it has no boundary-scan
+register, EXTEST or SAMPLE/PRELOAD, it drives ``tap_tdo`` low outside the
+shift states, and its IDCODE has a manufacturer field of zero. Capture-IR
 loads 0001. Unlisted codes select BYPASS.
 
 =====  ================  ======  ===========================================

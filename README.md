@@ -8,7 +8,11 @@ with two CFARs, pairs them, and sends range, radial velocity and intensity out
 as 64-bit AXI4-Stream points. Image pairs adapt the image-rejection
 coefficients by LMS for the next chirp. The block is one flat level,
 `snowbrush_pf`, in ASAP7, with 13 SRAM macros, full scan, memory BIST and an
-IEEE 1149.1 TAP. It comes in two speed grades of the core clock, 1.0 GHz and
+embedded TAP whose controller, instruction register, BYPASS and IDCODE
+follow IEEE 1149.1. The TAP has no boundary-scan register, EXTEST or
+SAMPLE/PRELOAD, drives `tap_tdo` low outside the shift states, and has a
+manufacturer field of zero in IDCODE. The block comes in two speed grades
+of the core clock, 1.0 GHz and
 1.1 GHz, with the same die, pins and macro places, so the SoC's floorplan
 takes either grade unchanged. The 1.0 GHz grade's newest release, 1.5, is
 an all-layer revision of release 1.4 that gates the clocks of idle macro
