@@ -81,10 +81,16 @@ the frame.
   BIST run.
 
 The FFT completes a chirp's spectrum while the next chirp's samples enter.
-When no chirp is open (the last sample had ``s_axis_tlast``) and no sample
-has been accepted for ``DRAIN_TIME`` cycles, the FFT runs two frames of zero
-samples, because the last output position of a chirp leaves the FFT 28 steps
-into the second frame after it. The drain frames have no end-of-chirp word.
+When no chirp is open (the last sample had ``s_axis_tlast``) and the source
+pauses, the FFT runs two frames of zero samples, because the last output
+position of a chirp leaves the FFT 28 steps into the second frame after it.
+A sample offered after at most ``DRAIN_TIME`` + 1 idle cycles
+(``s_axis_tvalid`` low) following the handshake of the ``s_axis_tlast``
+sample does not wait for a drain. One offered after ``DRAIN_TIME`` + 2 or
+more waits for the drain, provided that the ``s_axis_tlast`` sample entered
+the FFT in the cycle after its handshake, as it does at full rate. A closing
+sample that waits in the input buffer, or the padding of a short chirp,
+postpones the drain by as long. The drain frames have no end-of-chirp word.
 Samples wait while they run, and configuration words ahead
 of the first waiting sample are still accepted. The drain timer never runs
 while a chirp is open, however long the source pauses inside it.
@@ -125,7 +131,8 @@ End of chirp (type 01)
 Bits       Width  Field
 =========  =====  ==============================================================
 [63:62]    2      01
-[61]       1      ``aborted``: a core reset or BIST start cut the chirp short
+[61]       1      ``aborted``: the packet was open when a BIST start cut the
+                  chirp short
 [60]       1      ``malformed``: the chirp was not 1,024 samples with tlast on
                   the last; it has no points
 [59:48]    12     zero
@@ -137,9 +144,9 @@ Bits       Width  Field
 [7:0]      8      zero
 =========  =====  ==============================================================
 
-Every chirp gets exactly one end-of-chirp word, with ``m_axis_tlast`` high,
-after its last point. A chirp with no points sends the end-of-chirp word
-alone. The sequence number counts chirps, including malformed ones, from 0
+Every chirp that no core reset or BIST start cuts short gets exactly one
+end-of-chirp word, with ``m_axis_tlast`` high, after its last point. A chirp
+with no points sends the end-of-chirp word alone. The sequence number counts chirps, including malformed ones, from 0
 after a core reset and after a BIST run, and wraps at 256.
 
 Register data (type 10)
@@ -210,8 +217,10 @@ Addr  Name              R/W   Reset     Fields
 Counters saturate at their largest value and clear only on a core reset.
 Each field of ``DROPPED`` saturates on its own.
 
-A read returns the registers, ``BAD_WORDS``, ``LOST_CHIRPS`` and ``REFUSED``
-as they stand after every input word ahead of the read request. A malformed
+A read returns the registers and ``REFUSED`` as they stand after every
+input word ahead of the read request. ``BAD_WORDS`` and ``LOST_CHIRPS``
+count every word ahead of the read, and also the words that pass it while
+it waits in the configuration register. A malformed
 chirp is counted when its frame closes, at its ``s_axis_tlast`` or its
 1,024th sample.
 ``CHIRPS``, ``POINTS``, ``LMS_UPDATES`` and ``DROPPED`` follow the back end, so a
@@ -280,7 +289,11 @@ clear, and samples are then taken at one a cycle again.
 
 To keep the input at full rate, send coefficient accesses inside chirps, one
 at a time, each after the second chirp after the previous one has taken its
-29th sample. Traffic that kept to the rules of release 1.0 gets the same
+29th sample. Such an access can still wait in the configuration register
+until the earlier one has been carried out, and inside a chirp a
+configuration word right behind it then holds the input, samples included,
+until that happens. Send other configuration words ahead of such an access.
+Traffic that kept to the rules of release 1.0 gets the same
 words as before, with one exception: a fourth read request inside a chirp
 after a ``COEF_Q`` read is refused while that read is held back by position,
 even if a drain has already answered it. Such traffic can be slower, since
