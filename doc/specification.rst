@@ -32,7 +32,8 @@ throughout:
   ``2^(s-1)`` and an arithmetic right shift.
 * ``sat(x, b)`` clamps ``x`` to ``[-2^(b-1), 2^(b-1) - 1]``.
 
-A complex value is a pair (re, im). Products are formed at full width before
+A complex value is a pair (re, im). I is re and Q is im, for samples,
+spectrum words and coefficients. Products are formed at full width before
 ``rs`` and ``sat``.
 
 Input stage
