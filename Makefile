@@ -186,6 +186,18 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(STAMPS)/eco_synth
 	$(call synthesize,$(RTL),$(ECO_DIR)/resynth)
 
+# Trial synthesis of the checkout's RTL at another candidate list depth, in a
+# scratch copy of the sources (make trial-synth CAND_PER_HALF=24); not in CI
+TRIAL_DIR = build/trial/cand_$(CAND_PER_HALF)
+.PHONY: trial-synth
+trial-synth:
+	@test -n "$(CAND_PER_HALF)" || { echo "trial-synth: give CAND_PER_HALF"; exit 1; }
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/rtl
+	cp $(RTL) $(TRIAL_DIR)/rtl/
+	sed -i 's/CAND_PER_HALF = [0-9]*;/CAND_PER_HALF = $(CAND_PER_HALF);/' $(TRIAL_DIR)/rtl/sb_pkg.sv
+	grep -q 'CAND_PER_HALF = $(CAND_PER_HALF);' $(TRIAL_DIR)/rtl/sb_pkg.sv
+	$(call synthesize,$(addprefix $(TRIAL_DIR)/,$(RTL)),$(TRIAL_DIR))
+
 # Synthesised netlist of the release, which sign-off proves the layout
 # against: that of release 1.0, with the register inputs of the changed
 # units rebuilt from the new synthesis as in the layout. The new synthesis
