@@ -122,7 +122,7 @@ Bits       Width  Field
 
 f_down is the magnitude of a bin in the negative half: the down-chirp beat lies in
 bin 1,024 - f_down. L is the candidate's log power, defined in the
-specification (Candidate lists).
+specification (Candidate lists). The block sends at most 16 points a chirp.
 
 End of chirp (type 01)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -731,7 +731,8 @@ lock step and decide on the same cell in the same cycle.
 Candidate lists
 ---------------
 
-Each half keeps at most ``CAND_PER_HALF`` peaks a chirp, in ascending ``f``. Both
+Each half keeps at most ``CAND_PER_HALF`` peaks a chirp, in ascending ``f``.
+``CAND_PER_HALF`` is 16. Both
 CFARs judge the same ``f`` in the same cycle. A peak is appended to its list
 while the lists are open. When, after cell ``f``, either list holds
 ``CAND_PER_HALF`` entries, both lists close, and every later peak of either half

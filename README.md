@@ -133,7 +133,7 @@ commit 84b9ea0, built and signed off releases 1.1 to 1.4 in 216 minutes in
 one part. The flow scripts changed for release 1.5 leave release 1.3's
 placement, tree and global-route databases byte for byte as they were.
 
-RTL freeze was declared at commit f813d26 (list depth 16). Every RTL change
+RTL freeze was declared at commit f813d26 (`CAND_PER_HALF` = 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
 its commit message and in `runs/`. There have been two. The input stage of
 release 1.1 answered review S7 and the two failing cases of the coefficient
@@ -167,6 +167,7 @@ that layout and its figure was not recorded.
 | Clock skew, clock-pin slew | sign-off bars | 29.9 ps, 27.2 ps; macro gate outputs at most 46.4 ps at SS | 18.8 ps, passes | sign-off `clocks`, own check `check-clocks` |
 | Clock insertion, latest register at SS | 30% of the core period | 284.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
 | Cells | about 52,000 planned, at most 156,000 | 58,146 in the synthesized netlist | 60,380, the netlist of release 1.1 | sign-off `size` |
+| Candidates per half | 24 planned, 16 to 32 after trial synthesis | 16 (`CAND_PER_HALF`) | 16 | [runs/candidate_list_trial.rst](runs/candidate_list_trial.rst) |
 | Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um), release 1.1's die | the same die | sign-off `goals` |
 | Utilization and outline | 56%, 1.3:1 | 55.1%, 1.302:1, core 196.9 x 151.2 um, 10,045 um2 of cells | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final` |
 | SLVT share | at most 35% | 3.6% (35,491 cells swapped to RVT) | 8.8% | own check `check-final` |
