@@ -188,11 +188,13 @@ Reset           Least length      Effect
 ==============  ================  =========================================================
 ``rst_n``       4 ``clk`` cycles  Every unit but the TAP to its reset state, the chirp in
                                   flight lost, the output word withdrawn, a running BIST
-                                  stopped as aborted. ``s_axis_tready`` rises after the
-                                  256-cycle coefficient clear.
+                                  stopped as aborted unless in its last cycles (Memory
+                                  BIST). ``s_axis_tready`` rises after the 256-cycle
+                                  coefficient clear.
 ``tap_trst_n``  4 ``clk`` cycles  TAP to Test-Logic-Reset with IDCODE selected, MBIST_CTRL
-                                  cleared, a running BIST stopped as aborted. The datapath
-                                  is not touched when no BIST runs.
+                                  cleared, a running BIST stopped as aborted unless in its
+                                  last cycles (Memory BIST). The datapath is not touched
+                                  when no BIST runs.
 ==============  ================  =========================================================
 
 Assert both together for at least 4 ``clk`` cycles at power-up. Both are

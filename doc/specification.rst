@@ -1448,12 +1448,14 @@ Reset            Effect
 ===============  ======================================================================
 ``rst_n``        ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. From the first
                  clk edge every unit but the TAP is reset, the word on ``m_axis`` is
-                 withdrawn, and a running BIST stops as aborted. After the release
+                 withdrawn, and a running BIST stops as aborted unless it is in its
+                 last four cycles (Start and end of a run). After the release
                  the back end clears the coefficients for 256 cycles, and
                  ``s_axis_tready`` rises in the cycle after the clear ends. The TAP
                  keeps its state.
 ``tap_trst_n``   The TAP goes to Test-Logic-Reset with IDCODE selected at once. A
-                 running BIST stops, ``bist_hold`` falls when its collars have
+                 running BIST stops unless it is in its last four cycles (Start
+                 and end of a run), ``bist_hold`` falls when its collars have
                  drained, and the datapath restarts as after any BIST run. The
                  register unit, the output stage and the words in flight on both
                  streams are not touched when no BIST runs.
