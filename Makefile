@@ -68,7 +68,7 @@ ROUTED := $(RESULTS)/5_route.odb
 ECO_DB := $(RESULTS)/6_1_fill.odb
 BASE_FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r15-design r14-synth r14-splice r14-apply r14-route r14 r15-synth r15-floorplan r15-place r15-cts r15-grt r15-route r15-eco r15 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-floorplan check-floorplan-bad ir-early \
+.PHONY: all synth floorplan place cts grt route eco base final r13 r14-design r15-design r14-synth r14-splice r14-apply r14-route r14 r15-synth r15-floorplan r15-place r15-cts r15-grt r15-route r15-eco r15 r13-floorplan r13-place r13-cts r13-grt r13-route r13-eco timing equivalence check-place check-place-bad check-floorplan check-floorplan-bad ir-early \
 	check-final check-macros check-macros-bad check-cells check-cells-bad check-lockups-bad check-slvt-bad check-clocks check-clocks-bad ir-bist ir-bist-bad signoff signoff-release picture check-floorplan-table check-floorplan-table-bad check-spares check-spares-bad check-unproved check-unproved-bad check-wiring check-wiring-bad check-spares-eco-bad spare-reach eco-paths check-changed-cones check-changed-cones-bad FORCE
 all: final
 
@@ -530,12 +530,17 @@ R15_ECO := $(R15_RESULTS)/6_1_eco.odb
 R15_SWAPPED := $(R15_RESULTS)/6_1_fill.odb
 R15_SWAP_TABLE := $(R15_RESULTS)/vt_swap.tsv
 R15_CHAIN_MAP := $(R15_RESULTS)/scan_chains.tsv
+# Its repairs time the modes as release 1.5's constraints give them, with
+# scan_en timed in shift and capture
+R15_CONSTRAINTS := constraints/release_1_5
+R15_SDC := $(SDC) $(foreach mode,func capture shift mbist,$(R15_CONSTRAINTS)/$(mode).sdc)
 include flow/release_1_5.mk
-R15_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r15 SYNTH_NETLIST_FILES=$(CURDIR)/$(R15_SYNTH) $(R15_FLOW_VARS) $(FLOW_TOOL_VARS)
+R15_FLOW = $(FLOW_MAKE) FLOW_VARIANT=r15 SYNTH_NETLIST_FILES=$(CURDIR)/$(R15_SYNTH) CONSTRAINTS_DIR=$(CURDIR)/$(R15_CONSTRAINTS) \
+	$(R15_FLOW_VARS) $(FLOW_TOOL_VARS)
 R15_FLOW_SCRIPTS := flow/config.mk flow/release_1_5.mk $(wildcard flow/release_1_3/*) $(wildcard flow/release_1_5/*)
 r15_settings = $(subst ',,$(subst $(CURDIR)/,,$(1))) $(DONT_USE)
 
-$(eval $(call stamp,r15_floorplan,$(R15_SYNTH) $(SDC) flow/floorplan.mk $(R15_FLOW_SCRIPTS) $(R13_FLOORPLAN_SCRIPTS),$(call r15_settings,$(R15_FLOORPLAN_VARS))))
+$(eval $(call stamp,r15_floorplan,$(R15_SYNTH) $(R15_SDC) flow/floorplan.mk $(R15_FLOW_SCRIPTS) $(R13_FLOORPLAN_SCRIPTS),$(call r15_settings,$(R15_FLOORPLAN_VARS))))
 r15-floorplan: $(R15_FLOORPLAN)
 $(R15_FLOORPLAN): $(STAMPS)/r15_floorplan
 	@mkdir -p $(R15_RESULTS)
@@ -552,11 +557,11 @@ $(R15_PLACED_DEF): $(R15_PLACED)
 	DESIGN_DB=$(R15_PLACED) DEF_OUT=$@ VERILOG_OUT=$(@D)/$(TOP).v $(ROUTER_RUN) flow/scripts/export.tcl \
 		> $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
-$(eval $(call stamp,r15_cts,$(R15_PLACED) $(SDC) flow/cts.mk tools/tools.mk $(R15_FLOW_SCRIPTS) $(CTS_SCRIPTS),$(call r15_settings,$(R15_CTS_VARS))))
+$(eval $(call stamp,r15_cts,$(R15_PLACED) $(R15_SDC) flow/cts.mk tools/tools.mk $(R15_FLOW_SCRIPTS) $(CTS_SCRIPTS),$(call r15_settings,$(R15_CTS_VARS))))
 r15-cts: $(R15_CTS)
 $(R15_CTS): $(STAMPS)/r15_cts
 	$(R15_FLOW) do-cts
-$(eval $(call stamp,r15_grt,$(R15_CTS) $(SDC) flow/route.mk $(R15_FLOW_SCRIPTS) flow/scripts/grt_repair.tcl flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(call r15_settings,$(R15_CTS_VARS))))
+$(eval $(call stamp,r15_grt,$(R15_CTS) $(R15_SDC) flow/route.mk $(R15_FLOW_SCRIPTS) flow/scripts/grt_repair.tcl flow/scripts/modes.tcl flow/scripts/dont_use.tcl,$(call r15_settings,$(R15_CTS_VARS))))
 r15-grt: $(R15_GRT)
 $(R15_GRT): $(STAMPS)/r15_grt
 	$(R15_FLOW) do-5_1_grt
@@ -567,7 +572,7 @@ r15-route: $(R15_ROUTED)
 $(R15_ROUTED): $(STAMPS)/r15_route
 	$(R15_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(eval $(call stamp,r15_eco,$(R15_ROUTED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(ECO_SCRIPTS),$(call r15_settings,$(R15_ECO_VARS))))
+$(eval $(call stamp,r15_eco,$(R15_ROUTED) $(R15_SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(ECO_SCRIPTS),$(call r15_settings,$(R15_ECO_VARS))))
 r15-eco: $(R15_ECO)
 $(R15_ECO): $(STAMPS)/r15_eco
 	$(R15_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
@@ -578,11 +583,11 @@ $(R15_ECO): $(STAMPS)/r15_eco
 # The RVT cells keep the footprint and pins, so no wire changes. Its LEF and
 # Liberty are read by the swap and the stages after it only, so that no
 # repair before it can pick an RVT cell.
-$(eval $(call stamp,r15_swap,$(R15_ECO) $(SDC) flow/scripts/vt_swap.tcl flow/scripts/modes.tcl,$(call r15_settings,$(R15_SWAP_VARS))))
+$(eval $(call stamp,r15_swap,$(R15_ECO) $(R15_SDC) flow/scripts/vt_swap.tcl flow/scripts/modes.tcl,$(call r15_settings,$(R15_SWAP_VARS))))
 r15-swap: $(R15_SWAPPED)
 $(R15_SWAPPED): $(STAMPS)/r15_swap
 	SLOW_LIB_FILES='$(SLOW_LIBS) $(RVT_SLOW_LIBS)' FAST_LIB_FILES='$(subst _SS_,_FF_,$(SLOW_LIBS) $(RVT_SLOW_LIBS))' \
-	DONT_USE_CELLS='$(DONT_USE)' CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	DONT_USE_CELLS='$(DONT_USE)' CONSTRAINTS_DIR=$(CURDIR)/$(R15_CONSTRAINTS) FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VT_SWAP_LEF=$(RVT_LEF) \
 	VT_SWAP_IN=$(R15_ECO) VT_SWAP_OUT=$@.new VT_SWAP_TABLE=$(R15_SWAP_TABLE) $(R15_SWAP_VARS) \
 	$(ROUTER_RUN) flow/scripts/vt_swap.tcl > $(WORK)/logs/asap7/$(TOP)/r15/6_1_swap.log 2>&1 \
@@ -592,7 +597,7 @@ $(R15_SWAPPED): $(STAMPS)/r15_swap
 $(R15_SWAP_TABLE): $(R15_SWAPPED) ;
 # The tree stage stitches each chain again by clock leaf and writes the map
 $(R15_CHAIN_MAP): $(R15_CTS) ;
-$(eval $(call stamp,r15_final,$(R15_SWAPPED) $(SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(call r15_settings,$(R15_FINAL_VARS))))
+$(eval $(call stamp,r15_final,$(R15_SWAPPED) $(R15_SDC) flow/finish.mk $(R15_FLOW_SCRIPTS) $(FINAL_SCRIPTS),$(call r15_settings,$(R15_FINAL_VARS))))
 r15: $(R15_FINAL)/$(TOP).gds $(R15_SYNTH)
 $(R15_FINAL)/$(TOP).gds: $(STAMPS)/r15_final
 	$(R15_FLOW) $(R15_FINAL_VARS) do-6_report do-gds
@@ -669,7 +674,7 @@ FINAL_CHAIN_MAP := $(R15_CHAIN_MAP)
 RELEASE_SYNTH := $(R15_SYNTH)
 RELEASE_START := $(R14_FINAL)
 SIGNOFF_CONFIG := signoff/$(TOP)_1_5.toml
-CHECK_CONSTRAINTS := constraints
+CHECK_CONSTRAINTS := $(R15_CONSTRAINTS)
 HANDOFF := handoff/release_1_5
 SPARE_TABLE :=
 IR_MACRO_W := 0.003
@@ -691,10 +696,10 @@ endif
 LAYOUT_FAST_LIBS := $(subst _SS_,_FF_,$(LAYOUT_SLOW_LIBS))
 LAYOUT_TYPICAL_LIBS := $(subst _SS_,_TT_,$(LAYOUT_SLOW_LIBS))
 
-# The placed design that CI checks: release 1.3's, the current RTL with spare
-# cells
-CHECK_PLACED := $(R13_PLACED)
-CHECK_PLACED_DEF := $(R13_PLACED_DEF)
+# The placed design that CI checks: release 1.5's, the handed-off RTL with
+# its clock gates and spare cells
+CHECK_PLACED := $(R15_PLACED)
+CHECK_PLACED_DEF := $(R15_PLACED_DEF)
 
 # Floorplan and scan check of the placed design and the flow's settings
 CHECK_LEFS := $(LAYOUT_LEFS)
@@ -717,7 +722,7 @@ check-floorplan-bad:
 
 # Floorplan of release 1.3 against its table: die, core, every signal pin and
 # every macro
-FLOORPLAN_TABLE_DEF ?= $(R13_PLACED_DEF)
+FLOORPLAN_TABLE_DEF ?= $(CHECK_PLACED_DEF)
 check-floorplan-table: $(FLOORPLAN_TABLE_DEF) $(R13_TABLE)
 	@mkdir -p $(R13_DIR)/checks
 	@$(PYTHON) scripts/check_floorplan_table.py $(FLOORPLAN_TABLE_DEF) --table $(R13_TABLE) \
@@ -748,7 +753,7 @@ MODES := func capture shift mbist
 timing: $(CHECK_PLACED_DEF)
 	@mkdir -p $(BUILD)/timing
 	@for mode in $(MODES); do \
-		DESIGN_DB=$(CHECK_PLACED) MODE_SDC=constraints/$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+		DESIGN_DB=$(CHECK_PLACED) MODE_SDC=$(R15_CONSTRAINTS)/$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) flow/scripts/report_timing.tcl > $(BUILD)/timing/$$mode.txt 2>&1; \
 		grep '^TIMING' $(BUILD)/timing/$$mode.txt || { tail -5 $(BUILD)/timing/$$mode.txt; exit 1; }; \
 	done
@@ -756,16 +761,20 @@ timing: $(CHECK_PLACED_DEF)
 # Early static IR drop of the floorplanned grid under a uniform load
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 IR_POWER_W := 0.100
-ir-early: $(R13_FLOORPLAN)
+ir-early: $(R15_FLOORPLAN)
 	@mkdir -p $(BUILD)/ir
-	DESIGN_DB=$(R13_FLOORPLAN) TYPICAL_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(BUILD)/ir \
+	DESIGN_DB=$(R15_FLOORPLAN) TYPICAL_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(BUILD)/ir \
 	IR_POWER_W=$(IR_POWER_W) IR_BUMP_PITCH=50 IR_BUMP_SIZE=16 IR_SUPPLY_V=0.70 IR_LIMIT_PCT=3.0 \
 		$(ROUTER_RUN) scripts/ir_early.tcl > $(BUILD)/ir/ir_early.log 2>&1; status=$$?; \
 		grep '^IR' $(BUILD)/ir/ir_early.log; [ $$status -eq 0 ] || { tail -5 $(BUILD)/ir/ir_early.log; exit 1; }
 
 # Equivalence of the placed netlist with the RTL, scan held off
 equivalence: $(CHECK_PLACED_DEF)
-	$(EQUIVALENCE) $(R13_DIR)/place/$(TOP).v $(R13_DIR)/equivalence $(ECO_DIR)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
+	$(EQUIVALENCE) $(R15_DIR)/place/$(TOP).v $(R15_DIR)/equivalence $(R15_DIR)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(R15_RTL)'
+
+# The same proof for release 1.5's synthesized netlist
+equivalence-synth: $(R15_SYNTH)
+	$(EQUIVALENCE) $(R15_SYNTH) $(R15_DIR)/equivalence_synth $(R15_DIR)/synth/stages $(TOP) '$(SLOW_LIBS)' '$(R15_RTL)'
 
 # The same proof for release 1.0's placed netlist and RTL
 equivalence-base: $(PLACED_DEF)
@@ -775,15 +784,33 @@ equivalence-base: $(PLACED_DEF)
 equivalence-eco: $(ECO_NETLIST)
 	$(EQUIVALENCE) $(ECO_NETLIST) $(ECO_DIR)/equivalence $(ECO_DIR)/resynth/stages $(TOP) '$(SLOW_LIBS)' '$(RTL)'
 
-# Stage check of the placed design: unconstrained endpoints, names that match
-# nothing, illegal macros and unconnected supplies
+# Stage check of the placed design in every mode: unconstrained endpoints,
+# names that match nothing, illegal macros and unconnected supplies
 check-place: $(CHECK_PLACED_DEF)
 	@mkdir -p $(BUILD)/checks
-	DESIGN_DB=$(CHECK_PLACED) FLOW_SDC=$(FLOW_SDC) ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(ROUTER_RUN) scripts/check_stage.tcl > $(BUILD)/checks/place.log 2>&1; status=$$?; \
-		grep -E '^(PASS|FAIL|Stage)' $(BUILD)/checks/place.log; \
-		if grep -E 'STA-03(4[0-9]|5[0-9]|6[0-9])\]' $(BUILD)/checks/place.log; then echo "FAIL constraints: a name matches nothing"; exit 1; fi; \
-		exit $$status
+	@status=0; for mode in $(MODES); do \
+		echo "Stage check in $$mode"; \
+		DESIGN_DB=$(CHECK_PLACED) FLOW_SDC=$(R15_CONSTRAINTS)/$$mode.sdc ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(ROUTER_RUN) scripts/check_stage.tcl > $(BUILD)/checks/place_$$mode.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|Stage)' $(BUILD)/checks/place_$$mode.log || status=1; \
+		if grep -E 'STA-03(4[0-9]|5[0-9]|6[0-9])\]' $(BUILD)/checks/place_$$mode.log; then echo "FAIL constraints: a name matches nothing in $$mode"; status=1; fi; \
+	done; exit $$status
+
+# The same check must fail in shift on constraints without the scan ports'
+# input delays, which leave scan_en's and scan_in's loads unconstrained
+check-place-bad: $(CHECK_PLACED_DEF)
+	@mkdir -p $(BUILD)/checks
+	@sed -e '/-max 4000 $$scan_in_ports/d' -e '/-min 0 $$scan_in_ports/d' constraints/common.sdc > $(BUILD)/checks/common_no_scan_in.sdc
+	@printf 'set timed_test_inputs 1\nset sdc_mode shift\nsource $(BUILD)/checks/common_no_scan_in.sdc\n' > $(BUILD)/checks/shift_no_scan_in.sdc
+	@[ $$(diff constraints/common.sdc $(BUILD)/checks/common_no_scan_in.sdc | grep -c '^<') -eq 2 ] \
+		|| { echo "check-place-bad: the fault was not planted"; exit 1; }
+	@DESIGN_DB=$(CHECK_PLACED) FLOW_SDC=$(BUILD)/checks/shift_no_scan_in.sdc ASYNC_INPUTS='rst_n tap_trst_n' SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER_RUN) scripts/check_stage.tcl > $(BUILD)/checks/place_bad.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|Stage)' $(BUILD)/checks/place_bad.log | cut -c1-160; \
+		[ $$status -ne 0 ] || { echo "check-place-bad: the check passed constraints without the scan ports' delays"; exit 1; }; \
+		grep -qE '^FAIL constraints +[0-9]+ unconstrained endpoints: .*/SE' $(BUILD)/checks/place_bad.log \
+			|| { echo "check-place-bad: the scan enable's loads were not reported"; exit 1; }; \
+		echo "check-place-bad: the check failed on constraints without the scan ports' delays, as it must"
 
 # Layout checks of the final design
 # Each writes its log to the release's checks folder and fails on a miss. The targets
@@ -1078,7 +1105,7 @@ NETLIST_CHECKS := check-netsim check-netsim-bad
 # its final netlist
 ifeq ($(REL),1.5)
 LAYOUT_CHECKS += check-chain-rules check-chain-rules-bad check-clock-gates-bad check-spares-gates-bad check-cells-gates-bad \
-	hold-census hold-census-gates-bad check-shift-gates check-shift-gates-bad
+	hold-census hold-census-gates-bad check-gate-clocks check-gate-clocks-bad
 NETLIST_CHECKS += gating-check-netlist gating-check-netlist-bad
 endif
 SIGNOFF_RELEASES := $(if $(filter command line,$(origin REL) $(origin GRADE)),$(REL),1.1 1.2 1.3 1.4 1.5)
@@ -1140,7 +1167,7 @@ include views.mk
 include timing_views.mk
 # Release 1.4's power split, access counts and hold census for release 1.5
 include power.mk
-.PHONY: views handoff paths equivalence-eco equivalence-base eco-splice
+.PHONY: views handoff paths equivalence-eco equivalence-base equivalence-synth eco-splice
 views: views-physical views-timing
 
 # Copy the views that are committed into handoff/

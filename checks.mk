@@ -217,28 +217,21 @@ hold-census-gates-bad: $(FINAL)/$(TOP).gds
 		$(call expect_fault,$(CLOCK_FAULTS)/census_bank.log,^HOLD CENSUS FAIL: clock pin .* branch can.t be traced,$@,a bank gate with its clock input cut)
 	@echo "hold-census-gates-bad: the census failed on a bank gate with its clock input cut, as it must"
 
-# Shift timing behind the bank gates, in the router, at both corners. The
-# sign-off timer takes a gate with a constant low enable as closed, although
-# its test enable is high in shift, so this check times those registers and
-# the synchronizer's first stage in its place. It must fail where a gate's
-# test enable is held low as well.
-SHIFT_GATES_RUN = CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_LEFS='$(LAYOUT_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(ROUTER_RUN) scripts/check_shift_gates.tcl
-.PHONY: check-shift-gates check-shift-gates-bad
-check-shift-gates: $(FINAL)/$(TOP).gds
+# Clocks through the clock gates in every mode, in the sign-off timer. It
+# must fail on release 1.4's shift constraints, which hold the stream inputs
+# and so close the input buffer's bank gate for that timer.
+GATE_CLOCKS_RUN = CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_TOP=$(TOP) CHECK_LIBS='$(LAYOUT_SLOW_LIBS)' CHECK_LEFS='$(LAYOUT_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -exit scripts/check_gate_clocks.tcl
+.PHONY: check-gate-clocks check-gate-clocks-bad
+check-gate-clocks: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CHECKS)
-	@status=0; for corner in slow fast; do \
-		libs='$(LAYOUT_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(LAYOUT_FAST_LIBS)'; \
-		CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=$(CHECK_CONSTRAINTS)/shift.sdc $(SHIFT_GATES_RUN) \
-			> $(CHECKS)/shift_gates_$$corner.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|Shift gate check)' $(CHECKS)/shift_gates_$$corner.log \
-			|| { tail -3 $(CHECKS)/shift_gates_$$corner.log; status=1; }; \
+	@status=0; for mode in $(MODES); do \
+		CHECK_MODE=$$mode CHECK_SDC=$(CHECK_CONSTRAINTS)/$$mode.sdc $(GATE_CLOCKS_RUN) > $(CHECKS)/gate_clocks_$$mode.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|Gate clock check)' $(CHECKS)/gate_clocks_$$mode.log \
+			|| { tail -3 $(CHECKS)/gate_clocks_$$mode.log; status=1; }; \
 	done; exit $$status
-check-shift-gates-bad: $(FINAL)/$(TOP).gds
+check-gate-clocks-bad: $(FINAL)/$(TOP).gds
 	@mkdir -p $(CLOCK_FAULTS)
-	@printf 'source $(CHECK_CONSTRAINTS)/shift.sdc\nset_case_analysis 0 [get_pins u_input.u_gate_buffer.u_icg/SE]\n' \
-		> $(CLOCK_FAULTS)/shift_gate_closed.sdc
-	@CHECK_CORNER=slow CHECK_LIBS='$(LAYOUT_SLOW_LIBS)' CHECK_SDC=$(CLOCK_FAULTS)/shift_gate_closed.sdc $(SHIFT_GATES_RUN) \
-		> $(CLOCK_FAULTS)/shift_gates.log 2>&1; \
-		$(call expect_fault,$(CLOCK_FAULTS)/shift_gates.log,^FAIL shift/slow/clocked .* behind u_input.u_gate_buffer,$@,a bank gate with its test enable held low)
-	@echo "check-shift-gates-bad: the check failed on a bank gate with its test enable held low, as it must"
+	@CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $(GATE_CLOCKS_RUN) > $(CLOCK_FAULTS)/gate_clocks.log 2>&1; \
+		$(call expect_fault,$(CLOCK_FAULTS)/gate_clocks.log,^FAIL shift/gates .*u_input.u_gate_buffer.u_icg .ENA 0,$@,the stream inputs held in shift)
+	@echo "check-gate-clocks-bad: the check failed on the stream inputs held in shift, as it must"
