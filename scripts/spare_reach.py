@@ -155,17 +155,23 @@ def clock_branch(layout, masters, flop):
 
 
 def buffer_root(layout, masters, net):
-    """Driver of a net behind its buffers: ('PIN', port), (instance, pin) or None."""
+    """Driver of a net behind its buffers and inverter pairs: ('PIN', port), (instance, pin) or None.
+
+    Where an odd number of inverters stand in between, the driver comes back
+    as ('INVERTED', name) and matches no port.
+    """
+    inverted = False
     for _ in range(64):
         driver = net_driver(layout, masters, net)
-        if driver is None or driver[0] == "PIN":
-            return driver
-        master = layout.components[driver[0]][0]
-        if not re.match(r"^(BUF|HB)\w*_ASAP7", master):
-            return driver
+        if driver is None:
+            return None
+        master = layout.components[driver[0]][0] if driver[0] != "PIN" else ""
+        if driver[0] == "PIN" or not re.match(r"^(BUF|HB|INV)\w*_ASAP7", master):
+            return ("INVERTED", driver[1]) if inverted else driver
         inputs = [name for name, data in masters[master]["pins"].items() if data["direction"] == "INPUT"]
         if len(inputs) != 1:
-            return driver
+            return ("INVERTED", driver[1]) if inverted else driver
+        inverted ^= master.startswith("INV")
         net = layout.pin_net.get((driver[0], inputs[0]))
     return None
 
