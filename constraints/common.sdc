@@ -34,16 +34,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Release
 # Release 1.5's own mode files set timed_test_inputs, which times scan_en in
-# shift and capture and bounds the stream inputs in shift. Releases 1.1 to
-# 1.4 hold both.
+# shift and capture and the stream inputs in shift. Releases 1.1 to 1.4 hold
+# both.
 if {![info exists timed_test_inputs]} {
     set timed_test_inputs 0
 }
 
 # Test controls
 # Hold the scan mode for the whole mode: it selects the TAP clock, bypasses
-# the asynchronous resets and so decides which arcs exist. It changes only
-# while the clocks are stopped, so no edge samples it.
+# the asynchronous resets and so decides which arcs exist.
 set_case_analysis [expr {$sdc_mode in {capture shift} ? 1 : 0}] [get_ports scan_mode]
 if {!$timed_test_inputs} {
     # Hold the scan enable: shift times only the chains, the others only the
@@ -88,17 +87,17 @@ if {$sdc_mode ne "shift"} {
     set_input_delay {*}$core_outside -max 550 [get_ports m_axis_tready]
     set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 } else {
-    set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
     if {!$timed_test_inputs} {
         # Hold the stream inputs in shift, where the tester keeps them still
-        set_case_analysis 0 $stream_in
+        set_case_analysis 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
     } else {
-        # Bound the stream inputs like asynchronous inputs in shift, because
-        # the tester keeps them still while the chains shift. A constant
-        # here would close the input buffer's bank gate for the timer,
-        # although its test enable opens it in shift.
-        set_max_delay 10000 -ignore_clock_latency -from $stream_in
-        set_false_path -hold -from $stream_in
+        # Time the stream inputs in shift with their budgets of the other
+        # modes. A constant here would close the input buffer's bank gate
+        # for the timer, although its test enable opens it in shift.
+        set_input_delay {*}$core_outside -max 450 $s_axis_in
+        set_input_delay {*}$core_outside -min 0 $s_axis_in
+        set_input_delay {*}$core_outside -max 550 [get_ports m_axis_tready]
+        set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
     }
     # Bound the stream outputs like asynchronous outputs in shift, because
     # the tester does not strobe them while the chains shift.
@@ -149,15 +148,6 @@ if {$sdc_mode in {func mbist}} {
 }
 
 # Scan
-# In capture, the tester lowers scan_en at least scan_enable_lead before the
-# first capture pulse and raises it at or after the last one, so bound its
-# paths by that lead and keep their hold at the clk edge.
-if {$timed_test_inputs && $sdc_mode eq "capture"} {
-    set scan_enable_lead 3000
-    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_max_delay $scan_enable_lead -from [get_ports scan_en]
-}
 if {$sdc_mode eq "shift"} {
     set scan_in_ports [get_ports {scan_in[*] scan_en scan_mode}]
     set_input_delay {*}$core_outside -max 4000 $scan_in_ports
@@ -172,4 +162,14 @@ if {$sdc_mode eq "shift"} {
     # tester strobes it only while the chains shift.
     set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
     set_false_path -hold -to [get_ports {scan_out[*]}]
+}
+
+# Scan enable in capture
+# The tester lowers scan_en at least 3 ns before the first capture pulse and
+# raises it at or after the last one, so bound its paths by that lead and
+# keep their hold at the clk edge.
+if {$timed_test_inputs && $sdc_mode eq "capture"} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_max_delay 3000 -from [get_ports scan_en]
 }

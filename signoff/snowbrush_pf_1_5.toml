@@ -127,8 +127,8 @@ names = ["scan_lockup_*"]
 reason = "the scan chains hold the shifted bit for half a cycle in a lockup latch wherever they pass from one top-level clock branch to another; the latch is a DLLx1 or a DHLx1, as the edges and clock polarity of the cells on each side require"
 
 # Modes
-# Release 1.5's mode files time scan_en in shift and capture and bound the
-# stream inputs in shift, and are otherwise those of releases 1.1 to 1.4
+# Release 1.5's mode files time scan_en in shift and capture and the stream
+# inputs in shift, and are otherwise those of releases 1.1 to 1.4
 [[mode]]
 name = "func"
 sdc = ["constraints/release_1_5/func.sdc"]
