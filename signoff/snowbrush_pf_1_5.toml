@@ -145,6 +145,21 @@ sdc = ["constraints/release_1_5/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/release_1_5/mbist.sdc"]
 
+# Stream inputs in shift
+# The specification gives the stream ports budgets in func, capture and
+# mbist. Release 1.5 times its stream inputs in shift as well, so that no
+# clock gate's enable is held constant there, and holds them to the same
+# budgets.
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
 # Macros with own behavioural models
 [[macro]]
 name = "fakeram_256x64"
