@@ -66,16 +66,16 @@ snowbrush_pf_1_4,wire_length_um,355740
 snowbrush_pf_1_5,bench_bist_cycles,5380
 snowbrush_pf_1_5,bench_chirp_cycles,1024
 snowbrush_pf_1_5,bench_max_ready_low,1
-snowbrush_pf_1_5,cell_area_um2,9882.53
+snowbrush_pf_1_5,cell_area_um2,9896.39
 snowbrush_pf_1_5,core_area_um2,29777
 snowbrush_pf_1_5,die_area_um2,31299.6
-snowbrush_pf_1_5,excepted_endpoints,522
+snowbrush_pf_1_5,excepted_endpoints,13078
 snowbrush_pf_1_5,exceptions,21
-snowbrush_pf_1_5,hold_slack_ns,0.007485
-snowbrush_pf_1_5,max_delays_ns,11
+snowbrush_pf_1_5,hold_slack_ns,0.007222
+snowbrush_pf_1_5,max_delays_ns,14
 snowbrush_pf_1_5,period_ns,1
-snowbrush_pf_1_5,power_mw,47.2147
+snowbrush_pf_1_5,power_mw,47.2179
 snowbrush_pf_1_5,setup_slack_ns,0
 snowbrush_pf_1_5,synth_cells,58146
-snowbrush_pf_1_5,timed_endpoints,104672
-snowbrush_pf_1_5,wire_length_um,319965
+snowbrush_pf_1_5,timed_endpoints,129872
+snowbrush_pf_1_5,wire_length_um,319362

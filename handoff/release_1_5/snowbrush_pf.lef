@@ -1,5 +1,5 @@
 # Abstract of snowbrush_pf
-# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 97e9d0a04b1cce922a782738f34e14633415f1412e1b96fa9cd925f1ff576c07).
+# Written by scripts/views_physical.tcl from snowbrush_pf.odb of the layout snowbrush_pf.def (sha256 6e20aaa83974f7dc7ac8263bdccb3b474cc88f224c3c360b256013490e08b367).
 # VDD and VSS are the M9 straps, where the bumps land. M1 to M8 are blocked over the whole block.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
