@@ -49,10 +49,17 @@ g2                       sign-off, g1
                          with chains
                          stitched again
                          and HB cells
-release_1_5              sign-off (see    0.0 ps *    0          +7.5 ps   not          0      9,882.5
-                         its excerpt),    recorded
+release_1_5              sign-off (OPEN,  0.0 ps *    0          +7.5 ps   not          0      9,882.5
+                         constrained),    recorded
                          g2 with the
                          threshold swap
+release_1_5b             sign-off (PASS,  0.0 ps *    0          +7.2 ps   not          0      9,896.4
+                         record,                               recorded
+                         release),
+                         release_1_5's
+                         flow with its
+                         test inputs
+                         timed
 =======================  ===============  ==========  =========  ========  ===========  =====  ==============
 
 \* Time borrowed by the lockup latches behind the TAP's falling-edge
@@ -83,16 +90,19 @@ RTL with the power patch, which gates ten macro clock pins and 44 register
 banks. The first layout of 1.5, made from the identifier patches alone, is
 the baseline of the hold census. Run g1 is the first gated layout, g2
 stitches the chains again by clock leaf and uses HB cells in the hold
-passes, and release_1_5 is g2 after the threshold swap, the released layout
-(DEF sha256 97e9d0a0...). All four are in ``release_1_5.rst``, which gives
-the figures of the first three, so the table gives figures for
-release_1_5 alone. The measurement of release 1.4 that chose the gates is
-in ``release_1_5_measure.rst``. Sign-off's ``constrained`` check fails on
-release_1_5 on one endpoint in shift, through a fault of the sign-off timer
-that ``signoff/pending`` lists, and g1 passed it. For the verdicts of
-release_1_5's ``--record`` and ``--release`` runs, see
-``release_1_5_signoff.txt``. The global-route overflow of release_1_5 was
-not taken into this table.
+passes, and release_1_5 is g2 after the threshold swap (DEF sha256
+97e9d0a0...). All four are in ``release_1_5.rst``, which gives the figures
+of the first three, so the table gives figures for release_1_5 alone. The
+measurement of release 1.4 that chose the gates is in
+``release_1_5_measure.rst``. Sign-off's ``constrained`` check failed on
+release_1_5 on one endpoint in shift, because its constraints held the
+stream inputs and so closed a bank gate for the sign-off timer. Run
+release_1_5b is the same flow with release 1.5's constraints, which time
+``scan_en`` and the stream inputs in the test modes, and is the layout that
+is handed off (DEF sha256 6e20aaa8..., ``release_1_5b.rst``). For its
+``--record`` and ``--release`` runs, see ``release_1_5_signoff.txt``. The
+global-route overflow of release_1_5 and release_1_5b was not taken into
+this table.
 
 ``clean_signoff.txt`` is an excerpt of ``make signoff`` from clean
 checkouts of commit 51cf235, run on 2026-12-26 in two parts side by side

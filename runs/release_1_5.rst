@@ -16,7 +16,10 @@ step are at most 50.0 mW at sign-off on the sustained workload (release
 1.4: 59.72 mW) and at most 2,500 hold buffers (3,542). The layout of this
 run has DEF sha256 97e9d0a0... It is the layout of run g2 below (DEF
 sha256 b129ccaf...) after the threshold swap, which moved 35,491
-data-path cells to RVT.
+data-path cells to RVT. Release 1.5 is handed off on run ``release_1_5b``,
+the same flow with release 1.5's own constraints, which time the scan
+enable and the stream inputs in the test modes (``release_1_5b.rst``); the
+``make check-shift-gates`` named below was replaced then.
 
 The gating
 ----------
