@@ -696,3 +696,72 @@ reading of the plan before the second step.
        class, leakage before and after) and the barred-cell and spare
        checks on the final layout, which admit an RVT cell only where the
        swap's list names it and fail on one it does not
+
+Review of release 1.5's test timing
+-----------------------------------
+
+Release 1.5's constraints, sign-off and CI were read again against the
+specification's limits and the integration guide after its first sign-off.
+Three findings changed its constraints, its layout run and CI. The layout
+was run again from its flow with the new constraints (run
+``release_1_5b``, `runs/release_1_5b.rst <../runs/release_1_5b.rst>`_),
+and each finding below names what that run and its checks showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In shift the constraints held the stream inputs at 0, so the enable
+       of the input buffer's bank gate was constant low. The sign-off
+       timer then took the gate as closed although its test enable was
+       high, left the 68 clock pins behind it (66 registers and two
+       lockup latches) without a clock in shift, and timed no chain step
+       into or out of them.
+       The hand-off constraints did the same in an SoC's timing run.
+     - high
+     - Release 1.5's constraints time the stream inputs in shift with
+       their budgets of the other modes instead of holding them, so no
+       gate's enable is constant in any mode, and the flow, checks, views
+       and sign-off read them.
+     - ``make check-gate-clocks REL=1.5``: in each of the four modes, read
+       in the sign-off timer, every one of the 59 gates passes its clock
+       and all 12,573 clock pins behind them have one. It fails on
+       release 1.4's shift constraints at ``u_input.u_gate_buffer`` with
+       68 clock pins unclocked. Sign-off ``constrained`` and ``slack`` in
+       every mode at both corners
+   * - L2
+     - ``scan_en`` was held by case analysis in every mode, so neither its
+       4 ns shift budget nor the change from shift to capture and back was
+       timed. Its net was repaired as an untimed net, and on release
+       1.5's first layout it reached the TAP's falling-edge MBIST_CTRL
+       flops 217 ps too late for its budget in shift at SS.
+     - high
+     - ``scan_en`` is timed in shift like ``scan_in``, and in capture it is
+       bounded to 3 ns from its change with its hold kept at the ``clk``
+       edge; it is held low only in func and mbist. The integration guide
+       gives the tester both rules. The bound holds because the tester
+       lowers ``scan_en`` at least 3 ns before the first capture pulse, so
+       a path that its fall launches is captured no earlier than that
+       pulse. ``scan_mode`` stays held in every mode, because it selects
+       the clocks and changes only while they are stopped.
+     - Sign-off ``slack`` on run ``release_1_5b``: ``scan_en`` at +36.9 ps
+       setup into ``u_tap.g_ctrl[5]`` in shift at SS, +12.2 ps hold at
+       FF, and +1,185 ps against the capture bound at SS
+   * - L3
+     - CI synthesized release 1.1 and placed release 1.3, so release
+       1.5's synthesis, flow stages and constraints were never checked
+       before its sign-off, and the stage check read the func
+       constraints alone.
+     - medium
+     - CI synthesizes release 1.5, proves that netlist and the placed one
+       against its RTL, places it, runs the stage check in all four modes
+       and runs ``signoff --early`` on its configuration.
+     - The stage check passes in all four modes on release 1.5's
+       placement and fails on shift constraints without the scan ports'
+       delays (``make check-place-bad``); both proofs give EQUIVALENT

@@ -236,6 +236,13 @@ use. The stream inputs held low in shift are ``s_axis_tdata``,
 the functional setting with a BIST run going, and its constraints time the
 march buses into the macros.
 
+The constraints of releases 1.1 to 1.4 hold ``scan_en`` and the stream
+inputs at the table's values by case analysis. Release 1.5's constraints
+time ``scan_en`` in shift and capture (Scan, below), and time the stream
+inputs in shift with their budgets of the other modes instead of holding
+them, so that every clock gate passes its clock to the timer in every
+mode. Keep the stream inputs still in shift all the same.
+
 Scan
 ----
 
@@ -247,6 +254,14 @@ keep the held inputs of the table above, and clock ``clk`` at up to
 high. The branch clock gates take ``scan_en`` as their test enable, so every
 branch runs during shift, and in capture each gate follows its functional
 enable as the shift loaded it.
+
+Change ``scan_en`` as you change ``scan_in``: from 0 to 4 ns after a rising
+edge of ``clk``, with the next falling edge at least 5 ns and the next
+rising edge at least 10 ns after that edge. Give the first capture pulse at
+least 3 ns after ``scan_en`` has fallen. After the last capture pulse, raise
+``scan_en`` in the same way before the next shift pulse. Release 1.5's
+constraints time both changes at both corners: in shift against the scan
+ports' 4 ns budget, and in capture against the 3 ns lead.
 
 * The scan flops have only QN, so a chain inverts at every scan flop. The
   flops with an asynchronous reset shift through a scan mux in front of them
@@ -647,8 +662,11 @@ fail bits and run length are unchanged. The eight clock pins of the FFT
 delay lines are not gated. Another 44 gates, of the branch gates' kind,
 clock one register bank each. Their test enable is ``scan_en``, so every
 flip-flop shifts in scan shift. Keep ``clk`` running as for release 1.4. There is no enable
-pin, mode or constraint to add, and the hand-off constraints and models
-already time the paths through the gates.
+pin, mode or constraint to add. The hand-off constraints and models time
+the paths through the gates in all four modes, and under them every gate
+passes its clock to the timer in every mode. They differ from release
+1.4's in two places: ``scan_en`` is timed in shift and capture (Scan), and
+the stream inputs are timed in shift instead of held.
 
 For test, release 1.5 is a new part. Its 20 chains hold 625 to 626 cells
 each, spare flops included, with 77 lockup latches, in an order that
@@ -709,6 +727,11 @@ Known weaknesses
 * The macros' timing and power are estimates (see Macro views).
 * No capture cycle has been simulated on the netlist. The scan and BIST
   netlist simulations run in two states and without delays.
+* The constraints of releases 1.1 to 1.4 hold ``scan_en`` in every mode,
+  so the change between shift and capture is not timed in those releases.
+  Release 1.5's constraints time it, with +36.9 ps of setup left at SS into
+  the TAP's falling-edge MBIST_CTRL flops when ``scan_en`` changes 4 ns
+  after the edge.
 * The release of ``tap_trst_n`` is asynchronous to ``tap_tck``, and the
   block relies on ``tap_tms`` being high, or ``tap_tck`` stopped, across it
   (see Resets). This is not verified.

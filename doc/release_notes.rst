@@ -3,15 +3,14 @@ Snowbrush-PF release notes
 
 Snowbrush-PF is released as layouts of one flat block in two speed grades
 of the core clock, 1.0 GHz and 1.1 GHz, which share the die, pins and macro
-places. Releases 1.0 to 1.4 are signed off, and release 1.5 goes out with
-one sign-off check open. Each release below names the run that its figures
+places. Every release is signed off. Each release below names the run that its figures
 come from, and that run's record in ``runs/`` holds the detail. The newest
 release comes first.
 
 =======  =======  ================================================  =================  ============
 Release  Grade    Form                                              Run                DEF sha256
 =======  =======  ================================================  =================  ============
-1.5      1.0 GHz  All-layer revision of 1.4 with macro and bank     ``release_1_5``    97e9d0a0...
+1.5      1.0 GHz  All-layer revision of 1.4 with macro and bank     ``release_1_5b``   6e20aaa8...
                   clock gates
 1.4      1.0 GHz  Metal-only revision of 1.3 with its spare cells   ``release_1_4``    e8c5a3e2...
 1.3      1.0 GHz  All-layer revision of 1.1's RTL with spare cells  ``release_1_3``    371abde4...
@@ -28,11 +27,9 @@ Release 1.5 is an all-layer revision of release 1.4 and the current release
 of the 1.0 GHz grade. It keeps release 1.4's function, register map and
 pins, gates the clocks of idle macro pins and idle register banks, and
 draws 47.2 mW on sign-off's sustained workload where release 1.4 draws
-59.7 mW. It is not signed off. Sign-off's ``constrained`` check fails on
-one endpoint in shift through a fault of the sign-off timer, which
-``signoff/pending`` lists as one ``tool:`` row under release 1.5's name, so
-the sign-off command gives SIGNOFF OPEN on it, not SIGNOFF PASS (see Open
-in this release, below).
+59.7 mW. Its constraints time the scan enable and the stream inputs in the
+test modes (Test timing, below). It is signed off on run ``release_1_5b``
+with nothing pending.
 
 For users only the identifiers change:
 
@@ -86,10 +83,10 @@ Layout flow and threshold swap
 The block is laid out afresh in release 1.4's die (201.26 by 155.52 um),
 pins, pin order, macro places and power grid, with release 1.3's spare
 clusters and decap and every spare free. It is built by ``make r15`` in
-``build/r15`` with the settings of ``flow/release_1_5.mk``, from the flow
-of commit 1cee4d9 (DEF sha256 97e9d0a0...), and judged by
-``signoff/snowbrush_pf_1_5.toml`` against the 1.0 GHz grade's locked
-limits. Its frozen check holds ports, pins, pin order and outline to
+``build/r15`` with the settings of ``flow/release_1_5.mk`` and the
+constraints of ``constraints/release_1_5``, from the flow of commit 1852390
+(DEF sha256 6e20aaa8...), and judged by ``signoff/snowbrush_pf_1_5.toml``
+against the 1.0 GHz grade's locked limits. Its frozen check holds ports, pins, pin order and outline to
 release 1.4's final DEF. Four changes of the flow scripts take effect for
 release 1.5 alone:
 
@@ -109,49 +106,76 @@ release 1.5 alone:
 
 After the routed repair, a stage of its own (``r15-swap``) moves data-path
 cells from LVT and SLVT to RVT where every path through them keeps at least
-+15 ps of setup at SS. It moved 35,491 cells: 1,399 buffers, 13,238
-inverters and 20,854 logic cells, and no flip-flop. Clock-network cells,
++15 ps of setup at SS. It moved 35,330 cells: 1,622 buffers, 13,162
+inverters and 20,546 logic cells, and no flip-flop. Clock-network cells,
 lockup latches, the scan muxes of the asynchronous-reset flops and spare,
 tie and decap cells are never swapped (design review K3). Leakage fell from
-2.488 to 2.233 mW at SS and from 1.730 to 1.713 mW at FF, of which the
+2.497 to 2.237 mW at SS and from 1.731 to 1.713 mW at FF, of which the
 macros draw 1.676 mW at each corner. By the router's own timing after the
-swap, the worst setup slack at SS is +15.0 ps in func, capture and mbist.
+swap, the worst setup slack at SS is +15.0 ps in func, capture and mbist,
+and +23.3 ps in shift, on ``scan_en``'s path into ``u_tap.g_ctrl[5]``.
+
+Test timing
+~~~~~~~~~~~
+
+Release 1.5 reads its own constraints, ``constraints/release_1_5``, which
+set one flag before reading the common file of releases 1.1 to 1.4. They
+differ in two places:
+
+* ``scan_en`` is timed in shift with the other scan inputs, from 0 to 4 ns
+  after the clock edge, and in capture it is bounded to 3 ns from its
+  change to the first capture pulse, with its hold at the clock edge. It
+  is held low in func and mbist only. The integration guide gives the
+  tester both rules (Scan).
+* The stream inputs are timed in shift with their budgets of the other
+  modes instead of being held at 0. Held at 0, they made the enable of the
+  input buffer's bank gate constant, and the sign-off timer took the gate
+  as closed although its test enable opens it in shift (design review L1).
+
+The flow's repairs, the threshold swap, the checks, the hand-off
+constraints and sign-off read these files. On the final layout ``scan_en``
+has +36.9 ps of setup at SS into the TAP's falling-edge MBIST_CTRL flops in
+shift, +12.2 ps of hold at FF and +1,185 ps against the capture bound at
+SS. Sign-off's configuration of release 1.5 holds the stream inputs in
+shift to the budgets that the specification gives them in the other modes.
 
 Figures
 ~~~~~~~
 
 The figures of release 1.5 are from sign-off's whole run of the released
-layout (run ``release_1_5``) and from the project's own checks on it, and
+layout (run ``release_1_5b``) and from the project's own checks on it, and
 those of release 1.4 from run ``release_1_4``:
 
 =====================================  ===========================  ===========================
 Figure                                 Release 1.4                  Release 1.5
 =====================================  ===========================  ===========================
-Power, sustained workload, TT          59.724 mW                    47.215 mW (target at most
+Power, sustained workload, TT          59.724 mW                    47.218 mW (target at most
                                                                     50.0 mW)
-Hold buffers (own census)              3,542                        2,372 (target at most
+Hold buffers (own census)              3,542                        2,375 (target at most
                                                                     2,500)
 Setup at SS, every path                0.0 ps (lockup latches       0.0 ps (the same)
                                        borrowing)
-Hold at FF                             +8.2 ps                      +7.5 ps
-Clock skew                             19.8 ps                      29.9 ps
-Clock-pin slew                         29.2 ps                      27.2 ps
-Insertion, latest register, SS (own    264.5 ps                     284.5 ps
+Setup at SS between flip-flops         +44.2 ps                     +20.2 ps
+Hold at FF                             +8.2 ps                      +7.2 ps
+Clock skew                             19.8 ps                      31.1 ps
+Clock-pin slew                         29.2 ps                      27.1 ps
+Insertion, latest register, SS (own    264.5 ps                     289.2 ps
 check, bound 300 ps)
 Static drop, sustained workload        2.27%                        2.19%
 Synthesized cells                      59,942                       58,146
-Cell area                              10,258.4 um2                 9,882.5 um2
+Cell area                              10,258.4 um2                 9,896.4 um2
 Utilization                            56.4% (own outline check)    55.1% (sign-off)
-SLVT share (own check)                 6.9%                         3.6%
-Wire length                            355.7 mm                     320.0 mm
+SLVT share (own check)                 6.9%                         4.1%
+Wire length                            355.7 mm                     319.4 mm
 Lockup latches                         493                          77
-Longest stitch                         34.1 um                      39.6 um
+Longest stitch                         34.1 um                      39.1 um
 Coverage, lines and branches           99.26%, 99.13%               99.35%, 99.12%
 Mutants caught, all and control        29 of 30, 19 of 20           29 of 30, 19 of 20
 =====================================  ===========================  ===========================
 
-The layout holds 63,729 placed cells, with no router violation and no DRC
-error. Of the 12.51 mW saved, the macro gates save 9.26 mW, as the
+The layout holds 63,690 placed cells, with no router violation and no DRC
+error. The split below is of run ``release_1_5``, the first layout of these
+gates, which drew 47.215 mW. Of the 12.51 mW saved, the macro gates save 9.26 mW, as the
 measurement of release 1.4 predicted, and the bank gates 1.50 mW against
 1.78 mW predicted. Most of the rest comes from the layout: 0.75 mW in the
 tree's buffers and inverters, 0.47 mW in other logic (0.24 mW of it from
@@ -159,22 +183,18 @@ the threshold swap), 0.25 mW in the lockup latches, 0.15 mW in the hold
 buffers and 0.05 mW of leakage. The run record gives every class and gate
 (``runs/release_1_5.rst``, Power).
 
-The hold census (``make hold-census REL=1.5``) counts 553 buffers on scan
-stitches, 714 at macro inputs, 1,098 functional and 7 mixed, against
-1,289, 389, 1,846 and 18 in release 1.4. Of the 2,372, 1,401 are HB cells.
-The tree stage put in 1,453 (68 in its setup pass, 1,385 in its hold pass),
-the global routes none and the routed repair 903, and the hold pass sized
-16 input port buffers to HB cells, which the census counts as well.
+The hold census (``make hold-census REL=1.5``) counts 549 buffers on scan
+stitches, 717 at macro inputs, 1,102 functional and 7 mixed, against
+1,289, 389, 1,846 and 18 in release 1.4. Of the 2,375, 1,413 are HB cells,
+all of which the tree stage's hold pass lists (the global routes' pass
+lists none), and 962 are BUFx2 and BUFx4 cells.
 
 Checks
 ~~~~~~
 
-Sign-off's whole run of the released layout was made before its hand-off
-views and its row of ``signoff.csv`` were committed. ``rebuilt`` and
-``record`` failed there for want of them, ``constrained`` failed on the
-endpoint below, and every other check passed. The ``--record`` run into
-``build/r15/signoff/full`` and the ``--release`` run followed. For their
-verdicts, see ``runs/release_1_5_signoff.txt``.
+Sign-off's ``--record`` run of the released layout wrote its row of
+``signoff.csv``, and its ``--release`` run gave SIGNOFF PASS with nothing
+pending (``runs/release_1_5_signoff.txt``).
 
 The project's own checks ran on the released layout as follows:
 
@@ -183,11 +203,11 @@ The project's own checks ran on the released layout as follows:
   on the final netlist: every gate passes its load edges and no idle edge.
   It fails on each of its bad inputs (Power measurements, Clock gating
   check).
-* ``make check-shift-gates REL=1.5`` times shift in the router at both
-  corners. Every register behind a bank gate has a clock in shift, and the
-  endpoint that sign-off leaves unconstrained has +66.5 ps of hold at SS
-  and +27.1 ps at FF. ``check-shift-gates-bad`` fails with the gate's test
-  enable held low.
+* ``make check-gate-clocks REL=1.5`` reads each mode's constraints in the
+  sign-off timer. In all four modes every one of the 59 gates passes its
+  clock and all 12,573 clock pins behind them have one.
+  ``check-gate-clocks-bad`` fails on release 1.4's shift constraints, with
+  ``u_input.u_gate_buffer`` closed and 68 clock pins unclocked.
 * The netlist simulations run on the final netlist with IDCODE 0x35B01001:
   a scan shift through the 20 chains with their 77 lockup latches, a clean
   BIST run in 5,340 cycles and one for each of the 13 stuck bits, and the
@@ -197,8 +217,9 @@ The project's own checks ran on the released layout as follows:
 * The hand-off views are in ``handoff/release_1_5`` (14 files). The
   abstract equals release 1.4's in size, pins and M1 to M8 obstructions.
 
-The design review's findings J1 to J5 and K1 to K3 name the check or run
-that covers each (Design review, Review of the power-recovery revision).
+The design review's findings J1 to J5, K1 to K3 and L1 to L3 name the
+check or run that covers each (Design review, Review of the power-recovery
+revision and Review of release 1.5's test timing).
 
 ``make signoff`` ran from clean checkouts of commit 51cf235 in two parts
 side by side, releases 1.1 to 1.3 in one clone and 1.4 and 1.5 in
@@ -211,31 +232,22 @@ check passed with each bad input failing (``runs/clean_signoff.txt``).
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's ``constrained`` check fails on one endpoint in shift, the D
-  pin of ``u_core_reset_sync.u_first.u_flop``, through a fault of the
-  sign-off timer. In shift the stream inputs are held at 0 by case
-  analysis, which holds the enable of ``u_input.u_gate_buffer`` low. The
-  timer then takes the gate as closed, although its test enable is high in
-  shift, and leaves the 68 registers behind it without a clock in shift.
-  The endpoint's chain predecessor is among them. The router clocks them
-  and times the endpoint (``make check-shift-gates REL=1.5`` above), and
-  the row in ``signoff/pending`` that begins ``tool:`` records the fault.
-  While that row stands, release 1.5 gets SIGNOFF OPEN. Run g1, laid out
-  before the chains were stitched again, passed ``constrained``.
 * The macro-input hold class rose from 389 buffers in release 1.4, and
-  431 in release 1.5's first layout without gates, to 714. The cause was
+  431 in release 1.5's first layout without gates, to 717. The cause was
   not worked out (``runs/release_1_5.rst``, Hold buffers).
-* The pending row was tried again with the same sign-off command (1.6d)
-  at the start of the session of 2026-12-26 (``--only constrained`` on the
-  released layout): the same endpoint failed, and the row stands.
 * The abstract differs from release 1.4's in whole-block obstructions on
   the RVT implant layers (RVTN and RVTP), which the threshold swap brings,
   as well as in its checksum. An SoC flow that compares the abstract with
   release 1.4's must accept these two layers (Integration guide,
   Release 1.5, power revision).
 * The routed repair buffers with BUFx2 and BUFx4 and cannot take HB cells
-  without a change to the tool scripts in ``tools/``. Its 903 buffers are
-  of those two cells.
+  without a change to the tool scripts in ``tools/``. 962 of the hold
+  buffers are of those two cells.
+* ``scan_en`` reaches the TAP's falling-edge MBIST_CTRL flops with only
+  +36.9 ps of setup in shift at SS, and no bench simulates a capture, so the
+  tester's rules for changing it (Integration guide, Scan) are exercised by
+  no run. ``scan_mode`` stays held in every mode, because it selects the
+  clocks and changes only while they are stopped.
 * The gating check's workload run, its only run on the final netlist,
   never starts the LMS, so the LMS term of the two coefficient write-word
   gates is judged only in the bench's other runs (``make gating-check-runs

@@ -19,16 +19,14 @@ an all-layer revision of release 1.4 that gates the clocks of idle macro
 pins and idle register banks and is laid out afresh in the same die, with
 new identifiers, `VERSION` 0x5B0105 and IDCODE 0x35B01001.
 
-**Release 1.5 is not signed off.** Its sign-off gives SIGNOFF OPEN with one
-pending row, a fault of the sign-off command's timer (the `constrained`
-check on one endpoint in scan shift, described below and in
-`signoff/pending`). Every other check of sign-off and every own check
-passes on it. Release 1.4 stays the 1.0 GHz grade's last signed-off
-release.
+Release 1.5 is signed off on its layout of run `release_1_5b`, with
+nothing pending. Its constraints time the scan enable in shift and capture
+and the stream inputs in shift, so that every clock gate passes its clock
+to the timer in every mode (Test timing of release 1.5, below).
 
 ![Routed layout of release 1.5 with its clock gates](doc/layout.png)
 
-The picture is the routed layout of release 1.5, run `release_1_5` (macros
+The picture is the routed layout of release 1.5, run `release_1_5b` (macros
 in mirrored pairs on the north and south edges, samples entering on the
 west, points leaving on the east, test pins on the south, power grid left
 out), drawn by `scripts/layout_image.tcl`, with the 10 macro clock gates
@@ -48,11 +46,13 @@ every release, and the run records in [runs/](runs/) give the detail.
 
 | Grade | Release | Run | Layout built from commit | DEF sha256 | Sign-off |
 |---|---|---|---|---|---|
-| 1.0 GHz | 1.5, all-layer revision with clock gating (newest) | `release_1_5` | 1cee4d9 | 97e9d0a0... | SIGNOFF OPEN, 30 checks passed and `constrained` open on its pending row of the sign-off timer; with `--release` SIGNOFF FAIL on that check ([excerpt](runs/release_1_5_signoff.txt)) |
-| 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells (last signed off) | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)) |
+| 1.0 GHz | 1.5, all-layer revision with clock gating (newest) | `release_1_5b` | 1852390 | 6e20aaa8... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_5_signoff.txt)) |
+| 1.0 GHz | 1.4, a metal-only revision of release 1.3 with its spare cells | `release_1_4` | ef1110d | e8c5a3e2... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_4_signoff.txt)) |
 | 1.1 GHz | 1.2, an ECO on release 1.1 | `release_1_2` | 87f08c7 | fbd5cec7... | SIGNOFF PASS with `--release`, 31 checks, nothing pending ([excerpt](runs/release_1_2_signoff.txt)) |
 
-Release 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst)) has release
+Release 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst) for the gating
+and its first layout, [runs/release_1_5b.rst](runs/release_1_5b.rst) for
+the layout that is handed off) has release
 1.4's function, register map, die, pins, pin order, macro places and power
 grid, and its abstract differs from 1.4's only in the layout checksum and in
 obstructions over the whole block on the RVT implant layers, which its
@@ -71,14 +71,14 @@ built, lets the hold passes use the kit's HB cells, listed by each pass,
 and swaps data-path cells from LVT and SLVT to RVT after the routed repair
 where every path through them keeps +15 ps of setup at SS.
 
-| Target of release 1.5 | Release 1.4 (run `release_1_4`) | Release 1.5 (run `release_1_5`) |
+| Target of release 1.5 | Release 1.4 (run `release_1_4`) | Release 1.5 (run `release_1_5b`) |
 |---|---|---|
-| Sign-off power, sustained workload, TT: at most 50.0 mW | 59.72 mW | 47.21 mW |
-| Hold buffers, own census: at most 2,500 | 3,542 | 2,372 (1,401 of them HB cells) |
-| Every limit of the 1.0 GHz grade | met | met, but for the one endpoint that the sign-off timer leaves unconstrained in shift (pending row) |
+| Sign-off power, sustained workload, TT: at most 50.0 mW | 59.72 mW | 47.22 mW |
+| Hold buffers, own census: at most 2,500 | 3,542 | 2,375 (1,413 of them HB cells) |
+| Every limit of the 1.0 GHz grade | met | met |
 
-The macro gates save 9.26 mW and the bank gates 1.50 mW (1.78 mW
-predicted; the tree's buffers draw 0.75 mW less, since the flip-flops'
+In the split of run `release_1_5`, whose layout drew 47.21 mW, the macro
+gates save 9.26 mW and the bank gates 1.50 mW (1.78 mW predicted; the tree's buffers draw 0.75 mW less, since the flip-flops'
 clock-pin load is charged to them), and the chains' 77 lockup latches in
 place of 455, the hold buffers, other logic (0.24 mW of it from the swap) and leakage save 0.92 mW more
 ([power/README.rst](power/README.rst), Power split of release 1.5). The
@@ -88,18 +88,21 @@ load edges; it fails on a gate enabled on every edge, on gates that block
 an access and on the settings gate without its reset term (`make
 gating-check REL=1.5`, in CI).
 
-The pending row: in scan shift the tester holds the stream inputs at 0, so
-the enable of the input buffer's bank gate is constant low and only its
-test enable, high in shift, passes the clock, as the kit's Liberty
-statetable gives it. The sign-off timer takes that gate as closed, so the
-68 registers behind it have no clock in shift, and the core reset
-synchronizer's first stage, whose D only its chain predecessor (one of
-those registers) drives in shift, is left unconstrained. The router clocks
-those registers and times that endpoint at +66.5 ps of hold at SS and
-+27.1 ps at FF; the own check `make check-shift-gates REL=1.5` stands in,
-and fails when that gate's test enable is held low. Release 1.5's first
-gated layout, before the chains were stitched by leaf, passed `constrained`
-because a lockup latch preceded that stage.
+Test timing of release 1.5: its constraints (`constraints/release_1_5`)
+time `scan_en` in shift against the scan ports' 4 ns budget and in capture
+against a 3 ns lead from its fall to the first capture pulse, with its hold
+at the clock edge, and time the stream inputs in shift with their budgets
+of the other modes instead of holding them at 0. Held at 0, they made the
+input buffer's bank gate look closed to the sign-off timer, which then left
+the 68 clock pins behind it unclocked in shift. The flow's repairs, the
+checks, the hand-off constraints and sign-off read these files. On run
+`release_1_5b`, `scan_en` has +36.9 ps of setup at SS into the TAP's
+falling-edge MBIST_CTRL flops in shift, +12.2 ps of hold at FF, and
++1,185 ps against the capture lead at SS. The own check `make
+check-gate-clocks REL=1.5` reads each mode's constraints in the sign-off
+timer and passes all 59 gates and 12,573 clock pins behind them in every
+mode; it fails on release 1.4's shift constraints. Releases 1.1 to 1.4
+keep their constraints, and their layouts and views rebuild unchanged.
 
 Releases 1.0 to 1.3 and the 1.1 GHz grade's release 1.2 read `VERSION`
 0x5B0100 and IDCODE 0x15B01001, and address 0x16 reads 0. Release 1.4
@@ -146,7 +149,7 @@ from a malformed word (commit 122a48e,
 
 ## Targets and results
 
-Figures of release 1.5 are from run `release_1_5` and those of release 1.2
+Figures of release 1.5 are from run `release_1_5b` and those of release 1.2
 from run `release_1_2`, unless the row names another source. Releases 1.1,
 1.3 and 1.4 are in the [release notes](doc/release_notes.rst). The 1.1 GHz
 grade is timed at 0.909 ns, its clock insertion is bound by 272.7 ps, and
@@ -161,18 +164,18 @@ that layout and its figure was not recorded.
 | Identifiers and `REFUSED` | `VERSION` 0x5B0105, IDCODE 0x35B01001, `REFUSED` as in release 1.4 | read in the twelve runs of the patched bench; IDCODE shifted out of the final netlist in its BIST and four-state runs | 0x5B0100 and 0x15B01001, no `REFUSED` | sign-off `bench`, `make check-netsim` |
 | Clock gating | idle macro edges and idle bank loads gated, every access and load passed | 10 macro gates and 44 bank gates; in the workload every idle edge gated and every load edge passed, on the patched RTL and the final netlist | none | own check `make gating-check`, `gating-check-netlist` |
 | Equivalence | the layout equals the patched synthesis and the patched RTL | proved | proved | sign-off `equiv`, `rtl` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by a lockup latch behind a falling-edge TAP register, as in release 1.4), +19.1 ps between flip-flops (release 1.4: +44.2 ps; the threshold swap keeps +15 ps on every path through a swapped cell) | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py`, swap stage log |
-| Hold at FF, 10 ps, all four modes | slack >= 0 | +7.5 ps | +7.9 ps | sign-off `slack` |
-| Constrained endpoints | every register input timed in some mode | one endpoint left unconstrained in shift by a fault of the sign-off timer; the router times it (+66.5 ps hold at SS, +27.1 ps at FF) | met | sign-off `constrained` (pending row), own check `check-shift-gates` |
-| Clock skew, clock-pin slew | sign-off bars | 29.9 ps, 27.2 ps; macro gate outputs at most 46.4 ps at SS | 18.8 ps, passes | sign-off `clocks`, own check `check-clocks` |
-| Clock insertion, latest register at SS | 30% of the core period | 284.5 ps of 300 | 270.1 ps of 272.7 | own check `check-clocks` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps, all four modes | slack >= 0 | 0.0 ps (time borrowed by a lockup latch behind a falling-edge TAP register, as in release 1.4), +20.2 ps between flip-flops (release 1.4: +44.2 ps; the threshold swap keeps +15 ps on every path through a swapped cell), `scan_en` +36.9 ps in shift and +1,185 ps against its 3 ns capture lead | 0.0 ps (the same latches), +7.4 ps between flip-flops | sign-off `slack`, `scripts/margins.py`, swap stage log |
+| Hold at FF, 10 ps, all four modes | slack >= 0 | +7.2 ps, `scan_en` +12.2 ps | +7.9 ps | sign-off `slack` |
+| Constrained endpoints | every register input timed in some mode | met in every mode: every clock gate passes its clock to the sign-off timer in all four modes, and all 12,573 clock pins behind the gates are clocked | met | sign-off `constrained`, own check `check-gate-clocks` |
+| Clock skew, clock-pin slew | sign-off bars | 31.1 ps, 27.1 ps; macro gate outputs at most 46.4 ps at SS | 18.8 ps, passes | sign-off `clocks`, own check `check-clocks` |
+| Clock insertion, latest register at SS | 30% of the core period | 289.2 ps of 300 (capture and shift; 285.6 ps in func) | 270.1 ps of 272.7 | own check `check-clocks` |
 | Cells | about 52,000 planned, at most 156,000 | 58,146 in the synthesized netlist | 60,380, the netlist of release 1.1 | sign-off `size` |
 | Candidates per half | 24 planned, 16 to 32 after trial synthesis | 16 (`CAND_PER_HALF`) | 16 | [runs/candidate_list_trial.rst](runs/candidate_list_trial.rst) |
 | Die area | at most 31,350 um2 | 31,300 um2 (201.26 x 155.52 um), release 1.1's die | the same die | sign-off `goals` |
-| Utilization and outline | 56%, 1.3:1 | 55.1%, 1.302:1, core 196.9 x 151.2 um, 10,045 um2 of cells | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final` |
-| SLVT share | at most 35% | 3.6% (35,491 cells swapped to RVT) | 8.8% | own check `check-final` |
-| Hold buffers | at most 2,500 (release 1.5's target) | 2,372: 553 stitch, 714 macro input, 1,098 functional, 7 mixed | not counted | own check `make hold-census` |
-| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them, stitched again by clock leaf, longest stitch 39.6 um, all shift in the final netlist's simulation | passes | own checks `check-final`, `check-chain-rules`, `check-scan` |
+| Utilization and outline | 56%, 1.3:1 | 55.1%, 1.302:1, core 196.9 x 151.2 um, 10,059 um2 of cells | 56.4% in the same outline, 10,266.5 um2 of cells | own check `check-final` |
+| SLVT share | at most 35% | 4.1% (35,330 cells swapped to RVT) | 8.8% | own check `check-final` |
+| Hold buffers | at most 2,500 (release 1.5's target) | 2,375: 549 stitch, 717 macro input, 1,102 functional, 7 mixed | not counted | own check `make hold-census` |
+| Scan chains | 20, within one flop, stitches at most 40 um | 20 chains of 625 to 626 cells, the 68 spare flops among them, stitched again by clock leaf, longest stitch 39.1 um, all shift in the final netlist's simulation | passes | own checks `check-final`, `check-chain-rules`, `check-scan` |
 | Lockup latches | one at every clock and branch crossing of a chain | 77 crossings, each with a latch, and none at the 329 steps into gated banks of the same branch | passes, 450 latches | own checks `check-final`, `check-chain-rules` |
 | Macro clock arrival | within 30 ps of its own branch's registers nearby | 9.4 ps, the gated pins through their gates | passes | own check `check-clocks` |
 | BIST length | at most 30,000 cycles | 5,380 cycles through the TAP in the RTL bench (`bench_bist_cycles`), 5,340 on the final netlist with its 13 stuck bits found | 5,380 in the RTL bench, 5,340 on the final netlist at 0.909 ns with its 13 stuck bits found | sign-off `bench`, `make check-bist` |
@@ -203,7 +206,8 @@ specification's 3 mW a macro at full access.
 Release 1.0 closed the review's findings F1 to F5, release 1.1 review S7,
 release 1.2 the grade's findings G1 to G5, release 1.3 the spare-cell
 findings H1 to H5, release 1.4 the metal-only findings I1 to I5, and
-release 1.5 the power-recovery findings J1 to J5 and K1 to K3
+release 1.5 the power-recovery findings J1 to J5 and K1 to K3 and the
+test-timing findings L1 to L3
 ([doc/design_review.rst](doc/design_review.rst)). Release 1.4 also closes
 two weaknesses of releases 1.1 to 1.3: software can tell release 1.4 from
 the others by `VERSION` and IDCODE, and a refused word from a malformed one
@@ -215,18 +219,18 @@ release closed.
 Open, as known weaknesses rather than failed checks (every release unless
 marked):
 
-- Release 1.5 is not signed off: sign-off's `constrained` check fails on
-  one endpoint in shift, a fault of the sign-off timer (pending row; the
-  router's `check-shift-gates` stands in). The row was tried again with the
-  same sign-off command (1.6d) at the start of the session of 2026-12-26
-  (`signoff run signoff/snowbrush_pf_1_5.toml --only constrained` on run
-  `release_1_5`, 1,165 s): it failed on the same endpoint, and the row
-  stands.
 - Release 1.5: the macro-input hold class rose from 431 buffers in its
-  first layout without gates (389 in release 1.4) to 714, at gated and
+  first layout without gates (389 in release 1.4) to 717, at gated and
   ungated macros alike; the cause was not worked out. The routed repair
-  uses plain buffers, not HB cells (903 of the 2,372). The latest register
-  arrives at 284.5 ps of the 300 ps insertion bound at SS.
+  uses plain buffers, not HB cells (962 of the 2,375 are BUFx2 or BUFx4).
+  The latest register arrives at 289.2 ps of the 300 ps insertion bound at
+  SS.
+- Release 1.5: `scan_en` reaches the TAP's falling-edge MBIST_CTRL flops
+  with only +36.9 ps of setup in shift at SS. The tester must keep to the
+  integration guide's rules for changing it, and no bench of the block
+  exercises them, since no capture is simulated.
+  `scan_mode` stays held in every mode, because it selects the clocks and
+  changes only while they are stopped.
 - Release 1.5: the gating check counts gated edges against load conditions
   read by hand from release 1.4's RTL, on the workload and the bench's
   twelve runs. No run has an LMS write in the same cycle as a walk read,
@@ -242,7 +246,8 @@ marked):
   its "registers named after unit ports".
 - The two mutants that sign-off's draw leaves alive, #25 (the always-on
   clock gate's `SE` at 1) and #101 (`coef_req_bin[9]` at 0 in the
-  coefficient port's bank compare), can change no output, by an argument
+  coefficient port's bank compare; #99 in the draw on release 1.5's
+  patched RTL), can change no output, by an argument
   from the RTL and scratch builds, not by proof
   ([tb/README.rst](tb/README.rst), Surviving mutants). The new case
   `coef_banks` catches two neighbouring bank mutants instead.
@@ -319,7 +324,7 @@ in [tools/README.rst](tools/README.rst).
 | `make signoff` | Every release in `signoff/` in turn (1.1, 1.2, 1.3, 1.4, 1.5), from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own layout and netlist checks; `REL=1.1` to `REL=1.5` does one |
 | `make r15` | Release 1.5 to GDS in `build/r15`: the patched copy (`r15-design`), its synthesis (`r15-synth`), floorplan from the table, placement with spare cells, clock tree with the chains stitched again by leaf, routing with decap, routed repair, threshold swap and the final views (`r15-floorplan`, `r15-place`, `r15-cts`, `r15-grt`, `r15-route`, `r15-eco`, `r15-swap` for one stage) |
 | `make gating-check`, `make gating-check-netlist` | Release 1.5's gated edges against each gate's load condition in the workload, on the patched RTL and on the final netlist ([power/README.rst](power/README.rst)) |
-| `make check-chain-rules`, `make check-shift-gates` | Release 1.5: lockup latches at every change of top-level branch and nowhere else, traced through the gates, and shift timing behind the bank gates in the router |
+| `make check-chain-rules`, `make check-gate-clocks` | Release 1.5: lockup latches at every change of top-level branch and nowhere else, traced through the gates, and in each mode's constraints, read in the sign-off timer, every clock gate passing its clock and every clock pin behind the gates clocked |
 | `make r14` | Release 1.4 to GDS in `build/r14`: the patched copy of the sources (`r14-design`), its synthesis (`r14-synth`) and reference netlist (`r14-splice`), the ECO table applied to release 1.3's final database (`r14-apply`), the changed nets routed with every other net held (`r14-route`), and the final report and GDS |
 | `make check-changed-cones`, `make check-unproved`, `make check-wiring`, `make eco-paths`, `make spare-reach` | Release 1.4: the registers whose logic changed, the changed cones among the proof's unproved points, every untouched net's wiring against release 1.3, the paths through the ECO's nets, and the reach of each kind of free spare (`REL=1.3` writes 1.3's into `runs/`) |
 | `make r13` | Release 1.3 to GDS in `build/r13`: floorplan from the table, placement with spare cells and the stitch, clock tree, routing with decap, routed repair, fill and the final views (`r13-floorplan`, `r13-place`, `r13-cts`, `r13-grt`, `r13-route`, `r13-eco` for one stage) |
@@ -335,11 +340,11 @@ in [tools/README.rst](tools/README.rst).
 | `make paths` | Worst setup and hold paths of each mode and corner from the release's sign-off run |
 | `make picture` | Picture of the final layout, with the spare clusters and decap of releases 1.3 and 1.4 marked, and the map of an ECO's cells or, for release 1.4, of its rerouted nets and used spares |
 | `make check-scan check-bist check-fourstate NETLIST=...` | Scan shift, BIST and four-state simulations of a netlist, comparing the IDCODE of the release that `REL` names ([tb/netlist/README.rst](tb/netlist/README.rst)) |
-| `make check-floorplan-table` | Die, core, pins and macros of release 1.3's placed design against the floorplan table |
-| `make check-floorplan`, `make check-place`, `make timing` | Floorplan and scan targets, stage check and timing of release 1.3's placed design |
-| `make equivalence` | Proof that release 1.3's placed netlist, spare cells included, equals the RTL (`equivalence-base` for release 1.0's) |
-| `make equivalence-eco` | Proof that the fresh synthesis of the RTL equals that RTL |
-| `make ir-early` | Static drop of release 1.3's floorplanned grid under a uniform load |
+| `make check-floorplan-table` | Die, core, pins and macros of release 1.5's placed design against release 1.3's floorplan table, which releases 1.4 and 1.5 keep |
+| `make check-floorplan`, `make check-place`, `make timing` | Floorplan and scan targets, stage check in all four modes and timing of release 1.5's placed design, on release 1.5's constraints |
+| `make equivalence`, `make equivalence-synth` | Proof that release 1.5's placed netlist, spare cells included, and its synthesized netlist equal its patched RTL (`equivalence-base` for release 1.0's placed netlist) |
+| `make equivalence-eco` | Proof that the fresh synthesis of the checkout's RTL (release 1.1's) equals that RTL |
+| `make ir-early` | Static drop of release 1.5's floorplanned grid, release 1.3's, under a uniform load |
 | `python3 model/test_model.py` | The reference model's own tests |
 | `signoff run signoff/snowbrush_pf_1_4.toml --only lock,design,bench` | Sign-off of release 1.4's patched sources and testbench (after `make r14-design`); `snowbrush_pf_1_3.toml` for release 1.3's, `snowbrush_pf_1_5.toml` for release 1.5's (after `make r15-design`) |
 | `bash .ci/run` | What CI runs on every landing |
