@@ -50,11 +50,11 @@ g2                       sign-off, g1
                          stitched again
                          and HB cells
 release_1_5              sign-off (OPEN,  0.0 ps *    0          +7.5 ps   not          0      9,882.5
-                         constrained),    recorded
+                         constrained),                                     recorded
                          g2 with the
                          threshold swap
 release_1_5b             sign-off (PASS,  0.0 ps *    0          +7.2 ps   not          0      9,896.4
-                         record,                               recorded
+                         record,                                           recorded
                          release),
                          release_1_5's
                          flow with its

@@ -28,15 +28,15 @@ Read with release 1.5's new constraints in the sign-off timer (OpenROAD,
 scratch sessions on run ``release_1_5``'s final DEF and SPEF), the old
 layout showed what the repairs had never seen:
 
-==========================================  ===========  ===========
-Path of ``scan_en`` in shift                SS           FF
-==========================================  ===========  ===========
-Setup into ``u_tap.g_ctrl[5]`` (falling     -217.2 ps    +328.2 ps
+=============================================  ===========  ===========
+Path of ``scan_en`` in shift                   SS           FF
+=============================================  ===========  ===========
+Setup into ``u_tap.g_ctrl[5]`` (falling        -217.2 ps    +328.2 ps
 edge, 1 ns left of the 4 ns budget)
-Hold into ``u_coef_neg.u_collar.rdata_q[0]``  -51.2 ps   -33.4 ps
+Hold into ``u_coef_neg.u_collar.rdata_q[0]``   -51.2 ps     -33.4 ps
 and ``spare_6_flop`` (SE, on the port's
 own net)
-==========================================  ===========  ===========
+=============================================  ===========  ===========
 
 An early sign-off of that layout with the new constraints (``--early`` on
 its final DEF, ideal clocks) passed ``constrained`` in all four modes
