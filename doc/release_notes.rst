@@ -221,13 +221,12 @@ The design review's findings J1 to J5, K1 to K3 and L1 to L3 name the
 check or run that covers each (Design review, Review of the power-recovery
 revision and Review of release 1.5's test timing).
 
-``make signoff`` ran from clean checkouts of commit 51cf235 in two parts
-side by side, releases 1.1 to 1.3 in one clone and 1.4 and 1.5 in
-another, with ``NUM_CORES=6`` (193 and 144 minutes, from 20:01 UTC). Every
-layout of releases 1.0 to 1.5 rebuilt byte for byte and every hand-off view
-as committed; sign-off gave SIGNOFF PASS on releases 1.1 to 1.4 and SIGNOFF
-OPEN on release 1.5 with ``constrained`` on its pending row, and every own
-check passed with each bad input failing (``runs/clean_signoff.txt``).
+``make signoff`` ran from clean checkouts in two parts side by side,
+releases 1.1 to 1.3 at commit 1852390 and 1.4 and 1.5 at commit 3061292,
+with ``NUM_CORES=6`` (159 and 111 minutes). Every layout of releases 1.0
+to 1.5 rebuilt byte for byte and every hand-off view as committed, sign-off
+gave SIGNOFF PASS on every release, and every own check passed with each
+bad input failing (``runs/clean_signoff.txt``).
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~

@@ -105,8 +105,11 @@ global-route overflow of release_1_5 and release_1_5b was not taken into
 this table.
 
 ``clean_signoff.txt`` is an excerpt of ``make signoff`` from clean
-checkouts of commit 51cf235, run on 2026-12-26 in two parts side by side
-(releases 1.1 to 1.3, then 1.4 and 1.5): the start and end of each
-release, its sign-off verdict and the count of own checks that ran after
-it. Both parts exited 0, and every layout rebuilt with the DEF checksum of
-its release record.
+checkouts of commits 1852390 and 3061292, run on 2026-12-27 in two parts
+side by side (releases 1.1 to 1.3, then 1.4 and 1.5): the start and end of
+each release, its sign-off verdict and the count of own-check targets that
+ran after it. Both parts ended with status 0, and every layout rebuilt with
+the DEF checksum of its release record. The excerpt of the previous clean
+run, of commit 51cf235, counted the eight section headings of the
+``check-lib`` report as targets, so its counts of 29, 29, 33, 40 and 44
+were 21, 21, 25, 32 and 36 targets.

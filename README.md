@@ -113,28 +113,25 @@ reads `VERSION` 0x5B0104 and IDCODE 0x25B01001, and release 1.5
 buildable and signed off with their own configurations and views.
 
 `make signoff` builds and signs off releases 1.1 to 1.5 in turn. It was run
-from clean checkouts of commit 51cf235 at the start of the session of
-2026-12-26, in two parts side by side, each in a clone of its own with an
-empty build folder: `make signoff REL=1.1`, then `REL=1.2` and `REL=1.3` in
-one (193 minutes, 20:01 to 23:14 UTC), and `make signoff REL=1.4`, then
-`REL=1.5` in the other (144 minutes, 20:01 to 22:25 UTC), with make run
-without `-j` and the sign-off command with `-j 6` (`NUM_CORES=6`) on this
-15-core machine. Each part rebuilds what its releases need, so the second
-also ran release 1.0's synthesis, floorplan and placement and release 1.1's
-synthesis, and built release 1.3's layout, on the way to 1.4 and 1.5. Both
-parts exited 0. They rebuilt the layouts of releases 1.0 to 1.5 byte for
-byte (DEF sha256 108f314c..., 100457bd..., fbd5cec7..., 371abde4...,
-e8c5a3e2... and 97e9d0a0...) and the hand-off views of each release as
-committed (release 1.5's SPEF 823304e5... as recorded). Sign-off gave
-SIGNOFF PASS on releases 1.1 to 1.4 (31 checks, the record compared) and
-SIGNOFF OPEN on release 1.5 (30 passed, the record compared, `constrained`
-open on its pending row), and every own layout and netlist check passed,
-each failing on its bad input ([excerpt](runs/clean_signoff.txt)). The GDS
-of a rebuild differs only in the date stamps of its library and cell
-records. The run was not timed in one checkout; the previous clean run, of
-commit 84b9ea0, built and signed off releases 1.1 to 1.4 in 216 minutes in
-one part. The flow scripts changed for release 1.5 leave release 1.3's
-placement, tree and global-route databases byte for byte as they were.
+from clean checkouts on 2026-12-27 in two parts side by side, each in a
+clone of its own with an empty build folder, with make run without `-j`
+and the sign-off command with `-j 6` (`NUM_CORES=6`) on this 15-core
+machine: `make signoff REL=1.1`, then `REL=1.2` and `REL=1.3` at commit
+1852390 (159 minutes, 07:50 to 10:29 UTC), and `make signoff REL=1.4`,
+then `REL=1.5` at commit 3061292 (111 minutes, 08:57 to 10:49 UTC). The
+second part had first been started at 08:31 and was stopped during release
+1.4's sign-off for want of memory, then started again in the same clone,
+where make reused the stages that it had built. Each part rebuilds what its
+releases need, release 1.0's synthesis, floorplan and placement and release
+1.3's layout included. Both parts ended with status 0. They rebuilt the
+layouts of releases 1.0 to 1.5 byte for byte (DEF sha256 108f314c...,
+100457bd..., fbd5cec7..., 371abde4..., e8c5a3e2... and 6e20aaa8...), and
+sign-off's `rebuilt` check found every release's hand-off views as
+committed. Sign-off gave SIGNOFF PASS on every release (31 checks, the
+record compared), and every own layout and netlist check passed, each
+failing on its bad input: 21, 21, 25, 32 and 36 make targets after the
+sign-offs of releases 1.1 to 1.5 ([excerpt](runs/clean_signoff.txt)). The
+commits after 3061292 change documents only.
 
 RTL freeze was declared at commit f813d26 (`CAND_PER_HALF` = 16). Every RTL change
 after it needs a reason from a report, a review or a failing test, given in
